@@ -1,0 +1,77 @@
+Design review
+=============
+
+The plan was reviewed before design work from the requirements and the plan
+alone, by working concrete cases through it. A second set of cases was
+worked later against the same plan. Every fix below is in the specification.
+Bench runs are named as in ``design.json`` (``test=NAME``).
+
+First review
+------------
+
+== ================================================= ========= ================================================ ====================================
+#  failing case                                      severity  fix                                              covered by
+== ================================================= ========= ================================================ ====================================
+1  Base 5, width 16. A survivor for bucket 6 is      serious   Two-step base advance: the placement base moves  Murphi filter model; bench
+   decided as bucket 5 empties. Flag 6 is not set              first, the drain waits for every survivor of     ``test=directed`` (late survivor
+   yet, select jumps to 9, and the entry lands in              the old epoch, then selects again and moves the  for base+1, swept over the cycles
+   a slot that is no longer bucket 6 and is lost.              drain base.                                      around the base emptying)
+2  Pool at the reserve, a base-bucket survivor held  serious   Pool back-pressure drops ingress ready, never    Murphi pool model (deadlock);
+   behind a stalled enqueue unit. The base cannot              the enqueue unit. A reserve of N + 32 chunks     bench ``test=pool_full``
+   finish and nothing is freed: deadlock.                      covers every accepted update.
+3  A compare stage held by a stall reads the data    serious   Nothing after a macro read stalls. A filter      bench ``test=random`` (two seeds,
+   of a later drain read and writes 500 over 300.              reads only with room for every read in flight,   random egress and pool
+                                                               the drain only with room for its result.         back-pressure)
+4  The kit's macro models OR a write into the old    serious   The project's overwrite models stand for the     bench ``test=directed``
+   word and give X after chip enable low: 50 over              macros in simulation and sign-off; the read      (improvement over infinity, chunk
+   infinity stays infinity.                                    timing is in the specification.                  reuse)
+5  An egress port held for 1,000 cycles: the base    serious   A base bucket is finished only when none of its  bench ``test=egress_hold``
+   and sideband run ahead and port 0 issues an old             entries waits between the stale check and the
+   bucket's vertex with an old distance.                       handshake; unoffered entries are cancelled by a
+                                                               write of their vertex.
+6  A width change in mid-traffic, or one reset       serious   The width lives in the core alone and is read    bench ``test=config``,
+   alone, leaves two width values.                             back through the snapshot; a write is accepted   ``test=resets``
+                                                               only while writable.
+7  Without per-port buffering a chunk takes 2.82     serious   A FIFO of eight entries per egress port and one  bench ``test=workload``
+   cycles on average: 2.13 issued a cycle.                     chunk of prefetch.                               (``issued_per_cycle``)
+8  Filter peak and the throughput budget were        moderate  Peaks restated; the sustained workload defined.  bench ``test=workload``
+   overstated.
+9  Two entries of one vertex in one bucket are both  moderate  An improvement already pending in the same       bench ``test=directed``; reference
+   issued.                                                     non-base bucket files no entry.                  model counts issues a bucket
+10 Entries clamped into the last bucket issue        moderate  Kept: order is exact while the window spans the  bench ``test=directed``; reference
+   before lower true buckets.                                  edge weights; CLAMPED counts the placements.     model
+11 Buses over the macro columns have M6 alone.       moderate  Crossings budgeted on M6; sparse M6 straps over  congestion map after placement
+                                                               the columns, M7 carries the supply there.        (run record)
+12 A 31-bit pending bucket overflows at width 1.     moderate  The width's log2 is at least 1.                  bench ``test=directed`` (largest
+                                                                                                                distance at L = 1)
+13 52,000 cells cannot be reached at synthesis.      moderate  52,000 counted as placed; ``BUCKET_COUNT``       cell counts in the run table
+                                                               chosen from the placed count.
+== ================================================= ========= ================================================ ====================================
+
+Second review
+-------------
+
+== ================================================= ========= ================================================ ====================================
+#  failing case                                      severity  fix or reason                                    covered by
+== ================================================= ========= ================================================ ====================================
+1  N = 32. After a base advance the placement base   serious   After the second selection the placement base    Murphi filter model; bench
+   stays at 5 while the drain base falls back to 3             follows the drain base, and placement is always  ``test=directed`` (top-of-window
+   for a late survivor. An update for bucket 35 is             capped at the drain base plus N - 1.             update after a late survivor)
+   stored in slot 3 and dropped as stale.
+2  The width is changed while idle. Records keep     serious   The width is writable only between the end of    bench ``test=config``
+   bucket numbers of the old width, so a later                 initialization and the first accepted update,
+   improvement files nothing and is never issued.              until the next core reset.
+3  Cancelling an offered egress entry withdraws      serious   An offer is held until its handshake; its        bench ``test=directed`` (improved
+   valid before the handshake.                                 distance is the one stored when it was first     while offered); reference model
+                                                               offered. Only unoffered entries are cancelled.   checks every offer is held
+4  A write lands after the stale-check read but      serious   Every bank write is seen by every stage from     Murphi filter model; bench
+   before the result reaches the egress FIFO, so               the check result to the FIFO in the cycle it is  ``test=directed`` (write swept over
+   the old distance is issued.                                 made.                                            the cycles after a check)
+5  A slice with no work keeps base 0 while other     moderate  Open in the design. The integration condition    bench ``test=directed`` (clamped
+   slices send it updates beyond its window; two               is corrected to ``w < 2**L * (N - 1)``, and the  order rule), listed as open in the
+   clamped entries issue out of order. The stated              controller must keep the slices' bases           README
+   condition was also one bucket short.                        together; CLAMPED counts the placements.
+6  The last occupied bucket never gives a pulse.     serious   A finished base bucket is reported also when no  bench ``test=directed`` (last
+                                                               other bucket is occupied; skipped buckets are    bucket, refill, move from 7 to 12)
+                                                               not reported; a refilled base reports again.
+== ================================================= ========= ================================================ ====================================

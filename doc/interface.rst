@@ -1,0 +1,247 @@
+Interface
+=========
+
+``delta_scheduler`` has four update ingress ports, four vertex egress ports, a
+bucket-empty sideband, an APB3 slave, two clocks with their resets and the scan
+ports. This page gives what is seen at each of them. It is the reference for
+the testbench and the reference model; the reasons behind the rules are in the
+plan.
+
+Parameters
+----------
+
+============== ======= ===========================================================
+name           value   meaning
+============== ======= ===========================================================
+BUCKET_COUNT   32      buckets in the cyclic window (N below); accepted range 24 to 40
+============== ======= ===========================================================
+
+Fixed sizes: 2,048 vertices (IDs 0 to 2047), 1,024 chunks of six entries, a
+chunk reserve of N + 32, eight vertex banks selected by ``vertex[2:0]``.
+
+Ports
+-----
+
+======================== ===== ======= ====== =================================================
+port                     dir   width   clock  function
+======================== ===== ======= ====== =================================================
+``clk``                  in    1              core clock, 850 MHz
+``rst_n``                in    1              core reset, active low, asynchronous at the port
+``pclk``                 in    1              APB clock, 100 MHz, asynchronous to ``clk``
+``presetn``              in    1              APB reset, active low, asynchronous at the port
+``ingressP_valid``       in    1       clk    update offered, P = 0 to 3
+``ingressP_ready``       out   1       clk    update accepted in this cycle if valid
+``ingressP_data``        in    48      clk    ``{distance[31:0], vertex[15:0]}``
+``egressP_valid``        out   1       clk    vertex offered, P = 0 to 3
+``egressP_ready``        in    1       clk    vertex taken in this cycle if valid
+``egressP_data``         out   48      clk    ``{distance[31:0], 5'b0, vertex[10:0]}``
+``bucket_empty_valid``   out   1       clk    one-cycle pulse: a bucket has been finished
+``bucket_empty_index``   out   31      clk    absolute number of the finished bucket
+``apb_psel``             in    1       pclk   APB3 select
+``apb_penable``          in    1       pclk   APB3 enable
+``apb_pwrite``           in    1       pclk   APB3 write
+``apb_paddr``            in    12      pclk   byte address
+``apb_pwdata``           in    32      pclk   write data
+``apb_prdata``           out   32      pclk   read data
+``apb_pready``           out   1       pclk   transfer ends in this cycle
+``apb_pslverr``          out   1       pclk   error, valid with ``apb_pready``
+``scan_en``              in    1              scan shift enable, 0 in functional mode
+``scan_in``              in    8              scan chain inputs
+``scan_out``             out   8              scan chain outputs, 0 until scan insertion
+======================== ===== ======= ====== =================================================
+
+Every port is registered inside the block. Input and output timing is given
+in the plan's port budget table.
+
+Distances and buckets
+---------------------
+
+A distance is a 32-bit unsigned number. ``32'hFFFF_FFFF`` is infinity, the
+value of every vertex after initialization. The bucket width is ``2**L``, with
+``L`` (the CONFIG register) from 1 to 31. The bucket number of a distance is
+``distance >> L`` (31 bits).
+
+The slice keeps a window of N consecutive buckets, from the base ``B`` (the
+BASE register) to ``B + N - 1``. An update that improves its vertex is placed
+in bucket ``b = min(max(distance >> L, F), B + N - 1)``, where ``F`` is the
+placement base. ``F`` equals ``B`` except for a few cycles while the base
+advances, and is never below it. An update below the window joins the lowest
+bucket and one beyond it joins the last bucket (counted in CLAMPED). Issue
+order is exact, bucket by bucket, as long as no update of this slice lies
+beyond the window: the integration notes give the condition on edge weights.
+
+Ingress
+-------
+
+An update is taken on a rising ``clk`` edge at which ``ingressP_valid`` and
+``ingressP_ready`` are both high. A source holds valid and data until the
+transfer. Bits 15:11 of the vertex field are ignored.
+
+``ingressP_ready`` is low while the core is in reset, during the
+initialization that follows it, while the free chunks number N + 32 or fewer,
+and while the port's own buffer is full. Ready is low for at most 320 cycles
+after the synchronized core reset ends when nothing else holds it.
+
+An accepted update ``(v, d)`` is compared with the stored record of ``v``:
+
+* If ``d`` is not below the stored distance, the update is dropped (DROPPED).
+* Otherwise the record becomes ``(d, b, pending)``. A new entry for ``v`` is
+  filed in bucket ``b`` (FILED), unless the record was already pending in
+  bucket ``b`` and ``b`` is not the base, in which case the entry that waits in
+  ``b`` will carry the new distance and nothing is filed (MERGED).
+
+No improvement is lost, and the stored distance of a vertex is always the
+least distance accepted for it since the core reset.
+
+Egress
+------
+
+Port P issues vertices whose ``vertex[2:1]`` equals P (banks 2P and 2P+1). A
+vertex is taken on a rising ``clk`` edge at which ``egressP_valid`` and
+``egressP_ready`` are both high. Once valid has risen, valid and data hold
+until that edge: an offer is never withdrawn or changed.
+
+Each issued vertex carries the distance stored for it in the cycle in which
+its offer began, and belongs to the base bucket: when it is offered, no entry
+of a lower bucket is held anywhere in the slice, and every issued distance lies
+in the base bucket or below it. Within a bucket, the order of issue is free.
+
+The drain works on the base bucket alone. An entry is dropped at drain as
+stale (STALE) when its record is no longer pending in the base bucket, because
+a later improvement moved the vertex to another bucket. A vertex improved
+while its bucket is the base is filed again in the base, so it can be issued
+twice from that bucket, each time with its distance of that moment. An entry
+that has passed the stale check but has not yet been offered is cancelled
+(CANCELLED) when its vertex is written again, since that write files it anew.
+Outside the base bucket a vertex has at most one live entry a bucket.
+
+Bucket-empty sideband
+---------------------
+
+``bucket_empty_valid`` is high for one cycle when the base bucket has been
+finished: its chunks and partial chunk are empty, and none of its entries is
+between the stale check and the egress handshake. ``bucket_empty_index`` gives
+the bucket number with the pulse and holds it until the next pulse. It is 0
+after the core reset.
+
+A pulse with index ``i`` means that the slice holds no entry of bucket ``i``
+or of any lower bucket. Buckets that the base skips because they were never
+occupied get no pulse of their own. A finished base bucket is reported once,
+also when no other bucket is occupied. The base then stays, and the report
+waits until no improvement is in flight inside the slice. If that base
+bucket is filled again, it is reported again when it is finished. The index
+therefore never decreases. No pulse is given for the initial base 0 unless
+bucket 0 was occupied.
+
+APB registers
+-------------
+
+APB3 in the ``pclk`` domain. ``apb_paddr[1:0]`` is ignored. A transfer takes
+at least one wait state; those that reach into the core take about ten
+``pclk`` cycles. Unmapped addresses, and writes to read-only registers, end
+with ``apb_pslverr`` high, ``apb_prdata`` 0 and no effect. Each read of a core
+register returns its value in one core cycle between the start and the end of
+the transfer.
+
+======= ============ ==== ==============================================================
+offset  name         type contents
+======= ============ ==== ==============================================================
+0x000   ID           RO   ``32'h4453_0100 | N``; served in the APB domain alone
+0x004   CONFIG       RW   ``[4:0]`` L, the log2 of the bucket width; reset value 4
+0x008   STATUS       RO   ``[0]`` initialized, ``[1]`` width writable, ``[2]`` idle,
+                          ``[3]`` pool hold (ingress held for the reserve), ``[4]`` base advancing
+0x00C   BASE         RO   ``[30:0]`` base bucket B
+0x010   FREE         RO   ``[10:0]`` free chunks
+0x020   ACCEPTED     RO   updates taken at the ingress ports
+0x024   DROPPED      RO   updates no better than the stored distance
+0x028   FILED        RO   entries filed into buckets
+0x02C   MERGED       RO   improvements that filed no entry
+0x030   ISSUED       RO   vertices taken at the egress ports
+0x034   STALE        RO   entries dropped at the stale check
+0x038   CANCELLED    RO   checked entries cancelled by a later write
+0x03C   CLAMPED      RO   improvements placed in the last bucket from beyond the window
+0x040   BUCKETS      RO   pulses on the bucket-empty sideband
+======= ============ ==== ==============================================================
+
+Counters are 32 bits, wrap, and are cleared by the core reset only. When the
+slice is idle, ``ACCEPTED = DROPPED + FILED + MERGED`` and
+``FILED = ISSUED + STALE + CANCELLED``.
+
+Idle means that every bucket is empty, no update or entry is in flight and
+every egress port is empty. Bits of a register not listed read 0 and are
+ignored on write.
+
+A write of CONFIG is accepted only while the width is writable: after the
+initialization that follows the core reset and before the first update is
+taken at any ingress port. Then the value must lie from 1 to 31. Any other
+write of CONFIG ends with ``apb_pslverr`` and leaves the width unchanged, until
+the next core reset. An update taken in the same core cycle as the write wins,
+and the write ends with an error.
+
+Resets
+------
+
+Both resets are asynchronous at the port and synchronized inside by two
+stages; every flop has a synchronous reset.
+
+================ ================================== =====================================
+reset            minimum low time                   clears
+================ ================================== =====================================
+``rst_n``        8 ``clk`` and 4 ``pclk`` cycles    core: vertex store, pool, buckets,
+                 (40 ns at the nominal clocks)      window, counters, CONFIG, egress
+``presetn``      4 ``pclk`` and 8 ``clk`` cycles    APB slave and its handshakes
+                 (40 ns at the nominal clocks)
+================ ================================== =====================================
+
+``rst_n`` alone. Every ingress ready and every egress valid falls within three
+``clk`` cycles of the falling edge of ``rst_n``. Updates in flight and
+entries not yet issued are lost, as is every stored distance. After the
+reset the core initializes (every vertex to infinity, not pending, all chunks
+free, base 0, CONFIG 4) and then raises the ingress readies. An APB transfer
+that starts while the core is in reset or initializing, or that is in progress
+when the core reset falls, ends with ``apb_pslverr`` high and ``apb_prdata`` 0
+and changes nothing, except that a transfer already answered by the core may
+still end without error; ID is always served.
+
+``presetn`` alone. The APB slave returns to idle and ``apb_pready`` is low
+while it is in reset. The core keeps its configuration, counters and traffic.
+A CONFIG write in progress when ``presetn`` falls may or may not take effect;
+a later read of CONFIG shows which. A transfer that starts in the first cycle
+after ``presetn`` rises is held by wait states until the slave is ready, then
+served normally.
+
+Both together clear everything, as after power-up.
+
+Meeting requests
+----------------
+
+======================================================= ==========================================================
+case                                                    outcome
+======================================================= ==========================================================
+two updates of one vertex in one cycle, on two ports    both are compared in turn, in a free order; the stored
+                                                        distance becomes their minimum; the vertex is filed for
+                                                        the improving ones by the rules above
+two updates of one vertex in consecutive cycles         the second is compared with the first one's result; the
+                                                        same outcome as if they were far apart
+two survivors for one bucket in one cycle               both are appended to that bucket, in a free order
+a filter write and a stale-check read of one record     a read after the write sees the new record; an entry read
+                                                        before it and not yet offered is cancelled and the write
+                                                        files it again; an offered entry keeps its distance
+an update for the base bucket while it is being         the entry joins the base bucket and is issued before the
+drained                                                 base advances
+an update for a bucket between the base and the         the base advance waits for it, and the base moves to the
+next occupied one, decided as the base advances         lowest occupied bucket once every such update has landed
+a full pool                                             every ingress ready falls; entries already accepted land
+                                                        and drain; nothing is lost
+a CONFIG write while the core uses the width            ends with ``apb_pslverr``; the width is unchanged
+a CONFIG write and the first update in one core cycle   the update is taken; the write ends with ``apb_pslverr``
+an APB read and a counter change in one core cycle      the read returns either value
+======================================================= ==========================================================
+
+Scan
+----
+
+In shift mode ``scan_en`` is 1, both clocks are driven by the tester at
+100 MHz, every clock gate is open and the SRAM chip enables are held off. The
+eight chains run from ``scan_in[i]`` to ``scan_out[i]``. In functional mode
+``scan_en`` must be 0 and ``scan_in`` is ignored.

@@ -1,0 +1,353 @@
+Delta-stepping update scheduler slice
+=====================================
+
+``delta_scheduler`` is one of the 64 shard slices of the accelerator's
+delta-stepping update scheduler. It owns 2,048 vertices. Updates
+``(vertex, distance)`` arrive from the edge-relaxation engines on four ingress
+ports. An update that improves the stored distance of its vertex is kept and
+filed in a bucket chosen by distance. The slice drains the lowest non-empty
+bucket of a cyclic window of ``BUCKET_COUNT`` buckets and issues each live
+vertex with its current distance on four egress ports to the vertex-fetch
+engines. The ports and registers are specified in the interface page.
+
+The slice is implemented flat, as one level with twelve SRAM macros, on ASAP7
+with a seven-metal stack, at 850 MHz (1.176 ns) at SS, 0.63 V, 100 C.
+
+Data flow
+---------
+
+================== ================================================================ ==================
+unit               function                                                         latency
+================== ================================================================ ==================
+ingress_crossbar   a skid buffer on each port, routing by ``vertex[2:0]`` to eight   1 cycle to the
+                   bank queues of eight entries, each with a round-robin 4:1 arbiter bank queue
+vertex_filter (x8) reads the record at row ``vertex[10:3]``, compares with           read, compare,
+                   forwarding from its own write, writes the improved record, sends  write
+                   survivors on; serves the stale-check reads of the drain
+enqueue_unit       merges the eight survivor streams onto two lanes and appends     2 cycles
+                   each survivor to its bucket's partial chunk
+partial_chunk_array per-bucket partial chunks in flops, two write ports
+chunk_manager      heads, tails, occupancy and the free list; the four pool macros
+drain_unit         bucket select, base advance, chunk walk with one chunk of
+                   prefetch, stale-check requests, egress merge, sideband
+egress_port (x4)   a FIFO of eight entries per port with cancellation
+apb_registers      APB3 slave in the ``pclk`` domain, configuration and snapshot
+                   handshakes with the core
+================== ================================================================ ==================
+
+An update taken at an ingress port spends a cycle in the port register and
+reaches its bank queue. The filter reads its record in the next cycle the
+port is free, compares in the cycle after, and writes the improved record in
+the third. With the bank free, the record is written in the fifth cycle after
+the ingress handshake.
+
+Each vertex bank is one single-port 256x64 macro, shared by the filter's reads
+and writes, the stale-check reads and the initialization. A write takes the
+port for a cycle, so a filter passes one update a cycle when none survive and
+one every two cycles when all survive. Nothing after a macro read stalls,
+because the read data is valid only in the cycle after the read. A filter
+starts a read only when its survivor buffer has room for every read in
+flight, and the drain starts a stale-check read only when its result has a
+place. Back-pressure holds the bank queues instead.
+
+Filter loop
+~~~~~~~~~~~
+
+A read in one cycle must see the write of the cycle before to the same vertex.
+The macro's read data, a 32-bit compare and the bypass select therefore share
+one period. The filter compares the update with the macro data and with its
+own write register in parallel and selects by a vertex match registered in the
+read cycle. The budget at SS:
+
+============================================== =========
+item                                           ps
+============================================== =========
+macro clock to output, 218 ps with 10% derate  240
+32-bit unsigned compare and select             260
+record and survivor assembly                   120
+wire to and from the macro pins                100
+setup and clock uncertainty                    75
+margin                                         381
+period                                         1,176
+============================================== =========
+
+Record and filing rule
+~~~~~~~~~~~~~~~~~~~~~~
+
+A record is one 64-bit word: distance (bits 31:0), pending bucket (62:32) and
+pending flag (63). An update improves when its distance is below the stored
+one. The improved record stores the new distance, the bucket ``b`` in which the
+update is placed and the pending flag. A new entry is filed unless the record
+was already pending in ``b`` and ``b`` is not the base. The drain never writes
+a record, so a pending flag stays set after its vertex is issued. That is
+harmless: a later improvement lies in the base or above it, never in an older
+bucket.
+
+Window and base advance
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The drain base ``B`` and the placement base ``F`` are absolute bucket numbers
+with ``B <= F``. A survivor is placed in ``min(max(distance >> L, F), B + N - 1)``
+and carries its slot, the bucket number modulo N. Because every placed bucket
+lies in ``[B, B + N - 1]`` and ``B`` only grows, no two live buckets share a
+slot. The top of the window is computed in 32 bits, so it cannot overflow.
+
+The occupied flags change only when an entry lands in the partial chunk array,
+so survivors in flight are not in them, and the base advances in two steps:
+
+#. The base bucket is finished when its chunk list and partial chunk are empty
+   and no entry of it is between the stale-check read and the egress
+   handshake. The drain selects the lowest occupied bucket above the base,
+   ``S1``. If there is none, the sideband reports the base once no survivor
+   of either epoch is in flight, and the base stays. Otherwise ``F`` moves to ``S1`` and the one-bit placement epoch
+   toggles. Survivors carry the epoch in which they were decided.
+#. The drain waits until no survivor of the old epoch is in flight.
+#. It selects again, from the base itself: ``S2``. If the base bucket was
+   filled by a late survivor, ``S2`` is the base, ``F`` returns to it and the
+   drain goes on. Otherwise ``B`` and ``F`` both move to ``S2`` and the
+   sideband reports the old base, unless it was reported already.
+
+With ``F`` equal to the base, any survivor in flight may be for the base, so
+a report without a next bucket waits for both epochs to be empty. A survivor
+that lands after the report fills the base again, and it is reported again
+when it is finished.
+
+Setting ``F`` to ``S2`` matters when a late survivor lands between the base
+and ``S1``. If ``F`` stayed at ``S1`` while ``B`` moved to the lower ``S2``,
+an update placed at ``S1 + N - 1`` or near it would share the slot of the
+bucket being drained, and its entry would be dropped as stale.
+
+Pool
+~~~~
+
+The chunk pool holds 1,024 chunks of six vertex IDs, a 3-bit count and a
+10-bit link, in four 256x128 macros. Chunk ``c`` lies in macro ``c[1:0]`` at row
+``c[9:2]``, so consecutive chunks spread over the macros. Free chunks are
+linked through the link field. Each bucket keeps a pre-allocated tail chunk, so
+appending a full partial chunk is a single write with its link already known,
+and a new tail is popped from the free list. The drain walks the base bucket's
+list from the head, one chunk of prefetch ahead, and frees each chunk after it
+has read it. When the list is empty but the partial chunk is not, the partial
+chunk is written into the bucket's tail chunk, which never waits for a free
+chunk, and walked.
+
+When the free chunks fall to the reserve of ``N + 32``, every ingress ready
+falls. The enqueue unit itself never stalls for chunks. The buffers from the
+ports to the lanes hold about 100 updates, and a survivor can complete at most
+one chunk, so the reserve covers every update already taken. Every survivor
+in flight therefore lands, the base bucket can finish, and the drain's reads
+and frees never wait on the filters. A full pool always drains.
+
+Drain and egress
+~~~~~~~~~~~~~~~~
+
+The drain reads one chunk every two cycles at most and sends its entries to
+the stale-check ports of their banks. An entry is live when its record is
+pending in the base bucket, and then takes the record's distance. Port P takes
+the live entries of banks 2P and 2P+1 into a FIFO of eight entries.
+
+Every bank write is sent to the drain stages and the egress FIFOs in the cycle
+it is made. An entry of the written vertex that has passed its stale check
+and is not yet offered is cancelled in whichever stage it is, because the
+write always files the vertex again in the base bucket. The entry at the head
+of a FIFO is offered from a register whose next state already includes the
+cancellation of that cycle. An offer is held unchanged until its handshake, so
+an issued vertex carries the distance stored in the first cycle of its offer.
+
+Configuration
+~~~~~~~~~~~~~
+
+Configuration lives in the core domain only. The APB slave hands a CONFIG write
+to the core by a four-phase request and acknowledge, and the core answers with
+the error flag. A read of any core register asks for a snapshot by the same
+handshake, and the core answers with the value, which is held stable until the
+request falls. Both directions pass two-stage synchronizers. The width is
+accepted only after initialization and before the first update, because
+records keep absolute bucket numbers of the old width and a change would break
+the filing rule.
+
+Clocks, resets and modes
+------------------------
+
+============= ======= ================ ====================================
+clock         port    period           relation
+============= ======= ================ ====================================
+core          clk     1.176 ns         
+APB           pclk    10 ns            asynchronous to ``clk``
+scan shift    both    10 ns each       one tester clock drives both
+============= ======= ================ ====================================
+
+``rst_n`` and ``presetn`` are asynchronous at the port and pass a two-stage
+reset synchronizer in their own domain. The flops use the synchronized reset
+synchronously, because ASAP7's scan flop has no asynchronous reset. The
+minimum low time of each is 40 ns at the nominal clocks: eight cycles of its
+own clock cover the synchronizer and the pipeline, and four ``pclk`` cycles
+cover the crossing handshakes, whose far side must see the reset before the
+near side leaves it. The interface page gives what each reset alone does.
+
+The sign-off modes are ``func`` and ``shift``. In ``shift`` ``scan_en`` is 1,
+both clocks run at 10 ns, every clock gate is forced open by its test enable
+and the macro chip enables are held off.
+
+Clock gating
+~~~~~~~~~~~~
+
+Clock gates are instances of the ``clock_gate`` wrapper around the kit's ICG
+cell, with the test enable on ``scan_en``. They gate the partial chunk array
+by bucket, the bank queues and the egress FIFOs, whose flops hold their value
+in most cycles.
+
+Port budgets
+------------
+
+================================================= ======== ======== =====
+ports                                             input    output   clock
+================================================= ======== ======== =====
+ingress valid and data, egress ready              470 ps            clk
+egress valid and data, ingress ready                       530 ps   clk
+bucket-empty sideband                                      590 ps   clk
+APB                                               5 ns     5 ns     pclk
+scan ports in ``func``                            470 ps   530 ps   clk
+every port in ``shift``                           4 ns     4 ns     own
+================================================= ======== ======== =====
+
+Budgets count from the mean clock arrival at the registers. Ports are driven
+by ``BUFx2_ASAP7_75t_R`` and load 4 fF. Setup uncertainty is 35 ps and hold
+uncertainty 8 ps; on-chip variation is 5% early and late on cells and nets,
+and 10% on the macros, whose Liberty is typical only.
+
+Memories
+--------
+
+============ ================ ===== ============ ===========================================
+memory       macro            count size (um)    word
+============ ================ ===== ============ ===========================================
+vertex store fakeram_256x64   8     16.72 x 42.0 record; bank ``vertex[2:0]``, row ``vertex[10:3]``
+chunk pool   fakeram_256x128  4     16.72 x 84.0 six 11-bit IDs, count, link; 256 chunks each
+============ ================ ===== ============ ===========================================
+
+Each macro has one read-write port, with every pin on one long edge on M4. In
+a cycle with ``ce_in`` high, ``we_in`` high writes ``wd_in`` over the word at
+``addr_in``, and ``we_in`` low reads it: ``rd_out`` gives the word after the
+next rising edge and holds it until the next read. After a write ``rd_out``
+gives the old word. The design uses ``rd_out`` only in the cycle after a read.
+The kit's behavioural models OR a write into the old word and drive X after a
+cycle with ``ce_in`` low, so the project's own overwrite models stand for the
+macros in simulation and sign-off. Timing through the macros rests on their
+typical Liberty (218 ps clock to output, 50 ps setup) and is an estimate.
+
+Size
+----
+
+``BUCKET_COUNT`` sizes the block. The partial chunk array grows by about 350
+cells a bucket. The requirement's 52,000 cells are counted as placed, without
+taps and fill. The estimate at 32 buckets is about 39,000 cells at synthesis,
+and repair, hold buffers at the macro pins and the clock tree add the rest.
+``BUCKET_COUNT`` is set within 24 to 40 from the count after placement.
+
+Floorplan
+---------
+
+The data flows west to east in bands. The two macro columns of each pair face
+one channel, so every macro pin is within a few microns of the logic that uses
+it.
+
+=============== ========== ================================================
+band            width (um) contents
+=============== ========== ================================================
+ingress         28         port skid buffers, crossbar
+vertex column A 17         banks 0 to 3, pins facing east
+bank channel    38         the eight filters, bank queues, stale-check ports
+vertex column B 17         banks 4 to 7, pins facing west
+enqueue         34         lane merge, partial chunk array
+pool column C   17         pool macros 0 and 1, pins facing east
+pool channel    18         chunk manager, bucket select, drain walker
+pool column D   17         pool macros 2 and 3, pins facing west
+egress          29         egress FIFOs, east pins; the keep-out in its south end
+=============== ========== ================================================
+
+The outline is sized for 50% utilization (standard cells and macros over the
+core) at the synthesized netlist, with a width to height ratio from 1.0 to
+1.25. The macro columns need 168 um of height for four 42 um or two 84 um
+macros, so the core is at least about 180 um high, and the bands give about
+215 um of width. Ingress pins lie on the west edge, egress pins on the east
+edge above the keep-out, APB, clocks, resets and the sideband on the north
+edge with ``clk`` at its centre, and the scan ports on the south edge west of
+the keep-out.
+
+The chip's process monitor takes a 25 x 25 um keep-out at the south-east
+corner of the die: a placement blockage and routing obstructions on M1 to M5
+and V1 to V5. Buses that cross a macro column run over it on M6, because the
+macros block M1 to M4 and M5 and M7 run along the columns. About 700 wires
+cross vertex column B.
+
+Seven-metal stack
+~~~~~~~~~~~~~~~~~
+
+The product has no M8 or M9. A setup script derives the technology LEF from
+the installed kit by removal only: the layers M8, M9, V7, V8 and those above
+them, and every via and via rule that uses one. It records each removed item,
+so the kit's DRC and LVS decks still apply. Signals and the power grid both
+end at M7.
+
+Power grid
+----------
+
+VDD and VSS are one domain. M1 and M2 follow the rows, and vertical M5,
+horizontal M6 and vertical M7 straps form the grid. The macros join it from
+their M4 pins through M5. Supply enters at M7 feed points in an array over the
+block, at a first pitch of 20 um. Over the macro columns the M6 straps are
+sparse, leaving at least 85% of the M6 tracks to the crossing buses, and M7
+carries the supply there. Vias from M6 to M7 use a cut pitch that meets the V6
+spacing rule.
+
+The static drop limit is 3% of 0.63 V, 18.9 mV, per rail at the slow corner,
+counting 3 mW for each 256x64 macro and 5 mW for each 256x128 macro (44 mW in
+all) on top of the cells' power. Because the slice is placed 64 times and the
+chip's grid above M7 drops too, the slice keeps its own share within the 3%.
+
+Clock tree
+----------
+
+``clk`` enters at the north centre. The tree is built with clock wire
+parasitics for M5, and the macros' clock pins hang on the register tree, not
+on a separate macro tree. The vertex macros may be clocked early for the
+filter loop if placed timing shows the need. Clock gates are tree nodes.
+``pclk`` has a small tree in the APB region.
+
+Scan
+----
+
+Eight chains, stitched by placement, each within 5% of the average length.
+Flops are swapped to SDFH by a project script after the floorplan, because the
+tool's own scan replacement fails on ASAP7. The ``pclk`` flops sit together on
+one chain, with a lockup latch where the chain changes clock. No chain ends
+on a synchronizer's first stage. Macros are not scanned.
+
+Integration notes
+-----------------
+
+Issue order is exact while every update that reaches the slice lies within
+its window. An update from a vertex issued at distance ``d`` with edge weight
+``w`` lies in bucket ``(d + w) >> L``, at most ``w >> L`` plus one above the
+base, so the condition is ``w < 2**L * (N - 1)`` for every edge weight. The
+slice's base moves only as its own buckets drain. A controller must therefore
+keep the slices' bases together, for example by holding updates for a
+distance beyond a slice's window until that slice reports the buckets below,
+because a slice that has had no work keeps an old base and files such updates
+in its last bucket out of order. CLAMPED counts those placements.
+
+The sideband reports each finished base bucket. A controller that needs bucket
+``k`` finished in every slice waits for a pulse with an index of ``k`` or more
+from each, or reads BASE and STATUS.
+
+Verification
+------------
+
+The reference model and the testbench check, on the same stimuli, that no
+improvement is lost, that the stored distance is the least accepted one, that
+every issued vertex carries the distance stored in the cycle its offer began
+and comes from the lowest non-empty bucket, that stale entries are dropped,
+and that a full pool loses nothing. The pool protocol and the filter pipeline
+were model-checked in Murphi before their RTL was written; the results are
+below.

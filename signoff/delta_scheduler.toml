@@ -1,0 +1,29 @@
+include = "signoff/delta_scheduler.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/delta_scheduler/synth.v"
+odb = "build/delta_scheduler/final.odb"
+gds = "build/delta_scheduler/final.gds"
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched after synthesis"
