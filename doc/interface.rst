@@ -78,8 +78,9 @@ An update is taken on a rising ``clk`` edge at which ``ingressP_valid`` and
 transfer. Bits 15:11 of the vertex field are ignored.
 
 ``ingressP_ready`` is low while the core is in reset, during the
-initialization that follows it, while the free chunks number N + 32 or fewer,
-and while the port's own buffer is full. Ready is low for at most 320 cycles
+initialization that follows it, while the free chunks, less those that
+chunks already completed will take, number N + 32 or fewer, and while the
+port's own buffer is full. Ready is low for at most 320 cycles
 after the synchronized core reset ends when nothing else holds it.
 
 An accepted update ``(v, d)`` is compared with the stored record of ``v``:

@@ -114,8 +114,10 @@ when it is finished.
 
 Setting ``F`` to ``S2`` matters when a late survivor lands between the base
 and ``S1``. If ``F`` stayed at ``S1`` while ``B`` moved to the lower ``S2``,
-an update placed at ``S1 + N - 1`` or near it would share the slot of the
-bucket being drained, and its entry would be dropped as stale.
+updates of the new base would be placed above it, and an improvement filed
+again after a cancellation would leave the base, so issue order by distance
+would be lost. The top of the window is always taken from ``B``: taken from
+``F``, a survivor could be placed in the slot of the bucket being drained.
 
 Pool
 ~~~~
@@ -131,10 +133,21 @@ has read it. When the list is empty but the partial chunk is not, the partial
 chunk is written into the bucket's tail chunk, which never waits for a free
 chunk, and walked.
 
-When the free chunks fall to the reserve of ``N + 32``, every ingress ready
-falls. The enqueue unit itself never stalls for chunks. The buffers from the
-ports to the lanes hold about 100 updates, and a survivor can complete at most
-one chunk, so the reserve covers every update already taken. Every survivor
+The base is finished only when no append or flush of it is still on its way
+from the enqueue unit to the chunk manager, since the partial chunk is cleared
+as the append leaves. A flush is always answered, with an empty chunk if an
+append has emptied the partial chunk in the meantime, and the drain waits for
+the answer before it reads or finishes.
+
+When the free chunks, less the chunks that appends and flushes already handed
+to the chunk manager will take, fall to the reserve of ``N + 32``, every
+ingress ready falls. Counting the free chunks alone lets a burst of appends in
+the hand-off empty the free list. The enqueue unit itself never stalls for chunks. The reserve must be at least
+``ceil((U + N * 5) / 6)`` chunks, where ``U`` is the number of updates that can
+be taken and not yet landed: each bucket's partial chunk can absorb five, and
+every further six complete a chunk. The buffers from the ports to the lanes
+hold about 100 updates, so the bound is about ``0.83 N + 17``, below ``N + 32``
+over the whole range of N. Every survivor
 in flight therefore lands, the base bucket can finish, and the drain's reads
 and frees never wait on the filters. A full pool always drains.
 
@@ -348,6 +361,38 @@ The reference model and the testbench check, on the same stimuli, that no
 improvement is lost, that the stored distance is the least accepted one, that
 every issued vertex carries the distance stored in the cycle its offer began
 and comes from the lowest non-empty bucket, that stale entries are dropped,
-and that a full pool loses nothing. The pool protocol and the filter pipeline
-were model-checked in Murphi before their RTL was written; the results are
-below.
+and that a full pool loses nothing.
+
+Model checking
+~~~~~~~~~~~~~~
+
+The pool protocol and the filter pipeline were model-checked in Murphi
+(``make model``) before their RTL was written.
+
+============== ============================================ =========== ===========
+model          size                                         states      time (4 threads)
+============== ============================================ =========== ===========
+filter         one bank, 2 vertices, N = 3, width 2,        1,227,333   about 2 min
+               distances 0 to 7, 4 updates, FIFO of 2
+pool           2 buckets, 6 chunks of 2, reserve 2,         513,212     about 31 s
+               channels 2 deep, unbounded traffic
+============== ============================================ =========== ===========
+
+Both check ownership, data, order and that a quiet state can be reached from
+every state. Three defects of the first rules were found and fixed here:
+
+* The base was reported with no next bucket while a survivor of the base was
+  still in flight. The report now waits for both epochs to be empty.
+* The base was finished while a full chunk of it was on its way to the chunk
+  manager. The finish now waits for the hand-off.
+* The free list ran empty because ingress ready looked at the free count
+  alone. Ready now subtracts the chunks that the hand-off will take.
+
+The models leave out the following, which the bench covers: more than one
+bank and the two-lane merge (the filter model lands survivors in order), the
+chunk walk and prefetch (in the filter model), the window (in the pool model,
+which drains any occupied bucket), reset and initialization, the width, and
+the four pool macros with their timing. The pool model sees occupancy and
+ready without delay, so the one-cycle-late ready of the RTL is covered by
+counting that cycle's updates in ``U``. Egress FIFOs are two entries deep in
+the filter model, and the credit rule is the same at any depth.

@@ -1,5 +1,3 @@
--- one vertex bank, its filter and the drain's stale-check port, cycle by cycle
-
 const
   VERTICES: 2;
   SLOTS: 3;
@@ -258,8 +256,9 @@ begin
   budget := UPDATES;
 end;
 
--- one clock cycle; the update offered, egress ready, the survivor landing and
--- the entry the drain takes from its bucket are chosen by the environment
+-- one clock cycle
+-- the environment chooses the update offered, egress ready, whether a
+-- survivor lands and which entry of the base the drain reads
 ruleset update: vertex_choice_t do
 ruleset distance: 0..MAX_DISTANCE do
 ruleset ready: boolean do
@@ -285,7 +284,6 @@ var
   bucket: bucket_t;
   landed: survivor_t;
   cancelled: boolean;
-  taken: queue_count_t;
   kept: queue_count_t;
   target: bucket_t;
   found: boolean;

@@ -1,0 +1,36 @@
+SHELL := /bin/bash
+export TMPDIR := /tmp
+
+SIGNOFF_CONFIG := signoff/delta_scheduler.toml
+BUILD := build/delta_scheduler
+
+include flow/flow.mk
+
+.PHONY: ci bench mutants early model reset-check signoff
+
+# landing checks
+ci: bench reset-check place check-floorplan check-floorplan-bad early
+
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants
+
+early: $(BUILD)/3_place.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/3_place.odb
+
+MODELS := filter_pipeline pool_protocol
+
+# outside CI: each model must finish within five minutes
+model:
+	mkdir -p build/murphi
+	for model in $(MODELS); do \
+	  rumur --threads 4 --deadlock-detection stuck murphi/$$model.m -o build/murphi/$$model.c && \
+	  cc -O2 -mcx16 -o build/murphi/$$model build/murphi/$$model.c -lpthread && \
+	  timeout 300 build/murphi/$$model > build/murphi/$$model.log || { tail -40 build/murphi/$$model.log; exit 1; }; \
+	  grep -E 'No error found|states, .* rules fired' build/murphi/$$model.log; \
+	done
+
+reset-check:
+	tests/reset_xcheck/run.sh
+
+signoff: route
+	signoff run $(SIGNOFF_CONFIG)
