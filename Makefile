@@ -14,8 +14,8 @@ ci: bench reset-check place check-floorplan check-floorplan-bad early
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants
 
-early: $(BUILD)/3_place.odb
-	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/3_place.odb
+early: $(BUILD)/place.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place.odb
 
 MODELS := filter_pipeline pool_protocol
 

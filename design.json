@@ -15,28 +15,67 @@
     "rtl/egress_port.v",
     "rtl/drain_unit.v",
     "rtl/apb_registers.v",
+    "rtl/core_registers.v",
     "rtl/delta_scheduler.v"
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.176, "target_ns": 1.176},
-    {"port": "pclk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk",
+      "period_ns": 1.176,
+      "target_ns": 1.176
+    },
+    {
+      "port": "pclk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "delta_scheduler_tb",
-    "files": ["tb/models/fakeram_256x64.v", "tb/models/fakeram_256x128.v", "tb/delta_scheduler_tb.sv"],
+    "files": [
+      "tb/models/fakeram_256x64.v",
+      "tb/models/fakeram_256x128.v",
+      "tb/delta_scheduler_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=directed"]
+    "plusargs": [
+      "+test=directed"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model",
-  "macros": ["fakeram_256x64", "fakeram_256x128"],
+  "macros": [
+    "fakeram_256x64",
+    "fakeram_256x128"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_issued_per_cycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_issued_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

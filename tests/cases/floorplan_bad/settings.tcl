@@ -1,0 +1,1 @@
+set max_layer M8
