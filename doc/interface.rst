@@ -222,8 +222,12 @@ case                                                    outcome
 two updates of one vertex in one cycle, on two ports    both are compared in turn, in a free order; the stored
                                                         distance becomes their minimum; the vertex is filed for
                                                         the improving ones by the rules above
-two updates of one vertex in consecutive cycles         the second is compared with the first one's result; the
-                                                        same outcome as if they were far apart
+two updates of one vertex on two ports, in any cycles   compared in a free order, since a port's buffer can hold
+                                                        its update behind one for a busy bank; the stored
+                                                        distance becomes their minimum in every order, and
+                                                        DROPPED, FILED and MERGED follow the order of comparison
+two updates of one vertex on one port, in consecutive   compared in the order taken; the second is compared with
+cycles                                                  the first one's result, as if they were far apart
 two survivors for one bucket in one cycle               both are appended to that bucket, in a free order
 a filter write and a stale-check read of one record     a read after the write sees the new record; an entry read
                                                         before it and not yet offered is cancelled and the write

@@ -1,0 +1,143 @@
+module partial_chunk_array #(
+  parameter BUCKET_COUNT = 32
+) (
+  input  wire                    clk,
+  input  wire                    reset,
+  input  wire                    scan_en,
+
+  input  wire [1:0]              lane_valid,
+  input  wire [21:0]             lane_vertex,
+  input  wire [11:0]             lane_slot,
+  input  wire                    flush_now,
+  input  wire [5:0]              base_slot,
+
+  output wire [BUCKET_COUNT-1:0] partial_occupied,
+
+  // hand-off, lane 0 side (append or flush) and lane 1 side (append)
+  output wire                    handoff0_valid,
+  output wire                    handoff0_flush,
+  output wire [5:0]              handoff0_slot,
+  output wire [2:0]              handoff0_count,
+  output wire [65:0]             handoff0_entries,
+  output wire                    handoff1_valid,
+  output wire [5:0]              handoff1_slot,
+  output wire [65:0]             handoff1_entries
+);
+
+  // a slot stores at most five entries: the sixth completes the chunk and
+  // goes straight into the hand-off
+  localparam STORED = 5;
+
+  wire [10:0] vertex0 = lane_vertex[10:0];
+  wire [10:0] vertex1 = lane_vertex[21:11];
+  wire [5:0]  slot0 = lane_slot[5:0];
+  wire [5:0]  slot1 = lane_slot[11:6];
+  wire        same_slot = lane_valid[0] && lane_valid[1] && slot0 == slot1;
+
+  wire [BUCKET_COUNT-1:0]        hit0;
+  wire [BUCKET_COUNT-1:0]        hit1;
+  wire [BUCKET_COUNT-1:0]        flush_hit;
+  wire [BUCKET_COUNT*3-1:0]      counts;
+  wire [BUCKET_COUNT*STORED*11-1:0] entries;
+
+  genvar s;
+
+  generate
+    for (s = 0; s < BUCKET_COUNT; s = s + 1) begin : slot
+      wire                  gated_clk;
+      reg  [2:0]            count;
+      reg  [STORED*11-1:0]  stored;
+
+      assign hit0[s] = lane_valid[0] && slot0 == s;
+      assign hit1[s] = lane_valid[1] && slot1 == s;
+      assign flush_hit[s] = flush_now && base_slot == s;
+
+      clock_gate u_gate (
+        .clk         (clk),
+        .enable      (hit0[s] | hit1[s] | flush_hit[s] | reset),
+        .test_enable (scan_en),
+        .gated_clk   (gated_clk)
+      );
+
+      // positions of the two lanes
+      wire [5:0] at_count = 6'd1 << count;
+      wire [5:0] position1 = hit0[s] ? {at_count[4:0], at_count[5]} : at_count;
+      wire [STORED-1:0] write0 = hit0[s] ? at_count[STORED-1:0] : {STORED{1'b0}};
+      wire [STORED-1:0] write1 = hit1[s] ? position1[STORED-1:0] : {STORED{1'b0}};
+
+      reg [2:0] count_next;
+
+      always @(*) begin
+        if (flush_hit[s])
+          count_next = 3'd0;
+        else if (hit0[s] && hit1[s])
+          count_next = count == 3'd4 ? 3'd0 : count == 3'd5 ? 3'd1 : count + 3'd2;
+        else
+          count_next = count == 3'd5 ? 3'd0 : count + 3'd1;
+      end
+
+      always @(posedge gated_clk) begin
+        if (reset)
+          count <= 3'd0;
+        else
+          count <= count_next;
+      end
+
+      integer p;
+
+      always @(posedge gated_clk) begin
+        for (p = 0; p < STORED; p = p + 1) begin
+          if (write0[p])
+            stored[p*11 +: 11] <= vertex0;
+          else if (write1[p])
+            stored[p*11 +: 11] <= vertex1;
+        end
+      end
+
+      assign counts[s*3 +: 3] = count;
+      assign entries[s*STORED*11 +: STORED*11] = stored;
+      assign partial_occupied[s] = count != 3'd0;
+    end
+  endgenerate
+
+  // read ports: lane 0's slot, or the base during a flush, and lane 1's slot
+  wire [BUCKET_COUNT-1:0] select0 = flush_now ? flush_hit : hit0;
+  wire [BUCKET_COUNT-1:0] select1 = hit1;
+
+  reg [2:0]          count0;
+  reg [2:0]          count1;
+  reg [STORED*11-1:0] read0;
+  reg [STORED*11-1:0] read1;
+  integer i;
+
+  always @(*) begin
+    count0 = 3'd0;
+    count1 = 3'd0;
+    read0 = {STORED*11{1'b0}};
+    read1 = {STORED*11{1'b0}};
+    for (i = 0; i < BUCKET_COUNT; i = i + 1) begin
+      count0 = count0 | ({3{select0[i]}} & counts[i*3 +: 3]);
+      count1 = count1 | ({3{select1[i]}} & counts[i*3 +: 3]);
+      read0 = read0 | ({STORED*11{select0[i]}} & entries[i*STORED*11 +: STORED*11]);
+      read1 = read1 | ({STORED*11{select1[i]}} & entries[i*STORED*11 +: STORED*11]);
+    end
+  end
+
+  // lane 0 completes its slot's chunk alone from five, or with lane 1 from four
+  wire full0 = count0 == 3'd5;
+  wire complete0 = lane_valid[0] && (full0 || (same_slot && count0 == 3'd4));
+  wire complete1 = lane_valid[1] && !same_slot && count1 == 3'd5;
+
+  assign handoff0_valid = complete0 | flush_now;
+  assign handoff0_flush = flush_now;
+  assign handoff0_slot = flush_now ? base_slot : slot0;
+  assign handoff0_count = flush_now ? count0 : 3'd6;
+  assign handoff0_entries = {full0 ? vertex0 : vertex1,
+                             (full0 || flush_now) ? read0[54:44] : vertex0,
+                             read0[43:0]};
+
+  assign handoff1_valid = complete1;
+  assign handoff1_slot = slot1;
+  assign handoff1_entries = {vertex1, read1};
+
+endmodule

@@ -1,0 +1,308 @@
+module vertex_filter #(
+  parameter BANK         = 0,
+  parameter BUCKET_COUNT = 32
+) (
+  input  wire        clk,
+  input  wire        reset,
+  input  wire        scan_en,
+
+  input  wire [4:0]  log2_width,
+  input  wire [30:0] base_bucket,
+  input  wire [30:0] place_bucket,
+  input  wire [5:0]  base_slot,
+  input  wire        place_epoch,
+
+  output reg         init_done,
+
+  input  wire        update_valid,
+  output wire        update_ready,
+  input  wire [7:0]  update_row,
+  input  wire [31:0] update_distance,
+
+  output wire        survivor_valid,
+  input  wire        survivor_ready,
+  output wire [10:0] survivor_vertex,
+  output wire [5:0]  survivor_slot,
+  output wire        survivor_epoch,
+  output wire [1:0]  survivor_epoch_held,
+
+  input  wire        check_valid,
+  output wire        check_ready,
+  input  wire [7:0]  check_row,
+
+  output reg         check_result_valid,
+  output reg  [7:0]  check_result_row,
+  output reg         check_result_live,
+  output reg  [31:0] check_result_distance,
+
+  output reg         write_valid,
+  output reg  [7:0]  write_row,
+
+  output reg         dropped,
+  output reg         merged,
+  output reg         clamped
+);
+
+  localparam DEPTH      = 4;
+  localparam ENTRY_BITS = 15;
+
+  localparam [63:0] INIT_RECORD = {1'b0, 31'd0, 32'hFFFFFFFF};
+  localparam [2:0]  BANK_ID     = BANK;
+  localparam [31:0] TOP_OFFSET  = BUCKET_COUNT - 1;
+  localparam [6:0]  SLOT_COUNT  = BUCKET_COUNT;
+
+  reg  [7:0]  init_row;
+
+  reg         compare_valid;
+  reg  [7:0]  compare_row;
+  reg  [31:0] compare_distance;
+  reg  [30:0] compare_bucket;
+  reg         compare_match;
+
+  reg  [63:0] write_record;
+  reg         write_file;
+  reg  [5:0]  write_slot;
+  reg         write_epoch;
+
+  reg         check_stage_valid;
+  reg  [7:0]  check_stage_row;
+
+  reg  [DEPTH-1:0]            buffer_valid;
+  reg  [DEPTH*ENTRY_BITS-1:0] buffer_words;
+
+  wire [63:0] read_data;
+
+  // port schedule: initialization, filter write, update read, stale-check read
+  wire port_free = init_done & ~write_valid;
+
+  // room for every survivor that a read in flight may file; a read starts
+  // only while the write register is empty, and the buffer fills from entry 0
+  wire room = ~buffer_valid[DEPTH-1] & ~(buffer_valid[DEPTH-2] & compare_valid);
+
+  // a stale check of the row in the compare stage waits a cycle, so that no
+  // write of that row falls between its read and its registered result
+  wire check_hazard = compare_valid & (compare_row == check_row);
+
+  // a stale check that lost the port to an update takes the next free cycle,
+  // so a bank whose queue never empties still serves the drain
+  reg check_priority;
+
+  assign update_ready = port_free & room & ~check_priority;
+  assign check_ready  = port_free & ~check_hazard & (check_priority | ~(update_valid & room));
+
+  wire update_read = update_valid & update_ready;
+  wire check_read  = check_valid & check_ready;
+
+  wire        store_enable  = ~init_done | write_valid | update_read | check_read;
+  wire        store_write   = ~init_done | write_valid;
+  wire [7:0]  store_address = ~init_done  ? init_row :
+                              write_valid ? write_row :
+                              update_read ? update_row :
+                                            check_row;
+  wire [63:0] store_data    = init_done ? write_record : INIT_RECORD;
+
+  vertex_store_ram u_store (
+    .clk          (clk),
+    .scan_en      (scan_en),
+    .enable       (store_enable),
+    .write_enable (store_write),
+    .address      (store_address),
+    .write_data   (store_data),
+    .read_data    (read_data)
+  );
+
+  always @(posedge clk) begin
+    if (reset)
+      check_priority <= 1'b0;
+    else
+      check_priority <= check_valid & ~check_ready;
+  end
+
+  // initialization
+  always @(posedge clk) begin
+    if (reset) begin
+      init_done <= 1'b0;
+      init_row  <= 8'd0;
+    end else if (!init_done) begin
+      init_row <= init_row + 8'd1;
+      if (init_row == 8'd255)
+        init_done <= 1'b1;
+    end
+  end
+
+  // read stage
+  always @(posedge clk) begin
+    if (reset)
+      compare_valid <= 1'b0;
+    else
+      compare_valid <= update_read;
+  end
+
+  wire [31:0] update_bucket = update_distance >> log2_width;
+
+  // the match with the update now in the compare stage selects the bypass
+  // from the write register in the next cycle; the width changes only
+  // before the first update, so the shift is done here, off the compare
+  always @(posedge clk) begin
+    compare_row      <= update_row;
+    compare_distance <= update_distance;
+    compare_bucket   <= update_bucket[30:0];
+    compare_match    <= compare_valid & (compare_row == update_row);
+  end
+
+  // placement; the filing terms and the slot of each of the three candidate
+  // buckets are formed in parallel and selected by the clamp
+  wire [30:0] window_top = base_bucket + TOP_OFFSET[30:0];
+
+  // above the window when bucket - base - TOP_OFFSET - 1 is not negative;
+  // the three terms meet in a carry-save stage, leaving one carry chain
+  wire [32:0] bucket_term = {2'b00, compare_bucket};
+  wire [32:0] base_term   = ~{2'b00, base_bucket};
+  wire [32:0] top_term    = 33'd0 - {1'b0, TOP_OFFSET};
+  wire [32:0] save_sum    = bucket_term ^ base_term ^ top_term;
+  wire [32:0] save_carry  = {(bucket_term[31:0] & base_term[31:0]) | (bucket_term[31:0] & top_term[31:0])
+                             | (base_term[31:0] & top_term[31:0]), 1'b0};
+  wire [32:0] excess      = save_sum + save_carry;
+
+  wire        above  = ~excess[32];
+  wire        below  = compare_bucket < place_bucket;
+  wire [30:0] bucket = above ? window_top :
+                       below ? place_bucket :
+                               compare_bucket;
+
+  function [5:0] slot_of;
+    input [5:0] base;
+    input [5:0] offset;
+    reg   [6:0] sum;
+    begin
+      sum = {1'b0, base} + {1'b0, offset};
+      slot_of = sum >= SLOT_COUNT ? sum[5:0] - SLOT_COUNT[5:0] : sum[5:0];
+    end
+  endfunction
+
+  wire [5:0] bucket_offset = compare_bucket[5:0] - base_bucket[5:0];
+  wire [5:0] place_offset  = place_bucket[5:0] - base_bucket[5:0];
+  wire [5:0] slot = above ? slot_of(base_slot, TOP_OFFSET[5:0]) :
+                    below ? slot_of(base_slot, place_offset) :
+                            slot_of(base_slot, bucket_offset);
+
+  // a bucket is compared with the top of the window without a carry chain:
+  // base + offset == bucket when the carries that the sum implies are the
+  // carries it generates
+  function is_top;
+    input [30:0] base;
+    input [30:0] value;
+    reg   [30:0] carry;
+    reg   [30:0] generated;
+    begin
+      carry     = base ^ TOP_OFFSET[30:0] ^ value;
+      generated = (base & TOP_OFFSET[30:0]) | (carry & (base ^ TOP_OFFSET[30:0]));
+      is_top    = ~carry[0] & (carry[30:1] == generated[29:0]);
+    end
+  endfunction
+
+  // compare against the macro and the write register in parallel, then select
+  wire forward = compare_match & write_valid;
+
+  wire [30:0] stored_bucket    = read_data[62:32];
+  wire [30:0] forwarded_bucket = write_record[62:32];
+
+  wire less_stored    = compare_distance < read_data[31:0];
+  wire less_forwarded = compare_distance < write_record[31:0];
+
+  wire same_stored = read_data[63] & (above ? is_top(base_bucket, stored_bucket) :
+                                      below ? stored_bucket == place_bucket :
+                                              stored_bucket == compare_bucket);
+  wire same_forwarded = above ? is_top(base_bucket, forwarded_bucket) :
+                        below ? forwarded_bucket == place_bucket :
+                                forwarded_bucket == compare_bucket;
+
+  // the top of the window is never the base
+  wire at_base = ~above & (below ? place_bucket == base_bucket : compare_bucket == base_bucket);
+
+  wire improve = forward ? less_forwarded : less_stored;
+  wire same    = forward ? same_forwarded : same_stored;
+  wire file    = ~same | at_base;
+
+  // write stage
+  always @(posedge clk) begin
+    if (reset) begin
+      write_valid <= 1'b0;
+      dropped     <= 1'b0;
+      merged      <= 1'b0;
+      clamped     <= 1'b0;
+    end else begin
+      write_valid <= compare_valid & improve;
+      dropped     <= compare_valid & ~improve;
+      merged      <= compare_valid & improve & ~file;
+      clamped     <= compare_valid & improve & above;
+    end
+  end
+
+  always @(posedge clk) begin
+    write_row    <= compare_row;
+    write_record <= {1'b1, bucket, compare_distance};
+    write_file   <= file;
+    write_slot   <= slot;
+    write_epoch  <= place_epoch;
+  end
+
+  // survivor buffer, head at entry 0
+  wire push = write_valid & write_file;
+  wire pop  = buffer_valid[0] & survivor_ready;
+
+  wire [ENTRY_BITS-1:0]       incoming = {write_epoch, write_slot, write_row};
+  wire [DEPTH-1:0]            kept_valid = pop ? {1'b0, buffer_valid[DEPTH-1:1]} : buffer_valid;
+  wire [DEPTH*ENTRY_BITS-1:0] kept_words = pop ? {buffer_words[DEPTH*ENTRY_BITS-1 -: ENTRY_BITS],
+                                                  buffer_words[DEPTH*ENTRY_BITS-1:ENTRY_BITS]}
+                                               : buffer_words;
+  wire [DEPTH-1:0]            free_entry = ~kept_valid & {kept_valid[DEPTH-2:0], 1'b1};
+  wire [DEPTH-1:0]            buffer_epoch;
+
+  always @(posedge clk) begin
+    if (reset)
+      buffer_valid <= {DEPTH{1'b0}};
+    else
+      buffer_valid <= kept_valid | (free_entry & {DEPTH{push}});
+  end
+
+  genvar entry;
+
+  generate
+    for (entry = 0; entry < DEPTH; entry = entry + 1) begin : g_entry
+      wire load = push & free_entry[entry];
+
+      always @(posedge clk)
+        buffer_words[ENTRY_BITS*entry +: ENTRY_BITS] <= load ? incoming : kept_words[ENTRY_BITS*entry +: ENTRY_BITS];
+
+      assign buffer_epoch[entry] = buffer_words[ENTRY_BITS*entry + ENTRY_BITS - 1];
+    end
+  endgenerate
+
+  assign survivor_valid  = buffer_valid[0];
+  assign survivor_vertex = {buffer_words[7:0], BANK_ID};
+  assign survivor_slot   = buffer_words[13:8];
+  assign survivor_epoch  = buffer_words[14];
+
+  assign survivor_epoch_held[0] = (push & ~write_epoch) | |(buffer_valid & ~buffer_epoch);
+  assign survivor_epoch_held[1] = (push & write_epoch) | |(buffer_valid & buffer_epoch);
+
+  // stale check
+  always @(posedge clk) begin
+    if (reset) begin
+      check_stage_valid  <= 1'b0;
+      check_result_valid <= 1'b0;
+    end else begin
+      check_stage_valid  <= check_read;
+      check_result_valid <= check_stage_valid;
+    end
+  end
+
+  always @(posedge clk) begin
+    check_stage_row       <= check_row;
+    check_result_row      <= check_stage_row;
+    check_result_live     <= read_data[63] & (read_data[62:32] == base_bucket);
+    check_result_distance <= read_data[31:0];
+  end
+
+endmodule
