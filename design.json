@@ -48,17 +48,31 @@
     "files": [
       "tb/models/fakeram_256x64.v",
       "tb/models/fakeram_256x128.v",
+      "model/scheduler_model.sv",
       "tb/delta_scheduler_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb"
+    ],
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=directed"
+      "+test=directed +group=filter",
+      "+test=directed +group=window",
+      "+test=directed +group=cancel",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=pool_full",
+      "+test=egress_hold",
+      "+test=config",
+      "+test=resets",
+      "+test=reset_sweep",
+      "+test=workload",
+      "+test=load_sweep"
     ]
   },
   "spec": "doc/interface.rst",
-  "model": "model",
+  "model": "model/scheduler_model.sv",
   "macros": [
     "fakeram_256x64",
     "fakeram_256x128"

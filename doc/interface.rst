@@ -152,7 +152,7 @@ offset  name         type contents
 0x008   STATUS       RO   ``[0]`` initialized, ``[1]`` width writable, ``[2]`` idle,
                           ``[3]`` pool hold (ingress held for the reserve), ``[4]`` base advancing
 0x00C   BASE         RO   ``[30:0]`` base bucket B
-0x010   FREE         RO   ``[10:0]`` free chunks
+0x010   FREE         RO   ``[10:0]`` free chunks, not counting the N tail chunks; 1024 - N after reset
 0x020   ACCEPTED     RO   updates taken at the ingress ports
 0x024   DROPPED      RO   updates no better than the stored distance
 0x028   FILED        RO   entries filed into buckets
@@ -174,7 +174,8 @@ ignored on write.
 
 A write of CONFIG is accepted only while the width is writable: after the
 initialization that follows the core reset and before the first update is
-taken at any ingress port. Then the value must lie from 1 to 31. Any other
+taken at any ingress port. Then the written word must lie from 1 to 31, all
+of bits 31:5 zero. Any other
 write of CONFIG ends with ``apb_pslverr`` and leaves the width unchanged, until
 the next core reset. An update taken in the same core cycle as the write wins,
 and the write ends with an error.

@@ -1,0 +1,688 @@
+  // filing outcomes of updates of one fresh vertex in every order, with
+  // every bucket above the base
+  typedef struct packed {
+    int filed;
+    int merged;
+    int dropped;
+  } outcome_t;
+
+  function automatic void filing_outcomes(input int unsigned distances [$], ref outcome_t outcomes [$]);
+    int order [$];
+    int count;
+    outcomes.delete();
+    count = distances.size();
+    for (int i = 0; i < count; i++)
+      order.push_back(i);
+    for (int permutation = 0; permutation < 24; permutation++) begin
+      int          pick [$];
+      int          rest [$];
+      int          index;
+      int unsigned stored;
+      longint      bucket;
+      bit          pending;
+      outcome_t    result;
+      bit          known;
+      rest = order;
+      index = permutation;
+      for (int k = count; k > 0; k--) begin
+        pick.push_back(rest[index % k]);
+        rest.delete(index % k);
+        index = index / k;
+      end
+      stored = INFINITY;
+      pending = 0;
+      bucket = 0;
+      result = '{filed: 0, merged: 0, dropped: 0};
+      foreach (pick[k]) begin
+        int unsigned distance;
+        distance = distances[pick[k]];
+        if (distance < stored) begin
+          if (pending && bucket == longint'(distance >> width))
+            result.merged++;
+          else
+            result.filed++;
+          stored = distance;
+          bucket = longint'(distance >> width);
+          pending = 1;
+        end
+        else
+          result.dropped++;
+      end
+      known = 0;
+      foreach (outcomes[k])
+        if (outcomes[k] == result)
+          known = 1;
+      if (!known)
+        outcomes.push_back(result);
+    end
+  endfunction
+
+  task automatic read_filing(output outcome_t counts);
+    logic [31:0] value;
+    read_register(FILED, value);
+    counts.filed = value;
+    read_register(MERGED, value);
+    counts.merged = value;
+    read_register(DROPPED, value);
+    counts.dropped = value;
+  endtask
+
+  task automatic expect_filing(input outcome_t earlier, input int unsigned distances [$], input string what);
+    outcome_t after;
+    outcome_t delta;
+    outcome_t outcomes [$];
+    bit       matched;
+    read_filing(after);
+    delta.filed = after.filed - earlier.filed;
+    delta.merged = after.merged - earlier.merged;
+    delta.dropped = after.dropped - earlier.dropped;
+    filing_outcomes(distances, outcomes);
+    matched = 0;
+    foreach (outcomes[i])
+      if (outcomes[i] == delta)
+        matched = 1;
+    if (!matched)
+      fail($sformatf("%s: FILED %0d, MERGED %0d, DROPPED %0d, which no order of the updates gives",
+                     what, delta.filed, delta.merged, delta.dropped));
+  endtask
+
+  task automatic expect_same_cycle(input int tags [$], input int spacing, input string what);
+    foreach (tags[i])
+      if (!accept_cycle.exists(tags[i]) || accept_cycle[tags[i]] != accept_cycle[tags[0]] + i * spacing)
+        fail($sformatf("%s: the updates were not taken %s", what, spacing == 0 ? "in one cycle" : "in consecutive cycles"));
+  endtask
+
+  // an entry of bucket 0 held at egress0 keeps the base at 0
+  localparam int ANCHOR = 12'h008;
+
+  task automatic hold_base_at_zero();
+    egress_hold[0] = 1;
+    void'(send(0, ANCHOR, 3));
+    wait_offer(ANCHOR);
+  endtask
+
+  task automatic release_base();
+    egress_hold[0] = 0;
+  endtask
+
+  // filter and filing
+  task automatic case_infinity();
+    int          vertices [16];
+    int unsigned distances [16];
+    longint      buckets [$];
+    int          bucket_total;
+    start_case("improvement over infinity");
+    hold_egress(1);
+    for (int i = 0; i < 16; i++) begin
+      vertices[i] = vertex_at(i % 8, i == 15 ? 255 : i * 17);
+      distances[i] = i == 0 ? 0 : at_bucket((i * 5) % 21, i);
+      void'(send(i % 4, vertices[i], distances[i], bench_cycle + 2 + i / 4));
+    end
+    wait_cycles(40);
+    hold_egress(0);
+    wait_quiet();
+    for (int i = 0; i < 16; i++)
+      expect_issues(vertices[i], '{distances[i]}, case_name);
+    for (longint b = 0; b <= 20; b++)
+      for (int i = 0; i < 16; i++)
+        if (longint'(distances[i] >> width) == b) begin
+          buckets.push_back(b);
+          break;
+        end
+    expect_pulses(buckets, case_name);
+    bucket_total = buckets.size();
+    expect_counters('{16, 0, 16, 0, 16, 0, 0, 0, bucket_total}, case_name);
+  endtask
+
+  task automatic case_dropped();
+    int vertex;
+    start_case("update no better dropped");
+    vertex = vertex_at(5, 77);
+    void'(send(1, vertex, 200));
+    wait_quiet();
+    void'(send(2, vertex, 200));
+    void'(send(3, vertex, 250));
+    void'(send(0, vertex, 32'hFFFF_FFFF));
+    wait_quiet();
+    expect_issues(vertex, '{200}, case_name);
+    void'(send(0, vertex, 199));
+    wait_quiet();
+    expect_issues(vertex, '{200, 199}, case_name);
+    expect_pulses('{12, 12}, case_name);
+    expect_counters('{5, 3, 2, 0, 2, 0, 0, 0, 2}, case_name);
+  endtask
+
+  task automatic case_same_cycle();
+    outcome_t earlier;
+    int       tags [$];
+    int       vertex;
+    longint   when;
+    start_case("two updates of one vertex in one cycle");
+    hold_base_at_zero();
+
+    vertex = vertex_at(2, 40);
+    read_filing(earlier);
+    when = bench_cycle + 3;
+    tags.delete();
+    tags.push_back(send(0, vertex, 60, when));
+    tags.push_back(send(1, vertex, 50, when));
+    wait_cycles(30);
+    expect_same_cycle(tags, 0, "two ports, one bucket");
+    expect_filing(earlier, '{60, 50}, "two ports, one bucket");
+
+    vertex = vertex_at(4, 41);
+    read_filing(earlier);
+    when = bench_cycle + 3;
+    tags.delete();
+    tags.push_back(send(2, vertex, 40, when));
+    tags.push_back(send(3, vertex, 60, when));
+    wait_cycles(30);
+    expect_same_cycle(tags, 0, "two ports, two buckets");
+    expect_filing(earlier, '{40, 60}, "two ports, two buckets");
+
+    vertex = vertex_at(6, 42);
+    read_filing(earlier);
+    when = bench_cycle + 3;
+    tags.delete();
+    tags.push_back(send(0, vertex, 70, when));
+    tags.push_back(send(1, vertex, 60, when));
+    tags.push_back(send(2, vertex, 50, when));
+    tags.push_back(send(3, vertex, 45, when));
+    wait_cycles(30);
+    expect_same_cycle(tags, 0, "four ports");
+    expect_filing(earlier, '{70, 60, 50, 45}, "four ports");
+
+    vertex = vertex_at(1, 43);
+    read_filing(earlier);
+    when = bench_cycle + 3;
+    tags.delete();
+    tags.push_back(send(1, vertex, 50, when));
+    tags.push_back(send(3, vertex, 50, when));
+    wait_cycles(30);
+    expect_same_cycle(tags, 0, "equal distances");
+    expect_filing(earlier, '{50, 50}, "equal distances");
+
+    release_base();
+    wait_quiet();
+    expect_issues(ANCHOR, '{3}, case_name);
+    expect_issues(vertex_at(2, 40), '{50}, case_name);
+    expect_issues(vertex_at(4, 41), '{40}, case_name);
+    expect_issues(vertex_at(6, 42), '{45}, case_name);
+    expect_issues(vertex_at(1, 43), '{50}, case_name);
+  endtask
+
+  task automatic case_consecutive();
+    outcome_t earlier;
+    outcome_t after;
+    int       tags [$];
+    int       vertex;
+    longint   when;
+    int unsigned seen [$];
+    start_case("two updates of one vertex in consecutive cycles");
+    hold_base_at_zero();
+
+    vertex = vertex_at(2, 50);
+    read_filing(earlier);
+    when = bench_cycle + 3;
+    tags.delete();
+    tags.push_back(send(0, vertex, 60, when));
+    tags.push_back(send(2, vertex, 50, when + 1));
+    wait_cycles(30);
+    expect_same_cycle(tags, 1, "improving, one bucket");
+    read_filing(after);
+    if (after.filed - earlier.filed != 1 || after.merged - earlier.merged != 1 || after.dropped != earlier.dropped)
+      fail("improving updates in one bucket in consecutive cycles: expected one FILED and one MERGED");
+
+    vertex = vertex_at(3, 51);
+    read_filing(earlier);
+    when = bench_cycle + 3;
+    tags.delete();
+    tags.push_back(send(1, vertex, 50, when));
+    tags.push_back(send(3, vertex, 60, when + 1));
+    wait_cycles(30);
+    expect_same_cycle(tags, 1, "worse second");
+    read_filing(after);
+    if (after.filed - earlier.filed != 1 || after.merged != earlier.merged || after.dropped - earlier.dropped != 1)
+      fail("a worse second update in the next cycle: expected one FILED and one DROPPED");
+
+    vertex = vertex_at(5, 52);
+    read_filing(earlier);
+    when = bench_cycle + 3;
+    tags.delete();
+    tags.push_back(send(2, vertex, 60, when));
+    tags.push_back(send(0, vertex, 40, when + 1));
+    wait_cycles(30);
+    expect_same_cycle(tags, 1, "lower bucket second");
+    read_filing(after);
+    if (after.filed - earlier.filed != 2 || after.merged != earlier.merged || after.dropped != earlier.dropped)
+      fail("a second update into a lower bucket in the next cycle: expected two FILED");
+
+    vertex = vertex_at(7, 53);
+    read_filing(earlier);
+    when = bench_cycle + 3;
+    tags.delete();
+    tags.push_back(send(3, vertex, 60, when));
+    tags.push_back(send(3, vertex, 50, when + 1));
+    wait_cycles(30);
+    expect_same_cycle(tags, 1, "one port");
+    read_filing(after);
+    if (after.filed - earlier.filed != 1 || after.merged - earlier.merged != 1 || after.dropped != earlier.dropped)
+      fail("improving updates on one port in consecutive cycles: expected one FILED and one MERGED");
+
+    // in the base bucket both file
+    vertex = vertex_at(2, 54);
+    read_filing(earlier);
+    when = bench_cycle + 3;
+    tags.delete();
+    tags.push_back(send(1, vertex, 10, when));
+    tags.push_back(send(2, vertex, 5, when + 1));
+    wait_cycles(40);
+    expect_same_cycle(tags, 1, "base bucket");
+    read_filing(after);
+    if (after.filed - earlier.filed != 2 || after.merged != earlier.merged || after.dropped != earlier.dropped)
+      fail("improving updates in the base bucket in consecutive cycles: expected two FILED");
+
+    release_base();
+    wait_quiet();
+    expect_issues(vertex_at(2, 50), '{50}, case_name);
+    expect_issues(vertex_at(3, 51), '{50}, case_name);
+    expect_issues(vertex_at(5, 52), '{40}, case_name);
+    expect_issues(vertex_at(7, 53), '{50}, case_name);
+    void'(model.issues_of(vertex_at(2, 54), seen));
+    if (seen.size() == 0 || seen[seen.size() - 1] != 5 || seen.size() > 2)
+      fail("base-bucket vertex improved twice: expected its last issue at 5, at most two issues");
+  endtask
+
+  task automatic case_two_survivors();
+    int vertices [$];
+    start_case("two survivors for one bucket in one cycle");
+    hold_base_at_zero();
+    for (int cycle_index = 0; cycle_index < 8; cycle_index++)
+      for (int p = 0; p < 4; p++) begin
+        int vertex;
+        vertex = vertex_at((p * 2 + cycle_index) % 8, 100 + cycle_index * 4 + p);
+        vertices.push_back(vertex);
+        void'(send(p, vertex, at_bucket(3, (cycle_index * 4 + p) % 16), bench_cycle + 4 + cycle_index));
+      end
+    wait_cycles(60);
+    expect_counters('{33, 0, 33, 0, 0, 0, 0, 0, 0}, "survivors held");
+    release_base();
+    wait_quiet();
+    foreach (vertices[i])
+      expect_issues(vertices[i], '{at_bucket(3, i % 16)}, case_name);
+    expect_pulses('{0, 3}, case_name);
+    expect_counters('{33, 0, 33, 0, 33, 0, 0, 0, 2}, case_name);
+  endtask
+
+  task automatic case_merged();
+    int vertex;
+    int unsigned steps [5];
+    start_case("several entries of one vertex in one bucket");
+    steps = '{95, 93, 90, 85, 80};
+    vertex = vertex_at(4, 9);
+    hold_base_at_zero();
+    foreach (steps[i]) begin
+      void'(send(i % 4, vertex, steps[i]));
+      wait_cycles(16);
+    end
+    release_base();
+    wait_quiet();
+    expect_issues(vertex, '{80}, case_name);
+    expect_pulses('{0, 5}, case_name);
+    expect_counters('{6, 0, 2, 4, 2, 0, 0, 0, 2}, case_name);
+
+    // bucket width 64: 105 then 103 share bucket 1
+    start_case("several entries of one vertex in one bucket, width 64", 32, 6);
+    hold_base_at_zero();
+    void'(send(1, vertex, 105));
+    wait_cycles(20);
+    void'(send(2, vertex, 103));
+    wait_cycles(20);
+    release_base();
+    wait_quiet();
+    expect_issues(vertex, '{103}, case_name);
+    expect_pulses('{0, 1}, case_name);
+    expect_counters('{3, 0, 2, 1, 2, 0, 0, 0, 2}, case_name);
+  endtask
+
+  // chunks pass through the free list several times; a chunk read back with
+  // another chunk's IDs shows as a vertex that was never improved or a
+  // vertex on the wrong port
+  task automatic case_chunk_reuse();
+    int unsigned bases [4];
+    logic [31:0] value;
+    start_case("chunk reuse", 64);
+    hold_base_at_zero();
+    for (int v = 0; v < VERTICES; v++)
+      if (v != ANCHOR)
+        void'(send(v % 4, v, at_bucket(30, v % 16)));
+    for (int v = 0; v < VERTICES; v++)
+      if (v != ANCHOR)
+        void'(send((v + 1) % 4, v, at_bucket(20, v % 16)));
+    wait_sent();
+    wait_cycles(100);
+    read_register(FREE, value);
+    $display("chunk reuse: %0d free chunks with two rounds held", value);
+    release_base();
+    wait_quiet();
+    expect_pulses('{0, 20, 30}, "chunk reuse, first rounds");
+    bases = '{100, 50, 20, 0};
+    for (int round = 0; round < 3; round++) begin
+      hold_egress(1);
+      for (int v = 0; v < VERTICES; v++)
+        if (v != ANCHOR)
+          void'(send((v + round) % 4, v, bases[round] + v % 16));
+      wait_sent();
+      wait_cycles(40);
+      hold_egress(0);
+      wait_quiet(round == 2);
+    end
+  endtask
+
+  // window and base advance
+  localparam int LEAVING = 12'h008;
+  localparam int LATE = 12'h2A3;
+  localparam int FAR = 12'h014;
+
+  // the late survivor lands in bucket 6 (base 6), is placed with bucket 9
+  // (base 9), or comes after bucket 9 was reported (base 9 filled again)
+  task automatic case_base_advance();
+    int outcomes [3];
+    for (int delta = -10; delta <= 14; delta++) begin
+      logic [31:0] base;
+      longint      release_cycle;
+      int          top [4];
+      int          outcome;
+      start_case($sformatf("survivor for base+1 as the base empties, delta %0d", delta));
+      egress_hold[0] = 1;
+      egress_hold[1] = 1;
+      void'(send(0, LEAVING, 81));
+      void'(send(2, FAR, 147));
+      wait_offer(LEAVING);
+      wait_cycles(20);
+      release_cycle = bench_cycle + 12;
+      void'(send(3, LATE, 100, release_cycle + delta));
+      wait_until_cycle(release_cycle - 1);
+      egress_hold[0] = 0;
+      wait_offer(LATE);
+      wait_cycles(20);
+      read_register(BASE, base);
+      if (base == 6 && model.pulse_log.size() == 1 && model.pulse_log[0].index == 5)
+        outcome = 0;
+      else if (base == 9 && model.pulse_log.size() == 1 && model.pulse_log[0].index == 5)
+        outcome = 1;
+      else if (base == 9 && model.pulse_log.size() == 2 && model.pulse_log[0].index == 5 && model.pulse_log[1].index == 9)
+        outcome = 2;
+      else
+        fail($sformatf("BASE reads %0d and pulses%s with the late survivor offered", base, pulse_text()));
+      outcomes[outcome]++;
+
+      // the top of the window while the base waits on the late survivor
+      for (int i = 0; i < 4; i++) begin
+        top[i] = vertex_at(i == 0 ? 0 : i + 4, 60 + i);
+        void'(send(i, top[i], at_bucket(base + bucket_count - 2 + i, 7)));
+      end
+      wait_cycles(40);
+      expect_register(CLAMPED, 2, "top of the window");
+      egress_hold[1] = 0;
+      wait_quiet();
+      expect_issues(LEAVING, '{81}, case_name);
+      expect_issues(LATE, '{100}, case_name);
+      expect_issues(FAR, '{147}, case_name);
+      for (int i = 0; i < 4; i++)
+        expect_issues(top[i], '{at_bucket(base + bucket_count - 2 + i, 7)}, case_name);
+      case (outcome)
+        0: begin
+          expect_pulses('{5, 6, 9, 6 + bucket_count - 2, 6 + bucket_count - 1}, case_name);
+          if (!(issue_cycle(LATE, 0) < pulse_cycle(6) && pulse_cycle(6) < issue_cycle(FAR, 0)))
+            fail("the late survivor of bucket 6 is not issued before bucket 6 is reported and bucket 9 is issued");
+        end
+        1: begin
+          expect_pulses('{5, 9, 9 + bucket_count - 2, 9 + bucket_count - 1}, case_name);
+          if (!(issue_cycle(LATE, 0) < pulse_cycle(9)))
+            fail("the survivor placed in bucket 9 is issued after bucket 9 is reported");
+        end
+        default: begin
+          expect_pulses('{5, 9, 9, 9 + bucket_count - 2, 9 + bucket_count - 1}, case_name);
+          if (!(issue_cycle(FAR, 0) < pulse_cycle(9) && pulse_cycle(9) < issue_cycle(LATE, 0)))
+            fail("the late survivor that refilled bucket 9 is issued in the wrong order");
+        end
+      endcase
+      expect_counters('{7, 0, 7, 0, 7, 0, 0, 2, -1}, case_name);
+    end
+    $display("base advance sweep: %0d cases placed in bucket 6, %0d in bucket 9, %0d after bucket 9 was reported",
+             outcomes[0], outcomes[1], outcomes[2]);
+    if (outcomes[0] == 0)
+      fail("no case of the sweep placed the survivor in bucket 6");
+  endtask
+
+  task automatic case_clamp_order();
+    int first;
+    int middle;
+    int second;
+    start_case("update beyond the window");
+    first = vertex_at(4, 30);
+    middle = vertex_at(2, 31);
+    second = vertex_at(6, 32);
+    egress_hold[1] = 1;
+    hold_base_at_zero();
+    void'(send(2, first, 5000));
+    void'(send(1, middle, 321));
+    wait_cycles(30);
+    expect_register(CLAMPED, 1, "beyond the window");
+    release_base();
+    wait_offer(middle);
+    wait_cycles(10);
+    expect_register(BASE, 20, "base held at bucket 20");
+    void'(send(3, second, 520));
+    wait_cycles(30);
+    egress_hold[1] = 0;
+    wait_quiet();
+    expect_issues(first, '{5000}, case_name);
+    expect_issues(second, '{520}, case_name);
+    expect_pulses('{0, 20, 31, 32}, case_name);
+    if (issue_cycle(first, 0) > issue_cycle(second, 0))
+      fail("the update clamped into bucket 31 is issued after bucket 32");
+    expect_counters('{4, 0, 4, 0, 4, 0, 0, 1, 4}, case_name);
+  endtask
+
+  task automatic case_largest_distance();
+    int vertices [4];
+    vertices[0] = vertex_at(0, 200);
+    vertices[1] = vertex_at(3, 201);
+    vertices[2] = vertex_at(5, 202);
+    vertices[3] = vertex_at(6, 203);
+    start_case("largest distance at width 2", 32, 1);
+    expect_register(CONFIG, 1, case_name);
+    void'(send(0, vertices[0], 32'hFFFF_FFFE));
+    wait_quiet();
+    expect_issues(vertices[0], '{32'hFFFF_FFFE}, case_name);
+    expect_pulses('{bucket_count - 1}, case_name);
+    void'(send(1, vertices[1], 32'h8000_0005));
+    wait_quiet();
+    expect_issues(vertices[1], '{32'h8000_0005}, case_name);
+    expect_pulses('{bucket_count - 1, 2 * bucket_count - 2}, case_name);
+    void'(send(2, vertices[2], 3));
+    wait_quiet();
+    expect_issues(vertices[2], '{3}, case_name);
+    expect_pulses('{bucket_count - 1, 2 * bucket_count - 2, 2 * bucket_count - 2}, case_name);
+    expect_counters('{3, 0, 3, 0, 3, 0, 0, 2, 3}, case_name);
+
+    start_case("largest distance at width 2**31", 32, 31);
+    hold_egress(1);
+    void'(send(0, vertices[0], 32'hFFFF_FFFE));
+    void'(send(1, vertices[1], 32'h7FFF_FFFF));
+    void'(send(2, vertices[2], 32'h8000_0000));
+    void'(send(3, vertices[3], 5));
+    wait_cycles(40);
+    hold_egress(0);
+    wait_quiet();
+    expect_issues(vertices[0], '{32'hFFFF_FFFE}, case_name);
+    expect_issues(vertices[1], '{32'h7FFF_FFFF}, case_name);
+    expect_pulses('{0, 1}, case_name);
+    expect_counters('{4, 0, 4, 0, 4, 0, 0, 0, 2}, case_name);
+  endtask
+
+  task automatic case_last_bucket();
+    start_case("last occupied bucket reported");
+    void'(send(0, vertex_at(1, 10), at_bucket(7, 3)));
+    wait_quiet();
+    expect_pulses('{7}, "last occupied bucket");
+    wait_cycles(300);
+    expect_pulses('{7}, "last occupied bucket, later");
+    void'(send(1, vertex_at(2, 11), at_bucket(7, 9)));
+    wait_quiet();
+    expect_pulses('{7, 7}, "refilled base");
+    void'(send(2, vertex_at(3, 12), at_bucket(3, 1)));
+    wait_quiet();
+    expect_pulses('{7, 7, 7}, "update below the base");
+    expect_issues(vertex_at(3, 12), '{at_bucket(3, 1)}, case_name);
+    expect_counters('{3, 0, 3, 0, 3, 0, 0, 0, 3}, case_name);
+
+    start_case("base moves from bucket 7 to 12");
+    void'(send(0, vertex_at(0, 20), at_bucket(7, 1), bench_cycle + 3));
+    void'(send(2, vertex_at(5, 21), at_bucket(12, 2), bench_cycle + 3));
+    wait_quiet();
+    expect_pulses('{7, 12}, case_name);
+    expect_counters('{2, 0, 2, 0, 2, 0, 0, 0, 2}, case_name);
+  endtask
+
+  // cancellation
+  task automatic case_offer_improved();
+    int vertex;
+    int unsigned seen [$];
+    start_case("offered entry improved");
+    vertex = vertex_at(4, 70);
+    egress_hold[2] = 1;
+    void'(send(0, vertex, 200));
+    wait_offer(vertex);
+    wait_cycles(40);
+    void'(send(1, vertex, 195));
+    wait_cycles(40);
+    void'(send(3, vertex, 100));
+    wait_cycles(40);
+    if (!(egress_valid[2] && egress_data[2] == {32'd200, 16'(vertex)}))
+      fail("the held offer no longer shows distance 200");
+    egress_hold[2] = 0;
+    wait_quiet();
+    void'(model.issues_of(vertex, seen));
+    if (seen.size() < 2 || seen.size() > 3 || seen[0] != 200)
+      fail($sformatf("vertex improved while offered: %0d issues, expected 200 first and then 100", seen.size()));
+    for (int i = 1; i < seen.size(); i++)
+      if (seen[i] != 100)
+        fail($sformatf("vertex improved while offered: issue %0d carries %0d, expected 100", i, seen[i]));
+    expect_pulses('{12}, case_name);
+    expect_counters('{3, 0, 3, 0, -1, 0, -1, 0, 1}, case_name);
+  endtask
+
+  localparam int CHECKED = 12'h0A2;
+
+  task automatic case_cancel_sweep();
+    int cancelled_cases;
+    int twice_cases;
+    int once_cases;
+    for (int delta = 0; delta <= 45; delta++) begin
+      longint start;
+      int     fillers [3];
+      int unsigned seen [$];
+      int unsigned values [9];
+      start_case($sformatf("write after the stale check, delta %0d", delta), 12);
+      egress_hold[1] = 1;
+      start = bench_cycle + 4;
+      for (int i = 0; i < 3; i++) begin
+        fillers[i] = vertex_at(3, 90 + i);
+        void'(send(i, fillers[i], at_bucket(5, i), start));
+      end
+      void'(send(3, CHECKED, at_bucket(5, 5), start + 2));
+      void'(send(3, CHECKED, at_bucket(5, 4), start + 2 + delta));
+      wait_until_cycle(start + 30);
+      egress_hold[1] = 0;
+      wait_quiet(0);
+      read_counters(values);
+      model.check_counters(values);
+      void'(model.issues_of(CHECKED, seen));
+      if (seen.size() == 0 || seen[seen.size() - 1] != at_bucket(5, 4))
+        fail("the improved vertex is not issued last with its new distance");
+      if (values[C_CANCELLED] > 0)
+        cancelled_cases++;
+      if (seen.size() == 2 && seen[0] == at_bucket(5, 5))
+        twice_cases++;
+      if (seen.size() == 1)
+        once_cases++;
+    end
+    $display("cancellation sweep: %0d cases cancelled, %0d issued old then new, %0d issued once", cancelled_cases, twice_cases, once_cases);
+    if (cancelled_cases == 0)
+      fail("no write in the sweep cancelled an entry that had passed its stale check");
+  endtask
+
+  // pairs of one vertex, the better first, taken while every port is
+  // offered in every cycle; acceptance order decides which second update is
+  // dropped, and updates taken in one cycle may go either way; the second
+  // updates of the first round go to buckets of their own, so one that is
+  // wrongly kept leaves an entry, and a pulse, in a bucket nothing else uses
+  task automatic loaded_pairs(input int round);
+    int       first_tags [$];
+    int       second_tags [$];
+    int       pair_vertices [$];
+    int       filler;
+    int       least;
+    int       most;
+    outcome_t earlier;
+    outcome_t after;
+    filler = 1400;
+    read_filing(earlier);
+    for (int i = 0; i < 1280; i++) begin
+      void'(send(i % 4, i, at_bucket(2 + i % 5, i % 16)));
+      if (i % 20 == 10) begin
+        int vertex;
+        int first_port;
+        int second_port;
+        vertex = 1280 + pair_vertices.size();
+        first_port = (i + 1) % 4;
+        second_port = (first_port + 1 + pair_vertices.size() % 3) % 4;
+        if (round == 1 && pair_vertices.size() % 4 == 3)
+          second_port = first_port;
+        pair_vertices.push_back(vertex);
+        first_tags.push_back(send(first_port, vertex, at_bucket(3, 2)));
+        if (round == 1)
+          for (int k = 0; k < pair_vertices.size() % 3; k++)
+            void'(send(second_port, filler++, at_bucket(9, 15)));
+        second_tags.push_back(send(second_port, vertex, at_bucket(round == 0 ? 8 + (pair_vertices.size() - 1) % 23 : 3, 9)));
+      end
+    end
+    wait_sent();
+    wait_cycles(200);
+    read_filing(after);
+    least = 0;
+    most = 0;
+    foreach (pair_vertices[i]) begin
+      if (accept_cycle[first_tags[i]] < accept_cycle[second_tags[i]])
+        least++;
+      if (accept_cycle[first_tags[i]] <= accept_cycle[second_tags[i]])
+        most++;
+    end
+    if (after.dropped - earlier.dropped < least || after.dropped - earlier.dropped > most)
+      fail($sformatf("%0d pairs: DROPPED rose by %0d, acceptance order allows %0d to %0d",
+                     pair_vertices.size(), after.dropped - earlier.dropped, least, most));
+    wait_quiet();
+  endtask
+
+  task automatic case_loaded_pairs();
+    start_case("two updates of one vertex in consecutive cycles under load", 64);
+    loaded_pairs(0);
+    start_case("two updates of one vertex a few cycles apart under load", 64);
+    loaded_pairs(1);
+  endtask
+
+  task automatic run_directed();
+    string names [$];
+    case (group)
+      "filter": names = '{"infinity", "dropped", "same_cycle", "consecutive", "two_survivors", "merged", "chunk_reuse", "loaded_pairs"};
+      "window": names = '{"clamp_order", "largest_distance", "last_bucket", "base_advance"};
+      "cancel": names = '{"offer_improved", "cancel_sweep"};
+      default: fail($sformatf("unknown group %s", group));
+    endcase
+    foreach (names[i])
+      if (only_case == "" || only_case == names[i])
+        run_step(names[i]);
+  endtask
