@@ -124,10 +124,14 @@ Pool
 
 The chunk pool holds 1,024 chunks of six vertex IDs, a 3-bit count and a
 10-bit link, in four 256x128 macros. Chunk ``c`` lies in macro ``c[1:0]`` at row
-``c[9:2]``, so consecutive chunks spread over the macros. Free chunks are
-linked through the link field. Each bucket keeps a pre-allocated tail chunk, so
+``c[9:2]``, so consecutive chunks spread over the macros. Free chunks come
+first from a pointer over the chunks never used since the reset, so the pool
+needs no initialization, and then from a list of returned chunks linked
+through the link field, with eight free chunks held ahead in flops. Each bucket keeps a pre-allocated tail chunk, so
 appending a full partial chunk is a single write with its link already known,
-and a new tail is popped from the free list. The drain walks the base bucket's
+and a new tail is popped from the free list. A partial chunk holds up to five
+IDs in flops; the survivor that would be the sixth goes straight to the chunk
+manager with the other five, which saves a sixth of the array. The drain walks the base bucket's
 list from the head, one chunk of prefetch ahead, and frees each chunk after it
 has read it. When the list is empty but the partial chunk is not, the partial
 chunk is written into the bucket's tail chunk, which never waits for a free
@@ -336,23 +340,6 @@ Flops are swapped to SDFH by a project script after the floorplan, because the
 tool's own scan replacement fails on ASAP7. The ``pclk`` flops sit together on
 one chain, with a lockup latch where the chain changes clock. No chain ends
 on a synchronizer's first stage. Macros are not scanned.
-
-Integration notes
------------------
-
-Issue order is exact while every update that reaches the slice lies within
-its window. An update from a vertex issued at distance ``d`` with edge weight
-``w`` lies in bucket ``(d + w) >> L``, at most ``w >> L`` plus one above the
-base, so the condition is ``w < 2**L * (N - 1)`` for every edge weight. The
-slice's base moves only as its own buckets drain. A controller must therefore
-keep the slices' bases together, for example by holding updates for a
-distance beyond a slice's window until that slice reports the buckets below,
-because a slice that has had no work keeps an old base and files such updates
-in its last bucket out of order. CLAMPED counts those placements.
-
-The sideband reports each finished base bucket. A controller that needs bucket
-``k`` finished in every slice waits for a pulse with an index of ``k`` or more
-from each, or reads BASE and STATUS.
 
 Verification
 ------------

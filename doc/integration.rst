@@ -1,0 +1,72 @@
+Integration notes
+=================
+
+The accelerator places the slice 64 times. Each copy owns 2,048 vertices and
+takes updates for its own vertices only: the edge-relaxation engines route an
+update to the slice that owns its vertex, and the slice sees the local vertex
+ID in bits 10:0 of the ingress data.
+
+Views
+-----
+
+The top-level team receives, from ``make signoff`` and the hand-off targets of
+the Makefile, the GDS, the final netlist, the SDC of each mode, a seven-metal
+LEF abstract and Liberty models at SS, TT and FF. Each Liberty model is
+written in a session with its corner alone, from an SDC without a driving cell
+on the clock port, so that no corner's view carries another's clock to output
+and the clock's driver is not counted twice. The views are not built yet; the
+README lists what is open.
+
+Placement of the slice
+----------------------
+
+============================= ==================================================
+item                          value
+============================= ==================================================
+outline                       fixed at RTL freeze; see the plan
+pins                          ingress west, egress east above the keep-out, APB,
+                              clocks, resets and sideband north, scan south
+layers                        signals and supply end at M7; nothing on M8 or M9
+supply                        M7 straps; the chip grid feeds them from above
+keep-out                      25 x 25 um at the south-east corner: no cells, no
+                              routing below M6, for the process monitor
+============================= ==================================================
+
+Copies may abut on any edge. The south-east corner of every copy is free of
+cells and of routing below M6.
+
+Clocks and resets
+-----------------
+
+``clk`` runs at 850 MHz and ``pclk`` at 100 MHz, asynchronous to each other.
+Both resets are asynchronous at the pins and must stay low for at least 40 ns
+with both clocks running (eight cycles of their own clock and four ``pclk``
+cycles). After ``rst_n`` rises the slice initializes for 256 cycles and then
+raises its ingress readies; the interface page gives the bound.
+
+Ordering across slices
+----------------------
+
+A slice issues its vertices bucket by bucket from the lowest non-empty bucket
+of its window of ``BUCKET_COUNT`` buckets. Issue order is exact while every
+update that reaches the slice lies within its window. An update from a vertex
+issued at distance ``d`` with edge weight ``w`` lies in bucket
+``(d + w) >> L``, at most ``w >> L`` plus one above the base, so the condition
+is ``w < 2**L * (N - 1)`` for every edge weight.
+
+The base of a slice moves only as its own buckets drain. A slice that has had
+no work keeps an old base, and files updates for distances beyond its window
+in its last bucket, where they are issued without order among themselves. The
+controller must therefore keep the slices' bases together, for example by
+holding updates for a distance beyond a slice's window until that slice has
+reported the buckets below. CLAMPED counts the placements beyond the window.
+
+Bucket-empty sideband
+---------------------
+
+Each finished base bucket is reported once by a one-cycle pulse with its
+number. A pulse with index ``i`` means that the slice holds no entry of bucket
+``i`` or below. Buckets that were never occupied are not reported, so a
+controller that needs bucket ``k`` finished in every slice waits for a pulse
+with an index of ``k`` or more from each, or reads BASE and STATUS. A base
+that is filled again after its report is reported again.
