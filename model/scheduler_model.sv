@@ -34,6 +34,8 @@ module scheduler_model (
     int unsigned distance;
     longint      base_low;
     bit          sure;
+    int          port;
+    longint      superseded;
   } improvement_t;
 
   typedef struct {
@@ -84,13 +86,27 @@ module scheduler_model (
   longint      last_accept;
   longint      ready_cycle;
 
-  // stored distance view
+  // stored distance view; best is the least distance accepted, which every
+  // order of comparison stores once all are compared
   int unsigned  best [VERTICES];
   longint       best_time [VERTICES];
   bit           issued_best [VERTICES];
   int           issue_count [VERTICES];
   int           improve_bound [VERTICES];
+  int unsigned  least_offered [VERTICES];
   improvement_t history [VERTICES][$];
+
+  // comparison order: one port's updates of a vertex are compared in the
+  // order taken, updates taken on different ports in any order, with no
+  // bound on how far apart; only an update below every earlier one of its
+  // own port can improve in some order, so each port keeps its strictly
+  // falling sequence of such updates since the last idle point
+  int unsigned  port_low [VERTICES][4];
+  int unsigned  port_records [VERTICES][4][$];
+  int           port_logs [VERTICES][4][$];
+  int           last_record [VERTICES][4];
+  int           distinct_records [VERTICES];
+  longint       last_idle;
 
   // placement bounds; the placement base F lies at or below the ceiling,
   // which is the lowest bucket of a live entry that has landed, or else the
@@ -122,8 +138,8 @@ module scheduler_model (
 
   // counts since the core reset
   longint       accepted_count;
-  longint       improve_sure;
-  longint       improve_extra;
+  longint       improve_low;
+  longint       improve_high;
   longint       issued_count;
   longint       pulse_count;
   longint       accepted_ring [16];
@@ -189,7 +205,15 @@ module scheduler_model (
       issued_best[v] = 1;
       issue_count[v] = 0;
       improve_bound[v] = 0;
+      least_offered[v] = INFINITY;
       history[v].delete();
+      distinct_records[v] = 0;
+      for (int p = 0; p < 4; p++) begin
+        port_low[v][p] = INFINITY;
+        port_records[v][p].delete();
+        port_logs[v][p].delete();
+        last_record[v][p] = -1;
+      end
       pending_in[v] = 0;
       pending_key[v] = 0;
     end
@@ -212,8 +236,9 @@ module scheduler_model (
     last_pulse_cycle = -1;
     index_seen = '0;
     accepted_count = 0;
-    improve_sure = 0;
-    improve_extra = 0;
+    improve_low = 0;
+    improve_high = 0;
+    last_idle = cycle;
     issued_count = 0;
     pulse_count = 0;
     for (int i = 0; i < 16; i++) begin
@@ -337,82 +362,125 @@ module scheduler_model (
     return 0;
   endfunction
 
-  function automatic int unsigned best_before(int vertex, longint when);
-    int unsigned least;
-    least = INFINITY;
-    for (int i = 0; i < history[vertex].size(); i++)
-      if (history[vertex][i].accepted <= when && history[vertex][i].distance < least)
-        least = history[vertex][i].distance;
-    return least;
+  // ingress
+  function automatic void accept_update(int port, int vertex, int unsigned distance);
+    improvement_t record;
+    bit           known;
+    note(1, port, vertex, distance);
+    if (distance >= port_low[vertex][port])
+      return;
+    port_low[vertex][port] = distance;
+    record = '{accepted: cycle, distance: distance, base_low: base_low, sure: 0, port: port, superseded: UNBOUNDED};
+    if (last_record[vertex][port] >= 0)
+      history[vertex][last_record[vertex][port]].superseded = cycle;
+    last_record[vertex][port] = history[vertex].size();
+    history[vertex].push_back(record);
+    port_records[vertex][port].push_back(distance);
+    port_logs[vertex][port].push_back(improvement_log.size());
+    improvement_log.push_back(record);
+    if (distance > highest_placed)
+      highest_placed = distance;
+
+    // an equal distance on another port improves in at most one order
+    known = 0;
+    for (int q = 0; q < 4; q++)
+      if (q != port)
+        foreach (port_records[vertex][q][k])
+          if (port_records[vertex][q][k] == distance)
+            known = 1;
+    if (!known) begin
+      improve_bound[vertex]++;
+      distinct_records[vertex]++;
+    end
+
+    if (distance < best[vertex]) begin
+      pending_remove(vertex);
+      best[vertex] = distance;
+      best_time[vertex] = cycle;
+      issued_best[vertex] = 0;
+      aging.push_back('{vertex: vertex, accepted: cycle, distance: distance});
+    end
   endfunction
 
-  // ingress
   function automatic void accept_updates();
-    int          count;
-    int          vertices [4];
-    int unsigned distances [4];
-    bit          done [4];
+    int count;
     count = 0;
     for (int p = 0; p < 4; p++)
       if (ingress_valid[p] && ingress_ready[p]) begin
-        vertices[count] = int'(ingress_data[p][10:0]);
-        distances[count] = ingress_data[p][47:16];
-        done[count] = 0;
-        note(1, p, vertices[count], distances[count]);
+        accept_update(p, int'(ingress_data[p][10:0]), ingress_data[p][47:16]);
         count++;
       end
     if (count == 0)
       return;
     accepted_count += count;
     last_accept = cycle;
+  endfunction
 
-    // same-vertex updates of one cycle are compared in a free order
-    for (int i = 0; i < count; i++) begin
-      int          vertex;
-      int unsigned prior;
-      int unsigned least;
-      int unsigned values [$];
-      if (done[i])
-        continue;
-      vertex = vertices[i];
-      prior = best[vertex];
-      least = INFINITY;
-      for (int j = i; j < count; j++)
-        if (!done[j] && vertices[j] == vertex) begin
-          done[j] = 1;
-          if (distances[j] < least)
-            least = distances[j];
-          if (distances[j] < prior) begin
-            bit seen;
-            seen = 0;
-            foreach (values[k])
-              if (values[k] == distances[j])
-                seen = 1;
-            if (!seen)
-              values.push_back(distances[j]);
-          end
+  // at an idle point every update taken so far has been compared; the
+  // improvements of each vertex since the last one range from the fewest
+  // that any order gives to the number of distinct distances
+  function automatic int fewest_improvements(int vertex);
+    int          position [4];
+    int unsigned lowest;
+    int          count;
+    lowest = INFINITY;
+    count = 0;
+    for (int p = 0; p < 4; p++)
+      position[p] = 0;
+
+    // drop what the current least covers, then take the least next update
+    forever begin
+      int          pick;
+      int unsigned value;
+      pick = -1;
+      value = INFINITY;
+      for (int p = 0; p < 4; p++) begin
+        while (position[p] < port_records[vertex][p].size() && port_records[vertex][p][position[p]] >= lowest)
+          position[p]++;
+        if (position[p] < port_records[vertex][p].size() && port_records[vertex][p][position[p]] < value) begin
+          pick = p;
+          value = port_records[vertex][p][position[p]];
         end
-      if (least >= prior)
-        continue;
-      values.sort();
-      values.reverse();
-      improve_sure++;
-      improve_extra += values.size() - 1;
-      improve_bound[vertex] += values.size();
-      foreach (values[k]) begin
-        improvement_t record;
-        record = '{accepted: cycle, distance: values[k], base_low: base_low, sure: values[k] == least};
-        history[vertex].push_back(record);
-        improvement_log.push_back(record);
-        if (values[k] > highest_placed)
-          highest_placed = values[k];
       end
-      pending_remove(vertex);
-      best[vertex] = least;
-      best_time[vertex] = cycle;
-      issued_best[vertex] = 0;
-      aging.push_back('{vertex: vertex, accepted: cycle, distance: least});
+      if (pick < 0)
+        break;
+      position[pick]++;
+      lowest = value;
+      count++;
     end
+    return count;
+  endfunction
+
+  // an update improves in every order when it lies below everything taken
+  // on the other ports since the last idle point
+  function automatic void mark_sure(int vertex);
+    for (int p = 0; p < 4; p++) begin
+      int unsigned others;
+      others = INFINITY;
+      for (int q = 0; q < 4; q++)
+        if (q != p && port_low[vertex][q] < others)
+          others = port_low[vertex][q];
+      foreach (port_logs[vertex][p][k])
+        improvement_log[port_logs[vertex][p][k]].sure = port_records[vertex][p][k] < others;
+    end
+  endfunction
+
+  function automatic void close_orders();
+    for (int v = 0; v < VERTICES; v++) begin
+      if (distinct_records[v] == 0)
+        continue;
+      mark_sure(v);
+      improve_low += fewest_improvements(v);
+      improve_high += distinct_records[v];
+      distinct_records[v] = 0;
+      for (int p = 0; p < 4; p++) begin
+        port_low[v][p] = best[v];
+        port_records[v][p].delete();
+        port_logs[v][p].delete();
+        last_record[v][p] = -1;
+      end
+    end
+    last_idle = cycle;
   endfunction
 
   // egress offers and their checks
@@ -424,6 +492,9 @@ module scheduler_model (
     bit           clamp_possible;
     bit           normal;
     longint       lowest;
+    longint       latest;
+    int           found;
+    int           superseded;
     vertex = int'(data[10:0]);
     distance = data[47:16];
     note(2, port, vertex, distance);
@@ -431,17 +502,60 @@ module scheduler_model (
       fail($sformatf("egress%0d offers vertex field 0x%04x with bits 15:11 set", port, data[15:0]));
     if (data[2:1] != port[1:0])
       fail($sformatf("egress%0d offers vertex 0x%03x of bank %0d", port, vertex, data[2:0]));
-    if (!find_record(vertex, distance, cycle - 1, record))
-      fail($sformatf("egress%0d offers vertex 0x%03x with distance %0d that was never accepted for it", port, vertex, distance));
-    if (distance > best_before(vertex, cycle - latency))
-      fail($sformatf("egress%0d offers vertex 0x%03x with distance %0d, but %0d was accepted for it %0d or more cycles before",
-                     port, vertex, distance, best_before(vertex, cycle - latency), latency));
     if (!width_known)
       fail("an offer while the bucket width is undetermined");
     bucket = bucket_of(distance);
-    clamp_possible = bucket > window_top(record.base_low);
-    normal = is_normal(record, cycle);
-    lowest = clamp_possible ? window_top(record.base_low) : bucket;
+
+    // the stored distance at the start of the offer comes from an update
+    // taken since the last idle point, and a better update that followed it
+    // on its own port was taken less than the latency ago; an equal distance
+    // taken on another port may stand for it, so each conclusion below must
+    // hold for every such update
+    found = 0;
+    superseded = 0;
+    clamp_possible = 0;
+    normal = 1;
+    lowest = bucket;
+    latest = -1;
+    for (int i = history[vertex].size() - 1; i >= 0; i--) begin
+      improvement_t candidate;
+      longint       placed;
+      candidate = history[vertex][i];
+      if (candidate.accepted <= last_idle)
+        break;
+      if (candidate.distance != distance || candidate.accepted >= cycle - 1)
+        continue;
+      if (candidate.superseded <= cycle - latency) begin
+        superseded++;
+        record = candidate;
+        continue;
+      end
+      if (found == 0 || candidate.accepted > latest)
+        latest = candidate.accepted;
+      found++;
+      placed = bucket;
+      if (bucket > window_top(candidate.base_low)) begin
+        clamp_possible = 1;
+        placed = window_top(candidate.base_low);
+      end
+      if (found == 1 || placed < lowest)
+        lowest = placed;
+      if (!is_normal(candidate, cycle))
+        normal = 0;
+    end
+    if (found == 0) begin
+      if (superseded > 0)
+        fail($sformatf("egress%0d offers vertex 0x%03x with distance %0d, but a better update on port %0d followed it at cycle %0d, %0d or more cycles before",
+                       port, vertex, distance, record.port, record.superseded, latency));
+      else
+        fail($sformatf("egress%0d offers vertex 0x%03x with distance %0d, which no order of comparison stores",
+                       port, vertex, distance));
+      return;
+    end
+    if (distance > least_offered[vertex])
+      fail($sformatf("egress%0d offers vertex 0x%03x with distance %0d after an offer with %0d",
+                     port, vertex, distance, least_offered[vertex]));
+    least_offered[vertex] = distance;
     if (!clamp_possible && bucket > bucket_of(ceiling_at(cycle - 1)))
       fail($sformatf("egress%0d offers vertex 0x%03x from bucket %0d while an entry of bucket %0d is still held",
                      port, vertex, bucket, bucket_of(ceiling_at(cycle - 1))));
@@ -449,9 +563,9 @@ module scheduler_model (
       if (bucket < base_low)
         fail($sformatf("egress%0d offers vertex 0x%03x from bucket %0d after the base reached bucket %0d",
                        port, vertex, bucket, base_low));
-      if (pulse_time.exists(bucket) && record.accepted < pulse_time[bucket] - latency)
+      if (pulse_time.exists(bucket) && latest < pulse_time[bucket] - latency)
         fail($sformatf("egress%0d offers vertex 0x%03x from bucket %0d, reported empty at cycle %0d, for an update accepted at cycle %0d",
-                       port, vertex, bucket, pulse_time[bucket], record.accepted));
+                       port, vertex, bucket, pulse_time[bucket], latest));
     end
     if (lowest > base_low)
       base_low = lowest;
@@ -853,6 +967,7 @@ module scheduler_model (
   // every vertex with a finite least distance has been issued with it, and
   // every bucket that took an entry has been reported
   function automatic void check_idle();
+    close_orders();
     for (int p = 0; p < 4; p++)
       if (offer_active[p])
         fail($sformatf("idle while egress%0d still offers vertex 0x%03x", p, offer_data[p][10:0]));
@@ -933,8 +1048,8 @@ module scheduler_model (
       fail($sformatf("at idle ACCEPTED %0d differs from DROPPED %0d + FILED %0d + MERGED %0d", accepted, dropped, filed, merged));
     if (((issued + stale + cancelled) & 64'hFFFF_FFFF) != filed)
       fail($sformatf("at idle FILED %0d differs from ISSUED %0d + STALE %0d + CANCELLED %0d", filed, issued, stale, cancelled));
-    if (filed + merged < improve_sure || filed + merged > improve_sure + improve_extra)
-      fail($sformatf("FILED + MERGED is %0d, the updates improved %0d to %0d times", filed + merged, improve_sure, improve_sure + improve_extra));
+    if (filed + merged < improve_low || filed + merged > improve_high)
+      fail($sformatf("FILED + MERGED is %0d, the orders of comparison give %0d to %0d improvements", filed + merged, improve_low, improve_high));
     if (filed < improved)
       fail($sformatf("FILED is %0d, but %0d vertices were improved", filed, improved));
     if (clamped < clamp_low || clamped > clamp_high)

@@ -433,6 +433,17 @@ module delta_scheduler_tb;
       vertex = hot_vertices[$urandom_range(7)];
     else
       vertex = $urandom_range(VERTICES - 1);
+
+    // the sustained workload relaxes edges of at least one bucket width, as
+    // delta-stepping does, so its improvements land above the base and the
+    // base can finish; a vertex already at the base is passed over
+    if (generator_mode == 2) begin
+      low = low + 1;
+      if (low > top)
+        top = low;
+      for (int retry = 0; retry < 8 && longint'(sent_best[vertex]) <= ((low + 1) << width); retry++)
+        vertex = $urandom_range(VERTICES - 1);
+    end
     if (generator_mode == 1 && wild_percent > 0 && $urandom_range(99) < wild_percent) begin
       longint bucket;
       bucket = model.base_low - 3 + $urandom_range(bucket_count + 6);
@@ -592,12 +603,7 @@ module delta_scheduler_tb;
     expected = '{32'h4453_0100 | bucket_count, 4, 7, 0, free_after_reset, 0, 0, 0, 0, 0, 0, 0, 0, 0};
     for (int i = 0; i < 14; i++) begin
       read_register(addresses[i], value);
-      if (addresses[i] == FREE && free_after_reset == 0) begin
-        if (value != 1024 && value != 1024 - bucket_count)
-          fail($sformatf("%s: FREE reads %0d after the reset, expected 1024 or 1024 - N", what, value));
-        free_after_reset = value;
-      end
-      else if (value != expected[i])
+      if (value != expected[i])
         fail($sformatf("%s: register 0x%03x reads 0x%08x after the reset, expected 0x%08x", what, addresses[i], value, expected[i]));
     end
   endtask
@@ -809,6 +815,8 @@ module delta_scheduler_tb;
   initial begin wait_step("offer_improved"); case_offer_improved(); step_done = 1; end
   initial begin wait_step("cancel_sweep"); case_cancel_sweep(); step_done = 1; end
   initial begin wait_step("loaded_pairs"); case_loaded_pairs(); step_done = 1; end
+  initial begin wait_step("survivor_at_finish"); case_survivor_at_finish(); step_done = 1; end
+  initial begin wait_step("partial_completion"); case_partial_completion(); step_done = 1; end
 
   // ingress handshakes
   always @(posedge clk) begin
@@ -908,6 +916,7 @@ module delta_scheduler_tb;
     wait_core_ready();
     read_register(ID, value);
     bucket_count = int'(value[7:0]);
+    free_after_reset = 1024 - bucket_count;
     model.set_bucket_count(bucket_count);
     if (value[31:8] != 24'h44_5301 || bucket_count < 24 || bucket_count > 40)
       fail($sformatf("ID reads 0x%08x", value));

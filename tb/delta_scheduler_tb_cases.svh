@@ -1,19 +1,33 @@
-  // filing outcomes of updates of one fresh vertex in every order, with
-  // every bucket above the base
+  // filing outcomes of updates of one vertex over the orders of comparison:
+  // one port's updates in the order taken, the ports in any order; the base
+  // stays at base_bucket, and prior is a distance already stored and pending
   typedef struct packed {
     int filed;
     int merged;
     int dropped;
   } outcome_t;
 
-  function automatic void filing_outcomes(input int unsigned distances [$], ref outcome_t outcomes [$]);
+  function automatic bit keeps_port_order(int pick [$], int ports [$]);
+    foreach (pick[a])
+      for (int b = a + 1; b < pick.size(); b++)
+        if (ports[pick[a]] == ports[pick[b]] && pick[a] > pick[b])
+          return 0;
+    return 1;
+  endfunction
+
+  function automatic void filing_outcomes(input int unsigned distances [$], input int ports [$], input longint base_bucket,
+                                          input int unsigned prior, ref outcome_t outcomes [$]);
     int order [$];
     int count;
+    int orders;
     outcomes.delete();
     count = distances.size();
-    for (int i = 0; i < count; i++)
+    orders = 1;
+    for (int i = 0; i < count; i++) begin
       order.push_back(i);
-    for (int permutation = 0; permutation < 24; permutation++) begin
+      orders *= i + 1;
+    end
+    for (int permutation = 0; permutation < orders; permutation++) begin
       int          pick [$];
       int          rest [$];
       int          index;
@@ -29,20 +43,24 @@
         rest.delete(index % k);
         index = index / k;
       end
-      stored = INFINITY;
-      pending = 0;
-      bucket = 0;
+      if (!keeps_port_order(pick, ports))
+        continue;
+      stored = prior;
+      pending = prior != INFINITY;
+      bucket = longint'(prior >> width) > base_bucket ? longint'(prior >> width) : base_bucket;
       result = '{filed: 0, merged: 0, dropped: 0};
       foreach (pick[k]) begin
         int unsigned distance;
+        longint      placed;
         distance = distances[pick[k]];
+        placed = longint'(distance >> width) > base_bucket ? longint'(distance >> width) : base_bucket;
         if (distance < stored) begin
-          if (pending && bucket == longint'(distance >> width))
+          if (pending && bucket == placed && placed != base_bucket)
             result.merged++;
           else
             result.filed++;
           stored = distance;
-          bucket = longint'(distance >> width);
+          bucket = placed;
           pending = 1;
         end
         else
@@ -67,23 +85,28 @@
     counts.dropped = value;
   endtask
 
-  task automatic expect_filing(input outcome_t earlier, input int unsigned distances [$], input string what);
+  task automatic expect_filing(input outcome_t earlier, input int unsigned distances [$], input int ports [$],
+                               input longint base_bucket, input string what, input int unsigned prior = INFINITY);
     outcome_t after;
     outcome_t delta;
     outcome_t outcomes [$];
     bit       matched;
+    string    text;
     read_filing(after);
     delta.filed = after.filed - earlier.filed;
     delta.merged = after.merged - earlier.merged;
     delta.dropped = after.dropped - earlier.dropped;
-    filing_outcomes(distances, outcomes);
+    filing_outcomes(distances, ports, base_bucket, prior, outcomes);
     matched = 0;
-    foreach (outcomes[i])
+    text = "";
+    foreach (outcomes[i]) begin
       if (outcomes[i] == delta)
         matched = 1;
+      text = {text, $sformatf(" %0d/%0d/%0d", outcomes[i].filed, outcomes[i].merged, outcomes[i].dropped)};
+    end
     if (!matched)
-      fail($sformatf("%s: FILED %0d, MERGED %0d, DROPPED %0d, which no order of the updates gives",
-                     what, delta.filed, delta.merged, delta.dropped));
+      fail($sformatf("%s: FILED %0d, MERGED %0d, DROPPED %0d, where the orders of comparison give%s",
+                     what, delta.filed, delta.merged, delta.dropped, text));
   endtask
 
   task automatic expect_same_cycle(input int tags [$], input int spacing, input string what);
@@ -168,7 +191,7 @@
     tags.push_back(send(1, vertex, 50, when));
     wait_cycles(30);
     expect_same_cycle(tags, 0, "two ports, one bucket");
-    expect_filing(earlier, '{60, 50}, "two ports, one bucket");
+    expect_filing(earlier, '{60, 50}, '{0, 1}, 0, "two ports, one bucket");
 
     vertex = vertex_at(4, 41);
     read_filing(earlier);
@@ -178,7 +201,7 @@
     tags.push_back(send(3, vertex, 60, when));
     wait_cycles(30);
     expect_same_cycle(tags, 0, "two ports, two buckets");
-    expect_filing(earlier, '{40, 60}, "two ports, two buckets");
+    expect_filing(earlier, '{40, 60}, '{2, 3}, 0, "two ports, two buckets");
 
     vertex = vertex_at(6, 42);
     read_filing(earlier);
@@ -190,7 +213,7 @@
     tags.push_back(send(3, vertex, 45, when));
     wait_cycles(30);
     expect_same_cycle(tags, 0, "four ports");
-    expect_filing(earlier, '{70, 60, 50, 45}, "four ports");
+    expect_filing(earlier, '{70, 60, 50, 45}, '{0, 1, 2, 3}, 0, "four ports");
 
     vertex = vertex_at(1, 43);
     read_filing(earlier);
@@ -200,7 +223,7 @@
     tags.push_back(send(3, vertex, 50, when));
     wait_cycles(30);
     expect_same_cycle(tags, 0, "equal distances");
-    expect_filing(earlier, '{50, 50}, "equal distances");
+    expect_filing(earlier, '{50, 50}, '{1, 3}, 0, "equal distances");
 
     release_base();
     wait_quiet();
@@ -211,86 +234,48 @@
     expect_issues(vertex_at(1, 43), '{50}, case_name);
   endtask
 
-  task automatic case_consecutive();
+  // consecutive cycles: on two ports in either order, on one port in the
+  // order taken
+  task automatic consecutive_pair(input int vertex, input int first_port, input int unsigned first,
+                                  input int second_port, input int unsigned second, input string what);
     outcome_t earlier;
-    outcome_t after;
     int       tags [$];
-    int       vertex;
     longint   when;
+    read_filing(earlier);
+    when = bench_cycle + 3;
+    tags.push_back(send(first_port, vertex, first, when));
+    tags.push_back(send(second_port, vertex, second, when + 1));
+    wait_cycles(40);
+    expect_same_cycle(tags, 1, what);
+    expect_filing(earlier, '{first, second}, '{first_port, second_port}, 0, what);
+  endtask
+
+  task automatic case_consecutive();
     int unsigned seen [$];
     start_case("two updates of one vertex in consecutive cycles");
     hold_base_at_zero();
-
-    vertex = vertex_at(2, 50);
-    read_filing(earlier);
-    when = bench_cycle + 3;
-    tags.delete();
-    tags.push_back(send(0, vertex, 60, when));
-    tags.push_back(send(2, vertex, 50, when + 1));
-    wait_cycles(30);
-    expect_same_cycle(tags, 1, "improving, one bucket");
-    read_filing(after);
-    if (after.filed - earlier.filed != 1 || after.merged - earlier.merged != 1 || after.dropped != earlier.dropped)
-      fail("improving updates in one bucket in consecutive cycles: expected one FILED and one MERGED");
-
-    vertex = vertex_at(3, 51);
-    read_filing(earlier);
-    when = bench_cycle + 3;
-    tags.delete();
-    tags.push_back(send(1, vertex, 50, when));
-    tags.push_back(send(3, vertex, 60, when + 1));
-    wait_cycles(30);
-    expect_same_cycle(tags, 1, "worse second");
-    read_filing(after);
-    if (after.filed - earlier.filed != 1 || after.merged != earlier.merged || after.dropped - earlier.dropped != 1)
-      fail("a worse second update in the next cycle: expected one FILED and one DROPPED");
-
-    vertex = vertex_at(5, 52);
-    read_filing(earlier);
-    when = bench_cycle + 3;
-    tags.delete();
-    tags.push_back(send(2, vertex, 60, when));
-    tags.push_back(send(0, vertex, 40, when + 1));
-    wait_cycles(30);
-    expect_same_cycle(tags, 1, "lower bucket second");
-    read_filing(after);
-    if (after.filed - earlier.filed != 2 || after.merged != earlier.merged || after.dropped != earlier.dropped)
-      fail("a second update into a lower bucket in the next cycle: expected two FILED");
-
-    vertex = vertex_at(7, 53);
-    read_filing(earlier);
-    when = bench_cycle + 3;
-    tags.delete();
-    tags.push_back(send(3, vertex, 60, when));
-    tags.push_back(send(3, vertex, 50, when + 1));
-    wait_cycles(30);
-    expect_same_cycle(tags, 1, "one port");
-    read_filing(after);
-    if (after.filed - earlier.filed != 1 || after.merged - earlier.merged != 1 || after.dropped != earlier.dropped)
-      fail("improving updates on one port in consecutive cycles: expected one FILED and one MERGED");
-
-    // in the base bucket both file
-    vertex = vertex_at(2, 54);
-    read_filing(earlier);
-    when = bench_cycle + 3;
-    tags.delete();
-    tags.push_back(send(1, vertex, 10, when));
-    tags.push_back(send(2, vertex, 5, when + 1));
-    wait_cycles(40);
-    expect_same_cycle(tags, 1, "base bucket");
-    read_filing(after);
-    if (after.filed - earlier.filed != 2 || after.merged != earlier.merged || after.dropped != earlier.dropped)
-      fail("improving updates in the base bucket in consecutive cycles: expected two FILED");
-
+    consecutive_pair(vertex_at(2, 50), 0, 60, 2, 50, "improving, one bucket");
+    consecutive_pair(vertex_at(3, 51), 1, 50, 3, 60, "worse second");
+    consecutive_pair(vertex_at(5, 52), 2, 60, 0, 40, "lower bucket second");
+    consecutive_pair(vertex_at(7, 53), 3, 60, 3, 50, "one port");
+    consecutive_pair(vertex_at(6, 55), 1, 50, 1, 60, "one port, worse second");
+    consecutive_pair(vertex_at(1, 56), 0, 60, 0, 40, "one port, lower bucket second");
+    consecutive_pair(vertex_at(2, 54), 1, 10, 2, 5, "base bucket");
+    consecutive_pair(vertex_at(4, 57), 2, 10, 2, 5, "one port, base bucket");
     release_base();
     wait_quiet();
     expect_issues(vertex_at(2, 50), '{50}, case_name);
     expect_issues(vertex_at(3, 51), '{50}, case_name);
     expect_issues(vertex_at(5, 52), '{40}, case_name);
     expect_issues(vertex_at(7, 53), '{50}, case_name);
+    expect_issues(vertex_at(6, 55), '{50}, case_name);
+    expect_issues(vertex_at(1, 56), '{40}, case_name);
     void'(model.issues_of(vertex_at(2, 54), seen));
     if (seen.size() == 0 || seen[seen.size() - 1] != 5 || seen.size() > 2)
-      fail("base-bucket vertex improved twice: expected its last issue at 5, at most two issues");
+      fail("base-bucket vertex improved twice on two ports: expected its last issue at 5, at most two issues");
+    void'(model.issues_of(vertex_at(4, 57), seen));
+    if (seen.size() == 0 || seen[seen.size() - 1] != 5 || seen.size() > 2)
+      fail("base-bucket vertex improved twice on one port: expected its last issue at 5, at most two issues");
   endtask
 
   task automatic case_two_survivors();
@@ -315,34 +300,55 @@
   endtask
 
   task automatic case_merged();
-    int vertex;
-    int unsigned steps [5];
+    int          vertex;
+    int          other;
+    int unsigned steps [$];
+    int          ports [$];
+    outcome_t    earlier;
     start_case("several entries of one vertex in one bucket");
     steps = '{95, 93, 90, 85, 80};
     vertex = vertex_at(4, 9);
+    other = vertex_at(5, 9);
     hold_base_at_zero();
     foreach (steps[i]) begin
-      void'(send(i % 4, vertex, steps[i]));
+      void'(send(2, vertex, steps[i]));
       wait_cycles(16);
     end
+    expect_counters('{6, 0, 2, 4, 0, 0, 0, 0, 0}, "one port");
+    read_filing(earlier);
+    foreach (steps[i]) begin
+      ports.push_back(i % 4);
+      void'(send(i % 4, other, steps[i]));
+      wait_cycles(16);
+    end
+    expect_filing(earlier, steps, ports, 0, "four ports");
     release_base();
     wait_quiet();
     expect_issues(vertex, '{80}, case_name);
+    expect_issues(other, '{80}, case_name);
     expect_pulses('{0, 5}, case_name);
-    expect_counters('{6, 0, 2, 4, 2, 0, 0, 0, 2}, case_name);
+    expect_counters('{11, -1, 3, -1, 3, 0, 0, 0, 2}, case_name);
 
     // bucket width 64: 105 then 103 share bucket 1
     start_case("several entries of one vertex in one bucket, width 64", 32, 6);
     hold_base_at_zero();
     void'(send(1, vertex, 105));
     wait_cycles(20);
-    void'(send(2, vertex, 103));
+    void'(send(1, vertex, 103));
     wait_cycles(20);
+    expect_counters('{3, 0, 2, 1, 0, 0, 0, 0, 0}, "one port, width 64");
+    read_filing(earlier);
+    void'(send(1, other, 105));
+    wait_cycles(20);
+    void'(send(2, other, 103));
+    wait_cycles(20);
+    expect_filing(earlier, '{105, 103}, '{1, 2}, 0, "two ports, width 64");
     release_base();
     wait_quiet();
     expect_issues(vertex, '{103}, case_name);
+    expect_issues(other, '{103}, case_name);
     expect_pulses('{0, 1}, case_name);
-    expect_counters('{3, 0, 2, 1, 2, 0, 0, 0, 2}, case_name);
+    expect_counters('{5, -1, 3, -1, 3, 0, 0, 0, 2}, case_name);
   endtask
 
   // chunks pass through the free list several times; a chunk read back with
@@ -351,21 +357,29 @@
   task automatic case_chunk_reuse();
     int unsigned bases [4];
     logic [31:0] value;
+    longint      high;
+    longint      low;
     start_case("chunk reuse", 64);
+    high = bucket_count - 2;
+    low = bucket_count - 12;
     hold_base_at_zero();
     for (int v = 0; v < VERTICES; v++)
       if (v != ANCHOR)
-        void'(send(v % 4, v, at_bucket(30, v % 16)));
+        void'(send(v % 4, v, at_bucket(high, v % 16)));
     for (int v = 0; v < VERTICES; v++)
       if (v != ANCHOR)
-        void'(send((v + 1) % 4, v, at_bucket(20, v % 16)));
+        void'(send((v + 1) % 4, v, at_bucket(low, v % 16)));
     wait_sent();
     wait_cycles(100);
     read_register(FREE, value);
     $display("chunk reuse: %0d free chunks with two rounds held", value);
     release_base();
     wait_quiet();
-    expect_pulses('{0, 20, 30}, "chunk reuse, first rounds");
+
+    // the upper bucket holds entries only of vertices whose upper update was
+    // compared first
+    if (pulse_text() != $sformatf(" 0 %0d %0d", low, high) && pulse_text() != $sformatf(" 0 %0d", low))
+      fail($sformatf("chunk reuse, first rounds: pulses%s, expected 0 %0d and perhaps %0d", pulse_text(), low, high));
     bases = '{100, 50, 20, 0};
     for (int round = 0; round < 3; round++) begin
       hold_egress(1);
@@ -388,6 +402,7 @@
   // (base 9), or comes after bucket 9 was reported (base 9 filled again)
   task automatic case_base_advance();
     int outcomes [3];
+    outcomes = '{0, 0, 0};
     for (int delta = -10; delta <= 14; delta++) begin
       logic [31:0] base;
       longint      release_cycle;
@@ -456,6 +471,122 @@
       fail("no case of the sweep placed the survivor in bucket 6");
   endtask
 
+  // a survivor decided for the base, with every other bucket empty, as the
+  // base's last entry is issued: the base is reported before the update is
+  // taken, or after its entry is issued, never while it is in flight; the
+  // record is written in the fifth cycle after the handshake with the bank
+  // free, so a pulse from the sixth cycle on has seen the survivor
+  localparam int FINISHING = 12'h010;
+  localparam int ARRIVING = 12'h0AD;
+  localparam int SURVIVOR_SEEN = 6;
+
+  task automatic case_survivor_at_finish();
+    int reported_early;
+    int reported_late;
+    reported_early = 0;
+    reported_late = 0;
+    for (int delta = -12; delta <= 8; delta++) begin
+      longint release_cycle;
+      longint taken;
+      longint issued;
+      int     tag;
+      int     pulses;
+      start_case($sformatf("survivor for the base as its last entry is issued, delta %0d", delta));
+      egress_hold[0] = 1;
+      void'(send(0, FINISHING, at_bucket(3, 1)));
+      wait_offer(FINISHING);
+      wait_cycles(20);
+      release_cycle = bench_cycle + 12;
+      tag = send(2, ARRIVING, at_bucket(3, 7), release_cycle + delta);
+      wait_until_cycle(release_cycle - 1);
+      egress_hold[0] = 0;
+      wait_quiet();
+      expect_issues(FINISHING, '{at_bucket(3, 1)}, case_name);
+      expect_issues(ARRIVING, '{at_bucket(3, 7)}, case_name);
+      taken = accept_cycle[tag];
+      issued = issue_cycle(ARRIVING, 0);
+      foreach (model.pulse_log[i])
+        if (model.pulse_log[i].index != 3)
+          fail($sformatf("pulses%s, expected only bucket 3", pulse_text()));
+        else if (model.pulse_log[i].cycle >= taken + SURVIVOR_SEEN && model.pulse_log[i].cycle < issued)
+          fail($sformatf("bucket 3 reported at cycle %0d, %0d cycles after the survivor for it was taken and before its issue at cycle %0d",
+                         model.pulse_log[i].cycle, model.pulse_log[i].cycle - taken, issued));
+      if (model.pulse_log.size() == 0 || model.pulse_log[model.pulse_log.size() - 1].cycle < issued)
+        fail("bucket 3, filled again by the survivor, is not reported after its issue");
+      if (model.pulse_log.size() == 2 && model.pulse_log[0].cycle < taken + SURVIVOR_SEEN)
+        reported_early++;
+      else if (model.pulse_log.size() == 1)
+        reported_late++;
+      else
+        fail($sformatf("pulses%s: bucket 3 reported more than once before its refill", pulse_text()));
+      pulses = model.pulse_log.size();
+      expect_counters('{2, 0, 2, 0, 2, 0, 0, 0, pulses}, case_name);
+    end
+    $display("survivor at the finish: %0d cases reported before the update was taken, %0d only after its issue", reported_early, reported_late);
+    if (reported_early == 0 || reported_late == 0)
+      fail("the sweep does not reach both sides of the finish");
+  endtask
+
+  // five entries in the partial chunk of the next base and none elsewhere in
+  // it; the sixth, which completes the chunk, lands as the base moves there
+  // and the drain first checks it
+  task automatic case_partial_completion();
+    int completed;
+    int flushed;
+    int above;
+    completed = 0;
+    flushed = 0;
+    above = 0;
+    for (int delta = -8; delta <= 16; delta++) begin
+      int     partial [5];
+      int     completing;
+      int     next;
+      longint release_cycle;
+      longint finished;
+      longint last_partial;
+      start_case($sformatf("chunk completed as the drain checks the base, delta %0d", delta));
+      hold_base_at_zero();
+      for (int i = 0; i < 5; i++) begin
+        partial[i] = vertex_at(2 + i, 30 + i);
+        void'(send(i % 4, partial[i], at_bucket(2, i)));
+      end
+      next = vertex_at(3, 40);
+      void'(send(1, next, at_bucket(4, 0)));
+      wait_cycles(30);
+      release_cycle = bench_cycle + 10;
+      completing = vertex_at(6, 41);
+      void'(send(2, completing, at_bucket(2, 9), release_cycle + delta));
+      wait_until_cycle(release_cycle - 1);
+      release_base();
+      wait_quiet();
+      expect_pulses('{0, 2, 4}, case_name);
+      finished = pulse_cycle(2);
+      last_partial = 0;
+      foreach (partial[i]) begin
+        if (issue_cycle(partial[i], 0) < 0 || issue_cycle(partial[i], 0) > finished)
+          fail($sformatf("entry %0d of the partial chunk is issued at cycle %0d, bucket 2 reported at cycle %0d", i, issue_cycle(partial[i], 0), finished));
+        if (issue_cycle(partial[i], 0) > last_partial)
+          last_partial = issue_cycle(partial[i], 0);
+      end
+
+      // issued within a cycle of the five, the sixth completed their chunk
+      if (issue_cycle(completing, 0) > finished)
+        above++;
+      else if (issue_cycle(completing, 0) <= last_partial + 1)
+        completed++;
+      else
+        flushed++;
+      if (issue_cycle(next, 0) < finished)
+        fail("the entry of bucket 4 is issued before bucket 2 is reported");
+      expect_issues(completing, '{at_bucket(2, 9)}, case_name);
+      expect_counters('{8, 0, 8, 0, 8, 0, 0, 0, 3}, case_name);
+    end
+    $display("partial chunk completion: %0d cases completed the chunk, %0d landed after the five were flushed, %0d were placed above bucket 2",
+             completed, flushed, above);
+    if (completed == 0 || flushed == 0)
+      fail("the sweep does not reach both sides of the flush of the partial chunk");
+  endtask
+
   task automatic case_clamp_order();
     int first;
     int middle;
@@ -474,15 +605,15 @@
     wait_offer(middle);
     wait_cycles(10);
     expect_register(BASE, 20, "base held at bucket 20");
-    void'(send(3, second, 520));
+    void'(send(3, second, at_bucket(bucket_count, 8)));
     wait_cycles(30);
     egress_hold[1] = 0;
     wait_quiet();
     expect_issues(first, '{5000}, case_name);
-    expect_issues(second, '{520}, case_name);
-    expect_pulses('{0, 20, 31, 32}, case_name);
+    expect_issues(second, '{at_bucket(bucket_count, 8)}, case_name);
+    expect_pulses('{0, 20, bucket_count - 1, bucket_count}, case_name);
     if (issue_cycle(first, 0) > issue_cycle(second, 0))
-      fail("the update clamped into bucket 31 is issued after bucket 32");
+      fail("the update clamped into the last bucket is issued after the bucket above it");
     expect_counters('{4, 0, 4, 0, 4, 0, 0, 1, 4}, case_name);
   endtask
 
@@ -549,18 +680,21 @@
 
   // cancellation
   task automatic case_offer_improved();
-    int vertex;
+    int          vertex;
     int unsigned seen [$];
+    outcome_t    earlier;
     start_case("offered entry improved");
     vertex = vertex_at(4, 70);
     egress_hold[2] = 1;
     void'(send(0, vertex, 200));
     wait_offer(vertex);
     wait_cycles(40);
+    read_filing(earlier);
     void'(send(1, vertex, 195));
     wait_cycles(40);
     void'(send(3, vertex, 100));
     wait_cycles(40);
+    expect_filing(earlier, '{195, 100}, '{1, 3}, 12, "improved while offered", 200);
     if (!(egress_valid[2] && egress_data[2] == {32'd200, 16'(vertex)}))
       fail("the held offer no longer shows distance 200");
     egress_hold[2] = 0;
@@ -572,7 +706,7 @@
       if (seen[i] != 100)
         fail($sformatf("vertex improved while offered: issue %0d carries %0d, expected 100", i, seen[i]));
     expect_pulses('{12}, case_name);
-    expect_counters('{3, 0, 3, 0, -1, 0, -1, 0, 1}, case_name);
+    expect_counters('{3, -1, -1, 0, -1, 0, -1, 0, 1}, case_name);
   endtask
 
   localparam int CHECKED = 12'h0A2;
@@ -581,6 +715,9 @@
     int cancelled_cases;
     int twice_cases;
     int once_cases;
+    cancelled_cases = 0;
+    twice_cases = 0;
+    once_cases = 0;
     for (int delta = 0; delta <= 45; delta++) begin
       longint start;
       int     fillers [3];
@@ -616,23 +753,26 @@
   endtask
 
   // pairs of one vertex, the better first, taken while every port is
-  // offered in every cycle; acceptance order decides which second update is
-  // dropped, and updates taken in one cycle may go either way; the second
-  // updates of the first round go to buckets of their own, so one that is
-  // wrongly kept leaves an entry, and a pulse, in a bucket nothing else uses
+  // offered in every cycle; a pair on two ports is compared in either order,
+  // so its second update is dropped or files an entry, and a pair on one
+  // port drops its second; in the first round the second updates go to
+  // buckets of their own, so one compared first leaves an entry there that
+  // the later improvement makes stale
   task automatic loaded_pairs(input int round);
-    int       first_tags [$];
-    int       second_tags [$];
-    int       pair_vertices [$];
-    int       filler;
-    int       least;
-    int       most;
-    outcome_t earlier;
-    outcome_t after;
+    int          pair_vertices [$];
+    int          filler;
+    int          fillers;
+    int          same_port;
+    int unsigned earlier [9];
+    int unsigned after [9];
+    int          dropped;
     filler = 1400;
-    read_filing(earlier);
+    fillers = 0;
+    same_port = 0;
+    read_counters(earlier);
     for (int i = 0; i < 1280; i++) begin
       void'(send(i % 4, i, at_bucket(2 + i % 5, i % 16)));
+      fillers++;
       if (i % 20 == 10) begin
         int vertex;
         int first_port;
@@ -640,31 +780,50 @@
         vertex = 1280 + pair_vertices.size();
         first_port = (i + 1) % 4;
         second_port = (first_port + 1 + pair_vertices.size() % 3) % 4;
-        if (round == 1 && pair_vertices.size() % 4 == 3)
+        if (round == 1 && pair_vertices.size() % 4 == 3) begin
           second_port = first_port;
+          same_port++;
+        end
         pair_vertices.push_back(vertex);
-        first_tags.push_back(send(first_port, vertex, at_bucket(3, 2)));
+        void'(send(first_port, vertex, at_bucket(3, 2)));
         if (round == 1)
-          for (int k = 0; k < pair_vertices.size() % 3; k++)
+          for (int k = 0; k < pair_vertices.size() % 3; k++) begin
             void'(send(second_port, filler++, at_bucket(9, 15)));
-        second_tags.push_back(send(second_port, vertex, at_bucket(round == 0 ? 8 + (pair_vertices.size() - 1) % 23 : 3, 9)));
+            fillers++;
+          end
+        void'(send(second_port, vertex, at_bucket(round == 0 ? 8 + (pair_vertices.size() - 1) % (bucket_count - 9) : 3, 9)));
       end
     end
-    wait_sent();
-    wait_cycles(200);
-    read_filing(after);
-    least = 0;
-    most = 0;
-    foreach (pair_vertices[i]) begin
-      if (accept_cycle[first_tags[i]] < accept_cycle[second_tags[i]])
-        least++;
-      if (accept_cycle[first_tags[i]] <= accept_cycle[second_tags[i]])
-        most++;
-    end
-    if (after.dropped - earlier.dropped < least || after.dropped - earlier.dropped > most)
-      fail($sformatf("%0d pairs: DROPPED rose by %0d, acceptance order allows %0d to %0d",
-                     pair_vertices.size(), after.dropped - earlier.dropped, least, most));
     wait_quiet();
+    read_counters(after);
+    dropped = after[1] - earlier[1];
+    if (dropped < same_port || dropped > pair_vertices.size())
+      fail($sformatf("%0d pairs, %0d on one port: DROPPED rose by %0d", pair_vertices.size(), same_port, dropped));
+    if (round == 0) begin
+      int expected [9];
+      string names [9];
+      names = '{"ACCEPTED", "DROPPED", "FILED", "MERGED", "ISSUED", "STALE", "CANCELLED", "CLAMPED", "BUCKETS"};
+      expected[0] = fillers + 2 * pair_vertices.size();
+      expected[1] = dropped;
+      expected[2] = fillers + 2 * pair_vertices.size() - dropped;
+      expected[3] = 0;
+      expected[4] = fillers + pair_vertices.size();
+      expected[5] = pair_vertices.size() - dropped;
+      expected[6] = 0;
+      expected[7] = 0;
+      expected[8] = after[8] - earlier[8];
+      for (int i = 0; i < 9; i++)
+        if (after[i] - earlier[i] != expected[i])
+          fail($sformatf("%0d pairs on two ports, %0d second updates dropped: %s rose by %0d, expected %0d",
+                         pair_vertices.size(), dropped, names[i], after[i] - earlier[i], expected[i]));
+    end
+    foreach (pair_vertices[i]) begin
+      int unsigned seen [$];
+      void'(model.issues_of(pair_vertices[i], seen));
+      if (seen.size() == 0 || seen[seen.size() - 1] != at_bucket(3, 2))
+        fail($sformatf("pair vertex 0x%03x is not issued last with its better distance", pair_vertices[i]));
+    end
+    $display("%s: %0d of %0d second updates dropped, %0d pairs on one port", case_name, dropped, pair_vertices.size(), same_port);
   endtask
 
   task automatic case_loaded_pairs();
@@ -678,7 +837,7 @@
     string names [$];
     case (group)
       "filter": names = '{"infinity", "dropped", "same_cycle", "consecutive", "two_survivors", "merged", "chunk_reuse", "loaded_pairs"};
-      "window": names = '{"clamp_order", "largest_distance", "last_bucket", "base_advance"};
+      "window": names = '{"clamp_order", "largest_distance", "last_bucket", "base_advance", "survivor_at_finish", "partial_completion"};
       "cancel": names = '{"offer_improved", "cancel_sweep"};
       default: fail($sformatf("unknown group %s", group));
     endcase

@@ -129,16 +129,136 @@
       fail("updates taken while the pool is at its reserve");
   endtask
 
+  // hand-off burst at the reserve: the pool is filled, with the base held,
+  // to a free count a few chunks above the reserve, with nine buckets one
+  // entry short of a chunk; eight updates in two cycles then complete eight
+  // chunks while every port keeps offering updates that are dropped. With
+  // the banks free a survivor is written five cycles after its handshake and
+  // lands two later; three more cycles let two lanes take eight survivors,
+  // and ready is one cycle late and registered, so no update is taken more
+  // than twelve cycles after the last completing one
+  localparam int BURST_BUCKETS = 9;
+  localparam int READY_FALL = 12;
+
+  function automatic int burst_vertex(int which);
+    return vertex_at(which % 8, 250 + which / 8);
+  endfunction
+
+  task automatic fill_to_reserve(input int above);
+    int chunks;
+    int spare [$];
+    int next;
+    chunks = 1024 - bucket_count - (bucket_count + 32 + above);
+    for (int v = 0; v < VERTICES; v++)
+      if (v != ANCHOR && v < burst_vertex(0))
+        spare.push_back(v);
+
+    // each vertex takes its buckets from the top down on its own port, so
+    // every update improves it and files an entry
+    next = 0;
+    for (longint bucket = bucket_count - 1; bucket >= 1; bucket--) begin
+      int entries;
+      entries = 6 * (chunks / (bucket_count - 1) + (bucket - 1 < chunks % (bucket_count - 1)));
+      if (bucket <= BURST_BUCKETS)
+        entries += 5;
+      for (int i = 0; i < entries; i++) begin
+        int vertex;
+        vertex = spare[next];
+        next = (next + 1) % spare.size();
+        void'(send(vertex % 4, vertex, at_bucket(bucket, i % 16)));
+      end
+    end
+    wait_sent();
+    wait_cycles(100);
+  endtask
+
+  task automatic handoff_burst(input int above);
+    logic [31:0] value;
+    int          tags [$];
+    longint      start;
+    longint      last_taken;
+    int          burst_size;
+    start_case($sformatf("hand-off burst %0d chunks above the reserve", above), 64);
+    hold_base_at_zero();
+    fill_to_reserve(above);
+    expect_register(FREE, bucket_count + 32 + above, "free chunks before the burst");
+    expect_register(STATUS, 32'h1, "STATUS before the burst");
+
+    // eight completing updates in two cycles, then dropped updates behind
+    // them on every port
+    burst_size = 8;
+    start = bench_cycle + 4;
+    for (int i = 0; i < burst_size; i++)
+      tags.push_back(send(i % 4, burst_vertex(i), at_bucket(1 + i, 15), start + i / 4));
+    for (int round = 0; round < 100; round++)
+      for (int p = 0; p < 4; p++)
+        void'(send(p, 16 + round * 4 + p, 32'hFFFF_FFFE));
+    wait_cycles(400);
+    for (int i = 0; i < burst_size; i++)
+      if (!accept_cycle.exists(tags[i]) || accept_cycle[tags[i]] != accept_cycle[tags[0]] + i / 4)
+        fail("the completing updates are not taken four in each of two cycles");
+    last_taken = 0;
+    foreach (accept_cycle[tag])
+      if (accept_cycle[tag] > last_taken)
+        last_taken = accept_cycle[tag];
+
+    if (above <= burst_size) begin
+      // the count after the burst is at or below the reserve
+      if (ingress_empty())
+        fail("every dropped update is taken with the pool at its reserve");
+      if (last_taken > accept_cycle[tags[burst_size - 1]] + READY_FALL)
+        fail($sformatf("an update is taken %0d cycles after the burst that brings the pool to its reserve",
+                       last_taken - accept_cycle[tags[burst_size - 1]]));
+      expect_register(FREE, bucket_count + 32 + above - burst_size, "free chunks after the burst");
+      read_register(STATUS, value);
+      if (!value[3])
+        fail($sformatf("STATUS reads 0x%02x with the pool at its reserve, pool hold not set", value));
+      if (ingress_ready != 0)
+        fail("ingress ready high with the pool at its reserve");
+    end
+    else begin
+      // one chunk above the reserve: ready stays up until one more completes
+      if (!ingress_empty())
+        fail($sformatf("ingress ready falls with the pool %0d chunks above its reserve", above - burst_size));
+      expect_register(FREE, bucket_count + 32 + above - burst_size, "free chunks after the burst");
+      expect_register(STATUS, 32'h1, "STATUS one chunk above the reserve");
+      tags.push_back(send(0, burst_vertex(burst_size), at_bucket(BURST_BUCKETS, 15)));
+      for (int round = 0; round < 100; round++)
+        for (int p = 0; p < 4; p++)
+          void'(send(p, 16 + round * 4 + p, 32'hFFFF_FFFE));
+      wait_cycles(400);
+      last_taken = 0;
+      foreach (accept_cycle[tag])
+        if (accept_cycle[tag] > last_taken)
+          last_taken = accept_cycle[tag];
+      if (ingress_empty() || last_taken > accept_cycle[tags[burst_size]] + READY_FALL)
+        fail($sformatf("an update is taken %0d cycles after the chunk that brings the pool to its reserve",
+                       last_taken - accept_cycle[tags[burst_size]]));
+      expect_register(FREE, bucket_count + 32, "free chunks at the reserve");
+    end
+    $display("%s: last update taken %0d cycles after the last completing one", case_name,
+             last_taken - accept_cycle[tags[tags.size() - 1]]);
+
+    // released, everything drains and every vertex is issued with its last
+    // distance
+    hold_egress(0);
+    wait_quiet();
+  endtask
+
   task automatic run_pool_full();
     start_case("pool full", 128);
-    fill_pool(4, 30);
+    fill_pool(4, bucket_count - 2);
     hold_egress(0);
     wait_quiet();
     start_case("pool full, released under back-pressure", 128, 2);
-    fill_pool(4, 31);
+    fill_pool(4, bucket_count - 1);
     hold_egress(0);
     set_egress(35);
     wait_quiet();
+    handoff_burst(1);
+    handoff_burst(4);
+    handoff_burst(8);
+    handoff_burst(9);
   endtask
 
   // one egress port held across a bucket boundary
@@ -223,7 +343,7 @@
     logic [11:0] unmapped [10];
     logic [11:0] read_only [13];
     logic [31:0] value;
-    logic [31:0] rejected [6];
+    logic [31:0] rejected [9];
     bit          error;
     case_name = "registers";
     unmapped = '{12'h014, 12'h018, 12'h01C, 12'h044, 12'h048, 12'h080, 12'h100, 12'h400, 12'h800, 12'hFFC};
@@ -252,7 +372,7 @@
     expect_register(CONFIG, 5, "CONFIG written at 0x006");
 
     case_name = "width writes before traffic";
-    rejected = '{0, 32, 33, 64, 32'hFFFF_FFFF, 32'h8000_0003};
+    rejected = '{0, 32, 33, 64, 32'hFFFF_FFFF, 32'h8000_0003, 32'h0000_0025, 32'h0001_0003, 32'h4000_001F};
     foreach (rejected[i]) begin
       write_config(rejected[i], 1);
       expect_register(CONFIG, 5, $sformatf("CONFIG after a write of 0x%08x", rejected[i]));
@@ -317,7 +437,7 @@
       expect_register(CONFIG, final_width, case_name);
       hold_egress(0);
       wait_quiet();
-      expect_pulses('{100 >> final_width}, case_name);
+      expect_pulses('{(100 >> final_width) < bucket_count ? 100 >> final_width : bucket_count - 1}, case_name);
       if (offset == -24 && !write_error)
         fail("a width write started after the first update ends without pslverr");
       if (offset == 132 && write_error)
@@ -618,7 +738,7 @@
     start_case("sustained workload", 256);
     hold_egress(1);
     for (int v = 0; v < VERTICES; v++)
-      void'(send(v % 4, v, at_bucket(1 + (v * 5) % 4, (v * 7) % 16)));
+      void'(send(v % 4, v, at_bucket(1 + (v >> 3) % 4, (v * 7) % 16)));
     wait_sent();
     wait_cycles(300);
     span = 2;
