@@ -126,8 +126,11 @@ buffer_ports -inputs -outputs -buffer_cell $buffer_cell
 global_placement -timing_driven -routability_driven -density $place_density -pad_left 1 -pad_right 1
 estimate_parasitics -placement
 
-# electrical repair
+# electrical and timing repair
+unset_dont_use $repair_allowed
 repair_design
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin
 estimate_parasitics -placement
 
 # detailed placement

@@ -19,9 +19,12 @@ set macro_masters {fakeram_256x64 fakeram_256x128}
 set macro_lefs [lmap name $macro_masters {string cat $platform_dir/lef/ $name .lef}]
 set macro_libs [lmap name $macro_masters {string cat $platform_dir/lib/NLDM/ $name .lib}]
 
-proc liberty_files {corner} {
+proc liberty_files {corner {flavors ""}} {
+    if {$flavors eq ""} {
+        set flavors $::vt_flavors
+    }
     set files {}
-    foreach vt $::vt_flavors {
+    foreach vt $flavors {
         set lib $::platform_dir/lib/NLDM/asap7sc7p5t
         lappend files ${lib}_AO_${vt}VT_${corner}_nldm_211120.lib.gz
         lappend files ${lib}_INVBUF_${vt}VT_${corner}_nldm_220122.lib.gz
@@ -42,6 +45,8 @@ set tap_cell TAPCELL_ASAP7_75t_L
 
 # synthesis
 set bucket_count 32
+# mapped to LVT alone; placement repair swaps to SLVT or RVT where it needs to
+set synth_vt_flavors {L}
 set synth_period_ps 1176
 set abc_load_ff 3.9
 
@@ -90,6 +95,9 @@ set feed_pitch 20.0
 
 # placement
 set place_density 0.60
+set setup_margin 20
+# repair may size the scan flops, which synthesis never maps to
+set repair_allowed {SDFH*}
 set clock_wire_layer M5
 set worst_path_count 20
 

@@ -11,7 +11,7 @@ file mkdir $build_dir
 set start [clock seconds]
 
 # libraries
-set libraries [liberty_files $corner]
+set libraries [liberty_files $corner $synth_vt_flavors]
 foreach lib $libraries {
     read_liberty -overwrite -setattr liberty_cell -lib $lib
 }

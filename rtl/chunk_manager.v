@@ -46,7 +46,7 @@ module chunk_manager #(
 
   wire [ENTRY_BITS-1:0] word0 = {handoff0_flush, handoff0_slot, handoff0_count, handoff0_entries};
   wire [ENTRY_BITS-1:0] word1 = {1'b0, handoff1_slot, 3'd6, handoff1_entries};
-  wire [2:0]            write_second = handoff_write + {2'd0, handoff0_valid};
+  wire [2:0]            write_next = handoff_write + 3'd1;
   wire                  handoff_pop;
 
   genvar e;
@@ -55,8 +55,11 @@ module chunk_manager #(
     for (e = 0; e < HANDOFF_DEPTH; e = e + 1) begin : handoff_entry
       wire                  gated_clk;
       reg  [ENTRY_BITS-1:0] word;
-      wire                  take0 = handoff0_valid && handoff_write == e;
-      wire                  take1 = handoff1_valid && write_second == e;
+      // lane 1 takes the entry after lane 0's, or lane 0's place when alone
+      wire                  at_write = handoff_write == e;
+      wire                  at_next = write_next == e;
+      wire                  take0 = handoff0_valid & at_write;
+      wire                  take1 = handoff1_valid & (handoff0_valid ? at_next : at_write);
 
       clock_gate u_gate (
         .clk         (clk),
@@ -66,7 +69,7 @@ module chunk_manager #(
       );
 
       always @(posedge gated_clk)
-        word <= take1 ? word1 : word0;
+        word <= take0 ? word0 : word1;
 
       // entries between the read and write pointers are held
       wire [2:0] age = e - handoff_read;
@@ -109,8 +112,8 @@ module chunk_manager #(
   wire        fifo_ready = fifo_count != 4'd0;
 
   // heads, tails and the base's copies, one cycle behind a base move
-  reg [9:0] head [0:BUCKET_COUNT-1];
-  reg [9:0] tail [0:BUCKET_COUNT-1];
+  wire [9:0] head [0:BUCKET_COUNT-1];
+  wire [9:0] tail [0:BUCKET_COUNT-1];
   reg [9:0] walk_head;
   reg [9:0] walk_tail;
 
@@ -148,10 +151,11 @@ module chunk_manager #(
   // entry ahead, so that neither the tail table nor the hand-off inputs reach
   // the macro pins
   wire       head_known = head_valid & (write_ready | head_flush);
-  wire [2:0] look_entry = handoff_read + {2'd0, head_known};
-  wire [5:0] look_slot = handoff_words[look_entry*ENTRY_BITS + 69 +: 6];
+  wire [2:0] read_next = handoff_read + 3'd1;
+  wire [5:0] next_slot = handoff_words[read_next*ENTRY_BITS + 69 +: 6];
+  wire [5:0] look_slot = head_known ? next_slot : head_slot;
   wire       look_held = {3'd0, head_known} < handoff_count;
-  wire [9:0] look_tail = (handoff_write_go && head_slot == look_slot) ? fifo_head : tail[look_slot];
+  wire [9:0] look_tail = (handoff_write_go && head_slot == next_slot) ? fifo_head : tail[look_slot];
 
   always @(posedge clk) begin
     if (reset) begin
@@ -168,7 +172,9 @@ module chunk_manager #(
                           && !(handoff_write_go && write_macro == list_macro);
 
   // pool macros
-  wire [127:0] push_word = {49'd0, list_head, 69'd0};
+  // a chunk on the free list is read only for its link, so a push leaves the
+  // hand-off fields on the data pins
+  wire [127:0] push_word = {49'd0, list_head, head_count, head_entries};
   wire [127:0] write_word = {49'd0, fifo_head, head_count, head_entries};
   wire [511:0] read_words;
   reg  [3:0]   macro_enable;
@@ -312,22 +318,42 @@ module chunk_manager #(
       pool_hold <= free_count <= RESERVE + handoff_count;
   end
 
-  // lists
-  integer s;
+  // lists, one clock gate for each head and each tail
+  genvar list;
 
-  always @(posedge clk) begin
-    if (reset) begin
-      for (s = 0; s < BUCKET_COUNT; s = s + 1) begin
-        head[s] <= s;
-        tail[s] <= s;
-      end
-    end else begin
-      if (handoff_write_go)
-        tail[head_slot] <= fifo_head;
-      if (chunk_valid)
-        head[base_slot] <= chunk_link;
+  generate
+    for (list = 0; list < BUCKET_COUNT; list = list + 1) begin : list_entry
+      localparam [9:0] FIRST_CHUNK = list;
+
+      wire      head_clk;
+      wire      tail_clk;
+      reg [9:0] head_chunk;
+      reg [9:0] tail_chunk;
+
+      clock_gate u_head_gate (
+        .clk         (clk),
+        .enable      ((chunk_valid && base_slot == list) || reset),
+        .test_enable (scan_en),
+        .gated_clk   (head_clk)
+      );
+
+      clock_gate u_tail_gate (
+        .clk         (clk),
+        .enable      ((handoff_write_go && head_slot == list) || reset),
+        .test_enable (scan_en),
+        .gated_clk   (tail_clk)
+      );
+
+      always @(posedge head_clk)
+        head_chunk <= reset ? FIRST_CHUNK : chunk_link;
+
+      always @(posedge tail_clk)
+        tail_chunk <= reset ? FIRST_CHUNK : fifo_head;
+
+      assign head[list] = head_chunk;
+      assign tail[list] = tail_chunk;
     end
-  end
+  endgenerate
 
   always @(posedge clk) begin
     if (reset) begin

@@ -29,7 +29,7 @@ module core_registers (
   input  wire [3:0]  egress_empty,
 
   // events
-  input  wire [2:0]  accepted,
+  input  wire [3:0]  accepted,
   input  wire [7:0]  dropped,
   input  wire [1:0]  filed,
   input  wire [7:0]  merged,
@@ -56,7 +56,7 @@ module core_registers (
   wire width_writable = initialized & ~update_taken;
   wire serve = request_sync & ~acknowledge & core_active;
   wire config_write = serve & request_write;
-  wire width_accepted = width_writable && accepted == 3'd0;
+  wire width_accepted = width_writable && accepted == 4'd0;
 
   always @(posedge clk) begin
     if (reset) begin
@@ -67,7 +67,7 @@ module core_registers (
     end else begin
       initialized <= initialized | (&filter_init_done);
       core_active <= initialized;
-      update_taken <= update_taken | (accepted != 3'd0);
+      update_taken <= update_taken | (|accepted);
       if (config_write && width_accepted)
         log2_width <= request_data;
     end
@@ -84,6 +84,7 @@ module core_registers (
   reg [3:0] clamped_step;
   reg       bucket_step;
 
+  reg [2:0] accepted_sum;
   reg [3:0] dropped_sum;
   reg [3:0] merged_sum;
   reg [2:0] issued_sum;
@@ -101,10 +102,12 @@ module core_registers (
       merged_sum = merged_sum + merged[i];
       clamped_sum = clamped_sum + clamped[i];
     end
+    accepted_sum = 3'd0;
     issued_sum = 3'd0;
     stale_sum = 4'd0;
     cancelled_sum = 6'd0;
     for (i = 0; i < 4; i = i + 1) begin
+      accepted_sum = accepted_sum + {2'd0, accepted[i]};
       issued_sum = issued_sum + issued[i];
       stale_sum = stale_sum + stale[i*2 +: 2];
       cancelled_sum = cancelled_sum + cancelled[i*4 +: 4];
@@ -123,7 +126,7 @@ module core_registers (
       clamped_step <= 4'd0;
       bucket_step <= 1'b0;
     end else begin
-      accepted_step <= accepted;
+      accepted_step <= accepted_sum;
       dropped_step <= dropped_sum;
       filed_step <= filed;
       merged_step <= merged_sum;

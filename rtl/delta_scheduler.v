@@ -74,11 +74,14 @@ module delta_scheduler #(
   wire [30:0] place_bucket;
   wire [5:0]  base_slot;
   wire        place_epoch;
+  wire [31:0] window_top;
+  wire [5:0]  top_slot;
+  wire [5:0]  place_slot;
   wire        pool_hold;
 
   // ingress
   wire [3:0]   ingress_ready;
-  wire [2:0]   accepted;
+  wire [3:0]   accepted;
   wire [7:0]   bank_valid;
   wire [7:0]   bank_ready;
   wire [63:0]  bank_row;
@@ -141,6 +144,9 @@ module delta_scheduler #(
         .place_bucket          (place_bucket),
         .base_slot             (base_slot),
         .place_epoch           (place_epoch),
+        .window_top            (window_top),
+        .top_slot              (top_slot),
+        .place_slot            (place_slot),
         .init_done             (init_done[b]),
         .update_valid          (bank_valid[b]),
         .update_ready          (bank_ready[b]),
@@ -298,6 +304,9 @@ module delta_scheduler #(
     .place_bucket       (place_bucket),
     .base_slot          (base_slot),
     .place_epoch        (place_epoch),
+    .window_top         (window_top),
+    .top_slot           (top_slot),
+    .place_slot         (place_slot),
     .bucket_empty_valid (bucket_empty_valid),
     .bucket_empty_index (bucket_empty_index),
     .busy               (drain_busy),

@@ -38,6 +38,9 @@ module drain_unit #(
   output reg  [30:0]             place_bucket,
   output reg  [5:0]              base_slot,
   output reg                     place_epoch,
+  output reg  [31:0]             window_top,
+  output reg  [5:0]              top_slot,
+  output reg  [5:0]              place_slot,
 
   // sideband
   output reg                     bucket_empty_valid,
@@ -51,6 +54,9 @@ module drain_unit #(
   localparam WAIT_CYCLES = 5;
   localparam SETTLE_CYCLES = 4;
   localparam QUEUE_DEPTH = 4;
+
+  localparam [31:0] TOP_OFFSET = BUCKET_COUNT - 1;
+  localparam [5:0]  LAST_SLOT = BUCKET_COUNT - 1;
 
   localparam DRAIN = 2'd0;
   localparam WAIT = 2'd1;
@@ -142,6 +148,11 @@ module drain_unit #(
     base_upper_next <= base_bucket[30:6] + 25'd1;
   end
 
+  // the top of the window, in 32 bits so that it cannot wrap, and the slots
+  // of the top and of F, kept with the base for the filters; the top moves
+  // by the same offset as the base
+  wire [5:0] select_top_slot = decide_slot == 6'd0 ? LAST_SLOT : decide_slot - 6'd1;
+
   // base advance and sideband
   always @(posedge clk) begin
     if (reset) begin
@@ -152,6 +163,9 @@ module drain_unit #(
       place_bucket <= 31'd0;
       base_slot <= 6'd0;
       place_epoch <= 1'b0;
+      window_top <= TOP_OFFSET;
+      top_slot <= LAST_SLOT;
+      place_slot <= 6'd0;
       bucket_empty_valid <= 1'b0;
       bucket_empty_index <= 31'd0;
     end else begin
@@ -166,11 +180,15 @@ module drain_unit #(
           end else if (decide_old_idle) begin
             if (!decide_found || decide_offset == 6'd0) begin
               place_bucket <= base_bucket;
+              place_slot <= base_slot;
               phase <= DRAIN;
             end else begin
               base_bucket <= select_bucket;
               place_bucket <= select_bucket;
               base_slot <= decide_slot;
+              window_top <= window_top + {26'd0, decide_offset};
+              top_slot <= select_top_slot;
+              place_slot <= decide_slot;
               if (!reported) begin
                 bucket_empty_valid <= 1'b1;
                 bucket_empty_index <= base_bucket;
@@ -193,6 +211,7 @@ module drain_unit #(
           if (decide_finished) begin
             if (decide_found) begin
               place_bucket <= select_bucket;
+              place_slot <= decide_slot;
               place_epoch <= ~place_epoch;
               phase <= WAIT;
               phase_count <= WAIT_CYCLES - 1;

@@ -21,8 +21,8 @@ module egress_port #(
 
   output reg  [3:0]  released,
   output wire        empty,
-  output wire [1:0]  stale_count,
-  output wire [3:0]  cancel_count,
+  output reg  [1:0]  stale_count,
+  output reg  [3:0]  cancel_count,
   output wire        issued
 );
 
@@ -147,30 +147,49 @@ module egress_port #(
     end
   endgenerate
 
-  // events
   assign empty = ~egress_valid & ~(|entry_valid);
-  wire stale_even = result_valid[0] & ~result_live[0];
-  wire stale_odd = result_valid[1] & ~result_live[1];
-
-  assign stale_count = stale_even + stale_odd;
-
-  reg [3:0] cancelled;
-
-  always @(*) begin
-    cancelled = {3'd0, live_even & cancel_in_even} + {3'd0, live_odd & cancel_in_odd};
-    for (n = 0; n < DEPTH; n = n + 1)
-      cancelled = cancelled + entry_cancel[n];
-  end
-
-  assign cancel_count = cancelled;
   assign issued = egress_valid & egress_ready;
 
-  // places given back to the drain, a cycle late
+  // events, registered before they are counted
+  reg [DEPTH-1:0] held_cancel_event;
+  reg [1:0]       incoming_cancel_event;
+  reg [1:0]       stale_event;
+  reg             load_event;
+
   always @(posedge clk) begin
-    if (reset)
+    if (reset) begin
+      held_cancel_event <= {DEPTH{1'b0}};
+      incoming_cancel_event <= 2'b00;
+      stale_event <= 2'b00;
+      load_event <= 1'b0;
+    end else begin
+      held_cancel_event <= entry_cancel;
+      incoming_cancel_event <= {live_odd & cancel_in_odd, live_even & cancel_in_even};
+      stale_event <= {result_valid[1] & ~result_live[1], result_valid[0] & ~result_live[0]};
+      load_event <= load;
+    end
+  end
+
+  reg [3:0] cancelled;
+  wire [1:0] stale_sum = {1'b0, stale_event[0]} + {1'b0, stale_event[1]};
+
+  always @(*) begin
+    cancelled = {3'd0, incoming_cancel_event[0]} + {3'd0, incoming_cancel_event[1]};
+    for (n = 0; n < DEPTH; n = n + 1)
+      cancelled = cancelled + {3'd0, held_cancel_event[n]};
+  end
+
+  // places given back to the drain, two cycles late
+  always @(posedge clk) begin
+    if (reset) begin
+      stale_count <= 2'd0;
+      cancel_count <= 4'd0;
       released <= 4'd0;
-    else
-      released <= stale_count + cancelled + load;
+    end else begin
+      stale_count <= stale_sum;
+      cancel_count <= cancelled;
+      released <= {2'd0, stale_sum} + cancelled + {3'd0, load_event};
+    end
   end
 
 endmodule

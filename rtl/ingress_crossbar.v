@@ -7,7 +7,7 @@ module ingress_crossbar (
   input  wire [3:0]   ingress_valid,
   output reg  [3:0]   ingress_ready,
   input  wire [191:0] ingress_data,
-  output wire [2:0]   accepted,
+  output wire [3:0]   accepted,
 
   output wire [7:0]   bank_valid,
   input  wire [7:0]   bank_ready,
@@ -25,7 +25,7 @@ module ingress_crossbar (
   wire [4*ENTRY_BITS-1:0] head_data;
   wire [31:0]             bank_grant;
 
-  assign accepted = {2'b00, port_push[0]} + {2'b00, port_push[1]} + {2'b00, port_push[2]} + {2'b00, port_push[3]};
+  assign accepted = port_push;
 
   genvar port;
   genvar bank;
@@ -45,12 +45,18 @@ module ingress_crossbar (
       wire [1:0]            count_next = count + push - pop;
 
       for (entry = 0; entry < 2; entry = entry + 1) begin : g_slot
-        reg [ENTRY_BITS-1:0] word;
+        reg  [ENTRY_BITS-1:0] word;
+        wire                  slot_clk;
 
-        always @(posedge clk) begin
-          if (push && write_pointer == entry)
-            word <= incoming;
-        end
+        clock_gate u_gate (
+          .clk         (clk),
+          .enable      (push & (write_pointer == entry)),
+          .test_enable (scan_en),
+          .gated_clk   (slot_clk)
+        );
+
+        always @(posedge slot_clk)
+          word <= incoming;
 
         assign slot_words[ENTRY_BITS*entry +: ENTRY_BITS] = word;
       end
@@ -82,7 +88,7 @@ module ingress_crossbar (
     for (bank = 0; bank < 8; bank = bank + 1) begin : g_bank
       reg  [3:0]              count;
       reg  [2:0]              write_pointer;
-      reg  [2:0]              read_pointer;
+      reg  [7:0]              read_select;
       reg  [1:0]              last_port;
       reg  [3:0]              grant;
       reg  [1:0]              candidate;
@@ -140,7 +146,7 @@ module ingress_crossbar (
         if (reset) begin
           count         <= 4'd0;
           write_pointer <= 3'd0;
-          read_pointer  <= 3'd0;
+          read_select   <= 8'd1;
           last_port     <= 2'd3;
         end else begin
           count <= count + push - pop;
@@ -149,11 +155,21 @@ module ingress_crossbar (
             last_port     <= {grant[3] | grant[2], grant[3] | grant[1]};
           end
           if (pop)
-            read_pointer <= read_pointer + 3'd1;
+            read_select <= {read_select[6:0], read_select[7]};
         end
       end
 
-      assign head = queue_words[QUEUE_BITS*read_pointer +: QUEUE_BITS];
+      // head entry by the one-hot read pointer
+      reg [QUEUE_BITS-1:0] head_word;
+      integer              position;
+
+      always @* begin
+        head_word = {QUEUE_BITS{1'b0}};
+        for (position = 0; position < 8; position = position + 1)
+          head_word = head_word | ({QUEUE_BITS{read_select[position]}} & queue_words[QUEUE_BITS*position +: QUEUE_BITS]);
+      end
+
+      assign head = head_word;
 
       assign bank_grant[4*bank +: 4]      = grant;
       assign bank_valid[bank]             = count != 4'd0;

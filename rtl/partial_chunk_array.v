@@ -48,9 +48,16 @@ module partial_chunk_array #(
       reg  [2:0]            count;
       reg  [STORED*11-1:0]  stored;
 
+      // the base never moves while a flush is requested, so a decode of it
+      // registered a cycle earlier serves the flush
+      reg base_hit;
+
+      always @(posedge clk)
+        base_hit <= base_slot == s;
+
       assign hit0[s] = lane_valid[0] && slot0 == s;
       assign hit1[s] = lane_valid[1] && slot1 == s;
-      assign flush_hit[s] = flush_now && base_slot == s;
+      assign flush_hit[s] = flush_now & base_hit;
 
       clock_gate u_gate (
         .clk         (clk),
@@ -59,18 +66,14 @@ module partial_chunk_array #(
         .gated_clk   (gated_clk)
       );
 
-      // positions of the two lanes
-      wire [5:0] at_count = 6'd1 << count;
-      wire [5:0] position1 = hit0[s] ? {at_count[4:0], at_count[5]} : at_count;
-      wire [STORED-1:0] write0 = hit0[s] ? at_count[STORED-1:0] : {STORED{1'b0}};
-      wire [STORED-1:0] write1 = hit1[s] ? position1[STORED-1:0] : {STORED{1'b0}};
+      wire both_lanes = hit0[s] & hit1[s];
 
       reg [2:0] count_next;
 
       always @(*) begin
         if (flush_hit[s])
           count_next = 3'd0;
-        else if (hit0[s] && hit1[s])
+        else if (both_lanes)
           count_next = count == 3'd4 ? 3'd0 : count == 3'd5 ? 3'd1 : count + 3'd2;
         else
           count_next = count == 3'd5 ? 3'd0 : count + 3'd1;
@@ -83,15 +86,12 @@ module partial_chunk_array #(
           count <= count_next;
       end
 
-      integer p;
-
+      // entries move up a place for each write, so that no position needs a
+      // hold path; the newest entry is at position 0
       always @(posedge gated_clk) begin
-        for (p = 0; p < STORED; p = p + 1) begin
-          if (write0[p])
-            stored[p*11 +: 11] <= vertex0;
-          else if (write1[p])
-            stored[p*11 +: 11] <= vertex1;
-        end
+        stored[10:0] <= hit1[s] ? vertex1 : vertex0;
+        stored[21:11] <= both_lanes ? vertex0 : stored[10:0];
+        stored[STORED*11-1:22] <= both_lanes ? stored[STORED*11-23:0] : stored[STORED*11-12:11];
       end
 
       assign counts[s*3 +: 3] = count;

@@ -11,6 +11,9 @@ module vertex_filter #(
   input  wire [30:0] place_bucket,
   input  wire [5:0]  base_slot,
   input  wire        place_epoch,
+  input  wire [31:0] window_top,
+  input  wire [5:0]  top_slot,
+  input  wire [5:0]  place_slot,
 
   output reg         init_done,
 
@@ -48,7 +51,6 @@ module vertex_filter #(
 
   localparam [63:0] INIT_RECORD = {1'b0, 31'd0, 32'hFFFFFFFF};
   localparam [2:0]  BANK_ID     = BANK;
-  localparam [31:0] TOP_OFFSET  = BUCKET_COUNT - 1;
   localparam [6:0]  SLOT_COUNT  = BUCKET_COUNT;
 
   reg  [7:0]  init_row;
@@ -152,21 +154,9 @@ module vertex_filter #(
 
   // placement; the filing terms and the slot of each of the three candidate
   // buckets are formed in parallel and selected by the clamp
-  wire [30:0] window_top = base_bucket + TOP_OFFSET[30:0];
-
-  // above the window when bucket - base - TOP_OFFSET - 1 is not negative;
-  // the three terms meet in a carry-save stage, leaving one carry chain
-  wire [32:0] bucket_term = {2'b00, compare_bucket};
-  wire [32:0] base_term   = ~{2'b00, base_bucket};
-  wire [32:0] top_term    = 33'd0 - {1'b0, TOP_OFFSET};
-  wire [32:0] save_sum    = bucket_term ^ base_term ^ top_term;
-  wire [32:0] save_carry  = {(bucket_term[31:0] & base_term[31:0]) | (bucket_term[31:0] & top_term[31:0])
-                             | (base_term[31:0] & top_term[31:0]), 1'b0};
-  wire [32:0] excess      = save_sum + save_carry;
-
-  wire        above  = ~excess[32];
+  wire        above  = {1'b0, compare_bucket} > window_top;
   wire        below  = compare_bucket < place_bucket;
-  wire [30:0] bucket = above ? window_top :
+  wire [30:0] bucket = above ? window_top[30:0] :
                        below ? place_bucket :
                                compare_bucket;
 
@@ -181,25 +171,9 @@ module vertex_filter #(
   endfunction
 
   wire [5:0] bucket_offset = compare_bucket[5:0] - base_bucket[5:0];
-  wire [5:0] place_offset  = place_bucket[5:0] - base_bucket[5:0];
-  wire [5:0] slot = above ? slot_of(base_slot, TOP_OFFSET[5:0]) :
-                    below ? slot_of(base_slot, place_offset) :
+  wire [5:0] slot = above ? top_slot :
+                    below ? place_slot :
                             slot_of(base_slot, bucket_offset);
-
-  // a bucket is compared with the top of the window without a carry chain:
-  // base + offset == bucket when the carries that the sum implies are the
-  // carries it generates
-  function is_top;
-    input [30:0] base;
-    input [30:0] value;
-    reg   [30:0] carry;
-    reg   [30:0] generated;
-    begin
-      carry     = base ^ TOP_OFFSET[30:0] ^ value;
-      generated = (base & TOP_OFFSET[30:0]) | (carry & (base ^ TOP_OFFSET[30:0]));
-      is_top    = ~carry[0] & (carry[30:1] == generated[29:0]);
-    end
-  endfunction
 
   // compare against the macro and the write register in parallel, then select
   wire forward = compare_match & write_valid;
@@ -210,10 +184,10 @@ module vertex_filter #(
   wire less_stored    = compare_distance < read_data[31:0];
   wire less_forwarded = compare_distance < write_record[31:0];
 
-  wire same_stored = read_data[63] & (above ? is_top(base_bucket, stored_bucket) :
+  wire same_stored = read_data[63] & (above ? stored_bucket == window_top[30:0] :
                                       below ? stored_bucket == place_bucket :
                                               stored_bucket == compare_bucket);
-  wire same_forwarded = above ? is_top(base_bucket, forwarded_bucket) :
+  wire same_forwarded = above ? forwarded_bucket == window_top[30:0] :
                         below ? forwarded_bucket == place_bucket :
                                 forwarded_bucket == compare_bucket;
 
