@@ -6,10 +6,10 @@ BUILD := build/delta_scheduler
 
 include flow/flow.mk
 
-.PHONY: ci bench mutants early model reset-check signoff
+.PHONY: ci bench mutants early model reset-check reset-check-bad signoff
 
 # landing checks
-ci: bench reset-check place check-floorplan check-floorplan-bad early
+ci: bench reset-check reset-check-bad place check-floorplan check-floorplan-bad early
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants
@@ -31,6 +31,16 @@ model:
 
 reset-check:
 	tests/reset_xcheck/run.sh
+
+# the reset check must fail on a copy whose egress valid flop has no reset
+reset-check-bad:
+	rm -rf build/reset_xcheck_bad
+	mkdir -p build/reset_xcheck_bad/copy/build
+	git archive HEAD | tar -x -C build/reset_xcheck_bad/copy
+	cd build/reset_xcheck_bad/copy && patch -s -p1 < tests/faults/egress_valid_no_reset.patch
+	if build/reset_xcheck_bad/copy/tests/reset_xcheck/run.sh > build/reset_xcheck_bad/run.log 2>&1; then \
+	  echo "reset-check-bad: the check passed a design without the egress valid reset"; exit 1; fi
+	grep '^RESET XCHECK FAIL' build/reset_xcheck_bad/run.log
 
 signoff: route
 	signoff run $(SIGNOFF_CONFIG)

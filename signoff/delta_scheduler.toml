@@ -27,3 +27,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after synthesis"
+
+[[fault]]
+patch = "tests/faults/egress_valid_no_reset.patch"
+command = "tests/reset_xcheck/run.sh"
+says = "RESET XCHECK FAIL"
