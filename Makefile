@@ -12,7 +12,7 @@ include flow/flow.mk
 ci: bench reset-check reset-check-bad place check-floorplan check-floorplan-bad early
 
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage
 
 early: $(BUILD)/place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place.odb

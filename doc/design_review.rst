@@ -13,18 +13,18 @@ First review
 #  failing case                                      severity  fix                                              covered by
 == ================================================= ========= ================================================ ====================================
 1  Base 5, width 16. A survivor for bucket 6 is      serious   Two-step base advance: the placement base moves  Murphi filter model; bench
-   decided as bucket 5 empties. Flag 6 is not set              first, the drain waits for every survivor of     ``test=directed`` (late survivor
-   yet, select jumps to 9, and the entry lands in              the old epoch, then selects again and moves the  for base+1, swept over the cycles
-   a slot that is no longer bucket 6 and is lost.              drain base.                                      around the base emptying)
+   decided as bucket 5 empties. Flag 6 is not set              first, the drain waits for every survivor of     ``test=directed,group=window``
+   yet, select jumps to 9, and the entry lands in              the old epoch, then selects again and moves the  (``base_advance``, late survivor
+   a slot that is no longer bucket 6 and is lost.              drain base.                                      swept over 25 cycles)
 2  Pool at the reserve, a base-bucket survivor held  serious   Pool back-pressure drops ingress ready, never    Murphi pool model (deadlock);
    behind a stalled enqueue unit. The base cannot              the enqueue unit. A reserve of N + 32 chunks     bench ``test=pool_full``
    finish and nothing is freed: deadlock.                      covers every accepted update.
 3  A compare stage held by a stall reads the data    serious   Nothing after a macro read stalls. A filter      bench ``test=random`` (two seeds,
    of a later drain read and writes 500 over 300.              reads only with room for every read in flight,   random egress and pool
                                                                the drain only with room for its result.         back-pressure)
-4  The kit's macro models OR a write into the old    serious   The project's overwrite models stand for the     bench ``test=directed``
-   word and give X after chip enable low: 50 over              macros in simulation and sign-off; the read      (improvement over infinity, chunk
-   infinity stays infinity.                                    timing is in the specification.                  reuse)
+4  The kit's macro models OR a write into the old    serious   The project's overwrite models stand for the     bench ``test=directed,group=filter``
+   word and give X after chip enable low: 50 over              macros in simulation and sign-off; the read      (``infinity``, ``chunk_reuse``);
+   infinity stays infinity.                                    timing is in the specification.                  gate simulation of the netlist
 5  An egress port held for 1,000 cycles: the base    serious   A base bucket is finished only when none of its  bench ``test=egress_hold``
    and sideband run ahead and port 0 issues an old             entries waits between the stale check and the
    bucket's vertex with an old distance.                       handshake; unoffered entries are cancelled by a
@@ -55,8 +55,8 @@ Second review
 #  failing case                                      severity  fix or reason                                    covered by
 == ================================================= ========= ================================================ ====================================
 1  N = 32. After a base advance the placement base   serious   After the second selection the placement base    Murphi filter model; bench
-   stays at 5 while the drain base falls back to 3             follows the drain base, and placement is always  ``test=directed`` (top-of-window
-   for a late survivor. An update for bucket 35 is             capped at the drain base plus N - 1.             update after a late survivor)
+   stays at 5 while the drain base falls back to 3             follows the drain base, and placement is always  ``test=directed,group=window``
+   for a late survivor. An update for bucket 35 is             capped at the drain base plus N - 1.             (``base_advance``, top of the window)
    stored in slot 3 and dropped as stale.
 2  The width is changed while idle. Records keep     serious   The width is writable only between the end of    bench ``test=config``
    bucket numbers of the old width, so a later                 initialization and the first accepted update,
@@ -74,4 +74,22 @@ Second review
 6  The last occupied bucket never gives a pulse.     serious   A finished base bucket is reported also when no  bench ``test=directed`` (last
                                                                other bucket is occupied; skipped buckets are    bucket, refill, move from 7 to 12)
                                                                not reported; a refilled base reports again.
+== ================================================= ========= ================================================ ====================================
+
+Model checking
+--------------
+
+The Murphi models found three defects in the first rules of the plan. Each is
+fixed in the specification and covered by a bench case.
+
+== ================================================= ========= ================================================ ====================================
+#  failing case                                      severity  fix                                              covered by
+== ================================================= ========= ================================================ ====================================
+1  The base is reported with no next bucket while a  serious   The report waits for both epochs to be empty.    ``test=directed,group=window``
+   survivor of the base is still in flight.                                                                     (``survivor_at_finish``)
+2  The base is finished while a full chunk of it is  serious   The finish waits for the hand-off of its         ``test=directed,group=window``
+   on its way to the chunk manager.                            bucket.                                          (``partial_completion``)
+3  The free list runs empty: ready looked at the     serious   Ready subtracts the chunks that the hand-off     ``test=pool_full`` (hand-off burst
+   free count alone while appends were in the                  will take.                                       at the reserve)
+   hand-off.
 == ================================================= ========= ================================================ ====================================

@@ -16,24 +16,25 @@ with a seven-metal stack, at 850 MHz (1.176 ns) at SS, 0.63 V, 100 C.
 Data flow
 ---------
 
-================== ================================================================ ==================
-unit               function                                                         latency
-================== ================================================================ ==================
-ingress_crossbar   a skid buffer on each port, routing by ``vertex[2:0]`` to eight   1 cycle to the
-                   bank queues of eight entries, each with a round-robin 4:1 arbiter bank queue
-vertex_filter (x8) reads the record at row ``vertex[10:3]``, compares with           read, compare,
-                   forwarding from its own write, writes the improved record, sends  write
-                   survivors on; serves the stale-check reads of the drain
-enqueue_unit       merges the eight survivor streams onto two lanes and appends     2 cycles
-                   each survivor to its bucket's partial chunk
+=================== ================================================================ ==================
+unit                function                                                         latency
+=================== ================================================================ ==================
+ingress_crossbar    a skid buffer on each port, routing by ``vertex[2:0]`` to eight  1 cycle to the
+                    bank queues of eight entries, each with a round-robin 4:1        bank queue
+                    arbiter
+vertex_filter (x8)  reads the record at row ``vertex[10:3]``, compares with          read, compare,
+                    forwarding from its own write, writes the improved record, sends write
+                    survivors on; serves the stale-check reads of the drain
+enqueue_unit        merges the eight survivor streams onto two lanes and appends     2 cycles
+                    each survivor to its bucket's partial chunk
 partial_chunk_array per-bucket partial chunks in flops, two write ports
-chunk_manager      heads, tails, occupancy and the free list; the four pool macros
-drain_unit         bucket select, base advance, chunk walk with one chunk of
-                   prefetch, stale-check requests, egress merge, sideband
-egress_port (x4)   a FIFO of eight entries per port with cancellation
-apb_registers      APB3 slave in the ``pclk`` domain, configuration and snapshot
-                   handshakes with the core
-================== ================================================================ ==================
+chunk_manager       heads, tails, occupancy and the free list; the four pool macros
+drain_unit          bucket select, base advance, chunk walk with one chunk of
+                    prefetch, stale-check requests, egress merge, sideband
+egress_port (x4)    a FIFO of eight entries per port with cancellation
+apb_registers       APB3 slave in the ``pclk`` domain, configuration and snapshot
+                    handshakes with the core
+=================== ================================================================ ==================
 
 An update taken at an ingress port spends a cycle in the port register and
 reaches its bank queue. The filter reads its record in the next cycle the
@@ -48,7 +49,10 @@ one every two cycles when all survive. Nothing after a macro read stalls,
 because the read data is valid only in the cycle after the read. A filter
 starts a read only when its survivor buffer has room for every read in
 flight, and the drain starts a stale-check read only when its result has a
-place. Back-pressure holds the bank queues instead.
+place. Back-pressure holds the bank queues instead. The port goes to the
+filter's write first, then to an update read, then to a stale check, except
+that a stale check that lost the port in the cycle before takes it next, so a
+bank whose queue never empties still serves the drain.
 
 Filter loop
 ~~~~~~~~~~~
@@ -211,8 +215,9 @@ Clock gating
 
 Clock gates are instances of the ``clock_gate`` wrapper around the kit's ICG
 cell, with the test enable on ``scan_en``. They gate the partial chunk array
-by bucket, the bank queues and the egress FIFOs, whose flops hold their value
-in most cycles.
+by bucket, the bank queues by entry, the ingress skid entries, the chunk
+manager's head and tail tables and hand-off queue, and the egress FIFOs,
+whose flops hold their value in most cycles.
 
 Port budgets
 ------------
@@ -256,11 +261,15 @@ typical Liberty (218 ps clock to output, 50 ps setup) and is an estimate.
 Size
 ----
 
-``BUCKET_COUNT`` sizes the block. The partial chunk array grows by about 350
-cells a bucket. The requirement's 52,000 cells are counted as placed, without
-taps and fill. The estimate at 32 buckets is about 39,000 cells at synthesis,
-and repair, hold buffers at the macro pins and the clock tree add the rest.
-``BUCKET_COUNT`` is set within 24 to 40 from the count after placement.
+``BUCKET_COUNT`` sizes the block. The requirement's 52,000 cells are counted
+as placed, without taps and fill. The plan's first estimate of 39,000 cells at
+synthesis was low: the crossbar and the filters came out larger, and the
+first full RTL gave 59,481 cells at synthesis and 59,753 placed. After the
+timing and area work of runs P2 to P8 the slice has 52,971 cells at synthesis
+and 51,786 placed at 32 buckets, and 48,849 placed at 24, about 370 placed
+cells a bucket. ``BUCKET_COUNT`` is therefore 32, the value in range nearest
+52,000. Hold buffers at the macro pins and the clock tree come later and will
+add to the count.
 
 Floorplan
 ---------

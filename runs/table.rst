@@ -1,0 +1,20 @@
+Run table
+=========
+
+Figures at SS (0.63 V, 100 C) with 5% on-chip variation, 35 ps setup and
+8 ps hold uncertainty. Placement figures use ideal clocks and estimated
+parasitics. Cells are counted without taps and fill.
+
+====== ============ ========== ========= =========== ========= ========== ========= ============= ========= ====================================
+run    stage        clk WNS    clk TNS   hold WNS    overflow  DRC        cells     synth cells   util      note
+====== ============ ========== ========= =========== ========= ========== ========= ============= ========= ====================================
+P1     placement    -241.6 ps  -39.6 ns  +22.0 ps    n/a       n/a        59,753    59,481        52.3%     first full RTL, no timing repair
+P2     placement    +13.9 ps   0         n/a         n/a       n/a        59,946    n/a           n/a       placement repair, event bits registered
+P3     placement    +28.2 ps   0         n/a         n/a       n/a        56,156    n/a           n/a       shifting partial chunks, hand-off retimed
+P4     placement    +27.0 ps   0         n/a         n/a       n/a        55,027    n/a           n/a       window top kept by the drain
+P5     placement    +22.5 ps   0         n/a         n/a       n/a        53,358    n/a           n/a       one-hot bank queue read
+P6     placement    +32.4 ps   0         n/a         n/a       n/a        52,056    n/a           n/a       clock gates on skid entries and tables
+P7     placement    +60.7 ps   0         n/a         n/a       n/a        51,546    n/a           n/a       P6 RTL, synthesis in LVT alone
+P8     placement    +86.6 ps   0         +16.7 ps    n/a       n/a        51,786    52,971        52%       width path without popcount; kept
+P8/24  placement    +20.1 ps   0         n/a         n/a       n/a        48,849    n/a           n/a       P8 at BUCKET_COUNT 24, for the count
+====== ============ ========== ========= =========== ========= ========== ========= ============= ========= ====================================
