@@ -359,6 +359,25 @@ every issued vertex carries the distance stored in the cycle its offer began
 and comes from the lowest non-empty bucket, that stale entries are dropped,
 and that a full pool loses nothing.
 
+Sustained workload
+~~~~~~~~~~~~~~~~~~
+
+The workload run fills all 2,048 vertices into the buckets above the base
+with egress held, then releases egress and offers all four ingress ports in
+every cycle with uniformly spread IDs. Half of the updates improve their
+vertex, to a distance between one bucket above the drain base and the
+vertex's best distance; a vertex at or below that floor gets an update that
+does not improve it. Accepted and issued updates are counted over one window
+that starts with a backlog of at least 1,500 live entries.
+
+A vertex issued again must first be improved below the distance it was
+issued at, which files it in the base, so the fill is almost the whole
+supply. The window is therefore 3/8 of the starting backlog (about 700
+cycles), short enough that a drain of 8/3 a cycle cannot empty it, and the
+run fails if the live count reaches zero inside it. A window of 1,000 cycles
+at 2.0 a cycle would need 2,000 issues from a backlog of at most 2,048 and
+would measure the supply rather than the slice.
+
 Model checking
 ~~~~~~~~~~~~~~
 

@@ -421,6 +421,8 @@ module delta_scheduler_tb;
     int unsigned distance;
     longint      low;
     longint      top;
+    longint      floor;
+    bit          at_floor;
     if (generator_mode == 3 && $urandom_range(99) >= load_percent) begin
       gap_left[port] = 1;
       return;
@@ -434,15 +436,17 @@ module delta_scheduler_tb;
     else
       vertex = $urandom_range(VERTICES - 1);
 
-    // the sustained workload relaxes edges of at least one bucket width, as
-    // delta-stepping does, so its improvements land above the base and the
-    // base can finish; a vertex already at the base is passed over
-    if (generator_mode == 2) begin
-      low = low + 1;
-      if (low > top)
-        top = low;
-      for (int retry = 0; retry < 8 && longint'(sent_best[vertex]) <= ((low + 1) << width); retry++)
+    // the sustained workload and the load sweep relax edges of at least one
+    // bucket width, as delta-stepping does, so their improvements land above
+    // the drain base and the base can finish; a vertex at or below that floor
+    // is passed over, and if it is drawn anyway it gets a non-improving update
+    at_floor = 0;
+    if (generator_mode >= 2) begin
+      low = model.base_low + 1;
+      floor = low << width;
+      for (int retry = 0; retry < 8 && longint'(sent_best[vertex]) <= floor + 1; retry++)
         vertex = $urandom_range(VERTICES - 1);
+      at_floor = longint'(sent_best[vertex]) <= floor + 1;
     end
     if (generator_mode == 1 && wild_percent > 0 && $urandom_range(99) < wild_percent) begin
       longint bucket;
@@ -451,7 +455,7 @@ module delta_scheduler_tb;
         bucket = 0;
       distance = int'((bucket << width) + $urandom_range((1 << width) - 1));
     end
-    else if ($urandom_range(1)) begin
+    else if (!at_floor && $urandom_range(1)) begin
       distance = improving_distance(vertex, low);
       if (longint'(distance >> width) > top)
         distance = int'((top << width) + $urandom_range((1 << width) - 1));
@@ -806,6 +810,7 @@ module delta_scheduler_tb;
   initial begin wait_step("same_cycle"); case_same_cycle(); step_done = 1; end
   initial begin wait_step("consecutive"); case_consecutive(); step_done = 1; end
   initial begin wait_step("two_survivors"); case_two_survivors(); step_done = 1; end
+  initial begin wait_step("distance_bits"); case_distance_bits(); step_done = 1; end
   initial begin wait_step("merged"); case_merged(); step_done = 1; end
   initial begin wait_step("chunk_reuse"); case_chunk_reuse(); step_done = 1; end
   initial begin wait_step("clamp_order"); case_clamp_order(); step_done = 1; end

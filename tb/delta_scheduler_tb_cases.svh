@@ -299,6 +299,35 @@
     expect_counters('{33, 0, 33, 0, 33, 0, 0, 0, 2}, case_name);
   endtask
 
+  // each bank takes eight updates of a pattern in a row on one port, so that
+  // every entry of its queue carries each distance bit and each row bit both
+  // high and low
+  task automatic case_distance_bits();
+    int unsigned patterns [4];
+    int          vertices [$];
+    int unsigned distances [$];
+    patterns = '{32'h7FFF_FFFF, 32'h0000_0001, 32'hFFFF_FFFE, 32'h8000_0000};
+    start_case("every distance bit through every bank queue entry", 64, 31);
+    hold_egress(1);
+    for (int pattern = 0; pattern < 4; pattern++)
+      for (int i = 0; i < 8; i++)
+        for (int bank = 0; bank < 8; bank++) begin
+          int row;
+          row = pattern % 2 ? 255 - (pattern * 8 + i) : pattern * 8 + i;
+          vertices.push_back(vertex_at(bank, row));
+          distances.push_back(patterns[pattern]);
+          void'(send(bank % 4, vertex_at(bank, row), patterns[pattern]));
+        end
+    wait_sent();
+    wait_cycles(40);
+    hold_egress(0);
+    wait_quiet();
+    foreach (vertices[i])
+      expect_issues(vertices[i], '{distances[i]}, case_name);
+    expect_pulses('{0, 1}, case_name);
+    expect_counters('{256, 0, 256, 0, 256, 0, 0, 0, 2}, case_name);
+  endtask
+
   task automatic case_merged();
     int          vertex;
     int          other;
@@ -836,7 +865,8 @@
   task automatic run_directed();
     string names [$];
     case (group)
-      "filter": names = '{"infinity", "dropped", "same_cycle", "consecutive", "two_survivors", "merged", "chunk_reuse", "loaded_pairs"};
+      "filter": names = '{"infinity", "dropped", "same_cycle", "consecutive", "two_survivors", "distance_bits", "merged", "chunk_reuse",
+                          "loaded_pairs"};
       "window": names = '{"clamp_order", "largest_distance", "last_bucket", "base_advance", "survivor_at_finish", "partial_completion"};
       "cancel": names = '{"offer_improved", "cancel_sweep"};
       default: fail($sformatf("unknown group %s", group));

@@ -732,9 +732,9 @@
     longint issued_start;
     real    window_start_ns;
     int     backlog;
+    int     least_backlog;
     real    accepted_rate;
     real    issued_rate;
-    window_cycles = 1200;
     start_case("sustained workload", 256);
     hold_egress(1);
     for (int v = 0; v < VERTICES; v++)
@@ -750,7 +750,17 @@
     accepted_start = model.accepted_count;
     issued_start = model.issued_count;
     window_start_ns = $realtime;
-    wait_cycles(int'(window_cycles));
+
+    // the generator adds almost no live entries, so the fill is the supply;
+    // end the window before a drain of 8/3 a cycle could empty it, or the
+    // figures measure the supply and not the slice
+    window_cycles = backlog * 3 / 8;
+    least_backlog = backlog;
+    repeat (int'(window_cycles)) begin
+      tick();
+      if (model.live_count() < least_backlog)
+        least_backlog = model.live_count();
+    end
     accepted_rate = real'(model.accepted_count - accepted_start) / real'(bench_cycle - start_cycle);
     issued_rate = real'(model.issued_count - issued_start) / real'(bench_cycle - start_cycle);
     $display("FIGURE accepted_per_cycle %.3f", accepted_rate);
@@ -758,8 +768,11 @@
     $display("FIGURE workload_backlog %0d", backlog);
     $display("FIGURE window_start_ns %.1f", window_start_ns);
     $display("FIGURE window_end_ns %.1f", $realtime);
+    $display("FIGURE workload_backlog_end %0d", model.live_count());
     if (backlog < 1500)
       fail($sformatf("the backlog at the start of the window is %0d live entries, the workload needs 1,500", backlog));
+    if (least_backlog == 0)
+      fail($sformatf("the backlog runs out inside the %0d-cycle window, so the figures measure the supply", window_cycles));
     generator_mode = 0;
     wait_quiet();
     $display("FIGURE cycles %0d", bench_cycle);
@@ -767,25 +780,38 @@
 
   // offered load from 1.0 to 2.5 updates a cycle
   task automatic run_load_sweep();
-    start_case("load sweep", 256, 3);
-    span = 3;
     for (int step = 0; step < 7; step++) begin
       longint start_cycle;
       longint accepted_start;
       longint issued_start;
+      int     least_live;
       real    accepted_rate;
       real    issued_rate;
+
+      // each step starts from a core reset, since the generator floors its
+      // improvements above the drain base and a supply carried over from the
+      // step before is spent by the time the load reaches 1.7 a cycle
+      start_case($sformatf("load sweep step %0d", step), 256, 3);
+      span = 3;
       load_percent = 25 + step * 25 / 4;
       generator_mode = 3;
       wait_cycles(100);
       start_cycle = bench_cycle;
       accepted_start = model.accepted_count;
       issued_start = model.issued_count;
-      wait_cycles(400);
+      least_live = model.live_count();
+      repeat (400) begin
+        tick();
+        if (model.live_count() < least_live)
+          least_live = model.live_count();
+      end
       accepted_rate = real'(model.accepted_count - accepted_start) / real'(bench_cycle - start_cycle);
       issued_rate = real'(model.issued_count - issued_start) / real'(bench_cycle - start_cycle);
-      $display("offered %.2f a cycle: accepted %.3f, issued %.3f", 4.0 * load_percent / 100.0, accepted_rate, issued_rate);
+      $display("offered %.2f a cycle: accepted %.3f, issued %.3f, fewest live entries %0d",
+               4.0 * load_percent / 100.0, accepted_rate, issued_rate, least_live);
+      if (least_live == 0)
+        fail("the live entries run out inside the 400-cycle window, so the figures measure the supply");
+      generator_mode = 0;
+      wait_quiet();
     end
-    generator_mode = 0;
-    wait_quiet();
   endtask

@@ -22,7 +22,7 @@ placement are in place; clock trees, scan stitching, routing, GDS, the full
 `signoff` run and the hand-off views are not done yet.
 
 Figures come from run P8 (commit 83c5eb5, repeated exactly from a clean
-clone) and bench run B1; `runs/` holds the records. Placement figures use
+clone) and bench run B2; `runs/` holds the records. Placement figures use
 ideal clocks and estimated parasitics, and timing through the macros rests
 on their typical-only Liberty, so every timing figure is an estimate.
 
@@ -33,8 +33,8 @@ on their typical-only Liberty, so every timing figure is an estimate.
 | APB clock | 100 MHz | `pclk` WNS +4,467.8 ps after placement | P8 | met at placement |
 | scan shift | 100 MHz, `shift` mode | not timed | | open |
 | port budgets | 470, 530, 590 ps; 5 ns on APB | in the SDC; `signoff --early` passes sdc, constrained and exceptions | P8 | slack not judged yet |
-| sustained accepted | 2.0 a cycle | 3.231 | B1 | met |
-| sustained issued | 2.0 a cycle | 0.700 | B1 | missed, in `signoff/pending` |
+| sustained accepted | 2.0 a cycle | 2.990 (2.85 to 2.99 over ten seeds) | B2 | met |
+| sustained issued | 2.0 a cycle | 2.472 (2.41 to 2.47 over ten seeds) | B2 | met |
 | cells | about 52,000 placed, without taps and fill | 51,786 placed at `BUCKET_COUNT` 32 (52,971 at synthesis) | P8 | met at placement |
 | SLVT share | at most 32% of cells | 0.0% (LVT 99.7%, RVT 0.3%) | P8 | met at placement |
 | utilization | 50% at the start | 50.0% at floorplan, 52.1% placed | P8 | met |
@@ -52,8 +52,6 @@ on their typical-only Liberty, so every timing figure is an estimate.
   sources and IR drop, the full `signoff` run in both modes and the hand-off
   views are not built. `signoff/pending` lists every check that cannot run
   yet for that reason.
-- The sustained workload issues 0.700 vertices a cycle against a goal of 2.0
-  (`runs/b1_workload_throughput.rst`).
 - Issue order across slices relies on the controller keeping the slices'
   bases together; the slice alone cannot keep it when another slice runs
   ahead (`doc/integration.rst`, `doc/design_review.rst`).
