@@ -6,7 +6,7 @@ BUILD := build/delta_scheduler
 
 include flow/flow.mk
 
-.PHONY: ci bench mutants early model reset-check reset-check-bad signoff
+.PHONY: ci bench mutants early model reset-check reset-check-bad scan-shift scan-shift-bad signoff
 
 # landing checks
 ci: bench reset-check reset-check-bad place check-floorplan check-floorplan-bad early
@@ -42,5 +42,9 @@ reset-check-bad:
 	  echo "reset-check-bad: the check passed a design without the egress valid reset"; exit 1; fi
 	grep '^RESET XCHECK FAIL' build/reset_xcheck_bad/run.log
 
-signoff: route
-	signoff run $(SIGNOFF_CONFIG)
+scan-shift: $(BUILD)/final.v
+	tests/scan_shift/run.sh $(BUILD)/final.v $(BUILD)/final_chains.txt
+
+# the scan shift check must fail on a copy of the netlist with one flop cut out of chain 3
+scan-shift-bad: $(BUILD)/final.v
+	tests/scan_shift/run_bad.sh $(BUILD)/final.v $(BUILD)/final_chains.txt

@@ -279,7 +279,11 @@ set sideband_names [concat bucket_empty_valid [bus bucket_empty_index 31]]
 set pitch [pin_run $sideband_names $pin_layer_vertical north $left $right]
 note [format "north: clk at %.3f um, resets and pclk beside it, apb west of them at %.3f um pitch, sideband over the pool channel at %.3f um pitch" $centre $apb_pitch $pitch]
 
-set scan_names [concat scan_en [bus scan_in 8] [bus scan_out 8]]
+# each chain's input and output sit together under the strip of the die that the chain covers
+set scan_names {scan_en}
+for {set chain 0} {$chain < 8} {incr chain} {
+    lappend scan_names "scan_in\[$chain\]" "scan_out\[$chain\]"
+}
 set scan_right [expr {$die_width - $keepout_size - $pin_keepout_margin}]
 set pitch [pin_run $scan_names $pin_layer_vertical south $core_margin $scan_right]
 note [format "scan: south edge west of %.1f um, %.3f um pitch" $scan_right $pitch]

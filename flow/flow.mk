@@ -28,6 +28,14 @@ INPUTS_floorplan = $(FLOW_DIR)/floorplan.tcl $(FLOW_SETTINGS) $(FLOW_BUILD)/synt
 INPUTS_pdn = $(FLOW_DIR)/pdn.tcl $(FLOW_SETTINGS) $(FLOW_BUILD)/floorplan.odb
 INPUTS_scan_swap = $(FLOW_DIR)/scan_swap.tcl $(FLOW_SETTINGS) $(FLOW_BUILD)/pdn.odb
 INPUTS_place = $(FLOW_DIR)/place.tcl $(FLOW_SETTINGS) $(FLOW_BUILD)/scan.odb $(wildcard $(FLOW_ROOT)/constraints/*.sdc)
+FLOW_SDC := $(wildcard $(FLOW_ROOT)/constraints/*.sdc)
+INPUTS_cts = $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/report.tcl $(FLOW_SETTINGS) $(FLOW_BUILD)/place.odb $(FLOW_SDC)
+INPUTS_scan_stitch = $(FLOW_DIR)/scan_stitch.tcl $(FLOW_DIR)/report.tcl $(FLOW_SETTINGS) $(FLOW_BUILD)/cts.odb $(FLOW_SDC)
+INPUTS_repair = $(FLOW_DIR)/repair.tcl $(FLOW_DIR)/report.tcl $(FLOW_SETTINGS) $(FLOW_BUILD)/stitch.odb $(FLOW_SDC)
+INPUTS_grt = $(FLOW_DIR)/grt.tcl $(FLOW_DIR)/report.tcl $(FLOW_SETTINGS) $(FLOW_BUILD)/repair.odb $(FLOW_SDC)
+INPUTS_route = $(FLOW_DIR)/route.tcl $(FLOW_SETTINGS) $(FLOW_BUILD)/grt.odb
+INPUTS_final = $(FLOW_DIR)/final.tcl $(FLOW_DIR)/report.tcl $(FLOW_SETTINGS) $(FLOW_BUILD)/route.odb $(FLOW_BUILD)/scan_chains.txt $(FLOW_SDC)
+INPUTS_gds = $(FLOW_BUILD)/final.def $(FLOW_KIT)/asap7_7m.lyt $(FLOW_HOME)/util/def2stream.py
 
 # a stamp holds the hashes of a stage's inputs and is rewritten only when they change
 define content_stamp
@@ -43,7 +51,7 @@ define run_stage
 	@cat $(FLOW_LOGS)/$(1).time
 endef
 
-.PHONY: setup synth floorplan pdn scan_swap place check-floorplan check-floorplan-bad FORCE
+.PHONY: setup synth floorplan pdn scan_swap place cts scan_stitch repair grt route final gds check-floorplan check-floorplan-bad FORCE
 
 setup: $(FLOW_KIT)/asap7_tech_7m.lef
 synth: $(FLOW_BUILD)/synth.v
@@ -51,6 +59,13 @@ floorplan: $(FLOW_BUILD)/floorplan.odb
 pdn: $(FLOW_BUILD)/pdn.odb
 scan_swap: $(FLOW_BUILD)/scan.odb
 place: $(FLOW_BUILD)/place.odb
+cts: $(FLOW_BUILD)/cts.odb
+scan_stitch: $(FLOW_BUILD)/stitch.odb
+repair: $(FLOW_BUILD)/repair.odb
+grt: $(FLOW_BUILD)/grt.odb
+route: $(FLOW_BUILD)/route.odb
+final: $(FLOW_BUILD)/final.odb
+gds: $(FLOW_BUILD)/final.gds
 
 $(FLOW_STAMPS)/setup.sha: FORCE
 	$(content_stamp)
@@ -81,6 +96,46 @@ $(FLOW_STAMPS)/place.sha: $(FLOW_BUILD)/scan.odb FORCE
 	$(content_stamp)
 $(FLOW_BUILD)/place.odb: $(FLOW_STAMPS)/place.sha
 	$(call run_stage,place,$(OPENROAD) -exit flow/place.tcl)
+
+$(FLOW_STAMPS)/cts.sha: $(FLOW_BUILD)/place.odb FORCE
+	$(content_stamp)
+$(FLOW_BUILD)/cts.odb: $(FLOW_STAMPS)/cts.sha
+	$(call run_stage,cts,$(OPENROAD) -exit flow/cts.tcl)
+
+$(FLOW_STAMPS)/scan_stitch.sha: $(FLOW_BUILD)/cts.odb FORCE
+	$(content_stamp)
+$(FLOW_BUILD)/stitch.odb: $(FLOW_STAMPS)/scan_stitch.sha
+	$(call run_stage,scan_stitch,$(OPENROAD) -exit flow/scan_stitch.tcl)
+
+$(FLOW_STAMPS)/repair.sha: $(FLOW_BUILD)/stitch.odb FORCE
+	$(content_stamp)
+$(FLOW_BUILD)/repair.odb: $(FLOW_STAMPS)/repair.sha
+	$(call run_stage,repair,$(OPENROAD) -exit flow/repair.tcl)
+
+$(FLOW_STAMPS)/grt.sha: $(FLOW_BUILD)/repair.odb FORCE
+	$(content_stamp)
+$(FLOW_BUILD)/grt.odb: $(FLOW_STAMPS)/grt.sha
+	$(call run_stage,grt,$(OPENROAD) -exit flow/grt.tcl)
+
+$(FLOW_STAMPS)/route.sha: $(FLOW_BUILD)/grt.odb FORCE
+	$(content_stamp)
+$(FLOW_BUILD)/route.odb: $(FLOW_STAMPS)/route.sha
+	$(call run_stage,route,$(OPENROAD) -exit flow/route.tcl)
+
+$(FLOW_STAMPS)/final.sha: $(FLOW_BUILD)/route.odb FORCE
+	$(content_stamp)
+$(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.v $(FLOW_BUILD)/final.spef $(FLOW_BUILD)/final_chains.txt &: $(FLOW_STAMPS)/final.sha
+	$(call run_stage,final,$(OPENROAD) -exit flow/final.tcl)
+
+# the macros have no layout of their own, so their cells stay empty in the stream
+$(FLOW_STAMPS)/gds.sha: $(FLOW_BUILD)/final.def FORCE
+	$(content_stamp)
+$(FLOW_BUILD)/final.gds: $(FLOW_STAMPS)/gds.sha
+	$(call run_stage,gds,env GDS_ALLOW_EMPTY='fakeram_256x(64|128)' QT_QPA_PLATFORM=offscreen klayout -zz \
+		-rd design_name=delta_scheduler -rd in_def=$(FLOW_BUILD)/final.def \
+		-rd in_files="$(shell tclsh <<< 'source $(FLOW_SETTINGS); puts $$cell_gds')" \
+		-rd seal_file= -rd layer_map= -rd out_file=$(FLOW_BUILD)/final.gds -rd tech_file=$(FLOW_KIT)/asap7_7m.lyt \
+		-r $(FLOW_HOME)/util/def2stream.py)
 
 check-floorplan: $(FLOW_BUILD)/place.odb
 	cd $(FLOW_ROOT) && CHECK_LAYOUT=$(FLOW_BUILD)/place.odb CHECK_START=$(FLOW_BUILD)/floorplan.odb CHECK_CHAINS=$(CHAINS_EXPECTED) \

@@ -24,16 +24,7 @@ foreach line [split $sdc_log "\n"] {
     }
 }
 
-# platform wire parasitics on the kept layers, clock wires as the tree's layer
-set channel [open $platform_dir/setRC.tcl r]
-foreach line [split [read $channel] "\n"] {
-    if {[regexp {^set_layer_rc\s+-(?:layer|via)\s+(\S+)} $line -> layer] && [$tech findLayer $layer] eq "NULL"} continue
-    if {[regexp {^set_(layer|wire)_rc} $line]} {
-        eval $line
-    }
-}
-close $channel
-set_wire_rc -clock -layer $clock_wire_layer
+wire_parasitics
 set_routing_layers -signal M2-$max_layer -clock M4-$max_layer
 set_global_routing_layer_adjustment M2-$max_layer 0.25
 set_dont_use $dont_use

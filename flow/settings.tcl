@@ -101,7 +101,34 @@ set repair_allowed {SDFH*}
 set clock_wire_layer M5
 set worst_path_count 20
 
+# clock tree
+set route_threads 8
+set repair_corners {SS FF}
+set macro_clock_pin clk
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set hold_margin 10
+
+# routing
+set routing_adjustment 0.25
+set fill_cells [concat {*}[lmap vt $vt_flavors {lmap cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {string cat $cell _ASAP7_75t_ $vt}}]]
+set rcx_rules $platform_dir/rcx_patterns.rules
+set cell_gds [lmap vt $vt_flavors {string cat $platform_dir/gds/asap7sc7p5t_28_ ${vt} _220121a.gds}]
+
 # shared queries
+proc wire_parasitics {} {
+    # the platform's wire parasitics on the kept layers, and clock wires as the tree's layer
+    set channel [open $::platform_dir/setRC.tcl r]
+    foreach line [split [read $channel] "\n"] {
+        if {[regexp {^set_layer_rc\s+-(?:layer|via)\s+(\S+)} $line -> layer] && [[ord::get_db_tech] findLayer $layer] eq "NULL"} continue
+        if {[regexp {^set_(layer|wire)_rc} $line]} {
+            uplevel #0 $line
+        }
+    }
+    close $channel
+    set_wire_rc -clock -layer $::clock_wire_layer
+}
+
 proc band_ranges {core_left core_width} {
     set fixed 0.0
     set scaled 0.0

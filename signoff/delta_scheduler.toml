@@ -1,5 +1,6 @@
 include = "signoff/delta_scheduler.limits.toml"
 design = "design.json"
+patience = 3
 
 [files]
 synth = "build/delta_scheduler/synth.v"
@@ -32,3 +33,8 @@ reason = "scan flops are swapped in and stitched after synthesis"
 patch = "tests/faults/egress_valid_no_reset.patch"
 command = "tests/reset_xcheck/run.sh"
 says = "RESET XCHECK FAIL"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_3"]
+reason = "lockup latch where scan chain 3 passes from the pclk flops to the clk flops"

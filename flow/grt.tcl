@@ -1,0 +1,41 @@
+source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] report.tcl]
+set_thread_count $route_threads
+source $platform_dir/liberty_suppressions.tcl
+
+define_corners {*}$repair_corners
+foreach repair_corner $repair_corners {
+    foreach lib [liberty_files $repair_corner] {
+        read_liberty -corner $repair_corner $lib
+    }
+}
+read_db $build_dir/repair.odb
+set ::clock_tree_built 1
+flow_constraints
+wire_parasitics
+set_routing_layers -signal M2-$max_layer -clock M4-$max_layer
+set_global_routing_layer_adjustment M2-$max_layer $routing_adjustment
+set_dont_use $dont_use
+unset_dont_use $repair_allowed
+
+# global route, kept with its overflow so that the congestion can be read
+global_route -congestion_iterations 50 -allow_congestion -verbose -congestion_report_file $build_dir/grt_congestion.rpt
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+
+# repair with global-route parasitics
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/grt_congestion_repair.rpt
+estimate_parasitics -global_routing
+
+check_antennas
+filler_placement $fill_cells
+check_placement -verbose
+
+write_db $build_dir/grt.odb
+stage_report grt
