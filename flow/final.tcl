@@ -26,12 +26,13 @@ foreach line [split [string trim [read $channel]] "\n"] {
         lappend listing $line
         continue
     }
-    lassign $line kind chain position name master clock
+    # names keep their escapes, so the line is split on spaces and not read as a list
+    lassign [split $line " "] kind chain position name master clock
     set inst [$block findInst $name]
     if {$inst eq "NULL"} {
         error "scan element $name is not in the routed database"
     }
-    lappend listing [join [list $kind $chain $position $name [[$inst getMaster] getName] $clock] " "]
+    lappend listing "$kind $chain $position $name [[$inst getMaster] getName] $clock"
 }
 close $channel
 set channel [open $build_dir/final_chains.txt w]
