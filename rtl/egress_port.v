@@ -17,7 +17,7 @@ module egress_port #(
 
   input  wire        egress_ready,
   output reg         egress_valid,
-  output reg  [47:0] egress_data,
+  output wire [47:0] egress_data,
 
   output reg  [3:0]  released,
   output wire        empty,
@@ -97,10 +97,20 @@ module egress_port #(
     end
   end
 
+  // the port's two bank bits and the padding are constants, so only the rest is registered
+  reg [31:0] data_distance;
+  reg [7:0]  data_row;
+  reg        data_bank;
+
   always @(posedge clk) begin
-    if (load)
-      egress_data <= {pick_distance, 5'b0, pick_row, PORT[1:0], pick_bank};
+    if (load) begin
+      data_distance <= pick_distance;
+      data_row <= pick_row;
+      data_bank <= pick_bank;
+    end
   end
+
+  assign egress_data = {data_distance, 5'b0, data_row, PORT[1:0], data_bank};
 
   // two lowest free entries take the pushes, even bank first
   wire [DEPTH-1:0] free_entries = ~entry_valid;

@@ -38,3 +38,44 @@ says = "RESET XCHECK FAIL"
 what = "latch"
 names = ["scan_lockup_3"]
 reason = "lockup latch where scan chain 3 passes from the pclk flops to the clk flops"
+
+[[allow]]
+what = "constant_output"
+names = ["egress*_data[1]", "egress*_data[2]", "egress*_data[11]", "egress*_data[12]", "egress*_data[13]", "egress*_data[14]", "egress*_data[15]"]
+reason = "an egress port carries only its own two banks, so the bank bits above the lowest are the port number, and the vertex ID is padded from 11 to 16 bits with zeros"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "ingress*_data[11]", "ingress*_data[12]", "ingress*_data[13]", "ingress*_data[14]", "ingress*_data[15]"]
+reason = "registers are word aligned, and the ingress vertex ID is padded from 11 to 16 bits"
+
+[[retimed]]
+registers = ["u_drain.check_queue*"]
+reason = "synthesis keeps each drain check queue's rows as one wide register, so the bits of the later rows carry the first row's name"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["request", "acknowledge", "core_active"]
+reason = "the APB and core domains hand CONFIG and counter reads over by a four-phase request and acknowledge, and the core's active flag, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.first_stage"]
+reason = "the core reset enters its two-stage reset synchronizer on clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_apb_reset.first_stage"]
+reason = "the APB reset enters its two-stage reset synchronizer on pclk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["request_index", "request_write", "request_data"]
+reason = "held by the APB side from the rise of request until its acknowledge returns; the core samples them only while its synchronized request is high"
+
+[[crossing]]
+scheme = "qualified"
+from = ["response_data", "response_error"]
+reason = "held by the core from its acknowledge until the request falls; the APB side reads them only after its synchronized acknowledge"
