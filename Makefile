@@ -6,7 +6,7 @@ BUILD := build/delta_scheduler
 
 include flow/flow.mk
 
-.PHONY: ci bench mutants early model reset-check reset-check-bad scan-shift scan-shift-bad signoff
+.PHONY: ci bench mutants early model reset-check reset-check-bad scan-shift scan-shift-bad signoff signoff-record
 
 # landing checks
 ci: bench reset-check reset-check-bad place check-floorplan check-floorplan-bad early
@@ -48,3 +48,79 @@ scan-shift: $(BUILD)/final.v
 # the scan shift check must fail on a copy of the netlist with one flop cut out of chain 3
 scan-shift-bad: $(BUILD)/final.v
 	tests/scan_shift/run_bad.sh $(BUILD)/final.v $(BUILD)/final_chains.txt
+
+CHECKS_DIR := $(FLOW_ROOT)/build/checks
+PYTHON_EXE ?= python3
+
+.PHONY: check-gds-layers check-gds-layers-bad check-stack check-stack-bad check-targets check-targets-bad check-chains
+
+# a check run on a bad input must fail, and on exactly the expected items
+define expect_failure
+	@mkdir -p $(CHECKS_DIR)
+	cd $(FLOW_ROOT) && if $(2) > $(CHECKS_DIR)/$(1).log 2>&1; then \
+		cat $(CHECKS_DIR)/$(1).log; echo "$(1): the check passed a bad input"; exit 1; fi
+	@grep '^FAIL ' $(CHECKS_DIR)/$(1).log | awk '{print $$2}' | sort > $(CHECKS_DIR)/$(1).items
+	@if sort $(3) | diff - $(CHECKS_DIR)/$(1).items; then echo "$(1): failed as expected"; else \
+		cat $(CHECKS_DIR)/$(1).log; echo "$(1): failed items differ from the expected ones"; exit 1; fi
+endef
+
+check-gds-layers: $(FLOW_BUILD)/final.gds
+	@mkdir -p $(FLOW_LOGS)
+	cd $(FLOW_ROOT) && $(PYTHON_EXE) scripts/check_gds_layers.py $(FLOW_BUILD)/final.gds 2>&1 | tee $(FLOW_LOGS)/check_gds_layers.log
+
+GDS_BAD_CASE := $(FLOW_ROOT)/tests/cases/gds_layers_bad
+check-gds-layers-bad:
+	cd $(FLOW_ROOT) && $(PYTHON_EXE) $(GDS_BAD_CASE)/make_gds.py $(CHECKS_DIR)/gds_layers_bad
+	$(call expect_failure,gds_layers_bad_layers,$(PYTHON_EXE) scripts/check_gds_layers.py $(CHECKS_DIR)/gds_layers_bad/layers.gds,$(GDS_BAD_CASE)/layers.expected)
+	$(call expect_failure,gds_layers_bad_empty,$(PYTHON_EXE) scripts/check_gds_layers.py $(CHECKS_DIR)/gds_layers_bad/empty.gds,$(GDS_BAD_CASE)/empty.expected)
+	$(call expect_failure,gds_layers_bad_garbage,$(PYTHON_EXE) scripts/check_gds_layers.py $(CHECKS_DIR)/gds_layers_bad/garbage.gds,$(GDS_BAD_CASE)/garbage.expected)
+	$(call expect_failure,gds_layers_bad_missing,$(PYTHON_EXE) scripts/check_gds_layers.py $(CHECKS_DIR)/gds_layers_bad/missing.gds,$(GDS_BAD_CASE)/missing.expected)
+
+check-stack: $(FLOW_KIT)/asap7_tech_7m.lef
+	@mkdir -p $(FLOW_LOGS)
+	cd $(FLOW_ROOT) && tclsh scripts/check_stack.tcl $(FLOW_KIT)/asap7_tech_7m.lef $(FLOW_KIT)/removed_items.txt 2>&1 | tee $(FLOW_LOGS)/check_stack.log
+
+STACK_BAD_CASE := $(FLOW_ROOT)/tests/cases/stack_bad
+check-stack-bad: $(FLOW_KIT)/asap7_tech_7m.lef
+	cd $(FLOW_ROOT) && tclsh $(STACK_BAD_CASE)/make_cases.tcl $(FLOW_KIT) $(CHECKS_DIR)/stack_bad
+	$(call expect_failure,stack_bad_changed_line,tclsh scripts/check_stack.tcl $(CHECKS_DIR)/stack_bad/changed_line.lef $(CHECKS_DIR)/stack_bad/changed_line.txt,$(STACK_BAD_CASE)/changed_line.expected)
+	$(call expect_failure,stack_bad_m6_removed,tclsh scripts/check_stack.tcl $(CHECKS_DIR)/stack_bad/m6_removed.lef $(CHECKS_DIR)/stack_bad/m6_removed.txt,$(STACK_BAD_CASE)/m6_removed.expected)
+	$(call expect_failure,stack_bad_unrecorded,tclsh scripts/check_stack.tcl $(CHECKS_DIR)/stack_bad/unrecorded.lef $(CHECKS_DIR)/stack_bad/unrecorded.txt,$(STACK_BAD_CASE)/unrecorded.expected)
+
+# the cell count is judged as placed; the routed database gives the threshold mix and the clock gates
+check-targets: $(FLOW_BUILD)/place.odb $(FLOW_BUILD)/final.odb
+	@mkdir -p $(FLOW_LOGS)
+	cd $(FLOW_ROOT) && CHECK_LAYOUT=$(FLOW_BUILD)/place.odb $(OPENROAD) -exit scripts/check_targets.tcl 2>&1 | tee $(FLOW_LOGS)/check_targets_place.log
+	cd $(FLOW_ROOT) && CHECK_LAYOUT=$(FLOW_BUILD)/final.odb CHECK_COUNT=0 $(OPENROAD) -exit scripts/check_targets.tcl 2>&1 | tee $(FLOW_LOGS)/check_targets_final.log
+
+TARGETS_BAD_CASE := $(FLOW_ROOT)/tests/cases/targets_bad
+check-targets-bad: $(FLOW_BUILD)/place.odb
+	@mkdir -p $(CHECKS_DIR)/targets_bad
+	cd $(FLOW_ROOT) && for case in slvt ungated fewer; do \
+		CASE_NAME=$$case CASE_SOURCE=$(FLOW_BUILD)/place.odb CASE_OUTPUT=$(CHECKS_DIR)/targets_bad/$$case.odb \
+		$(OPENROAD) -exit $(TARGETS_BAD_CASE)/make_case.tcl > $(CHECKS_DIR)/targets_bad/$$case.log 2>&1 || { cat $(CHECKS_DIR)/targets_bad/$$case.log; exit 1; }; \
+	done
+	$(call expect_failure,targets_bad_slvt,CHECK_LAYOUT=$(CHECKS_DIR)/targets_bad/slvt.odb $(OPENROAD) -exit scripts/check_targets.tcl,$(TARGETS_BAD_CASE)/slvt.expected)
+	$(call expect_failure,targets_bad_ungated,CHECK_LAYOUT=$(CHECKS_DIR)/targets_bad/ungated.odb $(OPENROAD) -exit scripts/check_targets.tcl,$(TARGETS_BAD_CASE)/ungated.expected)
+	$(call expect_failure,targets_bad_fewer,CHECK_LAYOUT=$(CHECKS_DIR)/targets_bad/fewer.odb $(OPENROAD) -exit scripts/check_targets.tcl,$(TARGETS_BAD_CASE)/fewer.expected)
+
+# floorplan, pins and chains on the routed database
+check-chains: $(FLOW_BUILD)/final.odb
+	cd $(FLOW_ROOT) && CHECK_LAYOUT=$(FLOW_BUILD)/final.odb CHECK_START=$(FLOW_BUILD)/floorplan.odb CHECK_CHAINS=1 \
+		$(OPENROAD) -exit scripts/check_floorplan.tcl 2>&1 | tee $(FLOW_LOGS)/check_chains.log
+
+# outside CI: everything from a clean checkout to GDS and the views, the sign-off run and every own check.
+# only SIGNOFF PASS with every own check passing signs the block off
+OWN_CHECKS := check-stack check-stack-bad check-gds-layers check-gds-layers-bad check-targets check-targets-bad \
+	check-chains check-floorplan-bad scan-shift scan-shift-bad reset-check reset-check-bad
+signoff: gds views
+	@mkdir -p build/signoff; failed=""; \
+	signoff run $(SIGNOFF_CONFIG) 2>&1 | tee build/signoff/run.log; \
+	tail -1 build/signoff/run.log | grep -q '^SIGNOFF PASS' || failed="$$failed signoff"; \
+	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
+	if [ -n "$$failed" ]; then echo "make signoff: not signed off:$$failed"; exit 1; fi; \
+	echo "make signoff: SIGNOFF PASS and every own check passed"
+
+# renews runs/signoff.csv from a full run, to be committed
+signoff-record: gds views
+	signoff run $(SIGNOFF_CONFIG) --record
