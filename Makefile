@@ -6,10 +6,10 @@ BUILD := build/delta_scheduler
 
 include flow/flow.mk
 
-.PHONY: ci bench mutants early model reset-check reset-check-bad scan-shift scan-shift-bad signoff signoff-record
+.PHONY: ci bench mutants early model reset-check reset-check-bad scan-shift scan-shift-bad signoff signoff-record power-sources
 
 # landing checks
-ci: bench reset-check reset-check-bad place check-floorplan check-floorplan-bad early
+ci: bench reset-check reset-check-bad check-stack check-stack-bad check-gds-layers-bad place check-floorplan check-floorplan-bad check-targets-bad early
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage
@@ -124,3 +124,8 @@ signoff: gds views
 # renews runs/signoff.csv from a full run, to be committed
 signoff-record: gds views
 	signoff run $(SIGNOFF_CONFIG) --record
+
+# the feed points that the power grid stage lists, copied into the sign-off configuration
+POWER_SOURCES := signoff/delta_scheduler.power.toml
+power-sources: $(BUILD)/pdn.odb
+	{ echo "# written by 'make power-sources' from the feed points that flow/pdn.tcl lists"; cat $(BUILD)/power_sources.toml; } > $(POWER_SOURCES)

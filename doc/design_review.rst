@@ -93,3 +93,33 @@ fixed in the specification and covered by a bench case.
    free count alone while appends were in the                  will take.                                       at the reserve)
    hand-off.
 == ================================================= ========= ================================================ ====================================
+
+Implementation
+--------------
+
+The first pass to GDS and its sign-off runs showed these faults in the plan
+and in the first scripts. Runs are named as in ``runs/``.
+
+== ================================================= ========= ================================================ ====================================
+#  failing case                                      severity  fix                                              covered by
+== ================================================= ========= ================================================ ====================================
+1  The sustained workload draws every improvement    serious   Improvements land above the drain base; the      bench ``test=workload`` (fails when
+   as the best distance less one, so the base                  window is 3/8 of the backlog and fails if the    the backlog runs out); run B2
+   refills without end and 0.700 is issued a                   backlog runs out. A window of 1,000 cycles
+   cycle. A 1,000-cycle window at 2.0 a cycle                  would measure the supply.
+   needs 2,000 issues from at most 2,048 vertices.
+2  One tester clock drives ``clk`` and ``pclk`` in   serious   The ``pclk`` tree is delayed at its root to the  ``signoff`` slack, ``shift`` mode at
+   shift. The small ``pclk`` tree arrives 316 ps               ``clk`` tree's mean insertion.                   SS, TT and FF; run R1 and R2
+   early and 39 crossings miss hold by up to
+   250 ps.
+3  Chains stitched by location before the tree       moderate  Chains are stitched on the built tree, by whole  run C1 (hold buffers 10,599 to
+   cross a leaf at a fifth of their hops: 10,599               leaves.                                          4,120)
+   hold buffers.
+4  The egress port registers its two bank bits,      moderate  Only the varying bits are registered; the port   ``signoff`` rtl and structure; run R2
+   which are the port number. Synthesis drops the              number and padding are constants in the RTL.
+   flops, and the netlist differs from the RTL
+   from power-up until the first load.
+5  Gated clock leaves of up to 11 sinks over long    moderate  Leaves of at most 16 sinks within 25 um.         ``signoff`` clocks, slew at TT; run R2
+   wires give 117 ps of clock slew at TT against
+   60 ps.
+== ================================================= ========= ================================================ ====================================

@@ -9,13 +9,37 @@ ID in bits 10:0 of the ingress data.
 Views
 -----
 
-The top-level team receives, from ``make signoff`` and the hand-off targets of
-the Makefile, the GDS, the final netlist, the SDC of each mode, a seven-metal
-LEF abstract and Liberty models at SS, TT and FF. Each Liberty model is
-written in a session with its corner alone, from an SDC without a driving cell
-on the clock port, so that no corner's view carries another's clock to output
-and the clock's driver is not counted twice. The views are not built yet; the
-README lists what is open.
+``make views`` writes the hand-off views into ``build/delta_scheduler/views/``
+from the final database.
+
+============================== =====================================================
+view                           contents
+============================== =====================================================
+``delta_scheduler.gds``        the final GDS; the SRAM cells are empty, as the kit
+                               ships no layout for them
+``delta_scheduler.lef``        seven-metal abstract, pins on M4 (west and east) and
+                               M5 (north and south), supply on M7, M1 to M7
+                               obstructed over the whole outline
+``delta_scheduler.v``          the final netlist without taps, fill and decap
+``delta_scheduler.spef``       parasitics of the final layout
+``delta_scheduler.sdc``        ``func`` constraints as the timer read them
+``delta_scheduler_shift.sdc``  ``shift`` constraints as the timer read them
+``delta_scheduler_SS.lib``     timing model at SS, and likewise at TT and FF
+============================== =====================================================
+
+Each timing model is written in a session with its corner alone, so that no
+corner's model carries another's clock to output. The models are written
+without drivers on the ports, because the tool counts the clock port's driver
+into every arc. The models carry no on-chip variation: the top applies its
+own 5% derates, and 10% on paths through the slice's SRAMs, whose Liberty is
+typical only. Setup and hold values assume a sharp input edge. ``scan_in[3]`` enters
+chain 3 at a ``pclk`` flop, and the models give it a hold arc against
+``pclk`` that the block's constraints leave false, as every crossing between
+the two clocks is in ``func``.
+
+The abstract also covers the south-east keep-out, so the process monitor
+must be placed outside the slice's outline. The derived seven-metal
+technology LEF comes from ``make setup`` (``build/kit/asap7_tech_7m.lef``).
 
 Placement of the slice
 ----------------------

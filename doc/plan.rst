@@ -265,11 +265,12 @@ Size
 as placed, without taps and fill. The plan's first estimate of 39,000 cells at
 synthesis was low: the crossbar and the filters came out larger, and the
 first full RTL gave 59,481 cells at synthesis and 59,753 placed. After the
-timing and area work of runs P2 to P8 the slice has 52,971 cells at synthesis
-and 51,786 placed at 32 buckets, and 48,849 placed at 24, about 370 placed
-cells a bucket. ``BUCKET_COUNT`` is therefore 32, the value in range nearest
-52,000. Hold buffers at the macro pins and the clock tree come later and will
-add to the count.
+timing and area work of runs P2 to P8 the slice has about 52,900 cells at
+synthesis and 51,700 placed at 32 buckets, and 48,849 placed at 24, about 370
+placed cells a bucket. ``BUCKET_COUNT`` is therefore 32, the value in range
+nearest 52,000. The clock tree and hold repair add about 7,000 cells after
+placement, most of them hold buffers at the macro pins, whose model asks for
+about 50 ps of hold (run C1).
 
 Floorplan
 ---------
@@ -335,20 +336,48 @@ chip's grid above M7 drops too, the slice keeps its own share within the 3%.
 Clock tree
 ----------
 
-``clk`` enters at the north centre. The tree is built with clock wire
-parasitics for M5, and the macros' clock pins hang on the register tree, not
-on a separate macro tree. The vertex macros may be clocked early for the
-filter loop if placed timing shows the need. Clock gates are tree nodes.
-``pclk`` has a small tree in the APB region.
+``clk`` enters at the north centre. The tree is built of LVT ``BUFx4``,
+``BUFx8`` and ``BUFx12`` cells with clock wire parasitics for M5. Leaves hold
+at most 16 sinks within 25 um, which keeps the slew at every clock pin within
+60 ps at TT. The macros' clock pins are taken off the clock net while the tree
+is built and are then joined to the leaf of their nearest flop, so the macros
+are clocked with the registers and no separate macro tree exists. Clock gates
+are tree nodes, and each gate's flops get a subtree of their own below it.
+
+``pclk`` has a small tree in the APB region. In ``shift`` one tester clock
+drives both ports, so every crossing between the two domains is timed as a
+synchronous path. The ``pclk`` tree is therefore delayed at its root by a
+chain of ``BUFx4`` cells to within 10 ps of the mean insertion of the ``clk``
+tree at SS. Without that chain the crossings missed hold in ``shift`` by up to
+250 ps (run R1).
 
 Scan
 ----
 
-Eight chains, stitched by placement, each within 5% of the average length.
-Flops are swapped to SDFH by a project script after the floorplan, because the
-tool's own scan replacement fails on ASAP7. The ``pclk`` flops sit together on
-one chain, with a lockup latch where the chain changes clock. No chain ends
-on a synchronizer's first stage. Macros are not scanned.
+The eight chains are stitched by a project script after the clock tree is
+built. Each chain takes a strip of whole clock leaves, west to east, and runs
+north through the west half of its strip and back south through the east
+half, leaf by leaf. Its ``scan_in`` and ``scan_out`` pins sit side by side on
+the south edge under the strip. Neighbours on one leaf see no skew, so only
+the hops between leaves need hold buffers (run C1). The chains hold 1,427
+flops each, and 1,426 on chain 7.
+
+Flops are swapped to SDFH after the floorplan, because the tool's own scan
+replacement fails on ASAP7. SDFH has only a QN output, so every stage
+inverts. The 57 ``pclk`` flops lead chain 3, followed by a lockup latch
+(``DLLx1``, transparent while its clock is low) on the leaf of the last
+``pclk`` flop. No chain ends on a synchronizer's first stage, and the macros
+are not scanned.
+
+RTL freeze
+----------
+
+The RTL is frozen at the commit that the README names. On the frozen netlist
+(52,818 cells at synthesis, 7,584 um2 of standard cells and 11,236 um2 of
+macros) 50% starting utilization gives a core of 212.112 x 177.660 um, and with
+the 2.16 um margin a die of 216.432 x 181.980 um (39,386 um2, aspect 1.19).
+That outline is kept from here on. A later RTL change needs a reason from a
+report, a review or a failing test.
 
 Verification
 ------------

@@ -48,14 +48,58 @@ foreach inst [$block getInsts] {
 }
 
 # clock trees
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable -repair_clock_nets
+# leaves no wider than 25 um and no larger than 16 sinks keep the clock pins' slew at TT within 60 ps
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable -repair_clock_nets \
+    -sink_clustering_max_diameter 25 -sink_clustering_size 16
 foreach pair $macro_leaves {
     lassign $pair inst flop
     [$inst findITerm $macro_clock_pin] connect [[$flop findITerm CLK] getNet]
     puts "cts: [$inst getName] clocked from the leaf of [$flop getName]"
 }
-estimate_parasitics -placement
-detailed_placement
 
+# one tester clock drives both ports in shift mode, so the small pclk tree is delayed at its root
+# to the clk tree's mean insertion; otherwise every crossing between the two misses hold in shift
+set ::clock_tree_built 1
+flow_constraints
+wire_parasitics
+estimate_parasitics -placement
+set clock_balance_buffer BUFx4_ASAP7_75t_L
+set clock_balance_tolerance 10
+set clock_balance_limit 40
+set target [mean_clock_arrival clk SS]
+proc insert_pclk_delay {index} {
+    set block [ord::get_db_block]
+    set pclk_port [$block findBTerm pclk]
+    set pclk_net [$pclk_port getNet]
+    set pin_box [[lindex [$pclk_port getBPins] 0] getBBox]
+    set row [lindex [$block getRows] 0]
+    set site_width [[$row getSite] getWidth]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::clock_balance_buffer] pclk_delay_$index]
+    set net [odb::dbNet_create $block pclk_delay_$index]
+    $net setSigType CLOCK
+    foreach iterm [$pclk_net getITerms] {
+        $iterm disconnect
+        $iterm connect $net
+    }
+    [$buffer findITerm A] connect $pclk_net
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation [expr {[$pin_box xMin] - [$pin_box xMin] % $site_width}] [expr {[[$block getCoreArea] yMax] - 2 * [[$row getBBox] dy]}]
+    $buffer setPlacementStatus PLACED
+}
+
+# one stage at a time, because the first stages also unload the port and so read faster than the rest
+set delays 0
+while {[mean_clock_arrival pclk SS] < $target - $clock_balance_tolerance} {
+    if {$delays == $clock_balance_limit} {
+        error "pclk stays [expr {$target - [mean_clock_arrival pclk SS]}] ps early after $delays delay buffers"
+    }
+    insert_pclk_delay $delays
+    estimate_parasitics -placement
+    incr delays
+}
+puts [format "cts: %d delay buffers at the pclk root, mean insertion %.1f ps against %.1f ps on clk at SS" $delays [mean_clock_arrival pclk SS] $target]
+
+global_connect
+detailed_placement
 check_placement -verbose
 write_db $build_dir/cts.odb

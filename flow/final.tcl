@@ -9,8 +9,11 @@ foreach repair_corner $repair_corners {
         read_liberty -corner $repair_corner $lib
     }
 }
-read_db $build_dir/route.odb
+read_db $build_dir/eco.odb
 set physical_only [list $tap_cell {*}$fill_cells]
+
+# supply pins of the tree, repair and fill cells
+global_connect
 
 # database, DEF and netlist before extraction, which drops the router's patches
 write_db $build_dir/final.odb

@@ -34,7 +34,8 @@ INPUTS_scan_stitch = $(FLOW_DIR)/scan_stitch.tcl $(FLOW_DIR)/report.tcl $(FLOW_S
 INPUTS_repair = $(FLOW_DIR)/repair.tcl $(FLOW_DIR)/report.tcl $(FLOW_SETTINGS) $(FLOW_BUILD)/stitch.odb $(FLOW_SDC)
 INPUTS_grt = $(FLOW_DIR)/grt.tcl $(FLOW_DIR)/report.tcl $(FLOW_SETTINGS) $(FLOW_BUILD)/repair.odb $(FLOW_SDC)
 INPUTS_route = $(FLOW_DIR)/route.tcl $(FLOW_SETTINGS) $(FLOW_BUILD)/grt.odb
-INPUTS_final = $(FLOW_DIR)/final.tcl $(FLOW_DIR)/report.tcl $(FLOW_SETTINGS) $(FLOW_BUILD)/route.odb $(FLOW_BUILD)/scan_chains.txt $(FLOW_SDC)
+INPUTS_eco = $(FLOW_DIR)/eco.tcl $(FLOW_SETTINGS) $(FLOW_BUILD)/route.odb $(FLOW_SDC)
+INPUTS_final = $(FLOW_DIR)/final.tcl $(FLOW_DIR)/report.tcl $(FLOW_SETTINGS) $(FLOW_BUILD)/eco.odb $(FLOW_BUILD)/scan_chains.txt $(FLOW_SDC)
 INPUTS_gds = $(FLOW_BUILD)/final.def $(FLOW_KIT)/asap7_7m.lyt $(FLOW_HOME)/util/def2stream.py
 
 # a stamp holds the hashes of a stage's inputs and is rewritten only when they change
@@ -51,7 +52,7 @@ define run_stage
 	@cat $(FLOW_LOGS)/$(1).time
 endef
 
-.PHONY: setup synth floorplan pdn scan_swap place cts scan_stitch repair grt route final gds check-floorplan check-floorplan-bad FORCE
+.PHONY: setup synth floorplan pdn scan_swap place cts scan_stitch repair grt route eco final gds check-floorplan check-floorplan-bad FORCE
 
 setup: $(FLOW_KIT)/asap7_tech_7m.lef
 synth: $(FLOW_BUILD)/synth.v
@@ -64,6 +65,7 @@ scan_stitch: $(FLOW_BUILD)/stitch.odb
 repair: $(FLOW_BUILD)/repair.odb
 grt: $(FLOW_BUILD)/grt.odb
 route: $(FLOW_BUILD)/route.odb
+eco: $(FLOW_BUILD)/eco.odb
 final: $(FLOW_BUILD)/final.odb
 gds: $(FLOW_BUILD)/final.gds
 
@@ -122,7 +124,14 @@ $(FLOW_STAMPS)/route.sha: $(FLOW_BUILD)/grt.odb FORCE
 $(FLOW_BUILD)/route.odb: $(FLOW_STAMPS)/route.sha
 	$(call run_stage,route,$(OPENROAD) -exit flow/route.tcl)
 
-$(FLOW_STAMPS)/final.sha: $(FLOW_BUILD)/route.odb FORCE
+# hold left on the routed wires is mended mode by mode with threshold swaps, which move no wire
+$(FLOW_STAMPS)/eco.sha: $(FLOW_BUILD)/route.odb FORCE
+	$(content_stamp)
+$(FLOW_BUILD)/eco.odb: $(FLOW_STAMPS)/eco.sha
+	$(call run_stage,eco_func,env ECO_MODE=func ECO_INPUT=$(FLOW_BUILD)/route.odb ECO_OUTPUT=$(FLOW_BUILD)/eco_func.odb $(OPENROAD) -exit flow/eco.tcl)
+	$(call run_stage,eco_shift,env ECO_MODE=shift ECO_INPUT=$(FLOW_BUILD)/eco_func.odb ECO_OUTPUT=$(FLOW_BUILD)/eco.odb $(OPENROAD) -exit flow/eco.tcl)
+
+$(FLOW_STAMPS)/final.sha: $(FLOW_BUILD)/eco.odb FORCE
 	$(content_stamp)
 $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.v $(FLOW_BUILD)/final.spef $(FLOW_BUILD)/final_chains.txt &: $(FLOW_STAMPS)/final.sha
 	$(call run_stage,final,$(OPENROAD) -exit flow/final.tcl)
@@ -153,6 +162,8 @@ check-floorplan-bad: $(FLOW_KIT)/asap7_tech_7m.lef
 	@if sort $(FLOW_BAD_CASE)/expected_failures.txt | diff - $(FLOW_LOGS)/check_floorplan_bad.items; then \
 		echo "check-floorplan-bad: failed as expected"; else \
 		echo "check-floorplan-bad: failed items differ from the expected ones"; exit 1; fi
+
+include $(FLOW_DIR)/views.mk
 
 # leave the including makefile's default goal alone
 .DEFAULT_GOAL := $(flow_default_goal)

@@ -2,8 +2,12 @@ Run table
 =========
 
 Figures at SS (0.63 V, 100 C) with 5% on-chip variation, 35 ps setup and
-8 ps hold uncertainty. Placement figures use ideal clocks and estimated
-parasitics. Cells are counted without taps and fill.
+8 ps hold uncertainty; hold is the worst of SS and FF where both were timed.
+Placement figures use ideal clocks and estimated parasitics, clock tree and
+global route figures estimated parasitics, and routed figures are
+``signoff``'s own. Cells are counted without taps and fill. The DRC column
+counts markers outside the rules that stock ASAP7 blocks break too, which
+``signoff`` does not judge.
 
 ====== ============ ========== ========= =========== ========= ========== ========= ============= ========= ====================================
 run    stage        clk WNS    clk TNS   hold WNS    overflow  DRC        cells     synth cells   util      note
@@ -17,4 +21,9 @@ P6     placement    +32.4 ps   0         n/a         n/a       n/a        52,056
 P7     placement    +60.7 ps   0         n/a         n/a       n/a        51,546    n/a           n/a       P6 RTL, synthesis in LVT alone
 P8     placement    +86.6 ps   0         +16.7 ps    n/a       n/a        51,786    52,971        52%       width path without popcount; kept
 P8/24  placement    +20.1 ps   0         n/a         n/a       n/a        48,849    n/a           n/a       P8 at BUCKET_COUNT 24, for the count
+P9     placement    +30.2 ps   0         +16.3 ps    n/a       n/a        51,732    52,959        52.1%     scan pins side by side per chain
+C1     clock tree   +27.8 ps   0         +7.3 ps     n/a       n/a        65,217    52,959        56.1%     chains stitched before the tree
+G1     global route +21.9 ps   0         +10.0 ps    0         n/a        59,033    52,959        54.9%     chains stitched on the tree
+R1     routed       +55.6 ps   0         -249.5 ps   0         0          59,033    52,959        54.9%     first full sign-off; hold in shift
+P10    placement    +71.5 ps   0         +16.8 ps    n/a       n/a        51,585    52,818        52.1%     egress bank bits as constants
 ====== ============ ========== ========= =========== ========= ========== ========= ============= ========= ====================================

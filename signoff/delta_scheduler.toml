@@ -1,4 +1,4 @@
-include = "signoff/delta_scheduler.limits.toml"
+include = ["signoff/delta_scheduler.limits.toml", "signoff/delta_scheduler.power.toml"]
 design = "design.json"
 patience = 3
 

@@ -1,0 +1,78 @@
+source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] report.tcl]
+set_thread_count $route_threads
+source $platform_dir/liberty_suppressions.tcl
+set eco_mode $::env(ECO_MODE)
+set eco_input $::env(ECO_INPUT)
+set eco_output $::env(ECO_OUTPUT)
+
+define_corners {*}$repair_corners
+foreach repair_corner $repair_corners {
+    foreach lib [liberty_files $repair_corner] {
+        read_liberty -corner $repair_corner $lib
+    }
+}
+read_db $eco_input
+set block [ord::get_db_block]
+set db [ord::get_db]
+set ::clock_tree_built 1
+read_sdc $root/constraints/$eco_mode.sdc
+
+# the routed wires, as extracted
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $build_dir/eco_$eco_mode.spef
+foreach repair_corner $repair_corners {
+    read_spef -corner $repair_corner $build_dir/eco_$eco_mode.spef
+}
+
+# hold is mended by swapping cells on the failing paths to a slower threshold of the same footprint,
+# so that no cell moves and no wire changes. the margin covers the difference between this extraction
+# and sign-off's own, 6.2 ps on the worst hold path of the first routed run
+set eco_hold_margin 8
+set eco_setup_margin 10
+set swapped {}
+for {set round 0} {$round < 4} {incr round} {
+    set worst [sta::time_sta_ui [sta::worst_slack_cmd min]]
+    set failing [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max $eco_hold_margin]
+    puts [format "eco: %s round %d, %d hold endpoints under %s ps, worst %.1f ps" $eco_mode $round [llength $failing] $eco_hold_margin $worst]
+    if {![llength $failing]} break
+    # the pins are read off every path first, because a later timing query frees the path ends
+    set pins {}
+    foreach path_end $failing {
+        foreach point [get_property $path_end points] {
+            lappend pins [get_property $point pin]
+        }
+    }
+    set candidates [dict create]
+    foreach pin $pins {
+        if {[get_property $pin direction] ne "output"} continue
+        set cell [get_cells -of_objects $pin]
+        if {$cell eq ""} continue
+        set inst [sta::sta_to_db_inst $cell]
+        set name [[$inst getMaster] getName]
+        if {[regexp {^(SDF|DFF|DLL|ICG|TIE)} $name]} continue
+        if {![regexp {^(.*)_ASAP7_75t_(L|SL)$} $name -> base flavor]} continue
+        set slower [$db findMaster ${base}_ASAP7_75t_[expr {$flavor eq "SL" ? "L" : "R"}]]
+        if {$slower eq "NULL" || [$slower getWidth] != [[$inst getMaster] getWidth]} continue
+        if {[get_property $pin slack_max] < $eco_setup_margin} continue
+        dict set candidates [$inst getName] [list $inst $slower]
+    }
+    set round_swaps 0
+    dict for {name candidate} $candidates {
+        lassign $candidate inst slower
+        lappend swapped "$name [[$inst getMaster] getName] [$slower getName]"
+        $inst swapMaster $slower
+        incr round_swaps
+    }
+    if {!$round_swaps} break
+}
+puts "eco: $eco_mode swapped [llength $swapped] cells"
+foreach swap $swapped {
+    puts "eco: swap $swap"
+}
+
+set setup_worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold_worst [sta::time_sta_ui [sta::worst_slack_cmd min]]
+puts [format "eco: %s after the swaps, setup %.1f ps, hold %.1f ps" $eco_mode $setup_worst $hold_worst]
+write_db $eco_output
