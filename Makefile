@@ -6,7 +6,7 @@ BUILD := build/delta_scheduler
 
 include flow/flow.mk
 
-.PHONY: ci bench mutants early model reset-check reset-check-bad scan-shift scan-shift-bad signoff signoff-record power-sources
+.PHONY: ci bench mutants early model reset-check reset-check-bad scan-shift scan-shift-bad signoff signoff-record power-sources picture
 
 # landing checks
 ci: bench reset-check reset-check-bad check-stack check-stack-bad check-gds-layers-bad place check-floorplan check-floorplan-bad check-targets-bad early
@@ -129,3 +129,7 @@ signoff-record: gds views
 POWER_SOURCES := signoff/delta_scheduler.power.toml
 power-sources: $(BUILD)/pdn.odb
 	{ echo "# written by 'make power-sources' from the feed points that flow/pdn.tcl lists"; cat $(BUILD)/power_sources.toml; } > $(POWER_SOURCES)
+
+# the README's picture of the routed block, committed with this generator
+picture: $(BUILD)/final.odb
+	$(OPENROAD) -exit flow/picture.tcl

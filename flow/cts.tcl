@@ -48,9 +48,9 @@ foreach inst [$block getInsts] {
 }
 
 # clock trees
-# leaves no wider than 25 um and no larger than 16 sinks keep the clock pins' slew at TT within 60 ps
+# leaves no wider than 20 um and no larger than 12 sinks keep the clock pins' slew at TT within 60 ps
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable -repair_clock_nets \
-    -sink_clustering_max_diameter 25 -sink_clustering_size 16
+    -sink_clustering_max_diameter 20 -sink_clustering_size 12
 foreach pair $macro_leaves {
     lassign $pair inst flop
     [$inst findITerm $macro_clock_pin] connect [[$flop findITerm CLK] getNet]
@@ -58,13 +58,12 @@ foreach pair $macro_leaves {
 }
 
 # one tester clock drives both ports in shift mode, so the small pclk tree is delayed at its root
-# to the clk tree's mean insertion; otherwise every crossing between the two misses hold in shift
+# to no earlier than the clk tree's mean insertion; otherwise every crossing from pclk to clk misses hold in shift
 set ::clock_tree_built 1
 flow_constraints
 wire_parasitics
 estimate_parasitics -placement
 set clock_balance_buffer BUFx4_ASAP7_75t_L
-set clock_balance_tolerance 10
 set clock_balance_limit 40
 set target [mean_clock_arrival clk SS]
 proc insert_pclk_delay {index} {
@@ -75,7 +74,7 @@ proc insert_pclk_delay {index} {
     set row [lindex [$block getRows] 0]
     set site_width [[$row getSite] getWidth]
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::clock_balance_buffer] pclk_delay_$index]
-    set net [odb::dbNet_create $block pclk_delay_$index]
+    set net [odb::dbNet_create $block pclk_delayed_$index]
     $net setSigType CLOCK
     foreach iterm [$pclk_net getITerms] {
         $iterm disconnect
@@ -89,7 +88,7 @@ proc insert_pclk_delay {index} {
 
 # one stage at a time, because the first stages also unload the port and so read faster than the rest
 set delays 0
-while {[mean_clock_arrival pclk SS] < $target - $clock_balance_tolerance} {
+while {[mean_clock_arrival pclk SS] < $target} {
     if {$delays == $clock_balance_limit} {
         error "pclk stays [expr {$target - [mean_clock_arrival pclk SS]}] ps early after $delays delay buffers"
     }

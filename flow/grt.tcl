@@ -24,9 +24,11 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 
-# repair with global-route parasitics
+# repair with global-route parasitics. the scan inputs' long wires read about 7 ps faster after
+# extraction than here, so their hold is repaired against an input 15 ps early, and slew keeps 10 ps
+set_input_delay {*}[at_mean_arrival clk] -min -15 [get_ports scan_in*]
 global_route -start_incremental
-repair_design
+repair_design -slew_margin 10
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
