@@ -109,9 +109,9 @@ and in the first scripts. Runs are named as in ``runs/``.
    cycle. A 1,000-cycle window at 2.0 a cycle                  would measure the supply.
    needs 2,000 issues from at most 2,048 vertices.
 2  One tester clock drives ``clk`` and ``pclk`` in   serious   The ``pclk`` tree is delayed at its root to the  ``signoff`` slack, ``shift`` mode at
-   shift. The small ``pclk`` tree arrives 316 ps               ``clk`` tree's mean insertion.                   SS, TT and FF; run R1 and R2
-   early and 39 crossings miss hold by up to
-   250 ps.
+   shift. The small ``pclk`` tree arrives 316 ps               ``clk`` tree's mean insertion. Open: the leaves  SS, TT and FF; runs R1 to R3
+   early and 39 crossings miss hold by up to                   still spread by more than the shortest
+   250 ps.                                                     crossings, which need hold repair in ``shift``.
 3  Chains stitched by location before the tree       moderate  Chains are stitched on the built tree, by whole  run C1 (hold buffers 10,599 to
    cross a leaf at a fifth of their hops: 10,599               leaves.                                          4,120)
    hold buffers.
@@ -119,7 +119,7 @@ and in the first scripts. Runs are named as in ``runs/``.
    which are the port number. Synthesis drops the              number and padding are constants in the RTL.
    flops, and the netlist differs from the RTL
    from power-up until the first load.
-5  Gated clock leaves of up to 11 sinks over long    moderate  Leaves of at most 16 sinks within 25 um.         ``signoff`` clocks, slew at TT; run R2
+5  Gated clock leaves of up to 11 sinks over long    moderate  Leaves of at most 12 sinks within 20 um.         ``signoff`` clocks, slew at TT; runs R2, R3
    wires give 117 ps of clock slew at TT against
    60 ps.
 == ================================================= ========= ================================================ ====================================

@@ -338,8 +338,8 @@ Clock tree
 
 ``clk`` enters at the north centre. The tree is built of LVT ``BUFx4``,
 ``BUFx8`` and ``BUFx12`` cells with clock wire parasitics for M5. Leaves hold
-at most 16 sinks within 25 um, which keeps the slew at every clock pin within
-60 ps at TT. The macros' clock pins are taken off the clock net while the tree
+at most 12 sinks within 20 um, so that the slew at every clock pin stays
+within 60 ps at TT. The macros' clock pins are taken off the clock net while the tree
 is built and are then joined to the leaf of their nearest flop, so the macros
 are clocked with the registers and no separate macro tree exists. Clock gates
 are tree nodes, and each gate's flops get a subtree of their own below it.
@@ -347,9 +347,12 @@ are tree nodes, and each gate's flops get a subtree of their own below it.
 ``pclk`` has a small tree in the APB region. In ``shift`` one tester clock
 drives both ports, so every crossing between the two domains is timed as a
 synchronous path. The ``pclk`` tree is therefore delayed at its root by a
-chain of ``BUFx4`` cells to within 10 ps of the mean insertion of the ``clk``
-tree at SS. Without that chain the crossings missed hold in ``shift`` by up to
-250 ps (run R1).
+chain of ``BUFx4`` cells until its mean insertion at SS is no earlier than
+the ``clk`` tree's (13 cells, 425.0 against 408.9 ps in run R3). Without that
+chain the crossings missed hold in ``shift`` by up to 250 ps (run R1). The
+leaves of either tree still spread by more than the shortest crossing paths,
+so some of those paths miss hold in ``shift`` in one direction or the other
+(run R3); hold repair in ``shift`` mode is the planned fix.
 
 Scan
 ----

@@ -75,4 +75,9 @@ foreach swap $swapped {
 set setup_worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_worst [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts [format "eco: %s after the swaps, setup %.1f ps, hold %.1f ps" $eco_mode $setup_worst $hold_worst]
-write_db $eco_output
+
+# extraction drops the router's patches from this session's database, so the swaps go onto a fresh copy
+set channel [open $build_dir/eco_$eco_mode.swaps w]
+puts $channel [join $swapped "\n"]
+close $channel
+exec $::env(OPENROAD) -exit -no_init $root/flow/eco_apply.tcl >@ stdout 2>@ stderr

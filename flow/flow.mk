@@ -34,7 +34,7 @@ INPUTS_scan_stitch = $(FLOW_DIR)/scan_stitch.tcl $(FLOW_DIR)/report.tcl $(FLOW_S
 INPUTS_repair = $(FLOW_DIR)/repair.tcl $(FLOW_DIR)/report.tcl $(FLOW_SETTINGS) $(FLOW_BUILD)/stitch.odb $(FLOW_SDC)
 INPUTS_grt = $(FLOW_DIR)/grt.tcl $(FLOW_DIR)/report.tcl $(FLOW_SETTINGS) $(FLOW_BUILD)/repair.odb $(FLOW_SDC)
 INPUTS_route = $(FLOW_DIR)/route.tcl $(FLOW_SETTINGS) $(FLOW_BUILD)/grt.odb
-INPUTS_eco = $(FLOW_DIR)/eco.tcl $(FLOW_SETTINGS) $(FLOW_BUILD)/route.odb $(FLOW_SDC)
+INPUTS_eco = $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_apply.tcl $(FLOW_SETTINGS) $(FLOW_BUILD)/route.odb $(FLOW_SDC)
 INPUTS_final = $(FLOW_DIR)/final.tcl $(FLOW_DIR)/report.tcl $(FLOW_SETTINGS) $(FLOW_BUILD)/eco.odb $(FLOW_BUILD)/scan_chains.txt $(FLOW_SDC)
 INPUTS_gds = $(FLOW_BUILD)/final.def $(FLOW_KIT)/asap7_7m.lyt $(FLOW_HOME)/util/def2stream.py
 
@@ -128,8 +128,8 @@ $(FLOW_BUILD)/route.odb: $(FLOW_STAMPS)/route.sha
 $(FLOW_STAMPS)/eco.sha: $(FLOW_BUILD)/route.odb FORCE
 	$(content_stamp)
 $(FLOW_BUILD)/eco.odb: $(FLOW_STAMPS)/eco.sha
-	$(call run_stage,eco_func,env ECO_MODE=func ECO_INPUT=$(FLOW_BUILD)/route.odb ECO_OUTPUT=$(FLOW_BUILD)/eco_func.odb $(OPENROAD) -exit flow/eco.tcl)
-	$(call run_stage,eco_shift,env ECO_MODE=shift ECO_INPUT=$(FLOW_BUILD)/eco_func.odb ECO_OUTPUT=$(FLOW_BUILD)/eco.odb $(OPENROAD) -exit flow/eco.tcl)
+	$(call run_stage,eco_func,env OPENROAD=$(OPENROAD) ECO_MODE=func ECO_INPUT=$(FLOW_BUILD)/route.odb ECO_OUTPUT=$(FLOW_BUILD)/eco_func.odb $(OPENROAD) -exit flow/eco.tcl)
+	$(call run_stage,eco_shift,env OPENROAD=$(OPENROAD) ECO_MODE=shift ECO_INPUT=$(FLOW_BUILD)/eco_func.odb ECO_OUTPUT=$(FLOW_BUILD)/eco.odb $(OPENROAD) -exit flow/eco.tcl)
 
 $(FLOW_STAMPS)/final.sha: $(FLOW_BUILD)/eco.odb FORCE
 	$(content_stamp)

@@ -258,49 +258,53 @@ foreach inst $scan_flops {
 }
 item [expr {![llength $off] && $enable_net ne "NULL"}] scan_enable "[expr {[llength $scan_flops] - [llength $off]}] of [llength $scan_flops] SE pins on scan_en"
 
-# chains: scan_in[n] to scan_out[n] through SI and QN, buffers and latches
-proc next_cells {net} {
-    set found {}
+# chains: scan_in[n] to scan_out[n] through SI and QN, buffers and latches. repair hangs buffers on
+# the functional loads of a QN too, so each step searches the buffer tree for the next SI or the port
+proc next_stage {net out_net depth} {
+    if {$net eq $out_net} {
+        return [list port ""]
+    }
     foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} {
-            lappend found $iterm
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [string match SDFH* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "SI"} {
+            return [list flop [[$inst findITerm QN] getNet]]
         }
     }
-    return $found
+    if {$depth == 0} {
+        return {}
+    }
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || ![regexp {^(BUF|HB|DLL|DHL)} [[$inst getMaster] getName]]} continue
+        foreach candidate [$inst getITerms] {
+            if {[$candidate isOutputSignal] && [$candidate getNet] ne "NULL"} {
+                set found [next_stage [$candidate getNet] $out_net [expr {$depth - 1}]]
+                if {[llength $found]} {
+                    return $found
+                }
+            }
+        }
+    }
+    return {}
 }
 set lengths {}
 set broken {}
 for {set chain 0} {$chain < 8} {incr chain} {
     set port [$block findBTerm "scan_in\[$chain\]"]
+    set out [$block findBTerm "scan_out\[$chain\]"]
     set net [expr {$port eq "NULL" ? "NULL" : [$port getNet]}]
+    set out_net [expr {$out eq "NULL" ? "NULL" : [$out getNet]}]
     set length 0
-    set steps 0
     set ended 0
-    while {$net ne "NULL" && $steps < 100000} {
-        incr steps
-        set out [$block findBTerm "scan_out\[$chain\]"]
-        if {$out ne "NULL" && [$out getNet] eq $net} {
+    while {$net ne "NULL" && $length < 100000} {
+        set found [next_stage $net $out_net 8]
+        if {![llength $found]} break
+        lassign $found kind net
+        if {$kind eq "port"} {
             set ended 1
             break
         }
-        set next "NULL"
-        foreach iterm [next_cells $net] {
-            set inst [$iterm getInst]
-            set master [[$inst getMaster] getName]
-            set pin [[$iterm getMTerm] getName]
-            if {[string match SDFH* $master] && $pin eq "SI"} {
-                incr length
-                set next [[$inst findITerm QN] getNet]
-            } elseif {[regexp {^(BUF|INV|HB|DLL|DHL)} $master]} {
-                foreach candidate [$inst getITerms] {
-                    if {[$candidate isOutputSignal]} {
-                        set next [$candidate getNet]
-                    }
-                }
-            }
-            if {$next ne "NULL"} break
-        }
-        set net $next
+        incr length
     }
     if {$ended && $length} {
         lappend lengths $length

@@ -9,87 +9,115 @@ carries configuration and counters. It is built flat on ASAP7 with a
 seven-metal stack (M8 and M9 removed) at 850 MHz, with about 52,000 placed
 cells and twelve SRAM macros.
 
-![placed layout](doc/layout.png)
+![routed layout](doc/layout.png)
 
-The picture shows run P8 after placement: vertex columns A and B with the
+The picture shows the routed block of run R3: vertex columns A and B with the
 bank channel between them, the enqueue band, pool columns C and D with the
 pool channel, and the egress band with the keep-out at the south-east corner.
 
 ## Status
 
-The design is not signed off. The RTL, bench, models and the flow through
-placement are in place; clock trees, scan stitching, routing, GDS, the full
-`signoff` run and the hand-off views are not done yet.
+The design is not signed off. The whole flow runs from a clean checkout to
+GDS and the hand-off views, and `signoff` has been run in full on the routed
+block in both modes at SS, TT and FF (runs R1 to R3). What it still finds is
+listed in `signoff/pending` and under Open items below.
 
-Figures come from run P8 (commit 83c5eb5, repeated exactly from a clean
-clone) and bench run B2; `runs/` holds the records. Placement figures use
-ideal clocks and estimated parasitics, and timing through the macros rests
-on their typical-only Liberty, so every timing figure is an estimate.
+RTL freeze is declared at commit 28c2620 ("Egress port registers only the
+data bits that vary"). The outline on the frozen netlist is 216.432 x
+181.980 um (`doc/plan.rst`, RTL freeze).
+
+Figures name the run that made them; `runs/` holds the table and the
+records. Timing through the macros rests on their typical-only Liberty, and
+their power on the specification's flat figures, so those figures are
+estimates.
 
 | target | specification | measured | run | state |
 | --- | --- | --- | --- | --- |
-| core clock | 850 MHz at SS 0.63 V 100 C, 5% OCV, 35 ps setup uncertainty | WNS +86.6 ps, TNS 0 after placement | P8 | met at placement; not signed off |
-| hold | 8 ps uncertainty at SS and FF | +16.7 ps at SS after placement; FF not run | P8 | open |
-| APB clock | 100 MHz | `pclk` WNS +4,467.8 ps after placement | P8 | met at placement |
-| scan shift | 100 MHz, `shift` mode | not timed | | open |
-| port budgets | 470, 530, 590 ps; 5 ns on APB | in the SDC; `signoff --early` passes sdc, constrained and exceptions | P8 | slack not judged yet |
+| core clock | 850 MHz at SS 0.63 V 100 C, 5% OCV, 35 ps setup uncertainty | setup +46.5 ps, TNS 0, routed and extracted | R3 (flow report) | met; see `signoff/pending` for sign-off's own figure |
+| hold | 8 ps uncertainty at SS and FF | `func` +4.3 ps at FF after the ECO (flow report); `shift` misses by 30.5 ps on the crossings between `clk` and `pclk` | R3 | open, in `signoff/pending` |
+| APB clock | 100 MHz | `pclk` setup +4,518.3 ps at SS | R3 (flow report) | met |
+| scan shift | 100 MHz, `shift` mode | chains shift end to end in simulation; hold in `shift` misses on the domain crossings | R3 | open |
+| port budgets | 470, 530, 590 ps; 5 ns on APB | in the SDC; `signoff` sdc, constrained and exceptions pass | R1, R2 | met |
 | sustained accepted | 2.0 a cycle | 2.990 (2.85 to 2.99 over ten seeds) | B2 | met |
 | sustained issued | 2.0 a cycle | 2.472 (2.41 to 2.47 over ten seeds) | B2 | met |
-| cells | about 52,000 placed, without taps and fill | 51,786 placed at `BUCKET_COUNT` 32 (52,971 at synthesis) | P8 | met at placement |
-| SLVT share | at most 32% of cells | 0.0% (LVT 99.7%, RVT 0.3%) | P8 | met at placement |
-| utilization | 50% at the start | 50.0% at floorplan, 52.1% placed | P8 | met |
-| outline | aspect 1.0 to 1.25 | die 216.432 x 181.980 um, core aspect 1.194 | P8 | met |
-| keep-out, pin sides, macro orientation, layers | as the plan | 14 items pass in `make check-floorplan` | P8 | met |
-| scan | eight chains within 5% | flops swapped to SDFH; chains not stitched | P8 | open |
-| static IR drop | 3% per rail | not run | | open |
-| top layer | M7, signals and supply | derived stack ends at M7; no routing yet | P8 | open |
-| GDS | no shape on M8, M9, V7 or V8 | no GDS yet | | open |
-| coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | both pass in `signoff` | P8 | met |
+| cells | about 52,000 placed, without taps and fill | 51,585 placed; 57,896 routed with the clock trees and hold buffers; 52,818 at synthesis | P10, R3 | met as placed |
+| SLVT share | at most 32% of cells | 0.4% (LVT 92.2%, RVT 7.4%) | R3 | met |
+| utilization | 50% at the start | 49.9% at floorplan, 52.1% placed, 54.6% routed | P10, R3 | met |
+| outline | aspect 1.0 to 1.25, fixed at RTL freeze | die 216.432 x 181.980 um (39,386 um2), core aspect 1.194 | P10 | met |
+| keep-out, pin sides, macro orientation, layers, chains | as the plan | `make check-floorplan` and `make check-chains` pass | P10, R3 | met |
+| scan | eight chains within 5%, lockup latch, clock gating | 8 chains of 1,427 (1,426), one lockup latch; 208 clock gates over 7,320 flops | R3 | met |
+| static IR drop | 3% per rail | see `signoff/pending` and runs/r3 | R3 | open |
+| top layer | M7, signals and supply | routed on M2 to M7; `check-stack` passes | R3 | met |
+| GDS | no shape on M8, M9, V7 or V8 | `check-gds-layers` finds none | R3 | met |
+| DRC, LVS, antennas | no class of error beyond a stock block's | DRC and LVS pass; the kit has no antenna rules | R1 | met in R1 |
+| coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 100% lines, 99.3% branches; 29 of 30 and 18 of 20 caught | R2 bench | met |
 
 ## Open items
 
-- Clock trees, scan stitching with lockup latches, routing, GDS, the power
-  sources and IR drop, the full `signoff` run in both modes and the hand-off
-  views are not built. `signoff/pending` lists every check that cannot run
-  yet for that reason.
+- Hold in `shift` misses on the functional crossings between `clk` and
+  `pclk`, which one tester clock drives in that mode (R3: 30.5 ps). Balancing
+  the `pclk` tree to the `clk` tree's mean cannot serve both directions, as
+  each tree's leaves spread by more than the crossing paths' delay. The fix
+  is hold repair in `shift` mode before routing; it was not run.
+- Every other item that `signoff` still finds stands in `signoff/pending`
+  with its figure, from run R3.
 - Issue order across slices relies on the controller keeping the slices'
   bases together; the slice alone cannot keep it when another slice runs
   ahead (`doc/integration.rst`, `doc/design_review.rst`).
-- Four mutants survive the bench and have no better test yet: a stuck bit of
-  a bank queue word's high distance bits, the epoch bit of the filter's
-  in-flight flag, the egress round-robin mask update, and a vertex macro chip
-  enable stuck on.
-- RTL freeze is not declared.
+- Three mutants survive the bench without a test that the specification
+  supports: the epoch bit of the filter's in-flight flag (it delays a base
+  advance by a cycle or two, whose exact cycle is free), the egress
+  round-robin mask update (the order within a bucket is free), and a vertex
+  macro chip enable stuck on (it changes only power; the specification does
+  not say when the macro is idle). The stuck bit of a bank queue word is now
+  caught by the `distance_bits` case.
+- The load sweep levels off near 1.5 issued a cycle from an offered 2.0 at
+  width 3; that plateau was not analysed (runs/b2_workload_generator.rst).
+- The views carry no on-chip variation, and the abstract also covers the
+  keep-out (`doc/integration.rst`).
 
 ## Use
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the landing checks, as `.ci/run` calls them: bench, mutants and coverage in `signoff`, the four-state reset check and its bad case, the flow through placement, the floorplan check and its bad case, `signoff --early` on the placed database |
-| `make place` | synthesis, floorplan, power grid, scan swap and placement into `build/delta_scheduler/` |
+| `make ci` | the landing checks, as `.ci/run` calls them: bench, mutants and coverage in `signoff`, the four-state reset check, the stack and GDS layer checks' bad cases, the flow through placement, the floorplan check and its bad case, the target check's bad cases, `signoff --early` on the placed database |
+| `make place`, `make gds` | the flow into `build/delta_scheduler/`, to placement or to the final GDS |
+| `make views` | the hand-off views (`doc/integration.rst`) |
+| `make signoff` | from a clean checkout: the flow to GDS, the views, the full `signoff` run and every own check with its bad case; it passes only on SIGNOFF PASS with every check passing (hours, outside CI) |
+| `make power-sources` | copies the grid stage's M7 feed points into `signoff/delta_scheduler.power.toml` |
 | `make model` | the two Murphi models (outside CI; needs Debian's `rumur`) |
 | `make bench` | `signoff run signoff/delta_scheduler.toml --only lock,design,bench,mutants,coverage` |
 
+The own checks are `check-stack` (the seven-metal LEF is the kit's less whole
+blocks), `check-gds-layers` (no shape on M8, M9, V7 or V8),
+`check-targets` (SLVT share, placed cell count, clock gates and gated flops),
+`check-floorplan` and `check-chains` (floorplan, pins, layers and the eight
+chains), `scan-shift` (a pattern shifted through every chain of the final
+netlist in Icarus) and `reset-check` (no control output unknown after reset).
+Each has a `-bad` target that must see it fail. Skew and insertion at the
+port registers are judged by `signoff`'s clocks check, which the project does
+not copy; the SDC sets no clock-path slew limit, so no own slew check exists.
+
 The test command is `bash .ci/run`. It needs these tools on `PATH`:
 `signoff` (the project's sign-off; only its SIGNOFF PASS signs the design
-off), Yosys with `read_slang`, OpenROAD, Verilator, Icarus Verilog, `jq` and
-GNU `time`, and the OpenROAD flow scripts' ASAP7 platform in `$FLOW_HOME`.
-`build/` may be a link to a cache folder; every result is rebuilt from the
-committed files.
+off), Yosys with `read_slang`, OpenROAD, KLayout's Python module, Verilator,
+Icarus Verilog, `jq` and GNU `time`, and the OpenROAD flow scripts' ASAP7
+platform in `$FLOW_HOME`. `build/` may be a link to a cache folder; every
+result is rebuilt from the committed files.
 
 ## Layout of the repository
 
 | path | contents |
 | --- | --- |
-| `doc/plan.rst` | the specification, with floorplan, clocking and model-checking results |
+| `doc/plan.rst` | the specification, with floorplan, clocking, scan and model-checking results |
 | `doc/interface.rst` | ports, registers, resets and the outcome where requests meet |
-| `doc/integration.rst` | notes for the top-level team |
+| `doc/integration.rst` | views and notes for the top-level team |
 | `doc/design_review.rst` | review findings, fixes and the tests that cover them |
 | `rtl/` | the RTL, one module per file |
 | `tb/`, `model/` | the testbench, its reference model and the macro models |
 | `murphi/` | the Murphi models of the filter pipeline and the pool protocol |
 | `constraints/` | SDC for `func` and `shift` |
-| `flow/` | the flow's Tcl stages and `flow.mk` |
+| `flow/` | the flow's Tcl stages, `flow.mk` and `views.mk` |
 | `scripts/`, `tests/` | the project's own checks and their cases |
-| `signoff/` | the sign-off configuration and the locked limits |
+| `signoff/` | the sign-off configuration, the power sources and the locked limits |
 | `runs/` | the run table and the records of the runs that decided something |
