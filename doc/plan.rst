@@ -323,7 +323,9 @@ Power grid
 VDD and VSS are one domain. M1 and M2 follow the rows, and vertical M5,
 horizontal M6 and vertical M7 straps form the grid. The macros join it from
 their M4 pins through M5. Supply enters at M7 feed points in an array over the
-block, at a first pitch of 20 um. Over the macro columns the M6 straps are
+block, at a pitch of 20 um, 99 points a rail. The first IR figure at that
+pitch, 1.27% (8.0 mV) at 82.3 mW in run R3, leaves more than half of the
+limit to the chip's grid above M7, so the pitch stays. Over the macro columns the M6 straps are
 sparse, leaving at least 85% of the M6 tracks to the crossing buses, and M7
 carries the supply there. Vias from M6 to M7 use a cut pitch that meets the V6
 spacing rule.

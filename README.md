@@ -33,11 +33,11 @@ estimates.
 
 | target | specification | measured | run | state |
 | --- | --- | --- | --- | --- |
-| core clock | 850 MHz at SS 0.63 V 100 C, 5% OCV, 35 ps setup uncertainty | setup +46.5 ps, TNS 0, routed and extracted | R3 (flow report) | met; see `signoff/pending` for sign-off's own figure |
-| hold | 8 ps uncertainty at SS and FF | `func` +4.3 ps at FF after the ECO (flow report); `shift` misses by 30.5 ps on the crossings between `clk` and `pclk` | R3 | open, in `signoff/pending` |
-| APB clock | 100 MHz | `pclk` setup +4,518.3 ps at SS | R3 (flow report) | met |
+| core clock | 850 MHz at SS 0.63 V 100 C, 5% OCV, 35 ps setup uncertainty | setup +50.5 ps in `func` at SS, TNS 0 | R3 | met |
+| hold | 8 ps uncertainty at SS and FF | `func` +3.4 ps at FF, +21.9 ps at SS; `shift` -30.5 ps at SS on 21 crossings between `clk` and `pclk` | R3 | `func` met; `shift` missed, in `signoff/pending` |
+| APB clock | 100 MHz | `pclk` setup +4,518.3 ps at SS (flow report) | R3 | met |
 | scan shift | 100 MHz, `shift` mode | chains shift end to end in simulation; hold in `shift` misses on the domain crossings | R3 | open |
-| port budgets | 470, 530, 590 ps; 5 ns on APB | in the SDC; `signoff` sdc, constrained and exceptions pass | R1, R2 | met |
+| port budgets | 470, 530, 590 ps; 5 ns on APB | `signoff` sdc, constrained and exceptions pass; port-register skew 23.7 ps | R3 | met |
 | sustained accepted | 2.0 a cycle | 2.990 (2.85 to 2.99 over ten seeds) | B2 | met |
 | sustained issued | 2.0 a cycle | 2.472 (2.41 to 2.47 over ten seeds) | B2 | met |
 | cells | about 52,000 placed, without taps and fill | 51,585 placed; 57,896 routed with the clock trees and hold buffers; 52,818 at synthesis | P10, R3 | met as placed |
@@ -46,21 +46,26 @@ estimates.
 | outline | aspect 1.0 to 1.25, fixed at RTL freeze | die 216.432 x 181.980 um (39,386 um2), core aspect 1.194 | P10 | met |
 | keep-out, pin sides, macro orientation, layers, chains | as the plan | `make check-floorplan` and `make check-chains` pass | P10, R3 | met |
 | scan | eight chains within 5%, lockup latch, clock gating | 8 chains of 1,427 (1,426), one lockup latch; 208 clock gates over 7,320 flops | R3 | met |
-| static IR drop | 3% per rail | see `signoff/pending` and runs/r3 | R3 | open |
+| static IR drop | 3% per rail | 1.27% (8.0 mV) with M7 feed points at a 20 um pitch, 82.3 mW | R3 | met |
 | top layer | M7, signals and supply | routed on M2 to M7; `check-stack` passes | R3 | met |
 | GDS | no shape on M8, M9, V7 or V8 | `check-gds-layers` finds none | R3 | met |
-| DRC, LVS, antennas | no class of error beyond a stock block's | DRC and LVS pass; the kit has no antenna rules | R1 | met in R1 |
-| coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 100% lines, 99.3% branches; 29 of 30 and 18 of 20 caught | R2 bench | met |
+| DRC, LVS, antennas | no class of error beyond a stock block's | passed in R1; R3 misses from the ECO's lost router patches, fixed and not yet signed off again; the kit has no antenna rules | R1, R3 | open, in `signoff/pending` |
+| coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | both pass; three survivors, listed below | R3 | met |
 
 ## Open items
 
 - Hold in `shift` misses on the functional crossings between `clk` and
-  `pclk`, which one tester clock drives in that mode (R3: 30.5 ps). Balancing
+  `pclk`, which one tester clock drives in that mode (R3: 30.5 ps at SS). Balancing
   the `pclk` tree to the `clk` tree's mean cannot serve both directions, as
   each tree's leaves spread by more than the crossing paths' delay. The fix
   is hold repair in `shift` mode before routing; it was not run.
-- Every other item that `signoff` still finds stands in `signoff/pending`
-  with its figure, from run R3.
+- R3's ECO wrote its database after extraction, which dropped the router's
+  patches, so routing, DRC and LVS failed there. The ECO now applies its
+  swaps to a fresh copy of the routed database (commit 0a3659a); that
+  database was rebuilt but not signed off again.
+- Clock-pin slew at TT is 64.1 ps on two pins against sign-off's 60 ps (R3).
+- Every item that `signoff` still finds stands in `signoff/pending` with its
+  figure, from run R3.
 - Issue order across slices relies on the controller keeping the slices'
   bases together; the slice alone cannot keep it when another slice runs
   ahead (`doc/integration.rst`, `doc/design_review.rst`).
