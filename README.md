@@ -17,10 +17,13 @@ pool channel, and the egress band with the keep-out at the south-east corner.
 
 ## Status
 
-The design is not signed off. The whole flow runs from a clean checkout to
-GDS and the hand-off views, and `signoff` has been run in full on the routed
-block in both modes at SS, TT and FF (runs R1 to R3). What it still finds is
-listed in `signoff/pending` and under Open items below.
+The design is not signed off. The flow runs to GDS and the hand-off views,
+and `signoff` has been run in full on the routed block in both modes at SS,
+TT and FF (runs R1 to R3). What it still finds is listed in
+`signoff/pending` and under Open items below. The landing checks were
+rehearsed from a clean clone (11 passed); `make signoff` as one command from
+a clean checkout has not been run yet, its stages having run one by one in a
+working build.
 
 RTL freeze is declared at commit 28c2620 ("Egress port registers only the
 data bits that vary"). The outline on the frozen netlist is 216.432 x
