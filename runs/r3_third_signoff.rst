@@ -36,3 +36,12 @@ Diagnosis
   directions. Hold repair with the ``shift`` constraints before routing is the
   fix; it was not run.
 - Clock slew: two pins at 64.1 ps, down from 116.7 ps (R1) and 77.4 ps (R2).
+
+R4: routing and LVS on the rebuilt database
+-------------------------------------------
+
+With the ECO's swaps applied to a fresh copy, the final DEF keeps all 100,614
+patch rectangles, and ``signoff run --only routing,lvs`` passes both checks
+on the rebuilt database (the router's checker finds no marker; every pin and
+port is on its net in the GDS). The DRC deck and the other checks were not
+run again on it.
