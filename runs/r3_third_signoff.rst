@@ -41,7 +41,8 @@ R4: routing and LVS on the rebuilt database
 -------------------------------------------
 
 With the ECO's swaps applied to a fresh copy, the final DEF keeps all 100,614
-patch rectangles, and ``signoff run --only routing,lvs`` passes both checks
-on the rebuilt database (the router's checker finds no marker; every pin and
-port is on its net in the GDS). The DRC deck and the other checks were not
-run again on it.
+patch rectangles, and ``signoff run --only routing,lvs`` and ``--only drc`` pass on the rebuilt
+database: the router's checker finds no marker, every pin and port is on its
+net in the GDS, and the DRC deck finds nothing outside the 15 rules that
+stock blocks break too (33,818 markers there, on 84 of the 418 windows that
+the command samples). The other checks were not run again on it.

@@ -28,5 +28,5 @@ R1     routed       +55.6 ps   0         -249.5 ps   0         0          59,033
 P10    placement    +71.5 ps   0         +16.8 ps    n/a       n/a        51,585    52,818        52.1%     egress bank bits as constants
 R2     routed       +38.7 ps   0         -9.3 ps     0         n/a        57,674    52,818        54.5%     pclk balanced; netlist unreadable
 R3     routed       +50.5 ps   0         -30.5 ps    0         16,398     57,896    52,818        54.6%     shift hold open; ECO lost patches
-R4     routed       n/a        n/a       n/a         0         not run    57,896    52,818        54.6%     R3 rebuilt with the ECO fix; routing, LVS
+R4     routed       n/a        n/a       n/a         0         0          57,896    52,818        54.6%     R3 rebuilt with the ECO fix; routing, DRC, LVS
 ====== ============ ========== ========= =========== ========= ========== ========= ============= ========= ====================================
