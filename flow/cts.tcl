@@ -19,7 +19,7 @@ set_dont_use $dont_use
 unset_dont_use $repair_allowed
 
 # the tree builder would give the macros a tree of their own, clocked well ahead of the flops,
-# so their clock pins leave the net now and join the leaf of their nearest flop afterwards
+# so their clock pins leave the net now and are clocked beside the leaf of their nearest flop afterwards
 set macro_leaves {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
@@ -51,11 +51,95 @@ foreach inst [$block getInsts] {
 # leaves no wider than 20 um and no larger than 12 sinks keep the clock pins' slew at TT within 60 ps
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable -repair_clock_nets \
     -sink_clustering_max_diameter 20 -sink_clustering_size 12
+# a macro clock pin loads 25 fF, which on a shared leaf slowed that leaf's flop clock pins past 60 ps
+# of slew at TT (run R3). each macro gets a leaf buffer of its own, driven from the same net as the
+# leaf buffer of its nearest flop, so that it keeps that leaf's insertion and the flops keep their slew
+set macro_index 0
 foreach pair $macro_leaves {
     lassign $pair inst flop
-    [$inst findITerm $macro_clock_pin] connect [[$flop findITerm CLK] getNet]
-    puts "cts: [$inst getName] clocked from the leaf of [$flop getName]"
+    set leaf_net [[$flop findITerm CLK] getNet]
+    set leaf_buffer "NULL"
+    foreach iterm [$leaf_net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set leaf_buffer [$iterm getInst]
+        }
+    }
+    if {$leaf_buffer eq "NULL"} {
+        error "the leaf net [$leaf_net getName] of [$flop getName] has no driving buffer"
+    }
+    set parent_net [[$leaf_buffer findITerm A] getNet]
+    set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] clkbuf_macro_$macro_index]
+    set net [odb::dbNet_create $block clknet_macro_$macro_index]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $parent_net
+    [$buffer findITerm Y] connect $net
+    set pin [$inst findITerm $macro_clock_pin]
+    $pin connect $net
+    # beside the macro's edge at the clock pin; detailed placement moves it to the nearest free site
+    set box [$pin getBBox]
+    set macro_box [$inst getBBox]
+    set row [lindex [$block getRows] 0]
+    set site_width [[$row getSite] getWidth]
+    set x [expr {[$box xMin] < ([$macro_box xMin] + [$macro_box xMax]) / 2 ? [$macro_box xMin] - 4 * $site_width : [$macro_box xMax] + 4 * $site_width}]
+    $buffer setLocation [expr {$x - $x % $site_width}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    $buffer setPlacementStatus PLACED
+    puts "cts: [$inst getName] clocked by [$buffer getName] [[$leaf_buffer getMaster] getName] beside [$leaf_buffer getName], the leaf of [$flop getName]"
+    incr macro_index
 }
+
+# the builder leaves some leaf buffers of the gated subtrees near their clock gate, across a macro
+# column from their sinks: 30 um away, with 71 ps of clock-pin slew at TT on the routed wires (run R5).
+# each leaf buffer more than 5 um from the centre of its sinks moves there, with its dummy loads,
+# before the legalizer puts it on the nearest free site
+proc inst_centre {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+set leaf_move_limit [expr {5 * [[ord::get_db_tech] getDbUnitsPerMicron]}]
+set moved_leaves 0
+set moved_distance 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver "NULL"
+    set sinks {}
+    set dummies {}
+    set leaf 1
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isOutputSignal]} {
+            set driver $inst
+        } elseif {[string match clkload* [$inst getName]]} {
+            lappend dummies $inst
+        } elseif {[string match SDFH* [[$inst getMaster] getName]]} {
+            lappend sinks $inst
+        } else {
+            set leaf 0
+        }
+    }
+    if {!$leaf || $driver eq "NULL" || ![llength $sinks] || ![string match clkbuf_* [$driver getName]]} continue
+    set sum_x 0
+    set sum_y 0
+    foreach sink $sinks {
+        lassign [inst_centre $sink] x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    set centre_x [expr {$sum_x / [llength $sinks]}]
+    set centre_y [expr {$sum_y / [llength $sinks]}]
+    lassign [inst_centre $driver] driver_x driver_y
+    set shift_x [expr {$centre_x - $driver_x}]
+    set shift_y [expr {$centre_y - $driver_y}]
+    set distance [expr {abs($shift_x) + abs($shift_y)}]
+    if {$distance <= $leaf_move_limit} continue
+    foreach inst [concat [list $driver] $dummies] {
+        lassign [$inst getLocation] x y
+        $inst setLocation [expr {$x + $shift_x}] [expr {$y + $shift_y}]
+        $inst setPlacementStatus PLACED
+    }
+    incr moved_leaves
+    set moved_distance [expr {max($moved_distance, $distance)}]
+}
+puts [format "cts: %d leaf buffers moved to the centre of their sinks, the furthest by %.1f um" $moved_leaves [um $moved_distance]]
 
 # one tester clock drives both ports in shift mode, so the small pclk tree is delayed at its root
 # to no earlier than the clk tree's mean insertion; otherwise every crossing from pclk to clk misses hold in shift

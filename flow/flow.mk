@@ -27,14 +27,15 @@ INPUTS_synth = $(FLOW_DIR)/synth.tcl $(FLOW_SETTINGS) $(DESIGN_JSON) $(FLOW_RTL)
 INPUTS_floorplan = $(FLOW_DIR)/floorplan.tcl $(FLOW_SETTINGS) $(FLOW_BUILD)/synth.v $(FLOW_KIT)/asap7_tech_7m.lef
 INPUTS_pdn = $(FLOW_DIR)/pdn.tcl $(FLOW_SETTINGS) $(FLOW_BUILD)/floorplan.odb
 INPUTS_scan_swap = $(FLOW_DIR)/scan_swap.tcl $(FLOW_SETTINGS) $(FLOW_BUILD)/pdn.odb
-INPUTS_place = $(FLOW_DIR)/place.tcl $(FLOW_SETTINGS) $(FLOW_BUILD)/scan.odb $(wildcard $(FLOW_ROOT)/constraints/*.sdc)
-FLOW_SDC := $(wildcard $(FLOW_ROOT)/constraints/*.sdc)
+# the constraints source the sign-off's port-budget helper, so its content counts as theirs
+FLOW_SDC := $(wildcard $(FLOW_ROOT)/constraints/*.sdc) /opt/signoff/sdc.tcl
+INPUTS_place = $(FLOW_DIR)/place.tcl $(FLOW_SETTINGS) $(FLOW_BUILD)/scan.odb $(FLOW_SDC)
 INPUTS_cts = $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/report.tcl $(FLOW_SETTINGS) $(FLOW_BUILD)/place.odb $(FLOW_SDC)
 INPUTS_scan_stitch = $(FLOW_DIR)/scan_stitch.tcl $(FLOW_DIR)/report.tcl $(FLOW_SETTINGS) $(FLOW_BUILD)/cts.odb $(FLOW_SDC)
-INPUTS_repair = $(FLOW_DIR)/repair.tcl $(FLOW_DIR)/report.tcl $(FLOW_SETTINGS) $(FLOW_BUILD)/stitch.odb $(FLOW_SDC)
+INPUTS_repair = $(FLOW_DIR)/repair.tcl $(FLOW_DIR)/repair_shift.tcl $(FLOW_DIR)/report.tcl $(FLOW_SETTINGS) $(FLOW_BUILD)/stitch.odb $(FLOW_SDC)
 INPUTS_grt = $(FLOW_DIR)/grt.tcl $(FLOW_DIR)/report.tcl $(FLOW_SETTINGS) $(FLOW_BUILD)/repair.odb $(FLOW_SDC)
 INPUTS_route = $(FLOW_DIR)/route.tcl $(FLOW_SETTINGS) $(FLOW_BUILD)/grt.odb
-INPUTS_eco = $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_apply.tcl $(FLOW_SETTINGS) $(FLOW_BUILD)/route.odb $(FLOW_SDC)
+INPUTS_eco = $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_apply.tcl $(FLOW_DIR)/report.tcl $(FLOW_SETTINGS) $(FLOW_BUILD)/route.odb $(FLOW_SDC)
 INPUTS_final = $(FLOW_DIR)/final.tcl $(FLOW_DIR)/report.tcl $(FLOW_SETTINGS) $(FLOW_BUILD)/eco.odb $(FLOW_BUILD)/scan_chains.txt $(FLOW_SDC)
 INPUTS_gds = $(FLOW_BUILD)/final.def $(FLOW_KIT)/asap7_7m.lyt $(FLOW_HOME)/util/def2stream.py
 
@@ -113,6 +114,7 @@ $(FLOW_STAMPS)/repair.sha: $(FLOW_BUILD)/stitch.odb FORCE
 	$(content_stamp)
 $(FLOW_BUILD)/repair.odb: $(FLOW_STAMPS)/repair.sha
 	$(call run_stage,repair,$(OPENROAD) -exit flow/repair.tcl)
+	$(call run_stage,repair_shift,$(OPENROAD) -exit flow/repair_shift.tcl)
 
 $(FLOW_STAMPS)/grt.sha: $(FLOW_BUILD)/repair.odb FORCE
 	$(content_stamp)

@@ -25,10 +25,14 @@ report_worst_slack -max
 report_worst_slack -min
 
 # repair with global-route parasitics. the scan inputs' long wires read about 7 ps faster after
-# extraction than here, so their hold is repaired against an input 15 ps early, and slew keeps 10 ps
+# extraction than here, so their hold is repaired against an input 15 ps early. slew and load keep
+# 10% of their limits, since one driver read 23.2 fF against 23.04 at FF after extraction (run S1)
 set_input_delay {*}[at_mean_arrival clk] -min -15 [get_ports scan_in*]
+# the core inputs' hold read up to 5 ps worse at sign-off than in the ECO's own timing (+0.3 against
+# +5.6 ps at FF, run R6), so their hold is repaired against an input 10 ps early
+set_input_delay {*}[at_mean_arrival clk] -min -10 [get_ports {ingress*_valid ingress*_data* egress*_ready}]
 global_route -start_incremental
-repair_design -slew_margin 10
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -2,7 +2,7 @@ VIEWS_DIR := $(FLOW_BUILD)/views
 VIEWS_CORNERS := SS TT FF
 VIEWS := $(addprefix $(VIEWS_DIR)/delta_scheduler,.lef .v .spef .gds .sdc _shift.sdc $(VIEWS_CORNERS:%=_%.lib))
 INPUTS_views = $(FLOW_DIR)/views.tcl $(FLOW_SETTINGS) $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.spef $(FLOW_BUILD)/final.gds \
-	$(wildcard $(FLOW_ROOT)/constraints/*.sdc)
+	$(FLOW_SDC)
 
 .PHONY: views
 
