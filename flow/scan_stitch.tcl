@@ -86,8 +86,9 @@ set flops [lsort -command {apply {{a b} {
     set leaf_a [[$a findITerm CLK] getNet]
     set leaf_b [[$b findITerm CLK] getNet]
     set order [expr {[dict get $::leaf_x $leaf_a] < [dict get $::leaf_x $leaf_b] ? -1 : [dict get $::leaf_x $leaf_a] > [dict get $::leaf_x $leaf_b] ? 1 : 0}]
+    # by name, since the handles' strings hold addresses that change from one session to the next
     if {$order == 0} {
-        set order [string compare $leaf_a $leaf_b]
+        set order [string compare [$leaf_a getName] [$leaf_b getName]]
     }
     if {$order == 0} {
         set order [expr {[lindex [centre $a] 0] - [lindex [centre $b] 0]}]
