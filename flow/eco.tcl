@@ -26,6 +26,88 @@ foreach repair_corner $repair_corners {
     read_spef -corner $repair_corner $build_dir/eco_$eco_mode.spef
 }
 
+# a driver whose load pins reach 90% of the slew limit on the routed wires swaps to the faster threshold
+# of the same footprint: three pins behind one OR3x1 read 323.4 ps against 320 at sign-off in run S2,
+# after global-route repair had kept 10%. functional mode only, as the limits do not depend on the mode
+set eco_slew_share 0.9
+set slew_swapped {}
+if {$eco_mode eq "func"} {
+    set limit_report $build_dir/eco_slew_limits.rpt
+    report_check_types -max_slew > $limit_report
+    set limits {}
+    set channel [open $limit_report r]
+    foreach line [split [read $channel] "\n"] {
+        if {[regexp {^\S+\s+([0-9.]+)\s+[0-9.]+\s+-?[0-9.]+ \((?:MET|VIOLATED)\)} $line -> limit]} {
+            lappend limits $limit
+        }
+    }
+    close $channel
+    if {[llength $limits] != 1} {
+        error "eco: the slew report names [llength $limits] limits, not one: $limit_report"
+    }
+    set slew_limit [lindex $limits 0]
+    set_max_transition [expr {$eco_slew_share * $slew_limit}] [current_design]
+    report_check_types -max_slew -violators > $build_dir/eco_slew_violators.rpt
+    set channel [open $build_dir/eco_slew_violators.rpt r]
+    set near {}
+    foreach line [split [read $channel] "\n"] {
+        if {[regexp {^(\S+)\s+[0-9.]+\s+([0-9.]+)\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name slew]} {
+            lappend near $pin_name
+        }
+    }
+    close $channel
+    set slew_candidates [dict create]
+    # macro input pins are left alone: a faster driver would eat into their hold
+    set macro_pins 0
+    foreach pin_name $near {
+        if {[string first / $pin_name] < 0} {
+            set bterm [$block findBTerm $pin_name]
+            set net [expr {$bterm eq "NULL" ? "NULL" : [$bterm getNet]}]
+        } else {
+            set pin [get_pins -quiet $pin_name]
+            if {$pin eq ""} {
+                set pin [get_pins -quiet [string map [list "\[" "\\\[" "\]" "\\\]"] $pin_name]]
+            }
+            set net "NULL"
+            if {$pin ne ""} {
+                set load [sta::sta_to_db_pin $pin]
+                if {[[[$load getInst] getMaster] isBlock]} {
+                    incr macro_pins
+                    continue
+                }
+                set net [$load getNet]
+            }
+        }
+        if {$net eq "NULL"} {
+            error "eco: the slew report names $pin_name, which is neither a pin nor a port on a net"
+        }
+        if {[$net getSigType] eq "CLOCK"} continue
+        set inst "NULL"
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set inst [$iterm getInst]
+            }
+        }
+        if {$inst eq "NULL"} continue
+        set name [[$inst getMaster] getName]
+        if {[regexp {^(DLL|ICG|TIE)} $name]} continue
+        if {![regexp {^(.*)_ASAP7_75t_(R|L)$} $name -> base flavor]} continue
+        set faster [$db findMaster ${base}_ASAP7_75t_[expr {$flavor eq "R" ? "L" : "SL"}]]
+        if {$faster eq "NULL" || [$faster getWidth] != [[$inst getMaster] getWidth]} continue
+        dict set slew_candidates [$inst getName] [list $inst $faster]
+    }
+    dict for {name candidate} $slew_candidates {
+        lassign $candidate inst faster
+        lappend slew_swapped "$name [[$inst getMaster] getName] [$faster getName]"
+        $inst swapMaster $faster
+    }
+    puts [format "eco: %d load pins over %.0f%% of the %s ps slew limit (%d of them on macros), %d drivers swapped faster" \
+        [llength $near] [expr {100 * $eco_slew_share}] $slew_limit $macro_pins [llength $slew_swapped]]
+    report_check_types -max_slew -violators
+}
+# the hold swaps below leave these drivers alone
+set slew_drivers [lmap swap $slew_swapped {lindex $swap 0}]
+
 # hold is mended by swapping cells on the failing paths to a slower threshold of the same footprint,
 # so that no cell moves and no wire changes. the margin covers the difference between this extraction
 # and sign-off's own, 6.2 ps on the worst hold path of the first routed run
@@ -51,7 +133,7 @@ for {set round 0} {$round < 4} {incr round} {
         if {$cell eq ""} continue
         set inst [sta::sta_to_db_inst $cell]
         set name [[$inst getMaster] getName]
-        if {[regexp {^(SDF|DFF|DLL|ICG|TIE)} $name]} continue
+        if {[regexp {^(SDF|DFF|DLL|ICG|TIE)} $name] || [$inst getName] in $slew_drivers} continue
         if {![regexp {^(.*)_ASAP7_75t_(L|SL)$} $name -> base flavor]} continue
         set slower [$db findMaster ${base}_ASAP7_75t_[expr {$flavor eq "SL" ? "L" : "R"}]]
         if {$slower eq "NULL" || [$slower getWidth] != [[$inst getMaster] getWidth]} continue
@@ -67,6 +149,7 @@ for {set round 0} {$round < 4} {incr round} {
     }
     if {!$round_swaps} break
 }
+set swapped [concat $slew_swapped $swapped]
 puts "eco: $eco_mode swapped [llength $swapped] cells"
 foreach swap $swapped {
     puts "eco: swap $swap"
