@@ -103,23 +103,49 @@ and in the first scripts. Runs are named as in ``runs/``.
 == ================================================= ========= ================================================ ====================================
 #  failing case                                      severity  fix                                              covered by
 == ================================================= ========= ================================================ ====================================
-1  The sustained workload draws every improvement    serious   Improvements land above the drain base; the      bench ``test=workload`` (fails when
-   as the best distance less one, so the base                  window is 3/8 of the backlog and fails if the    the backlog runs out); run B2
-   refills without end and 0.700 is issued a                   backlog runs out. A window of 1,000 cycles
-   cycle. A 1,000-cycle window at 2.0 a cycle                  would measure the supply.
-   needs 2,000 issues from at most 2,048 vertices.
+1  The sustained workload draws every improvement as serious   Improvements land above the drain base; the      bench ``test=workload`` (fails when
+   the best distance less one, so the base refills             window is 3/8 of the backlog and fails if the    the backlog runs out); run B2
+   without end and 0.700 is issued a cycle. A                  backlog runs out. A window of 1,000 cycles would
+   1,000-cycle window at 2.0 a cycle needs 2,000               measure the supply.
+   issues from at most 2,048 vertices.
 2  One tester clock drives ``clk`` and ``pclk`` in   serious   The ``pclk`` tree is delayed at its root to the  ``signoff`` slack, ``shift`` mode at
-   shift. The small ``pclk`` tree arrives 316 ps               ``clk`` tree's mean insertion. Open: the leaves  SS, TT and FF; runs R1 to R3
-   early and 39 crossings miss hold by up to                   still spread by more than the shortest
-   250 ps.                                                     crossings, which need hold repair in ``shift``.
-3  Chains stitched by location before the tree       moderate  Chains are stitched on the built tree, by whole  run C1 (hold buffers 10,599 to
-   cross a leaf at a fifth of their hops: 10,599               leaves.                                          4,120)
-   hold buffers.
-4  The egress port registers its two bank bits,      moderate  Only the varying bits are registered; the port   ``signoff`` rtl and structure; run R2
-   which are the port number. Synthesis drops the              number and padding are constants in the RTL.
-   flops, and the netlist differs from the RTL
-   from power-up until the first load.
-5  Gated clock leaves of up to 11 sinks over long    moderate  Leaves of at most 12 sinks within 20 um.         ``signoff`` clocks, slew at TT; runs R2, R3
-   wires give 117 ps of clock slew at TT against
-   60 ps.
+   shift. The small ``pclk`` tree arrives 316 ps               ``clk`` tree's mean insertion. The leaves still  SS, TT and FF; runs R1 to R3, R5, S2
+   early and 39 crossings miss hold by up to 250 ps.           spread by more than the shortest crossings (R3:
+                                                               -30.5 ps), so a second repair under the
+                                                               ``shift`` constraints mends them, with 40 ps
+                                                               more hold uncertainty on the crossings alone.
+3  Chains stitched by location before the tree cross moderate  Chains are stitched on the built tree, by whole  run C1 (hold buffers 10,599 to
+   a leaf at a fifth of their hops: 10,599 hold                leaves.                                          4,120)
+   buffers.
+4  The egress port registers its two bank bits,      moderate  Only the varying bits are registered; the port   ``signoff`` rtl and structure; run
+   which are the port number. Synthesis drops the              number and padding are constants in the RTL.     R2
+   flops, and the netlist differs from the RTL from
+   power-up until the first load.
+5  Gated clock leaves of up to 11 sinks over long    moderate  Leaves of at most 12 sinks within 20 um.         ``signoff`` clocks, slew at TT; runs
+   wires give 117 ps of clock slew at TT against 60                                                             R2, R3
+   ps.
+6  A macro clock pin loads 25 fF. Hung on its        moderate  Each macro gets a leaf buffer of its own, driven ``signoff`` clocks, slew at TT; runs
+   nearest flop's leaf, it raises that leaf's clock-           from the same net as its nearest flop's leaf     R3, R5
+   pin slew to 64.1 ps at TT.                                  buffer.
+7  The tree builder leaves some gated-subtree leaf   moderate  Leaf buffers more than 5 um from the centre of   ``signoff`` clocks, slew at TT; runs
+   buffers at their clock gate, across a macro                 their sinks move there before legalization.      R5, R6, S2
+   column from their sinks: 71.1 ps of slew at TT.
+8  The placer pulls input buffers towards their      moderate  Input buffers more than 20 um from their pins    ``signoff`` electrical; runs R6, S2
+   loads; ``egress2_ready``'s pin drives 144 um of             move beside them after the tree, and their
+   wire with 333 ps of slew against 320 ps.                    output nets are repaired.
+9  A working build carried over from earlier         moderate  The stamps hash that helper, and the             runs S1, S2
+   sessions read other figures than a clean build of           ECO stage's stamp its report procedures; only a
+   the same commit (S1: +36.1 against +50.5 ps of              clean build's figures stand for a commit.
+   setup, one load over its limit). The stage stamps
+   did not hash the sign-off helper that the SDC
+   sources.
+10 One weak driver (``OR3x1``) reaches buffers 50 um moderate  The ECO swaps drivers whose loads reach 90% of   ``signoff`` electrical; runs S2, S3
+   away over 21 fF of routed wire: 323.4 ps of slew            the limit on the routed wires to the faster
+   against 320 ps, after global-route repair kept              threshold of the same footprint.
+   10% of the limit on its estimate.
+11 Chain stitching orders leaves with the same mean  moderate  Ties are broken by net name.                     a second stitching session on S3's
+   x by their handles' strings, which hold                                                                      tree gave the same database byte for
+   addresses, so two builds from one clock tree                                                                 byte
+   stitch chain 4 in different orders (S2 against
+   R6).
 == ================================================= ========= ================================================ ====================================

@@ -238,6 +238,15 @@ by ``BUFx2_ASAP7_75t_R`` and load 4 fF. Setup uncertainty is 35 ps and hold
 uncertainty 8 ps; on-chip variation is 5% early and late on cells and nets,
 and 10% on the macros, whose Liberty is typical only.
 
+Every port has a buffer of its own. The placer pulls some input buffers
+towards their loads; after the tree is built, an input buffer more than
+20 um from its pin moves beside it and its longer output net is repaired, so
+that the port's outside driver sees a short wire (``egress2_ready``'s buffer
+stood 144 um away, and its pin saw 333 ps of slew against 320 ps at SS, run
+R6). At global route the core inputs' hold is repaired against an input
+10 ps early, because the port paths' hold read up to 5 ps worse at sign-off
+than in the flow's own extracted timing (R6).
+
 Memories
 --------
 
@@ -341,20 +350,37 @@ Clock tree
 ``clk`` enters at the north centre. The tree is built of LVT ``BUFx4``,
 ``BUFx8`` and ``BUFx12`` cells with clock wire parasitics for M5. Leaves hold
 at most 12 sinks within 20 um, so that the slew at every clock pin stays
-within 60 ps at TT. The macros' clock pins are taken off the clock net while the tree
-is built and are then joined to the leaf of their nearest flop, so the macros
-are clocked with the registers and no separate macro tree exists. Clock gates
-are tree nodes, and each gate's flops get a subtree of their own below it.
+within 60 ps at TT. Clock gates are tree nodes, and each gate's flops get a
+subtree of their own below it.
+
+The macros' clock pins are taken off the clock net while the tree is built,
+so that no separate macro tree exists. Each macro then gets a leaf buffer of
+its own, of the same cell as the leaf buffer of its nearest flop and driven
+from the same net, so the macro is clocked with that leaf. A macro clock pin
+loads 25 fF: hung directly on a flop's leaf it raised that leaf's clock-pin
+slew to 64.1 ps at TT (run R3).
+
+The tree builder leaves some leaf buffers of the gated subtrees beside their
+clock gate, across a macro column from their sinks; one stood 30 um from its
+13 flops, which then saw 71.1 ps of slew at TT (run R5). After the tree is
+built, every leaf buffer more than 5 um from the centre of its sinks moves
+there with its dummy loads, and the legalizer puts it on the nearest free
+site (313 leaves, the furthest by 68.9 um, in run R6).
 
 ``pclk`` has a small tree in the APB region. In ``shift`` one tester clock
 drives both ports, so every crossing between the two domains is timed as a
 synchronous path. The ``pclk`` tree is therefore delayed at its root by a
 chain of ``BUFx4`` cells until its mean insertion at SS is no earlier than
-the ``clk`` tree's (13 cells, 425.0 against 408.9 ps in run R3). Without that
+the ``clk`` tree's (13 cells, 425.0 against 409.0 ps in run R6). Without that
 chain the crossings missed hold in ``shift`` by up to 250 ps (run R1). The
-leaves of either tree still spread by more than the shortest crossing paths,
-so some of those paths miss hold in ``shift`` in one direction or the other
-(run R3); hold repair in ``shift`` mode is the planned fix.
+leaves of either tree still spread by more than the shortest crossing paths
+(R3: -30.5 ps at SS from ``clk`` to ``pclk``), so after the functional
+repair a second repair session under the ``shift`` constraints mends hold on
+the crossings. On placement estimates those paths read 35 ps better than at
+sign-off (+4.6 against -30.5 ps at SS, R3), so that session gives the
+crossings alone 40 ps more hold uncertainty than the ``shift`` SDC; the SDC
+itself is unchanged. In runs R5 and R6 it inserted 208 buffers on 50
+endpoints, and ``shift`` hold passed at every corner.
 
 Scan
 ----
@@ -373,6 +399,20 @@ inverts. The 57 ``pclk`` flops lead chain 3, followed by a lockup latch
 (``DLLx1``, transparent while its clock is low) on the leaf of the last
 ``pclk`` flop. No chain ends on a synchronizer's first stage, and the macros
 are not scanned.
+
+Closing on the routed block
+---------------------------
+
+After detailed routing an ECO stage extracts the routed wires and mends what
+is left without moving a cell or a wire, by swapping cells to another
+threshold of the same footprint. In ``func`` mode it first swaps any driver
+whose load pins reach 90% of Liberty's slew limit to the faster threshold
+(an ``OR3x1`` whose loads read 323.4 ps against 320 ps in run S2); then, in
+each mode, it swaps cells on paths with less than 8 ps of hold to the slower
+threshold, leaving alone those drivers and any cell with less than 10 ps
+of setup slack. Macro input pins are left to their drivers, since a
+faster driver would take from their hold. The swaps go onto a fresh copy of
+the routed database, which keeps the router's patches (run R3).
 
 RTL freeze
 ----------

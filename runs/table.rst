@@ -29,4 +29,10 @@ P10    placement    +71.5 ps   0         +16.8 ps    n/a       n/a        51,585
 R2     routed       +38.7 ps   0         -9.3 ps     0         n/a        57,674    52,818        54.5%     pclk balanced; netlist unreadable
 R3     routed       +50.5 ps   0         -30.5 ps    0         16,398     57,896    52,818        54.6%     shift hold open; ECO lost patches
 R4     routed       n/a        n/a       n/a         0         0          57,896    52,818        54.6%     R3 rebuilt with the ECO fix; routing, DRC, LVS
+S1     routed       +36.1 ps   0         -31.1 ps    0         0          57,898    52,806        54.6%     clean checkout of 119a61f; make signoff
+R5     routed       +52.6 ps   0         +1.8 ps     0         n/a        57,612    n/a           54.6%     shift repair, macro leaves; slack only
+R6     routed       +30.0 ps   0         +0.3 ps     0         n/a        57,578    n/a           54.5%     leaves at sink centres; three checks
+S2     routed       +57.0 ps   0         +5.3 ps     0         0          57,795    52,806        54.6%     clean checkout of 99e018a; slew 323.4 ps
+S3     routed       +66.3 ps   0         +5.9 ps     0         0          57,778    52,806        54.6%     clean b217180, ECO at bf34995; PASS, record
+S4     routed       +66.3 ps   0         +5.9 ps     0         0          57,778    52,806        54.6%     make signoff in S3's checkout at 4acec1f
 ====== ============ ========== ========= =========== ========= ========== ========= ============= ========= ====================================

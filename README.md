@@ -11,19 +11,23 @@ cells and twelve SRAM macros.
 
 ![routed layout](doc/layout.png)
 
-The picture shows the routed block of run R3: vertex columns A and B with the
+The picture shows the routed block of run S3: vertex columns A and B with the
 bank channel between them, the enqueue band, pool columns C and D with the
 pool channel, and the egress band with the keep-out at the south-east corner.
 
 ## Status
 
-The design is not signed off. The flow runs to GDS and the hand-off views,
-and `signoff` has been run in full on the routed block in both modes at SS,
-TT and FF (runs R1 to R3). What it still finds is listed in
-`signoff/pending` and under Open items below. The landing checks were
-rehearsed from a clean clone (11 passed); `make signoff` as one command from
-a clean checkout has not been run yet, its stages having run one by one in a
-working build.
+`make signoff` passes: `signoff` says SIGNOFF PASS (29 checks passed, 5
+not applicable) in both modes at SS, TT and FF, and every own check passes
+with each bad case failing (run S4). S4 ran in the checkout of S3: a clean
+clone of b217180 built from synthesis to the views, then moved to bf34995 and
+4acec1f, where the content stamps rebuilt the ECO, the final database, the
+GDS and the views and nothing before them. A clone of the landed commit has
+not run `make signoff` from empty; clean clones ran it end to end at 119a61f
+(S1, 92 minutes) and 99e018a (S2, 81 minutes), and failed only on the
+sign-off items that the later commits mend (`runs/s1_clean_checkout.rst`,
+`runs/s2_s3_clean_builds.rst`). The landing checks were rehearsed from a
+clean clone of 99e018a: 11 passed, in 9 minutes.
 
 RTL freeze is declared at commit 28c2620 ("Egress port registers only the
 data bits that vary"). The outline on the frozen netlist is 216.432 x
@@ -36,40 +40,31 @@ estimates.
 
 | target | specification | measured | run | state |
 | --- | --- | --- | --- | --- |
-| core clock | 850 MHz at SS 0.63 V 100 C, 5% OCV, 35 ps setup uncertainty | setup +50.5 ps in `func` at SS, TNS 0 | R3 | met |
-| hold | 8 ps uncertainty at SS and FF | `func` +3.4 ps at FF, +21.9 ps at SS; `shift` -30.5 ps at SS on 21 crossings between `clk` and `pclk` | R3 | `func` met; `shift` missed, in `signoff/pending` |
-| APB clock | 100 MHz | `pclk` setup +4,518.3 ps at SS (flow report) | R3 | met |
-| scan shift | 100 MHz, `shift` mode | chains shift end to end in simulation; hold in `shift` misses on the domain crossings | R3 | open |
-| port budgets | 470, 530, 590 ps; 5 ns on APB | `signoff` sdc, constrained and exceptions pass; port-register skew 23.7 ps | R3 | met |
+| core clock | 850 MHz at SS 0.63 V 100 C, 5% OCV, 35 ps setup uncertainty | setup +66.3 ps in `func` at SS, TNS 0 | S4 | met |
+| hold | 8 ps uncertainty at SS and FF | `func` +5.9 ps at FF, +26.6 ps at SS; `shift` the same, as the worst paths are functional | S4 | met |
+| APB clock | 100 MHz | `pclk` setup +4,494.6 ps at SS (flow report) | S4 | met |
+| scan shift | 100 MHz, `shift` mode | chains shift end to end in simulation of the final netlist; `shift` setup and hold pass at every corner | S4 | met |
+| port budgets | 470, 530, 590 ps; 5 ns on APB | `signoff` sdc, constrained and exceptions pass; port-register skew 33.2 ps against 58.8 ps | S4 | met |
+| clock-pin slew | `signoff`'s 60 ps at TT on ASAP7 | 40.6 ps at most | S4 | met |
 | sustained accepted | 2.0 a cycle | 2.990 (2.85 to 2.99 over ten seeds) | B2 | met |
 | sustained issued | 2.0 a cycle | 2.472 (2.41 to 2.47 over ten seeds) | B2 | met |
-| cells | about 52,000 placed, without taps and fill | 51,585 placed; 57,896 routed with the clock trees and hold buffers; 52,818 at synthesis | P10, R3 | met as placed |
-| SLVT share | at most 32% of cells | 0.4% (LVT 92.2%, RVT 7.4%) | R3 | met |
-| utilization | 50% at the start | 49.9% at floorplan, 52.1% placed, 54.6% routed | P10, R3 | met |
+| cells | about 52,000 placed, without taps and fill | 51,585 placed; 57,778 routed with the clock trees and hold buffers; 52,818 at synthesis | P10, S4 | met as placed |
+| SLVT share | at most 32% of cells | 0.4% (LVT 92.5%, RVT 7.1%) | S4 | met |
+| utilization | 50% at the start | 49.9% at floorplan, 52.1% placed, 54.6% routed | P10, S4 | met |
 | outline | aspect 1.0 to 1.25, fixed at RTL freeze | die 216.432 x 181.980 um (39,386 um2), core aspect 1.194 | P10 | met |
-| keep-out, pin sides, macro orientation, layers, chains | as the plan | `make check-floorplan` and `make check-chains` pass | P10, R3 | met |
-| scan | eight chains within 5%, lockup latch, clock gating | 8 chains of 1,427 (1,426), one lockup latch; 208 clock gates over 7,320 flops | R3 | met |
-| static IR drop | 3% per rail | 1.27% (8.0 mV) with M7 feed points at a 20 um pitch, 82.3 mW | R3 | met |
-| top layer | M7, signals and supply | routed on M2 to M7; `check-stack` passes | R3 | met |
-| GDS | no shape on M8, M9, V7 or V8 | `check-gds-layers` finds none | R3 | met |
-| DRC, LVS, antennas | no class of error beyond a stock block's | in R3 the ECO lost the router's patches; after the fix routing, DRC (84 of 418 windows, as the command samples) and LVS pass (R4); the kit has no antenna rules | R4 | met |
-| coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | both pass; three survivors, listed below | R3 | met |
+| keep-out, pin sides, macro orientation, layers, chains | as the plan | `make check-floorplan` and `make check-chains` pass | P10, S4 | met |
+| scan | eight chains within 5%, lockup latch, clock gating | 8 chains of 1,427 (1,426), one lockup latch; 208 clock gates over 7,320 flops | S4 | met |
+| static IR drop | 3% per rail | 1.27% (8.0 mV) with M7 feed points at a 20 um pitch, 82.4 mW | S4 | met |
+| top layer | M7, signals and supply | routed on M2 to M7; `check-stack` passes | S4 | met |
+| GDS | no shape on M8, M9, V7 or V8 | `check-gds-layers` finds none | S4 | met |
+| DRC, LVS, antennas | no class of error beyond a stock block's | routing, DRC (84 of 418 windows, as the command samples) and LVS pass; the kit has no antenna rules | S4 | met |
+| electrical | Liberty's slew and load limits | no pin over; worst slew 282.7 ps against 320 at SS, worst load 17.8 fF against 23.0 | S4 | met |
+| coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | both pass (lines 100%, branches 99.3%); three survivors, listed below | S4 | met |
 
 ## Open items
 
-- Hold in `shift` misses on the functional crossings between `clk` and
-  `pclk`, which one tester clock drives in that mode (R3: 30.5 ps at SS). Balancing
-  the `pclk` tree to the `clk` tree's mean cannot serve both directions, as
-  each tree's leaves spread by more than the crossing paths' delay. The fix
-  is hold repair in `shift` mode before routing; it was not run.
-- R3's ECO wrote its database after extraction, which dropped the router's
-  patches, so routing, DRC and LVS failed there. The ECO now applies its
-  swaps to a fresh copy of the routed database (commit 0a3659a). On the
-  rebuilt database routing, DRC and LVS pass (R4); the rest of the sign-off
-  has not run on it again.
-- Clock-pin slew at TT is 64.1 ps on two pins against sign-off's 60 ps (R3).
-- Every item that `signoff` still finds stands in `signoff/pending` with its
-  figure, from run R3.
+- The landed commit has not been built from an empty checkout; S4 reused
+  S3's stages up to routing, which the stamps found unchanged by content.
 - Issue order across slices relies on the controller keeping the slices'
   bases together; the slice alone cannot keep it when another slice runs
   ahead (`doc/integration.rst`, `doc/design_review.rst`).
@@ -84,6 +79,9 @@ estimates.
   width 3; that plateau was not analysed (runs/b2_workload_generator.rst).
 - The views carry no on-chip variation, and the abstract also covers the
   keep-out (`doc/integration.rst`).
+- `func` hold at FF has little margin (+5.9 ps): the worst paths run from
+  the ingress data ports into the crossbar slots, and the ECO has no
+  threshold swap left on them.
 
 ## Use
 
@@ -92,7 +90,7 @@ estimates.
 | `make ci` | the landing checks, as `.ci/run` calls them: bench, mutants and coverage in `signoff`, the four-state reset check, the stack and GDS layer checks' bad cases, the flow through placement, the floorplan check and its bad case, the target check's bad cases, `signoff --early` on the placed database |
 | `make place`, `make gds` | the flow into `build/delta_scheduler/`, to placement or to the final GDS |
 | `make views` | the hand-off views (`doc/integration.rst`) |
-| `make signoff` | from a clean checkout: the flow to GDS, the views, the full `signoff` run and every own check with its bad case; it passes only on SIGNOFF PASS with every check passing (hours, outside CI) |
+| `make signoff` | from a clean checkout: the flow to GDS, the views, the full `signoff` run and every own check with its bad case; it passes only on SIGNOFF PASS with every check passing (about 80 minutes on this machine, 13 GB at most; outside CI) |
 | `make power-sources` | copies the grid stage's M7 feed points into `signoff/delta_scheduler.power.toml` |
 | `make model` | the two Murphi models (outside CI; needs Debian's `rumur`) |
 | `make bench` | `signoff run signoff/delta_scheduler.toml --only lock,design,bench,mutants,coverage` |
