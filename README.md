@@ -27,7 +27,7 @@ not run `make signoff` from empty; clean clones ran it end to end at 119a61f
 (S1, 92 minutes) and 99e018a (S2, 81 minutes), and failed only on the
 sign-off items that the later commits mend (`runs/s1_clean_checkout.rst`,
 `runs/s2_s3_clean_builds.rst`). The landing checks were rehearsed from a
-clean clone of 99e018a: 11 passed, in 9 minutes.
+clean clone of a85c626: 11 passed, 0 failed, in 9 minutes.
 
 RTL freeze is declared at commit 28c2620 ("Egress port registers only the
 data bits that vary"). The outline on the frozen netlist is 216.432 x
