@@ -133,11 +133,11 @@ and in the first scripts. Runs are named as in ``runs/``.
 8  The placer pulls input buffers towards their      moderate  Input buffers more than 20 um from their pins    ``signoff`` electrical; runs R6, S2
    loads; ``egress2_ready``'s pin drives 144 um of             move beside them after the tree, and their
    wire with 333 ps of slew against 320 ps.                    output nets are repaired.
-9  A working build carried over from earlier         moderate  The stamps hash that helper, and the             runs S1, S2
+9  A working build carried over from earlier         moderate  The stamps hash that script, and the             runs S1, S2
    sessions read other figures than a clean build of           ECO stage's stamp its report procedures; only a
    the same commit (S1: +36.1 against +50.5 ps of              clean build's figures stand for a commit.
    setup, one load over its limit). The stage stamps
-   did not hash the sign-off helper that the SDC
+   did not hash the sign-off script that the SDC
    sources.
 10 One weak driver (``OR3x1``) reaches buffers 50 um moderate  The ECO swaps drivers whose loads reach 90% of   ``signoff`` electrical; runs S2, S3
    away over 21 fF of routed wire: 323.4 ps of slew            the limit on the routed wires to the faster

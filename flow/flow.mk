@@ -27,7 +27,7 @@ INPUTS_synth = $(FLOW_DIR)/synth.tcl $(FLOW_SETTINGS) $(DESIGN_JSON) $(FLOW_RTL)
 INPUTS_floorplan = $(FLOW_DIR)/floorplan.tcl $(FLOW_SETTINGS) $(FLOW_BUILD)/synth.v $(FLOW_KIT)/asap7_tech_7m.lef
 INPUTS_pdn = $(FLOW_DIR)/pdn.tcl $(FLOW_SETTINGS) $(FLOW_BUILD)/floorplan.odb
 INPUTS_scan_swap = $(FLOW_DIR)/scan_swap.tcl $(FLOW_SETTINGS) $(FLOW_BUILD)/pdn.odb
-# the constraints source the sign-off's port-budget helper, so its content counts as theirs
+# the constraints source the sign-off's port-budget script, so its content counts as theirs
 FLOW_SDC := $(wildcard $(FLOW_ROOT)/constraints/*.sdc) /opt/signoff/sdc.tcl
 INPUTS_place = $(FLOW_DIR)/place.tcl $(FLOW_SETTINGS) $(FLOW_BUILD)/scan.odb $(FLOW_SDC)
 INPUTS_cts = $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/report.tcl $(FLOW_SETTINGS) $(FLOW_BUILD)/place.odb $(FLOW_SDC)

@@ -32,7 +32,7 @@ and placement were identical byte for byte; the stages from the clock tree on
 were not compared, because the working build had moved on to the next flow
 by then. The working build had been carried over from earlier sessions, so a
 stage could have kept a result made with an input that its stamp does not
-hash, such as the sign-off's SDC helper that the constraints source, or
+hash, such as the sign-off's port-budget script that the constraints source, or
 ``report.tcl`` in the ECO stage. Both are hashed from the next flow on. Only
 a clean build's figures stand for a commit.
 
@@ -41,5 +41,5 @@ Changes that follow
 
 - Global-route repair keeps 10% of the load limit as well as of the slew
   limit (``repair_design -cap_margin 10``).
-- The stage stamps hash the sign-off SDC helper, and the ECO stage's stamp
+- The stage stamps hash the sign-off's port-budget script, and the ECO stage's stamp
   hashes ``report.tcl``.
