@@ -66,9 +66,11 @@ BASE register) to ``B + N - 1``. An update that improves its vertex is placed
 in bucket ``b = min(max(distance >> L, F), B + N - 1)``, where ``F`` is the
 placement base. ``F`` equals ``B`` except for a few cycles while the base
 advances, and is never below it. An update below the window joins the lowest
-bucket and one beyond it joins the last bucket (counted in CLAMPED). Issue
-order is exact, bucket by bucket, as long as no update of this slice lies
-beyond the window: the integration notes give the condition on edge weights.
+bucket and one beyond it joins the last bucket (counted in CLAMPED). An entry
+that joined the last bucket from beyond the window is filed again when that
+bucket becomes the base (REPLACED), so issue order is exact whatever the
+distances. The integration notes give the condition on edge weights under
+which no entry needs to be filed again.
 
 Ingress
 -------
@@ -105,7 +107,9 @@ until that edge: an offer is never withdrawn or changed.
 Each issued vertex carries the distance stored for it in the cycle in which
 its offer began, and belongs to the base bucket: when it is offered, no entry
 of a lower bucket is held anywhere in the slice, and every issued distance lies
-in the base bucket or below it. Within a bucket, the order of issue is free.
+in the base bucket or below it. Buckets are counted by distance, and a
+distance below the base counts as the base, where the placement rule puts it.
+Within a bucket, the order of issue is free.
 
 The drain works on the base bucket alone. An entry is dropped at drain as
 stale (STALE) when its record is no longer pending in the base bucket, because
@@ -116,12 +120,24 @@ that has passed the stale check but has not yet been offered is cancelled
 (CANCELLED) when its vertex is written again, since that write files it anew.
 Outside the base bucket a vertex has at most one live entry a bucket.
 
+An entry whose record is pending in the base bucket but whose distance lies
+above it, ``distance >> L > B``, was placed in the last bucket of an earlier
+window. It is not issued. Its bank files it again, as if its own distance
+had just improved it, in the bucket that the placement rule gives in the
+window as it then stands (REPLACED). That bucket is always above the base. If the
+record has been written since its stale check, the entry is dropped as
+STALE instead, because that write filed the vertex anew. An entry may be
+filed again several times before its bucket becomes the base (bucket 68 at
+width 16 and N = 32 from base 0 goes to 31, then to 62, then to 68). A base
+whose entries were all filed again is finished and reported like any other.
+
 Bucket-empty sideband
 ---------------------
 
 ``bucket_empty_valid`` is high for one cycle when the base bucket has been
 finished: its chunks and partial chunk are empty, and none of its entries is
-between the stale check and the egress handshake. ``bucket_empty_index`` gives
+between the stale check and the egress handshake or on its way to be filed
+again. ``bucket_empty_index`` gives
 the bucket number with the pulse and holds it until the next pulse. It is 0
 after the core reset.
 
@@ -162,11 +178,13 @@ offset  name         type contents
 0x038   CANCELLED    RO   checked entries cancelled by a later write
 0x03C   CLAMPED      RO   improvements placed in the last bucket from beyond the window
 0x040   BUCKETS      RO   pulses on the bucket-empty sideband
+0x044   REPLACED     RO   entries filed again from the base into a higher bucket
 ======= ============ ==== ==============================================================
 
 Counters are 32 bits, wrap, and are cleared by the core reset only. When the
 slice is idle, ``ACCEPTED = DROPPED + FILED + MERGED`` and
-``FILED = ISSUED + STALE + CANCELLED``.
+``FILED = ISSUED + STALE + CANCELLED``. An entry filed again counts in
+REPLACED alone, since it neither ends nor starts an entry in the others.
 
 Idle means that every bucket is empty, no update or entry is in flight and
 every egress port is empty. Bits of a register not listed read 0 and are

@@ -155,7 +155,10 @@ the hand-off empty the free list. The enqueue unit itself never stalls for chunk
 be taken and not yet landed: each bucket's partial chunk can absorb five, and
 every further six complete a chunk. The buffers from the ports to the lanes
 hold about 100 updates, so the bound is about ``0.83 N + 17``, below ``N + 32``
-over the whole range of N. Every survivor
+over the whole range of N. Re-placement adds at most two requests a bank to
+``U``. Its entries come from chunks that the drain has already freed, and
+ingress is closed by the same reserve, so the bound moves by three chunks at
+most. Every survivor
 in flight therefore lands, the base bucket can finish, and the drain's reads
 and frees never wait on the filters. A full pool always drains.
 
@@ -166,6 +169,30 @@ The drain reads one chunk every two cycles at most and sends its entries to
 the stale-check ports of their banks. An entry is live when its record is
 pending in the base bucket, and then takes the record's distance. Port P takes
 the live entries of banks 2P and 2P+1 into a FIFO of eight entries.
+
+A live entry whose distance lies above the base, ``distance >> L > B``, was
+clamped to the top of an earlier window. Issued, it would leave the slice
+ahead of entries of lower buckets that joined the same bucket. Its check
+result therefore frees its egress place, and the bank's filter takes the row
+and the distance read into a re-placement queue of two entries. A request
+takes the bank port ahead of the next update read, and runs through the read,
+compare and write stages like an update with the same distance. It acts only
+if the record, with forwarding from the write register, is still pending in
+the base bucket with that distance. It then writes the record with the
+bucket that the placement rule gives in the current window and files the
+survivor there, with the current epoch. Otherwise a write after the stale
+check has filed the vertex already, and the request ends as stale. The
+bucket is above the base, because the distance is and ``F >= B``, so a
+re-placed entry never returns to the base and the drain cannot loop on it.
+
+A filter accepts a stale check only while its re-placement queue has room
+for it and for every check between read and result, so a result never waits.
+Two entries keep two checks in flight out of every three cycles, above the
+drain's average of three entries a cycle over eight banks. The base is not
+finished while any request is in a queue or in the filter's stages. Once written, the survivor counts in flight by its
+epoch like any other, so the two steps of the base advance apply to it
+unchanged. A base whose entries were all re-placed is reported like any
+finished base, because it was occupied.
 
 Every bank write is sent to the drain stages and the egress FIFOs in the cycle
 it is made. An entry of the written vertex that has passed its stale check

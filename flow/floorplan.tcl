@@ -71,30 +71,19 @@ foreach {column master banks facing} $macro_columns {
     set height [um [[$db findMaster $master] getHeight]]
     set stack [expr {max($stack, [llength $banks] * ($height + 2 * $macro_halo))}]
 }
-set plan_width 0.0
-foreach {name width kind} $bands {
-    set plan_width [expr {$plan_width + $width}]
+# outline frozen with the RTL; later netlists keep it
+set core_width $frozen_core_width
+set core_height $frozen_core_height
+if {$core_height < $stack} {
+    error [format "frozen core height %.3f um is below the macro stack of %.1f um" $core_height $stack]
 }
 lassign $aspect_limits aspect_low aspect_high
-set aspect_plan [expr {$plan_width / $plan_core_height}]
-set aspect [expr {min(max($aspect_plan, $aspect_low), $aspect_high)}]
-set core_height [expr {sqrt($core_target / $aspect)}]
-if {$core_height < $stack} {
-    note [format "height %.1f um is below the macro stack of %.1f um and is raised to it" $core_height $stack]
-    set core_height $stack
-}
-set core_height [ceil_to $core_height [expr {2 * $row_height}]]
-set core_width [expr {max($core_target / $core_height, $aspect_low * $core_height)}]
-if {$core_width > $core_target / $core_height} {
-    note "the macro stack sets the height, so the width is raised to the lowest aspect and utilization falls below target"
-}
-set core_width [ceil_to $core_width [expr {8 * $site_width}]]
 set aspect [expr {$core_width / $core_height}]
 if {$aspect < $aspect_low || $aspect > $aspect_high} {
     error [format "aspect %.3f outside %s" $aspect $aspect_limits]
 }
 set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
-note [format "plan aspect %.3f, core %.3f x %.3f um, aspect %.3f, utilization %.1f%%" $aspect_plan $core_width $core_height $aspect [expr {100 * $utilization}]]
+note [format "frozen core %.3f x %.3f um, aspect %.3f, utilization %.1f%%" $core_width $core_height $aspect [expr {100 * $utilization}]]
 
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]

@@ -52,7 +52,10 @@ set abc_load_ff 3.9
 
 # floorplan
 set target_utilization 0.50
-set plan_core_height 180.0
+
+# core of the RTL freeze at 50% utilization of the netlist of 28c2620
+set frozen_core_width 212.112
+set frozen_core_height 177.660
 set aspect_limits {1.0 1.25}
 set core_margin 2.16
 set bands {

@@ -83,3 +83,8 @@ min = 2.0
 [[goal]]
 figure = "bench_issued_per_cycle"
 min = 2.0
+
+# outline fixed at RTL freeze: 216.432 x 181.980 um, from 50% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 39387
