@@ -109,9 +109,10 @@ if {$eco_mode eq "func"} {
 set slew_drivers [lmap swap $slew_swapped {lindex $swap 0}]
 
 # hold is mended by swapping cells on the failing paths to a slower threshold of the same footprint,
-# so that no cell moves and no wire changes. the margin covers the difference between this extraction
-# and sign-off's own, 6.2 ps on the worst hold path of the first routed run
-set eco_hold_margin 8
+# so that no cell moves and no wire changes. the margin is the 10 ps that sign-off must show, kept
+# for flat timing at the top, plus the difference between this extraction and sign-off's own, 6.2 ps
+# on the worst hold path of the first routed run
+set eco_hold_margin 16
 set eco_setup_margin 10
 set swapped {}
 for {set round 0} {$round < 4} {incr round} {

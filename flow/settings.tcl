@@ -110,7 +110,9 @@ set repair_corners {SS FF}
 set macro_clock_pin clk
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
-set hold_margin 10
+# hold keeps 14 ps, because routed paths read about 4 ps worse at sign-off than on the estimates
+# and a top timed flat reads a block's hold 4 to 6 ps worse still
+set hold_margin 14
 
 # routing
 set routing_adjustment 0.25
