@@ -72,18 +72,22 @@ Ordering across slices
 ----------------------
 
 A slice issues its vertices bucket by bucket from the lowest non-empty bucket
-of its window of ``BUCKET_COUNT`` buckets. Issue order is exact while every
-update that reaches the slice lies within its window. An update from a vertex
-issued at distance ``d`` with edge weight ``w`` lies in bucket
+of its window of ``BUCKET_COUNT`` buckets. No entry needs to be filed again
+while every update that reaches the slice lies within its window. An update
+from a vertex issued at distance ``d`` with edge weight ``w`` lies in bucket
 ``(d + w) >> L``, at most ``w >> L`` plus one above the base, so the condition
 is ``w < 2**L * (N - 1)`` for every edge weight.
 
 The base of a slice moves only as its own buckets drain. A slice that has had
 no work keeps an old base, and files updates for distances beyond its window
-in its last bucket, where they are issued without order among themselves. The
-controller must therefore keep the slices' bases together, for example by
-holding updates for a distance beyond a slice's window until that slice has
-reported the buckets below. CLAMPED counts the placements beyond the window.
+in its last bucket. It files them again each time that bucket becomes its
+base, N - 1 buckets further up at most, so they are issued in order but late:
+a distance of ``32'hFFFF_FFFE`` at width 2 sent to a slice at base 0 is filed
+again 69,273,666 times before it is issued. The controller must therefore keep
+the slices' bases together, for example by holding updates for a distance
+beyond a slice's window until that slice has reported the buckets below.
+CLAMPED counts the placements beyond the window, and REPLACED the entries
+filed again.
 
 Bucket-empty sideband
 ---------------------

@@ -128,8 +128,11 @@ window as it then stands (REPLACED). That bucket is always above the base. If th
 record has been written since its stale check, the entry is dropped as
 STALE instead, because that write filed the vertex anew. An entry may be
 filed again several times before its bucket becomes the base (bucket 68 at
-width 16 and N = 32 from base 0 goes to 31, then to 62, then to 68). A base
-whose entries were all filed again is finished and reported like any other.
+width 16 and N = 32 from base 0 goes to 31, then to 62, then to 68). Each time
+it moves up N - 1 buckets at most, so an entry of bucket ``b`` that joined
+last bucket ``t`` is filed again ``ceil((b - t) / (N - 1))`` times, unless its
+vertex improves in the meantime. A base whose entries were all filed again
+is finished and reported like any other.
 
 Bucket-empty sideband
 ---------------------
@@ -184,7 +187,8 @@ offset  name         type contents
 Counters are 32 bits, wrap, and are cleared by the core reset only. When the
 slice is idle, ``ACCEPTED = DROPPED + FILED + MERGED`` and
 ``FILED = ISSUED + STALE + CANCELLED``. An entry filed again counts in
-REPLACED alone, since it neither ends nor starts an entry in the others.
+REPLACED alone, since it neither ends nor starts an entry in the others, and
+is not counted in CLAMPED when it is filed into the last bucket again.
 
 Idle means that every bucket is empty, no update or entry is in flight and
 every egress port is empty. Bits of a register not listed read 0 and are

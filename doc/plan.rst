@@ -24,7 +24,8 @@ ingress_crossbar    a skid buffer on each port, routing by ``vertex[2:0]`` to ei
                     arbiter
 vertex_filter (x8)  reads the record at row ``vertex[10:3]``, compares with          read, compare,
                     forwarding from its own write, writes the improved record, sends write
-                    survivors on; serves the stale-check reads of the drain
+                    survivors on; serves the stale-check reads of the drain and
+                    files clamped entries of the base again
 enqueue_unit        merges the eight survivor streams onto two lanes and appends     2 cycles
                     each survivor to its bucket's partial chunk
 partial_chunk_array per-bucket partial chunks in flops, two write ports
@@ -43,16 +44,17 @@ the third. With the bank free, the record is written in the fifth cycle after
 the ingress handshake.
 
 Each vertex bank is one single-port 256x64 macro, shared by the filter's reads
-and writes, the stale-check reads and the initialization. A write takes the
-port for a cycle, so a filter passes one update a cycle when none survive and
-one every two cycles when all survive. Nothing after a macro read stalls,
-because the read data is valid only in the cycle after the read. A filter
-starts a read only when its survivor buffer has room for every read in
-flight, and the drain starts a stale-check read only when its result has a
-place. Back-pressure holds the bank queues instead. The port goes to the
-filter's write first, then to an update read, then to a stale check, except
-that a stale check that lost the port in the cycle before takes it next, so a
-bank whose queue never empties still serves the drain.
+and writes, the stale-check reads, the re-placement reads and the
+initialization. A write takes the port for a cycle, so a filter passes one
+update a cycle when none survive and one every two cycles when all survive.
+Nothing after a macro read stalls, because the read data is valid only in the
+cycle after the read. A filter starts a read only when its survivor buffer
+has room for every read in flight, and the drain starts a stale-check read
+only when its result has a place. Back-pressure holds the bank queues
+instead. The port goes to the filter's write first, then to a re-placement
+request, then to an update read, then to a stale check, except that a stale
+check that lost the port in the cycle before goes ahead of the update read,
+so a bank whose queue never empties still serves the drain.
 
 Filter loop
 ~~~~~~~~~~~
@@ -172,32 +174,53 @@ the live entries of banks 2P and 2P+1 into a FIFO of eight entries.
 
 A live entry whose distance lies above the base, ``distance >> L > B``, was
 clamped to the top of an earlier window. Issued, it would leave the slice
-ahead of entries of lower buckets that joined the same bucket. Its check
-result therefore frees its egress place, and the bank's filter takes the row
-and the distance read into a re-placement queue of two entries. A request
-takes the bank port ahead of the next update read, and runs through the read,
-compare and write stages like an update with the same distance. It acts only
-if the record, with forwarding from the write register, is still pending in
-the base bucket with that distance. It then writes the record with the
-bucket that the placement rule gives in the current window and files the
-survivor there, with the current epoch. Otherwise a write after the stale
-check has filed the vertex already, and the request ends as stale. The
-bucket is above the base, because the distance is and ``F >= B``, so a
-re-placed entry never returns to the base and the drain cannot loop on it.
+ahead of entries of lower buckets that joined the same bucket. The stale
+check compares the distance read with ``(B + 1) << L``, the first distance
+above the base bucket, which the drain registers beside the base, so no shift
+follows the macro output. Such a result frees its egress place, and the
+bank's filter takes the row and the distance read into a re-placement queue
+of two entries. A request takes the bank port after the filter's own write
+and ahead of the next update read, and runs through the read, compare and
+write stages like an update with the same distance, so its bucket and clamps
+are formed at its read. It acts only if the record is still pending in the
+base bucket with that distance. It then writes the record with the bucket
+that the placement rule gives in the current window and files the survivor
+there, with the current epoch. Otherwise a write after the stale check has
+filed the vertex already, and the request ends as stale. The bucket is above
+the base, because the distance is and ``F >= B``, so a re-placed entry never
+returns to the base and the drain cannot loop on it.
+
+A request compares with the macro word alone. A write of its row in the write
+stage was decided after the stale check that made the request, and every
+write changes the record (an improvement lowers the distance, a re-placement
+moves the bucket off the base), so forwarding could only end the request, and
+a row match with the write stage ends it. The survivor carries a flag through
+the survivor buffer, so REPLACED counts it and FILED does not when the
+enqueue unit takes it.
 
 A filter accepts a stale check only while its re-placement queue has room
-for it and for every check between read and result, so a result never waits.
-Two entries keep two checks in flight out of every three cycles, above the
-drain's average of three entries a cycle over eight banks. The base is not
-finished while any request is in a queue or in the filter's stages. Once written, the survivor counts in flight by its
-epoch like any other, so the two steps of the base advance apply to it
-unchanged. A base whose entries were all re-placed is reported like any
+for it, for the check between read and result, and for a result of the same
+cycle that needs re-placement, so a result never waits. A result that is
+issued or stale gives its place back in its own cycle. While no result needs
+re-placement, a bank therefore serves a check every cycle, as before. A bank
+all of whose entries need re-placement spends a check read, a request read
+and a request write on each, and loses one cycle in seven to the queue
+rule, so it re-places two entries every seven cycles. Over the
+eight banks the enqueue unit's two lanes bound re-placement at two survivors a
+cycle, against the drain's three entries a cycle. The base is not finished
+while any request is in a queue or in the filter's stages. Once written, the
+survivor counts in flight by its epoch like any other, so the two steps of the
+base advance apply to it unchanged, and it keeps the slice from being idle
+until it lands. A base whose entries were all re-placed is reported like any
 finished base, because it was occupied.
 
 Every bank write is sent to the drain stages and the egress FIFOs in the cycle
 it is made. An entry of the written vertex that has passed its stale check
 and is not yet offered is cancelled in whichever stage it is, because the
-write always files the vertex again in the base bucket. The entry at the head
+write always files the vertex again in the base bucket. A re-placement write
+never meets such an entry: an entry checked live carries a distance in the
+base or below, the record keeps that distance, and a request for a distance
+above the base therefore cannot act. The entry at the head
 of a FIFO is offered from a register whose next state already includes the
 cancellation of that cycle. An offer is held unchanged until its handshake, so
 an issued vertex carries the distance stored in the first cycle of its offer.

@@ -53,7 +53,7 @@ module apb_registers #(
   wire       is_identity = in_range && index == 5'd0;
   wire       is_config = in_range && index == 5'd1;
   wire       is_status = in_range && (index == 5'd2 || index == 5'd3 || index == 5'd4);
-  wire       is_counter = in_range && index >= 5'd8 && index <= 5'd16;
+  wire       is_counter = in_range && index >= 5'd8 && index <= 5'd17;
   wire       width_legal = apb_pwdata[31:5] == 27'd0 && apb_pwdata[4:0] != 5'd0;
   wire       core_read = !apb_pwrite && (is_config || is_status || is_counter);
   wire       core_write = apb_pwrite && is_config && width_legal;

@@ -35,9 +35,11 @@ module core_registers (
   input  wire [7:0]  merged,
   input  wire [3:0]  issued,
   input  wire [7:0]  stale,
+  input  wire [7:0]  replace_stale,
   input  wire [15:0] cancelled,
   input  wire [7:0]  clamped,
-  input  wire        bucket_pulse
+  input  wire        bucket_pulse,
+  input  wire [7:0]  replaced
 );
 
   wire request_sync;
@@ -79,32 +81,39 @@ module core_registers (
   reg [1:0] filed_step;
   reg [3:0] merged_step;
   reg [2:0] issued_step;
-  reg [3:0] stale_step;
+  reg [4:0] stale_step;
   reg [5:0] cancelled_step;
   reg [3:0] clamped_step;
   reg       bucket_step;
+  reg [1:0] replaced_step;
 
   reg [2:0] accepted_sum;
   reg [3:0] dropped_sum;
   reg [3:0] merged_sum;
   reg [2:0] issued_sum;
-  reg [3:0] stale_sum;
+  reg [4:0] stale_sum;
   reg [5:0] cancelled_sum;
   reg [3:0] clamped_sum;
+  reg [1:0] replaced_sum;
   integer i;
 
+  // the enqueue unit takes at most two survivors a cycle, so at most two of
+  // them were re-placed
   always @(*) begin
     dropped_sum = 4'd0;
     merged_sum = 4'd0;
     clamped_sum = 4'd0;
+    stale_sum = 5'd0;
+    replaced_sum = 2'd0;
     for (i = 0; i < 8; i = i + 1) begin
       dropped_sum = dropped_sum + dropped[i];
       merged_sum = merged_sum + merged[i];
       clamped_sum = clamped_sum + clamped[i];
+      stale_sum = stale_sum + replace_stale[i];
+      replaced_sum = replaced_sum + replaced[i];
     end
     accepted_sum = 3'd0;
     issued_sum = 3'd0;
-    stale_sum = 4'd0;
     cancelled_sum = 6'd0;
     for (i = 0; i < 4; i = i + 1) begin
       accepted_sum = accepted_sum + {2'd0, accepted[i]};
@@ -121,20 +130,22 @@ module core_registers (
       filed_step <= 2'd0;
       merged_step <= 4'd0;
       issued_step <= 3'd0;
-      stale_step <= 4'd0;
+      stale_step <= 5'd0;
       cancelled_step <= 6'd0;
       clamped_step <= 4'd0;
       bucket_step <= 1'b0;
+      replaced_step <= 2'd0;
     end else begin
       accepted_step <= accepted_sum;
       dropped_step <= dropped_sum;
-      filed_step <= filed;
+      filed_step <= filed - replaced_sum;
       merged_step <= merged_sum;
       issued_step <= issued_sum;
       stale_step <= stale_sum;
       cancelled_step <= cancelled_sum;
       clamped_step <= clamped_sum;
       bucket_step <= bucket_pulse;
+      replaced_step <= replaced_sum;
     end
   end
 
@@ -148,6 +159,7 @@ module core_registers (
   reg [31:0] cancelled_count;
   reg [31:0] clamped_count;
   reg [31:0] bucket_count;
+  reg [31:0] replaced_count;
 
   always @(posedge clk) begin
     if (reset) begin
@@ -160,6 +172,7 @@ module core_registers (
       cancelled_count <= 32'd0;
       clamped_count <= 32'd0;
       bucket_count <= 32'd0;
+      replaced_count <= 32'd0;
     end else begin
       accepted_count <= accepted_count + accepted_step;
       dropped_count <= dropped_count + dropped_step;
@@ -170,6 +183,7 @@ module core_registers (
       cancelled_count <= cancelled_count + cancelled_step;
       clamped_count <= clamped_count + clamped_step;
       bucket_count <= bucket_count + bucket_step;
+      replaced_count <= replaced_count + replaced_step;
     end
   end
 
@@ -208,7 +222,8 @@ module core_registers (
       5'd13:   snapshot = stale_count;
       5'd14:   snapshot = cancelled_count;
       5'd15:   snapshot = clamped_count;
-      default: snapshot = bucket_count;
+      5'd16:   snapshot = bucket_count;
+      default: snapshot = replaced_count;
     endcase
   end
 

@@ -77,6 +77,7 @@ module delta_scheduler #(
   wire [31:0] window_top;
   wire [5:0]  top_slot;
   wire [5:0]  place_slot;
+  wire [32:0] base_limit;
   wire        pool_hold;
 
   // ingress
@@ -121,12 +122,16 @@ module delta_scheduler #(
   wire [7:0]   check_result_valid;
   wire [63:0]  check_result_row;
   wire [7:0]   check_result_live;
+  wire [7:0]   check_result_replace;
   wire [255:0] check_result_distance;
   wire [7:0]   write_valid;
   wire [63:0]  write_row;
   wire [7:0]   dropped;
   wire [7:0]   merged;
   wire [7:0]   clamped;
+  wire [7:0]   replace_stale;
+  wire [7:0]   replaced;
+  wire [7:0]   replace_busy;
 
   genvar b;
 
@@ -147,6 +152,7 @@ module delta_scheduler #(
         .window_top            (window_top),
         .top_slot              (top_slot),
         .place_slot            (place_slot),
+        .base_limit            (base_limit),
         .init_done             (init_done[b]),
         .update_valid          (bank_valid[b]),
         .update_ready          (bank_ready[b]),
@@ -164,12 +170,16 @@ module delta_scheduler #(
         .check_result_valid    (check_result_valid[b]),
         .check_result_row      (check_result_row[b*8 +: 8]),
         .check_result_live     (check_result_live[b]),
+        .check_result_replace  (check_result_replace[b]),
         .check_result_distance (check_result_distance[b*32 +: 32]),
         .write_valid           (write_valid[b]),
         .write_row             (write_row[b*8 +: 8]),
         .dropped               (dropped[b]),
         .merged                (merged[b]),
-        .clamped               (clamped[b])
+        .clamped               (clamped[b]),
+        .replace_stale         (replace_stale[b]),
+        .replaced              (replaced[b]),
+        .replace_busy          (replace_busy[b])
       );
     end
   endgenerate
@@ -281,6 +291,7 @@ module delta_scheduler #(
   ) u_drain (
     .clk                (clk),
     .reset              (reset),
+    .log2_width         (log2_width),
     .partial_occupied   (partial_occupied),
     .chunk_occupied     (chunk_occupied),
     .lane_valid         (lane_valid),
@@ -298,6 +309,7 @@ module delta_scheduler #(
     .check_valid        (check_valid),
     .check_row          (check_row),
     .check_ready        (check_ready),
+    .replace_busy       (replace_busy),
     .egress_released    (egress_released),
     .egress_empty       (egress_empty),
     .base_bucket        (base_bucket),
@@ -307,6 +319,7 @@ module delta_scheduler #(
     .window_top         (window_top),
     .top_slot           (top_slot),
     .place_slot         (place_slot),
+    .base_limit         (base_limit),
     .bucket_empty_valid (bucket_empty_valid),
     .bucket_empty_index (bucket_empty_index),
     .busy               (drain_busy),
@@ -342,6 +355,7 @@ module delta_scheduler #(
         .scan_en         (scan_en),
         .result_valid    (check_result_valid[p*2 +: 2]),
         .result_live     (check_result_live[p*2 +: 2]),
+        .result_replace  (check_result_replace[p*2 +: 2]),
         .result_row      (check_result_row[p*16 +: 16]),
         .result_distance (check_result_distance[p*64 +: 64]),
         .write_valid     (write_valid[p*2 +: 2]),
@@ -420,9 +434,11 @@ module delta_scheduler #(
     .merged           (merged),
     .issued           (issued),
     .stale            (stale),
+    .replace_stale    (replace_stale),
     .cancelled        (cancelled),
     .clamped          (clamped),
-    .bucket_pulse     (bucket_empty_valid)
+    .bucket_pulse     (bucket_empty_valid),
+    .replaced         (replaced)
   );
 
 endmodule

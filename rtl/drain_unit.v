@@ -3,6 +3,7 @@ module drain_unit #(
 ) (
   input  wire                    clk,
   input  wire                    reset,
+  input  wire [4:0]              log2_width,
 
   // occupancy
   input  wire [BUCKET_COUNT-1:0] partial_occupied,
@@ -28,6 +29,7 @@ module drain_unit #(
   output wire [7:0]              check_valid,
   output wire [63:0]             check_row,
   input  wire [7:0]              check_ready,
+  input  wire [7:0]              replace_busy,
 
   // egress
   input  wire [15:0]             egress_released,
@@ -41,6 +43,7 @@ module drain_unit #(
   output reg  [31:0]             window_top,
   output reg  [5:0]              top_slot,
   output reg  [5:0]              place_slot,
+  output reg  [32:0]             base_limit,
 
   // sideband
   output reg                     bucket_empty_valid,
@@ -94,7 +97,8 @@ module drain_unit #(
 
   wire walk_empty = pending_a == 6'd0 && pending_b == 6'd0 && queue_head_valid == 8'd0
                     && room == {4{4'd8}} && !chunk_valid;
-  wire finished = draining && !base_occupied && !flush_request && !flush_pending && walk_empty && (&egress_empty);
+  wire finished = draining && !base_occupied && !flush_request && !flush_pending && walk_empty && (&egress_empty)
+                  && replace_busy == 8'd0;
 
   wire       select_found;
   wire [5:0] select_slot;
@@ -152,6 +156,15 @@ module drain_unit #(
   // of the top and of F, kept with the base for the filters; the top moves
   // by the same offset as the base
   wire [5:0] select_top_slot = decide_slot == 6'd0 ? LAST_SLOT : decide_slot - 6'd1;
+
+  // first distance above the base bucket; bit 32 is set when the base is the
+  // last bucket of the distance range
+  wire [31:0] last_bucket = 32'hFFFFFFFF >> log2_width;
+  wire [31:0] limit_bucket = {1'b0, base_bucket} + 32'd1;
+
+  always @(posedge clk) begin
+    base_limit <= {base_bucket == last_bucket[30:0], limit_bucket << log2_width};
+  end
 
   // base advance and sideband
   always @(posedge clk) begin
@@ -379,7 +392,7 @@ module drain_unit #(
     end
   end
 
-  assign busy = !walk_empty || flush_request || flush_pending;
+  assign busy = !walk_empty || flush_request || flush_pending || replace_busy != 8'd0 || held != 2'b00;
   assign advancing = !draining;
 
 endmodule

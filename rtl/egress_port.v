@@ -8,6 +8,7 @@ module egress_port #(
   // check results of banks 2P and 2P+1
   input  wire [1:0]  result_valid,
   input  wire [1:0]  result_live,
+  input  wire [1:0]  result_replace,
   input  wire [15:0] result_row,
   input  wire [63:0] result_distance,
 
@@ -164,6 +165,7 @@ module egress_port #(
   reg [DEPTH-1:0] held_cancel_event;
   reg [1:0]       incoming_cancel_event;
   reg [1:0]       stale_event;
+  reg [1:0]       replace_event;
   reg             load_event;
 
   always @(posedge clk) begin
@@ -171,17 +173,20 @@ module egress_port #(
       held_cancel_event <= {DEPTH{1'b0}};
       incoming_cancel_event <= 2'b00;
       stale_event <= 2'b00;
+      replace_event <= 2'b00;
       load_event <= 1'b0;
     end else begin
       held_cancel_event <= entry_cancel;
       incoming_cancel_event <= {live_odd & cancel_in_odd, live_even & cancel_in_even};
-      stale_event <= {result_valid[1] & ~result_live[1], result_valid[0] & ~result_live[0]};
+      stale_event <= result_valid & ~result_live & ~result_replace;
+      replace_event <= result_valid & result_replace;
       load_event <= load;
     end
   end
 
   reg [3:0] cancelled;
   wire [1:0] stale_sum = {1'b0, stale_event[0]} + {1'b0, stale_event[1]};
+  wire [1:0] replace_sum = {1'b0, replace_event[0]} + {1'b0, replace_event[1]};
 
   always @(*) begin
     cancelled = {3'd0, incoming_cancel_event[0]} + {3'd0, incoming_cancel_event[1]};
@@ -198,7 +203,7 @@ module egress_port #(
     end else begin
       stale_count <= stale_sum;
       cancel_count <= cancelled;
-      released <= {2'd0, stale_sum} + cancelled + {3'd0, load_event};
+      released <= {2'd0, stale_sum} + {2'd0, replace_sum} + cancelled + {3'd0, load_event};
     end
   end
 

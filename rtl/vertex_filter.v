@@ -14,6 +14,7 @@ module vertex_filter #(
   input  wire [31:0] window_top,
   input  wire [5:0]  top_slot,
   input  wire [5:0]  place_slot,
+  input  wire [32:0] base_limit,
 
   output reg         init_done,
 
@@ -36,6 +37,7 @@ module vertex_filter #(
   output reg         check_result_valid,
   output reg  [7:0]  check_result_row,
   output reg         check_result_live,
+  output reg         check_result_replace,
   output reg  [31:0] check_result_distance,
 
   output reg         write_valid,
@@ -43,11 +45,14 @@ module vertex_filter #(
 
   output reg         dropped,
   output reg         merged,
-  output reg         clamped
+  output reg         clamped,
+  output reg         replace_stale,
+  output wire        replaced,
+  output wire        replace_busy
 );
 
   localparam DEPTH      = 4;
-  localparam ENTRY_BITS = 15;
+  localparam ENTRY_BITS = 16;
 
   localparam [63:0] INIT_RECORD = {1'b0, 31'd0, 32'hFFFFFFFF};
   localparam [2:0]  BANK_ID     = BANK;
@@ -56,6 +61,7 @@ module vertex_filter #(
   reg  [7:0]  init_row;
 
   reg         compare_valid;
+  reg         compare_replace;
   reg  [7:0]  compare_row;
   reg  [31:0] compare_distance;
   reg  [30:0] compare_bucket;
@@ -65,16 +71,24 @@ module vertex_filter #(
   reg         write_file;
   reg  [5:0]  write_slot;
   reg         write_epoch;
+  reg         write_replace;
 
   reg         check_stage_valid;
   reg  [7:0]  check_stage_row;
+
+  reg  [1:0]  replace_valid;
+  reg         replace_read_pointer;
+  reg         replace_write_pointer;
+  wire [7:0]  replace_row;
+  wire [31:0] replace_distance;
 
   reg  [DEPTH-1:0]            buffer_valid;
   reg  [DEPTH*ENTRY_BITS-1:0] buffer_words;
 
   wire [63:0] read_data;
 
-  // port schedule: initialization, filter write, update read, stale-check read
+  // port schedule: initialization, filter write, re-placement read, update
+  // read, stale-check read
   wire port_free = init_done & ~write_valid;
 
   // room for every survivor that a read in flight may file; a read starts
@@ -89,18 +103,31 @@ module vertex_filter #(
   // so a bank whose queue never empties still serves the drain
   reg check_priority;
 
-  assign update_ready = port_free & room & ~check_priority;
-  assign check_ready  = port_free & ~check_hazard & (check_priority | ~(update_valid & room));
+  // a check holds a place in the re-placement queue from its read until its
+  // result, which gives the place back unless it needs re-placement
+  wire replace_waiting = |replace_valid;
+  wire replace_result  = check_result_valid & check_result_replace;
+  wire replace_space   = ((replace_valid == 2'b00) & ~(check_stage_valid & replace_result))
+                       | ((replace_valid[0] ^ replace_valid[1]) & ~check_stage_valid & ~replace_result);
+
+  wire replace_read = replace_waiting & port_free & room;
+
+  assign update_ready = port_free & room & ~check_priority & ~replace_waiting;
+  assign check_ready  = port_free & ~check_hazard & replace_space & ~(replace_waiting & room)
+                      & (check_priority | ~(update_valid & room));
 
   wire update_read = update_valid & update_ready;
   wire check_read  = check_valid & check_ready;
 
-  wire        store_enable  = ~init_done | write_valid | update_read | check_read;
+  wire [7:0]  read_row      = replace_read ? replace_row : update_row;
+  wire [31:0] read_distance = replace_read ? replace_distance : update_distance;
+
+  wire        store_enable  = ~init_done | write_valid | replace_read | update_read | check_read;
   wire        store_write   = ~init_done | write_valid;
-  wire [7:0]  store_address = ~init_done  ? init_row :
-                              write_valid ? write_row :
-                              update_read ? update_row :
-                                            check_row;
+  wire [7:0]  store_address = ~init_done                 ? init_row :
+                              write_valid                ? write_row :
+                              replace_read | update_read ? read_row :
+                                                           check_row;
   wire [63:0] store_data    = init_done ? write_record : INIT_RECORD;
 
   vertex_store_ram u_store (
@@ -134,22 +161,25 @@ module vertex_filter #(
 
   // read stage
   always @(posedge clk) begin
-    if (reset)
-      compare_valid <= 1'b0;
-    else
-      compare_valid <= update_read;
+    if (reset) begin
+      compare_valid   <= 1'b0;
+      compare_replace <= 1'b0;
+    end else begin
+      compare_valid   <= update_read | replace_read;
+      compare_replace <= replace_read;
+    end
   end
 
-  wire [31:0] update_bucket = update_distance >> log2_width;
+  wire [31:0] read_bucket = read_distance >> log2_width;
 
   // the match with the update now in the compare stage selects the bypass
   // from the write register in the next cycle; the width changes only
   // before the first update, so the shift is done here, off the compare
   always @(posedge clk) begin
-    compare_row      <= update_row;
-    compare_distance <= update_distance;
-    compare_bucket   <= update_bucket[30:0];
-    compare_match    <= compare_valid & (compare_row == update_row);
+    compare_row      <= read_row;
+    compare_distance <= read_distance;
+    compare_bucket   <= read_bucket[30:0];
+    compare_match    <= compare_valid & (compare_row == read_row);
   end
 
   // placement; the filing terms and the slot of each of the three candidate
@@ -198,34 +228,44 @@ module vertex_filter #(
   wire same    = forward ? same_forwarded : same_stored;
   wire file    = ~same | at_base;
 
+  // a re-placement acts on the record that its check read; a write of the
+  // row in the write stage came after that check, and every write changes
+  // the record, so it ends the request
+  wire stored_at_base = read_data[63] & (stored_bucket == base_bucket);
+  wire replace        = stored_at_base & (read_data[31:0] == compare_distance) & ~forward;
+  wire update_compare = compare_valid & ~compare_replace;
+
   // write stage
   always @(posedge clk) begin
     if (reset) begin
-      write_valid <= 1'b0;
-      dropped     <= 1'b0;
-      merged      <= 1'b0;
-      clamped     <= 1'b0;
+      write_valid   <= 1'b0;
+      dropped       <= 1'b0;
+      merged        <= 1'b0;
+      clamped       <= 1'b0;
+      replace_stale <= 1'b0;
     end else begin
-      write_valid <= compare_valid & improve;
-      dropped     <= compare_valid & ~improve;
-      merged      <= compare_valid & improve & ~file;
-      clamped     <= compare_valid & improve & above;
+      write_valid   <= (update_compare & improve) | (compare_replace & replace);
+      dropped       <= update_compare & ~improve;
+      merged        <= update_compare & improve & ~file;
+      clamped       <= update_compare & improve & above;
+      replace_stale <= compare_replace & ~replace;
     end
   end
 
   always @(posedge clk) begin
-    write_row    <= compare_row;
-    write_record <= {1'b1, bucket, compare_distance};
-    write_file   <= file;
-    write_slot   <= slot;
-    write_epoch  <= place_epoch;
+    write_row     <= compare_row;
+    write_record  <= {1'b1, bucket, compare_distance};
+    write_file    <= file;
+    write_slot    <= slot;
+    write_epoch   <= place_epoch;
+    write_replace <= compare_replace;
   end
 
   // survivor buffer, head at entry 0
   wire push = write_valid & write_file;
   wire pop  = buffer_valid[0] & survivor_ready;
 
-  wire [ENTRY_BITS-1:0]       incoming = {write_epoch, write_slot, write_row};
+  wire [ENTRY_BITS-1:0]       incoming = {write_replace, write_epoch, write_slot, write_row};
   wire [DEPTH-1:0]            kept_valid = pop ? {1'b0, buffer_valid[DEPTH-1:1]} : buffer_valid;
   wire [DEPTH*ENTRY_BITS-1:0] kept_words = pop ? {buffer_words[DEPTH*ENTRY_BITS-1 -: ENTRY_BITS],
                                                   buffer_words[DEPTH*ENTRY_BITS-1:ENTRY_BITS]}
@@ -249,7 +289,7 @@ module vertex_filter #(
       always @(posedge clk)
         buffer_words[ENTRY_BITS*entry +: ENTRY_BITS] <= load ? incoming : kept_words[ENTRY_BITS*entry +: ENTRY_BITS];
 
-      assign buffer_epoch[entry] = buffer_words[ENTRY_BITS*entry + ENTRY_BITS - 1];
+      assign buffer_epoch[entry] = buffer_words[ENTRY_BITS*entry + 14];
     end
   endgenerate
 
@@ -257,6 +297,7 @@ module vertex_filter #(
   assign survivor_vertex = {buffer_words[7:0], BANK_ID};
   assign survivor_slot   = buffer_words[13:8];
   assign survivor_epoch  = buffer_words[14];
+  assign replaced        = pop & buffer_words[15];
 
   assign survivor_epoch_held[0] = (push & ~write_epoch) | |(buffer_valid & ~buffer_epoch);
   assign survivor_epoch_held[1] = (push & write_epoch) | |(buffer_valid & buffer_epoch);
@@ -272,11 +313,63 @@ module vertex_filter #(
     end
   end
 
+  wire beyond_base = {1'b0, read_data[31:0]} >= base_limit;
+
   always @(posedge clk) begin
     check_stage_row       <= check_row;
     check_result_row      <= check_stage_row;
-    check_result_live     <= read_data[63] & (read_data[62:32] == base_bucket);
+    check_result_live     <= stored_at_base & ~beyond_base;
+    check_result_replace  <= stored_at_base & beyond_base;
     check_result_distance <= read_data[31:0];
   end
+
+  // re-placement queue of two entries
+  always @(posedge clk) begin
+    if (reset) begin
+      replace_valid         <= 2'b00;
+      replace_read_pointer  <= 1'b0;
+      replace_write_pointer <= 1'b0;
+    end else begin
+      if (replace_result) begin
+        replace_valid[replace_write_pointer] <= 1'b1;
+        replace_write_pointer <= ~replace_write_pointer;
+      end
+      if (replace_read) begin
+        replace_valid[replace_read_pointer] <= 1'b0;
+        replace_read_pointer <= ~replace_read_pointer;
+      end
+    end
+  end
+
+  wire [7:0]  replace_rows [0:1];
+  wire [31:0] replace_distances [0:1];
+
+  generate
+    for (entry = 0; entry < 2; entry = entry + 1) begin : g_replace
+      wire        gated_clk;
+      reg  [7:0]  row;
+      reg  [31:0] distance;
+
+      clock_gate u_gate (
+        .clk         (clk),
+        .enable      (replace_result & (replace_write_pointer == entry)),
+        .test_enable (scan_en),
+        .gated_clk   (gated_clk)
+      );
+
+      always @(posedge gated_clk) begin
+        row      <= check_result_row;
+        distance <= check_result_distance;
+      end
+
+      assign replace_rows[entry]      = row;
+      assign replace_distances[entry] = distance;
+    end
+  endgenerate
+
+  assign replace_row      = replace_rows[replace_read_pointer];
+  assign replace_distance = replace_distances[replace_read_pointer];
+
+  assign replace_busy = replace_waiting | compare_replace | (write_valid & write_replace);
 
 endmodule
