@@ -111,6 +111,22 @@ in the base bucket or below it. Buckets are counted by distance, and a
 distance below the base counts as the base, where the placement rule puts it.
 Within a bucket, the order of issue is free.
 
+A port holds at most nine entries that have passed the stale check: the one
+it offers and eight in its FIFO. A single result takes the lowest free place
+of the FIFO, and results of banks 2P and 2P+1 that arrive in one cycle take
+the two lowest, bank 2P's the lower one. The port picks the next offer round
+robin over the eight places, from the place after the one it picked last,
+which it keeps while the FIFO is empty. An entry in the FIFO is therefore
+passed over by at most seven offers. When ready rises after the port has held
+nine entries, those nine are issued before any later entry of the port,
+whatever ready does next, unless a write cancels one of them. After a single
+entry has been issued from an empty port, a base that holds one entry of
+each bank of the port, both in its partial chunk, issues the entry of bank
+2P+1 first. When a single place of the FIFO is free, the drain gives it to
+the next stale check of bank 2P before one of bank 2P+1, so under
+back-pressure bank 2P+1 can wait for every entry of bank 2P that is ready for
+its check. The order between the two banks is otherwise free.
+
 The drain works on the base bucket alone. An entry is dropped at drain as
 stale (STALE) when its record is no longer pending in the base bucket, because
 a later improvement moved the vertex to another bucket. A vertex improved
@@ -143,6 +159,27 @@ between the stale check and the egress handshake or on its way to be filed
 again. ``bucket_empty_index`` gives
 the bucket number with the pulse and holds it until the next pulse. It is 0
 after the core reset.
+
+The report follows the last issue of a base by a fixed number of cycles.
+Let the last entry of the base be taken at rising edge ``h`` of ``clk``, its
+offer having begun at edge ``s`` (the first edge at which its valid was
+high), with no other entry of the base left, every other egress port empty
+and each bank free to take an update at once, and let
+``R = max(h + 3, s + 4)``:
+
+* If another bucket is occupied, the base moves to the lowest such bucket
+  and the pulse for the old base is high at edge ``R + 5``, also when
+  updates for buckets above the new base are taken at any edge. BASE gives
+  the new base from that edge on, and the first offer from the new base
+  begins 11 edges after the pulse if that bucket holds a full chunk, or 15
+  edges after it if all its entries are in its partial chunk.
+* If no other bucket is occupied and no improvement is taken, the pulse is
+  high at edge ``R``. A single improvement for a higher bucket taken at edge
+  ``u`` leaves the pulse at ``R`` if ``u >= R - 5``, because it is decided
+  after the report. If ``R - 8 <= u <= R - 6`` it holds the report until it
+  lands, the base then moves to its bucket, and the pulse is high at edge
+  ``u + 14``. If ``u <= R - 9`` it has landed in time, and the first case
+  applies.
 
 A pulse with index ``i`` means that the slice holds no entry of bucket ``i``
 or of any lower bucket. Buckets that the base skips because they were never
@@ -265,6 +302,21 @@ a CONFIG write while the core uses the width            ends with ``apb_pslverr`
 a CONFIG write and the first update in one core cycle   the update is taken; the write ends with ``apb_pslverr``
 an APB read and a counter change in one core cycle      the read returns either value
 ======================================================= ==========================================================
+
+Macro enables
+-------------
+
+A macro's chip enable (``ce_in``) is high only at the clock edges at which
+the macro is read or written. Every vertex macro writes the initial record
+``{1'b0, 31'd0, 32'hFFFF_FFFF}`` at every rising ``clk`` edge from the fourth
+after ``rst_n`` falls to the 258th after it rises: into row 0 up to the third
+edge after the rise, then into rows 1 to 255 in order. After that a vertex
+macro is enabled only to write an improved or re-placed record and to read a
+record for an update, a re-placement or a stale check. No pool macro is
+enabled from the fourth edge after ``rst_n`` falls until the initialization
+ends. A pool macro is enabled only to read a chunk for the drain or a link of
+the free list, and to write an appended or flushed chunk or a free-list link.
+No macro is enabled while the slice is idle.
 
 Scan
 ----
