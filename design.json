@@ -59,7 +59,7 @@
     "plusargs": [
       "+test=directed +group=filter",
       "+test=directed +group=window",
-      "+test=directed +group=cancel",
+      "+test=directed +group=order",
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=pool_full",
@@ -68,7 +68,7 @@
       "+test=resets",
       "+test=reset_sweep",
       "+test=workload",
-      "+test=load_sweep"
+      "+test=throughput"
     ]
   },
   "spec": "doc/interface.rst",

@@ -30,6 +30,7 @@ module scheduler_model (
   localparam int RESET_BOUND = 3;
 
   typedef struct {
+    int          vertex;
     longint      accepted;
     int unsigned distance;
     longint      base_low;
@@ -120,6 +121,7 @@ module scheduler_model (
   int unsigned  ceiling_history [$];
   int unsigned  highest_placed;
   longint       base_low;
+  string        base_low_source;
   improvement_t improvement_log [$];
   int           idle_mark;
 
@@ -129,6 +131,10 @@ module scheduler_model (
   longint       offer_start [4];
   bit           offer_normal [4];
   longint       offer_bucket [4];
+
+  // offers judged against the base once the pulses that could bound it
+  // have had time to show
+  issue_t       base_checks [$];
 
   // sideband
   longint       pulse_time [longint];
@@ -140,6 +146,8 @@ module scheduler_model (
   longint       accepted_count;
   longint       improve_low;
   longint       improve_high;
+  longint       improving_count;
+  longint       base_improving_count;
   longint       issued_count;
   longint       pulse_count;
   longint       accepted_ring [16];
@@ -164,6 +172,7 @@ module scheduler_model (
   longint       apb_issued_low;
   longint       apb_pulses_low;
   longint       apb_base_low;
+  string        apb_base_source;
   bit           apb_no_update_at_start;
 
   function automatic void note(int kind, int port, int vertex, longint value);
@@ -222,6 +231,9 @@ module scheduler_model (
     ceiling_history.delete();
     highest_placed = 0;
     base_low = 0;
+    base_low_source = "the core reset";
+    apb_base_source = "the core reset";
+    base_checks.delete();
     improvement_log.delete();
     idle_mark = 0;
     for (int p = 0; p < 4; p++) begin
@@ -238,6 +250,8 @@ module scheduler_model (
     accepted_count = 0;
     improve_low = 0;
     improve_high = 0;
+    improving_count = 0;
+    base_improving_count = 0;
     last_idle = cycle;
     issued_count = 0;
     pulse_count = 0;
@@ -341,16 +355,18 @@ module scheduler_model (
       pending_count[distance] = 1;
   endfunction
 
-  // an improvement is placed exactly in its own bucket when the placement
-  // base stayed at or below it through its decision window and the window
-  // top could not clamp it
-  function automatic bit is_normal(improvement_t record, longint horizon);
-    longint bucket;
-    longint highest;
+  // an improvement is unraised when the placement base stayed at or below
+  // its bucket through its decision window; it is then placed in its own
+  // bucket or, clamped, below it, and every later filing of it is too, so the
+  // drain base cannot pass its bucket while it is live
+  function automatic bit is_unraised(improvement_t record, longint horizon);
     bit complete;
-    bucket = bucket_of(record.distance);
-    highest = window_ceiling(record.accepted, horizon, complete);
-    return bucket >= highest && bucket <= window_top(record.base_low);
+    return bucket_of(record.distance) >= window_ceiling(record.accepted, horizon, complete);
+  endfunction
+
+  // normal: unraised, and the window top could not clamp it
+  function automatic bit is_normal(improvement_t record, longint horizon);
+    return is_unraised(record, horizon) && bucket_of(record.distance) <= window_top(record.base_low);
   endfunction
 
   function automatic bit find_record(int vertex, int unsigned distance, longint earliest, output improvement_t record);
@@ -370,7 +386,7 @@ module scheduler_model (
     if (distance >= port_low[vertex][port])
       return;
     port_low[vertex][port] = distance;
-    record = '{accepted: cycle, distance: distance, base_low: base_low, sure: 0, port: port, superseded: UNBOUNDED};
+    record = '{vertex: vertex, accepted: cycle, distance: distance, base_low: base_low, sure: 0, port: port, superseded: UNBOUNDED};
     if (last_record[vertex][port] >= 0)
       history[vertex][last_record[vertex][port]].superseded = cycle;
     last_record[vertex][port] = history[vertex].size();
@@ -394,6 +410,9 @@ module scheduler_model (
     end
 
     if (distance < best[vertex]) begin
+      improving_count++;
+      if (bucket_of(distance) <= base_low)
+        base_improving_count++;
       pending_remove(vertex);
       best[vertex] = distance;
       best_time[vertex] = cycle;
@@ -484,14 +503,30 @@ module scheduler_model (
   endfunction
 
   // egress offers and their checks
+  function automatic int unsigned lowest_live_other(int vertex);
+    int unsigned key;
+    if (!pending_count.first(key))
+      return INFINITY;
+    if (pending_in[vertex] && pending_key[vertex] == key && pending_count[key] == 1)
+      if (!pending_count.next(key))
+        return INFINITY;
+    return key;
+  endfunction
+
+  function automatic int live_holder(int unsigned distance, int vertex);
+    for (int v = 0; v < VERTICES; v++)
+      if (v != vertex && pending_in[v] && pending_key[v] == distance)
+        return v;
+    return -1;
+  endfunction
+
   function automatic void check_new_offer(int port, logic [47:0] data);
     int           vertex;
     int unsigned  distance;
+    int unsigned  lowest;
     improvement_t record;
     longint       bucket;
-    bit           clamp_possible;
     bit           normal;
-    longint       lowest;
     longint       latest;
     int           found;
     int           superseded;
@@ -513,13 +548,10 @@ module scheduler_model (
     // hold for every such update
     found = 0;
     superseded = 0;
-    clamp_possible = 0;
     normal = 1;
-    lowest = bucket;
     latest = -1;
     for (int i = history[vertex].size() - 1; i >= 0; i--) begin
       improvement_t candidate;
-      longint       placed;
       candidate = history[vertex][i];
       if (candidate.accepted <= last_idle)
         break;
@@ -533,13 +565,6 @@ module scheduler_model (
       if (found == 0 || candidate.accepted > latest)
         latest = candidate.accepted;
       found++;
-      placed = bucket;
-      if (bucket > window_top(candidate.base_low)) begin
-        clamp_possible = 1;
-        placed = window_top(candidate.base_low);
-      end
-      if (found == 1 || placed < lowest)
-        lowest = placed;
       if (!is_normal(candidate, cycle))
         normal = 0;
     end
@@ -556,24 +581,51 @@ module scheduler_model (
       fail($sformatf("egress%0d offers vertex 0x%03x with distance %0d after an offer with %0d",
                      port, vertex, distance, least_offered[vertex]));
     least_offered[vertex] = distance;
-    if (!clamp_possible && bucket > bucket_of(ceiling_at(cycle - 1)))
-      fail($sformatf("egress%0d offers vertex 0x%03x from bucket %0d while an entry of bucket %0d is still held",
-                     port, vertex, bucket, bucket_of(ceiling_at(cycle - 1))));
+
+    // buckets by distance: a live vertex filed unraised holds the drain base
+    // at or below its own bucket, so it outranks any offer from above it
+    lowest = lowest_live_other(vertex);
+    if (lowest != INFINITY && bucket > bucket_of(lowest)) begin
+      int holder;
+      holder = live_holder(lowest, vertex);
+      fail($sformatf("egress%0d offers vertex 0x%03x from bucket %0d while vertex 0x%03x, improved to %0d at cycle %0d, is live in bucket %0d",
+                     port, vertex, bucket, holder, lowest, holder >= 0 ? best_time[holder] : -1, bucket_of(lowest)));
+    end
+    base_checks.push_back('{cycle: cycle, start: cycle, port: port, vertex: vertex, distance: distance});
     if (normal) begin
       if (bucket < base_low)
-        fail($sformatf("egress%0d offers vertex 0x%03x from bucket %0d after the base reached bucket %0d",
-                       port, vertex, bucket, base_low));
+        fail($sformatf("egress%0d offers vertex 0x%03x from bucket %0d, although %s put the base at bucket %0d or above",
+                       port, vertex, bucket, base_low_source, base_low));
       if (pulse_time.exists(bucket) && latest < pulse_time[bucket] - latency)
         fail($sformatf("egress%0d offers vertex 0x%03x from bucket %0d, reported empty at cycle %0d, for an update accepted at cycle %0d",
                        port, vertex, bucket, pulse_time[bucket], latest));
     end
-    if (lowest > base_low)
-      base_low = lowest;
+
+    // an issued distance lies in the base bucket or below it
+    if (bucket > base_low) begin
+      base_low = bucket;
+      base_low_source = $sformatf("the offer of vertex 0x%03x with distance %0d at cycle %0d", vertex, distance, cycle);
+    end
     offer_active[port] = 1;
     offer_data[port] = data;
     offer_start[port] = cycle;
     offer_normal[port] = normal;
     offer_bucket[port] = bucket;
+  endfunction
+
+  // the base moves at most once between bucket-empty pulses, and only to a
+  // bucket filed while the old base stood, so it never lies more than N - 1
+  // above the last pulse's index, or above bucket N - 1 before the first
+  localparam int PULSE_SLACK = 16;
+
+  function automatic void check_offer_bases(longint newest, longint reported);
+    while (base_checks.size() > 0 && base_checks[0].cycle <= newest) begin
+      issue_t offer;
+      offer = base_checks.pop_front();
+      if (bucket_of(offer.distance) > reported + bucket_count - 1)
+        fail($sformatf("egress%0d offered vertex 0x%03x at cycle %0d from bucket %0d, above the base, which lies at or below bucket %0d with pulses up to bucket %0d",
+                       offer.port, offer.vertex, offer.cycle, bucket_of(offer.distance), reported + bucket_count - 1, reported));
+    end
   endfunction
 
   function automatic void observe_offers();
@@ -642,10 +694,14 @@ module scheduler_model (
     end
     index = longint'(bucket_empty_index);
     index_seen = bucket_empty_index;
+
+    // a later pulse only loosens the bound, so every offer so far is judged
+    // before this pulse is
+    check_offer_bases(cycle, index > last_pulse_index ? index : last_pulse_index);
     note(4, 0, 0, index);
     pulse_log.push_back('{cycle: cycle, index: index});
     if (index < base_low)
-      fail($sformatf("pulse for bucket %0d after the base reached bucket %0d", index, base_low));
+      fail($sformatf("pulse for bucket %0d, although %s put the base at bucket %0d or above", index, base_low_source, base_low));
     if (bucket_of(pending_minimum()) <= index && pending_minimum() != INFINITY)
       fail($sformatf("pulse for bucket %0d while an entry of bucket %0d is held", index, bucket_of(pending_minimum())));
     for (int p = 0; p < 4; p++)
@@ -671,8 +727,10 @@ module scheduler_model (
     pulse_time[index] = cycle;
     last_pulse_index = index;
     last_pulse_cycle = cycle;
-    if (index > base_low)
+    if (index > base_low) begin
       base_low = index;
+      base_low_source = $sformatf("the pulse at cycle %0d", cycle);
+    end
     pulse_count++;
   endfunction
 
@@ -683,7 +741,7 @@ module scheduler_model (
       entry = aging.pop_front();
       if (best[entry.vertex] == entry.distance && best_time[entry.vertex] == entry.accepted && !issued_best[entry.vertex]) begin
         improvement_t record;
-        if (find_record(entry.vertex, entry.distance, cycle + 1, record) && is_normal(record, cycle))
+        if (find_record(entry.vertex, entry.distance, cycle + 1, record) && is_unraised(record, cycle))
           pending_add(entry.vertex, entry.distance);
       end
     end
@@ -755,6 +813,7 @@ module scheduler_model (
       end
       observe_offers();
       observe_pulse();
+      check_offer_bases(cycle - PULSE_SLACK, last_pulse_index < 0 ? 0 : last_pulse_index);
       take_handshakes();
       accept_updates();
       age_improvements();
@@ -769,7 +828,7 @@ module scheduler_model (
   function automatic bit is_core_register(logic [11:0] address);
     case (address)
       12'h004, 12'h008, 12'h00C, 12'h010,
-      12'h020, 12'h024, 12'h028, 12'h02C, 12'h030, 12'h034, 12'h038, 12'h03C, 12'h040: return 1;
+      12'h020, 12'h024, 12'h028, 12'h02C, 12'h030, 12'h034, 12'h038, 12'h03C, 12'h040, 12'h044: return 1;
       default: return 0;
     endcase
   endfunction
@@ -875,7 +934,7 @@ module scheduler_model (
         if (value[31] != 0)
           fail($sformatf("BASE reads 0x%08x with bit 31 set", value));
         if (longint'(value) < apb_base_low)
-          fail($sformatf("BASE reads %0d after the base reached bucket %0d", value, apb_base_low));
+          fail($sformatf("BASE reads %0d, although %s put the base at bucket %0d or above", value, apb_base_source, apb_base_low));
       end
       12'h010: begin
         if (value > 1024)
@@ -923,6 +982,7 @@ module scheduler_model (
       apb_issued_low = lagged(issued_ring);
       apb_pulses_low = lagged(pulse_ring);
       apb_base_low = base_low;
+      apb_base_source = base_low_source;
       apb_no_update_at_start = accepted_count == 0;
     end
     else if (apb_open && apb_psel && apb_penable && apb_pready) begin
@@ -1054,6 +1114,42 @@ module scheduler_model (
       fail($sformatf("FILED is %0d, but %0d vertices were improved", filed, improved));
     if (clamped < clamp_low || clamped > clamp_high)
       fail($sformatf("CLAMPED reads %0d, expected %0d to %0d", clamped, clamp_low, clamp_high));
+  endfunction
+
+  // REPLACED at idle: an entry clamped to a top t is filed again at t, t + N - 1
+  // and so on until its own bucket; the first top lies between the window
+  // tops of the lower and upper bounds on the base as it was decided, and the
+  // final least distance of a vertex was filed again all the way
+  function automatic longint refilings(longint bucket, longint top);
+    return bucket > top ? (bucket - top + bucket_count - 2) / (bucket_count - 1) : 0;
+  endfunction
+
+  function automatic void check_replaced(int unsigned replaced);
+    longint low;
+    longint high;
+    low = 0;
+    high = 0;
+    foreach (improvement_log[i]) begin
+      improvement_t record;
+      longint bucket;
+      longint highest;
+      bit complete;
+      int copies;
+      record = improvement_log[i];
+      bucket = bucket_of(record.distance);
+      high += refilings(bucket, window_top(record.base_low));
+      if (!record.sure || record.distance != best[record.vertex])
+        continue;
+      copies = 0;
+      foreach (history[record.vertex][k])
+        if (history[record.vertex][k].distance == record.distance)
+          copies++;
+      highest = window_ceiling(record.accepted, cycle, complete);
+      if (copies == 1)
+        low += refilings(bucket, window_top(highest));
+    end
+    if (replaced < low || replaced > high)
+      fail($sformatf("REPLACED reads %0d at idle, expected %0d to %0d", replaced, low, high));
   endfunction
 
   // the idle check runs here, in one place, at the bench's request

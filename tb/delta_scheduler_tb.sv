@@ -21,6 +21,7 @@ module delta_scheduler_tb;
   localparam logic [11:0] CANCELLED = 12'h038;
   localparam logic [11:0] CLAMPED = 12'h03C;
   localparam logic [11:0] BUCKETS = 12'h040;
+  localparam logic [11:0] REPLACED = 12'h044;
 
   localparam int C_ACCEPTED = 0;
   localparam int C_ISSUED = 4;
@@ -167,6 +168,18 @@ module delta_scheduler_tb;
   int          hot_vertices [8];
   int          load_percent;
 
+  // measurement windows; a probe bound into the design in the measurement
+  // build reads measuring and window_name
+  bit          measuring;
+  string       window_name;
+  longint      window_start;
+  longint      window_offered;
+  longint      window_accepted;
+  longint      window_improving;
+  longint      window_issued;
+  longint      window_live;
+  longint      window_base_improving;
+
   // apb sampling
   bit          apb_seen_ready;
   logic [31:0] apb_seen_rdata;
@@ -205,6 +218,8 @@ module delta_scheduler_tb;
     load_percent = 100;
     poller_on = 0;
     poller_busy = 0;
+    measuring = 0;
+    window_name = "";
     apb_seen_ready = 0;
     apb_seen_rdata = '0;
     apb_seen_error = 0;
@@ -314,7 +329,9 @@ module delta_scheduler_tb;
   function automatic void drive_inputs();
     for (int p = 0; p < 4; p++) begin
       if (!offering[p]) begin
-        if (generator_mode != 0 && ingress_queue[p].size() == 0)
+        if (generator_mode == 4 && ingress_queue[p].size() == 0)
+          generate_refill_update(p);
+        else if (generator_mode != 0 && ingress_queue[p].size() == 0)
           generate_update(p);
         if (gap_left[p] > 0)
           gap_left[p]--;
@@ -414,6 +431,44 @@ module delta_scheduler_tb;
     if (sent_best[vertex] > 0)
       return sent_best[vertex] - 1;
     return 0;
+  endfunction
+
+  // a quarter of the improvements land in the base bucket, as light edges
+  // refill it in delta-stepping, and the rest lie above it as in the workload
+  function automatic void generate_refill_update(int port);
+    int          vertex;
+    int unsigned distance;
+    bit          improve;
+    bit          in_base;
+    longint      low;
+    longint      top;
+    longint      floor;
+    improve = $urandom_range(1);
+    in_base = improve && $urandom_range(3) == 0;
+    low = in_base ? model.base_low : model.base_low + 1;
+    top = model.base_low + bucket_count - 2;
+    floor = low << width;
+    vertex = $urandom_range(VERTICES - 1);
+    for (int retry = 0; retry < 8 && longint'(sent_best[vertex]) <= floor + 1; retry++)
+      vertex = $urandom_range(VERTICES - 1);
+    if (improve && longint'(sent_best[vertex]) > floor + 1) begin
+      if (in_base) begin
+        longint limit;
+        limit = longint'(sent_best[vertex]) < floor + (1 << width) ? longint'(sent_best[vertex]) : floor + (1 << width);
+        distance = int'(floor + longint'($urandom) % (limit - floor));
+      end
+      else begin
+        distance = improving_distance(vertex, low);
+        if (longint'(distance >> width) > top)
+          distance = int'((top << width) + $urandom_range((1 << width) - 1));
+      end
+    end
+    else begin
+      longint unsigned raised;
+      raised = longint'(sent_best[vertex]) + $urandom_range(3 * (1 << width));
+      distance = raised > 64'hFFFF_FFFE ? 32'hFFFF_FFFE : int'(raised);
+    end
+    void'(send(port, vertex, distance));
   endfunction
 
   function automatic void generate_update(int port);
@@ -537,6 +592,17 @@ module delta_scheduler_tb;
       read_register(ACCEPTED + 12'(4 * i), value);
       values[i] = value;
     end
+  endtask
+
+  // REPLACED is read apart from the other counters; at idle the model
+  // bounds it too
+  task automatic expect_replaced(input int expected, input string what, input bit at_idle = 1);
+    logic [31:0] value;
+    read_register(REPLACED, value);
+    if (expected >= 0 && value != expected)
+      fail($sformatf("%s: REPLACED reads %0d, expected %0d", what, value, expected));
+    if (at_idle)
+      model.check_replaced(value);
   endtask
 
   task automatic expect_counters(input int expected [9], input string what);
@@ -805,6 +871,8 @@ module delta_scheduler_tb;
   initial begin wait_step("reset_sweep"); run_reset_sweep(); step_done = 1; end
   initial begin wait_step("workload"); run_workload(); step_done = 1; end
   initial begin wait_step("load_sweep"); run_load_sweep(); step_done = 1; end
+  initial begin wait_step("base_refill"); run_base_refill(); step_done = 1; end
+  initial begin wait_step("throughput"); run_load_sweep(); run_base_refill(); step_done = 1; end
   initial begin wait_step("infinity"); case_infinity(); step_done = 1; end
   initial begin wait_step("dropped"); case_dropped(); step_done = 1; end
   initial begin wait_step("same_cycle"); case_same_cycle(); step_done = 1; end
@@ -815,6 +883,11 @@ module delta_scheduler_tb;
   initial begin wait_step("chunk_reuse"); case_chunk_reuse(); step_done = 1; end
   initial begin wait_step("clamp_order"); case_clamp_order(); step_done = 1; end
   initial begin wait_step("largest_distance"); case_largest_distance(); step_done = 1; end
+  initial begin wait_step("largest_distance_far"); case_largest_distance_far(); step_done = 1; end
+  initial begin wait_step("beyond_last_bucket"); case_beyond_last_bucket(); step_done = 1; end
+  initial begin wait_step("far_then_near"); case_far_then_near(); step_done = 1; end
+  initial begin wait_step("replacement_chain"); case_replacement_chain(); step_done = 1; end
+  initial begin wait_step("replaced_register"); case_replaced_register(); step_done = 1; end
   initial begin wait_step("last_bucket"); case_last_bucket(); step_done = 1; end
   initial begin wait_step("base_advance"); case_base_advance(); step_done = 1; end
   initial begin wait_step("offer_improved"); case_offer_improved(); step_done = 1; end
@@ -823,9 +896,39 @@ module delta_scheduler_tb;
   initial begin wait_step("survivor_at_finish"); case_survivor_at_finish(); step_done = 1; end
   initial begin wait_step("partial_completion"); case_partial_completion(); step_done = 1; end
 
+  task automatic open_window(input string name);
+    window_name = name;
+    window_start = bench_cycle;
+    window_offered = 0;
+    window_accepted = 0;
+    window_issued = 0;
+    window_live = 0;
+    window_improving = model.improving_count;
+    window_base_improving = model.base_improving_count;
+    measuring = 1;
+  endtask
+
+  task automatic close_window();
+    real cycles;
+    measuring = 0;
+    cycles = real'(bench_cycle - window_start);
+    $display("window %s: %0d cycles; a cycle offered %.3f, accepted %.3f, improving %.3f (%.3f into the base), issued %.3f, live entries %.1f",
+             window_name, bench_cycle - window_start, window_offered / cycles, window_accepted / cycles,
+             (model.improving_count - window_improving) / cycles, (model.base_improving_count - window_base_improving) / cycles,
+             window_issued / cycles, window_live / cycles);
+  endtask
+
   // ingress handshakes
   always @(posedge clk) begin
     bench_cycle++;
+    if (measuring) begin
+      for (int p = 0; p < 4; p++) begin
+        window_offered += ingress_valid[p];
+        window_accepted += ingress_valid[p] && ingress_ready[p];
+        window_issued += egress_valid[p] && egress_ready[p];
+      end
+      window_live += model.live_count();
+    end
     for (int p = 0; p < 4; p++)
       if (ingress_valid[p] && ingress_ready[p] && offering[p]) begin
         accept_cycle[ingress_queue[p][0].tag] = bench_cycle;

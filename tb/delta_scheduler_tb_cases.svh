@@ -475,24 +475,29 @@
       expect_issues(FAR, '{147}, case_name);
       for (int i = 0; i < 4; i++)
         expect_issues(top[i], '{at_bucket(base + bucket_count - 2 + i, 7)}, case_name);
+      for (int i = 1; i < 4; i++)
+        if (issue_cycle(top[i], 0) < issue_cycle(top[i - 1], 0))
+          fail($sformatf("the entry of bucket %0d is issued before the one of bucket %0d",
+                         base + bucket_count - 2 + i, base + bucket_count - 3 + i));
       case (outcome)
         0: begin
-          expect_pulses('{5, 6, 9, 6 + bucket_count - 2, 6 + bucket_count - 1}, case_name);
+          expect_pulses('{5, 6, 9, 6 + bucket_count - 2, 6 + bucket_count - 1, 6 + bucket_count, 6 + bucket_count + 1}, case_name);
           if (!(issue_cycle(LATE, 0) < pulse_cycle(6) && pulse_cycle(6) < issue_cycle(FAR, 0)))
             fail("the late survivor of bucket 6 is not issued before bucket 6 is reported and bucket 9 is issued");
         end
         1: begin
-          expect_pulses('{5, 9, 9 + bucket_count - 2, 9 + bucket_count - 1}, case_name);
+          expect_pulses('{5, 9, 9 + bucket_count - 2, 9 + bucket_count - 1, 9 + bucket_count, 9 + bucket_count + 1}, case_name);
           if (!(issue_cycle(LATE, 0) < pulse_cycle(9)))
             fail("the survivor placed in bucket 9 is issued after bucket 9 is reported");
         end
         default: begin
-          expect_pulses('{5, 9, 9, 9 + bucket_count - 2, 9 + bucket_count - 1}, case_name);
+          expect_pulses('{5, 9, 9, 9 + bucket_count - 2, 9 + bucket_count - 1, 9 + bucket_count, 9 + bucket_count + 1}, case_name);
           if (!(issue_cycle(FAR, 0) < pulse_cycle(9) && pulse_cycle(9) < issue_cycle(LATE, 0)))
             fail("the late survivor that refilled bucket 9 is issued in the wrong order");
         end
       endcase
       expect_counters('{7, 0, 7, 0, 7, 0, 0, 2, -1}, case_name);
+      expect_replaced(2, case_name);
     end
     $display("base advance sweep: %0d cases placed in bucket 6, %0d in bucket 9, %0d after bucket 9 was reported",
              outcomes[0], outcomes[1], outcomes[2]);
@@ -616,10 +621,20 @@
       fail("the sweep does not reach both sides of the flush of the partial chunk");
   endtask
 
+  // buckets an entry clamped to top passes through on its way to its own
+  function automatic void replacement_chain(input longint bucket, input longint top, ref longint chain [$]);
+    chain.delete();
+    for (longint at = top; at < bucket; at += bucket_count - 1)
+      chain.push_back(at);
+    chain.push_back(bucket);
+  endfunction
+
   task automatic case_clamp_order();
-    int first;
-    int middle;
-    int second;
+    int     first;
+    int     middle;
+    int     second;
+    longint chain [$];
+    longint pulses [$];
     start_case("update beyond the window");
     first = vertex_at(4, 30);
     middle = vertex_at(2, 31);
@@ -640,10 +655,20 @@
     wait_quiet();
     expect_issues(first, '{5000}, case_name);
     expect_issues(second, '{at_bucket(bucket_count, 8)}, case_name);
-    expect_pulses('{0, 20, bucket_count - 1, bucket_count}, case_name);
-    if (issue_cycle(first, 0) > issue_cycle(second, 0))
-      fail("the update clamped into the last bucket is issued after the bucket above it");
-    expect_counters('{4, 0, 4, 0, 4, 0, 0, 1, 4}, case_name);
+
+    // the clamped entry stops at every top of the window until bucket 312
+    replacement_chain(5000 >> width, bucket_count - 1, chain);
+    pulses = '{0, 20};
+    foreach (chain[i]) begin
+      pulses.push_back(chain[i]);
+      if (chain[i] < bucket_count && (i + 1 == chain.size() || chain[i + 1] > bucket_count))
+        pulses.push_back(bucket_count);
+    end
+    expect_pulses(pulses, case_name);
+    if (issue_cycle(first, 0) < issue_cycle(second, 0))
+      fail("the update clamped into the last bucket is issued before the bucket above it");
+    expect_counters('{4, 0, 4, 0, 4, 0, 0, 1, pulses.size()}, case_name);
+    expect_replaced(chain.size() - 1, case_name);
   endtask
 
   task automatic case_largest_distance();
@@ -652,22 +677,6 @@
     vertices[1] = vertex_at(3, 201);
     vertices[2] = vertex_at(5, 202);
     vertices[3] = vertex_at(6, 203);
-    start_case("largest distance at width 2", 32, 1);
-    expect_register(CONFIG, 1, case_name);
-    void'(send(0, vertices[0], 32'hFFFF_FFFE));
-    wait_quiet();
-    expect_issues(vertices[0], '{32'hFFFF_FFFE}, case_name);
-    expect_pulses('{bucket_count - 1}, case_name);
-    void'(send(1, vertices[1], 32'h8000_0005));
-    wait_quiet();
-    expect_issues(vertices[1], '{32'h8000_0005}, case_name);
-    expect_pulses('{bucket_count - 1, 2 * bucket_count - 2}, case_name);
-    void'(send(2, vertices[2], 3));
-    wait_quiet();
-    expect_issues(vertices[2], '{3}, case_name);
-    expect_pulses('{bucket_count - 1, 2 * bucket_count - 2, 2 * bucket_count - 2}, case_name);
-    expect_counters('{3, 0, 3, 0, 3, 0, 0, 2, 3}, case_name);
-
     start_case("largest distance at width 2**31", 32, 31);
     hold_egress(1);
     void'(send(0, vertices[0], 32'hFFFF_FFFE));
@@ -681,6 +690,53 @@
     expect_issues(vertices[1], '{32'h7FFF_FFFF}, case_name);
     expect_pulses('{0, 1}, case_name);
     expect_counters('{4, 0, 4, 0, 4, 0, 0, 0, 2}, case_name);
+  endtask
+
+  // at width 2 the largest distances lie about 2**31 buckets out, so they are
+  // filed again at every top of the window for longer than any run; the case
+  // follows the first tops, then ends with a core reset
+  task automatic case_largest_distance_far();
+    int          vertices [3];
+    int unsigned seen [$];
+    int          pulses_before;
+    int          pulses_after;
+    logic [31:0] value;
+    longint      expected [$];
+    int          waited;
+    vertices[0] = vertex_at(0, 200);
+    vertices[1] = vertex_at(3, 201);
+    vertices[2] = vertex_at(5, 202);
+    start_case("largest distance at width 2", 32, 1);
+    expect_register(CONFIG, 1, case_name);
+    void'(send(0, vertices[0], 32'hFFFF_FFFE));
+    waited = 0;
+    while (model.pulse_log.size() < 4) begin
+      tick();
+      waited++;
+      if (waited > 4000)
+        fail($sformatf("pulses%s within %0d cycles of a distance beyond the window, expected four", pulse_text(), waited));
+    end
+    for (int i = 1; i <= 4; i++)
+      expected.push_back(i * (bucket_count - 1));
+    expect_pulses(expected, "tops of the window");
+    pulses_before = model.pulse_log.size();
+    read_register(REPLACED, value);
+    pulses_after = model.pulse_log.size();
+    if (value < pulses_before || value > pulses_after + 1)
+      fail($sformatf("REPLACED reads %0d with %0d to %0d tops reported", value, pulses_before, pulses_after));
+    void'(send(1, vertices[1], 32'h8000_0005));
+    wait_cycles(40);
+    expect_register(CLAMPED, 2, case_name);
+    void'(send(2, vertices[2], 3));
+    wait_offer(vertices[2]);
+    wait_cycles(200);
+    expect_issues(vertices[2], '{3}, case_name);
+    for (int i = 0; i < 2; i++)
+      if (model.issues_of(vertices[i], seen) != 0)
+        fail($sformatf("vertex 0x%03x, far beyond the window, is issued with %0d", vertices[i], seen[0]));
+    read_register(BASE, value);
+    if (value < 4 * (bucket_count - 1) || value > model.base_low + bucket_count)
+      fail($sformatf("BASE reads %0d after the tops up to bucket %0d", value, model.base_low));
   endtask
 
   task automatic case_last_bucket();
@@ -862,13 +918,130 @@
     loaded_pairs(1);
   endtask
 
+  // exact order by true bucket: one update just beyond the window at base
+  // 0 and one in its last bucket, the far one taken first so that it leads
+  // the last bucket's chunk
+  task automatic case_beyond_last_bucket();
+    int far;
+    int near;
+    start_case("beyond the window and in its last bucket");
+    far = vertex_at(2, 40);
+    near = vertex_at(4, 41);
+    hold_base_at_zero();
+    wait_cycles(model.latency);
+    void'(send(1, far, at_bucket(bucket_count, 14)));
+    wait_cycles(20);
+    void'(send(2, near, at_bucket(bucket_count - 1, 4)));
+    wait_cycles(40);
+    expect_register(CLAMPED, 1, case_name);
+    release_base();
+    wait_quiet();
+    expect_issues(far, '{at_bucket(bucket_count, 14)}, case_name);
+    expect_issues(near, '{at_bucket(bucket_count - 1, 4)}, case_name);
+    if (issue_cycle(far, 0) < issue_cycle(near, 0))
+      fail($sformatf("bucket %0d is issued before bucket %0d", bucket_count, bucket_count - 1));
+    expect_pulses('{0, bucket_count - 1, bucket_count}, case_name);
+    expect_counters('{3, 0, 3, 0, 3, 0, 0, 1, 3}, case_name);
+    expect_replaced(1, case_name);
+  endtask
+
+  // an idle slice at base 0 takes bucket 68 and, a cycle later, bucket 62;
+  // both are clamped to bucket 31 and filed again from there
+  task automatic case_far_then_near();
+    int     far;
+    int     near;
+    longint far_bucket;
+    longint near_bucket;
+    start_case("idle slice takes a far bucket, then a nearer one");
+    far = vertex_at(1, 50);
+    near = vertex_at(3, 51);
+    far_bucket = 2 * bucket_count + 4;
+    near_bucket = 2 * bucket_count - 2;
+    void'(send(0, far, at_bucket(far_bucket, 3), bench_cycle + 2));
+    void'(send(1, near, at_bucket(near_bucket, 5), bench_cycle + 3));
+    wait_quiet();
+    expect_issues(far, '{at_bucket(far_bucket, 3)}, case_name);
+    expect_issues(near, '{at_bucket(near_bucket, 5)}, case_name);
+    if (issue_cycle(far, 0) < issue_cycle(near, 0))
+      fail($sformatf("bucket %0d is issued before bucket %0d", far_bucket, near_bucket));
+    expect_pulses('{bucket_count - 1, near_bucket, far_bucket}, case_name);
+    expect_counters('{2, 0, 2, 0, 2, 0, 0, 2, 3}, case_name);
+    expect_replaced(3, case_name);
+  endtask
+
+  // bucket 68 from base 0 is clamped to 31, filed again in 62 and then in
+  // 68; entries of 31, 45, 62 and 65 (clamped to 62 from base 31) lie on the
+  // way and must all be issued first
+  task automatic case_replacement_chain();
+    int     far;
+    int     start;
+    int     between [3];
+    longint buckets [3];
+    longint far_bucket;
+    start_case("entry filed again twice on its way to its bucket");
+    far = vertex_at(2, 60);
+    start = vertex_at(6, 61);
+    between = '{vertex_at(0, 62), vertex_at(5, 63), vertex_at(7, 64)};
+    buckets = '{bucket_count + 13, 2 * bucket_count - 2, 2 * bucket_count + 1};
+    far_bucket = 2 * bucket_count + 4;
+    hold_base_at_zero();
+    wait_cycles(model.latency);
+    void'(send(1, far, at_bucket(far_bucket, 6)));
+    void'(send(3, start, at_bucket(bucket_count - 1, 2)));
+    wait_cycles(40);
+    expect_register(CLAMPED, 1, "clamped from base 0");
+
+    // base 31 held by its own entry while the later updates are placed
+    egress_hold[3] = 1;
+    release_base();
+    wait_offer(start);
+    wait_cycles(30);
+    expect_register(BASE, bucket_count - 1, "base held at the first top");
+    expect_replaced(1, "first top", 0);
+    foreach (between[i])
+      void'(send(i, between[i], at_bucket(buckets[i], 9 + i)));
+    wait_cycles(40);
+    expect_register(CLAMPED, 2, "clamped from the first top");
+    egress_hold[3] = 0;
+    wait_quiet();
+
+    expect_issues(far, '{at_bucket(far_bucket, 6)}, case_name);
+    expect_issues(start, '{at_bucket(bucket_count - 1, 2)}, case_name);
+    foreach (between[i])
+      expect_issues(between[i], '{at_bucket(buckets[i], 9 + i)}, case_name);
+    if (issue_cycle(between[0], 0) < issue_cycle(start, 0))
+      fail($sformatf("bucket %0d is issued before bucket %0d", buckets[0], bucket_count - 1));
+    for (int i = 1; i < 3; i++)
+      if (issue_cycle(between[i], 0) < issue_cycle(between[i - 1], 0))
+        fail($sformatf("bucket %0d is issued before bucket %0d", buckets[i], buckets[i - 1]));
+    if (issue_cycle(far, 0) < issue_cycle(between[2], 0))
+      fail($sformatf("bucket %0d is issued before bucket %0d", far_bucket, buckets[2]));
+    expect_pulses('{0, bucket_count - 1, buckets[0], buckets[1], buckets[2], far_bucket}, case_name);
+    expect_counters('{6, 0, 6, 0, 6, 0, 0, 2, 6}, case_name);
+    expect_replaced(3, case_name);
+  endtask
+
+  task automatic case_replaced_register();
+    logic [31:0] value;
+    bit          error;
+    start_case("REPLACED register");
+    expect_register(REPLACED, 0, "after the core reset");
+    apb_write(REPLACED, 32'hFFFF_FFFF, error);
+    if (!error)
+      fail("write of read-only REPLACED ends without pslverr");
+    expect_register(REPLACED, 0, "after a write");
+    expect_register(12'h047, 0, "REPLACED at 0x047");
+  endtask
+
   task automatic run_directed();
     string names [$];
     case (group)
       "filter": names = '{"infinity", "dropped", "same_cycle", "consecutive", "two_survivors", "distance_bits", "merged", "chunk_reuse",
-                          "loaded_pairs"};
-      "window": names = '{"clamp_order", "largest_distance", "last_bucket", "base_advance", "survivor_at_finish", "partial_completion"};
+                          "loaded_pairs", "offer_improved", "cancel_sweep"};
+      "window": names = '{"largest_distance", "last_bucket", "survivor_at_finish", "partial_completion"};
       "cancel": names = '{"offer_improved", "cancel_sweep"};
+      "order": names = '{"beyond_last_bucket", "far_then_near", "replacement_chain", "clamp_order", "base_advance",
+                         "largest_distance_far", "replaced_register"};
       default: fail($sformatf("unknown group %s", group));
     endcase
     foreach (names[i])

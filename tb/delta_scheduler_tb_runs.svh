@@ -341,13 +341,13 @@
   // configuration and registers
   task automatic run_config();
     logic [11:0] unmapped [10];
-    logic [11:0] read_only [13];
+    logic [11:0] read_only [14];
     logic [31:0] value;
     logic [31:0] rejected [9];
     bit          error;
     case_name = "registers";
-    unmapped = '{12'h014, 12'h018, 12'h01C, 12'h044, 12'h048, 12'h080, 12'h100, 12'h400, 12'h800, 12'hFFC};
-    read_only = '{ID, STATUS, BASE, FREE, ACCEPTED, DROPPED, FILED, MERGED, ISSUED, STALE, CANCELLED, CLAMPED, BUCKETS};
+    unmapped = '{12'h014, 12'h018, 12'h01C, 12'h048, 12'h04C, 12'h080, 12'h100, 12'h400, 12'h800, 12'hFFC};
+    read_only = '{ID, STATUS, BASE, FREE, ACCEPTED, DROPPED, FILED, MERGED, ISSUED, STALE, CANCELLED, CLAMPED, BUCKETS, REPLACED};
     foreach (unmapped[i]) begin
       apb_read(unmapped[i], value, error);
       if (!error || value != 0)
@@ -756,11 +756,13 @@
     // figures measure the supply and not the slice
     window_cycles = backlog * 3 / 8;
     least_backlog = backlog;
+    open_window("workload");
     repeat (int'(window_cycles)) begin
       tick();
       if (model.live_count() < least_backlog)
         least_backlog = model.live_count();
     end
+    close_window();
     accepted_rate = real'(model.accepted_count - accepted_start) / real'(bench_cycle - start_cycle);
     issued_rate = real'(model.issued_count - issued_start) / real'(bench_cycle - start_cycle);
     $display("FIGURE accepted_per_cycle %.3f", accepted_rate);
@@ -800,11 +802,13 @@
       accepted_start = model.accepted_count;
       issued_start = model.issued_count;
       least_live = model.live_count();
+      open_window($sformatf("load %.2f", 4.0 * load_percent / 100.0));
       repeat (400) begin
         tick();
         if (model.live_count() < least_live)
           least_live = model.live_count();
       end
+      close_window();
       accepted_rate = real'(model.accepted_count - accepted_start) / real'(bench_cycle - start_cycle);
       issued_rate = real'(model.issued_count - issued_start) / real'(bench_cycle - start_cycle);
       $display("offered %.2f a cycle: accepted %.3f, issued %.3f, fewest live entries %0d",
@@ -814,4 +818,58 @@
       generator_mode = 0;
       wait_quiet();
     end
+  endtask
+
+  // the sustained workload with a quarter of the improvements in the base
+  // bucket; its figures are measured as the workload's and named apart
+  task automatic run_base_refill();
+    longint window_cycles;
+    longint start_cycle;
+    longint accepted_start;
+    longint issued_start;
+    longint improving_start;
+    longint base_start;
+    int     backlog;
+    int     least_backlog;
+    start_case("base refill workload", 256);
+    hold_egress(1);
+    for (int v = 0; v < VERTICES; v++)
+      void'(send(v % 4, v, at_bucket(1 + (v >> 3) % 4, (v * 7) % 16)));
+    wait_sent();
+    wait_cycles(300);
+    generator_mode = 4;
+    hold_egress(0);
+    wait_cycles(50);
+    backlog = model.live_count();
+    start_cycle = bench_cycle;
+    accepted_start = model.accepted_count;
+    issued_start = model.issued_count;
+    improving_start = model.improving_count;
+    base_start = model.base_improving_count;
+    window_cycles = backlog * 3 / 8;
+    least_backlog = backlog;
+    open_window("base refill");
+    for (int quarter = 0; quarter < 4; quarter++) begin
+      longint issued_before;
+      issued_before = model.issued_count;
+      repeat (int'(window_cycles / 4)) begin
+        tick();
+        if (model.live_count() < least_backlog)
+          least_backlog = model.live_count();
+      end
+      $display("base refill, quarter %0d of the window: issued %.3f a cycle, BASE at least %0d", quarter + 1,
+               real'(model.issued_count - issued_before) / real'(window_cycles / 4), model.base_low);
+    end
+    close_window();
+    $display("FIGURE refill_accepted_per_cycle %.3f", real'(model.accepted_count - accepted_start) / real'(bench_cycle - start_cycle));
+    $display("FIGURE refill_issued_per_cycle %.3f", real'(model.issued_count - issued_start) / real'(bench_cycle - start_cycle));
+    $display("FIGURE refill_base_share %.3f", real'(model.base_improving_count - base_start) / real'(model.improving_count - improving_start));
+    $display("FIGURE refill_backlog %0d", backlog);
+    $display("FIGURE refill_backlog_end %0d", model.live_count());
+    if (backlog < 1500)
+      fail($sformatf("the backlog at the start of the window is %0d live entries, the workload needs 1,500", backlog));
+    if (least_backlog == 0)
+      fail($sformatf("the backlog runs out inside the %0d-cycle window, so the figures measure the supply", window_cycles));
+    generator_mode = 0;
+    wait_quiet();
   endtask
