@@ -1,3 +1,23 @@
+`ifndef MACRO_ACTIVITY
+`define MACRO_ACTIVITY
+// chip-enable and write cycles of every macro model, for the bench to read;
+// each instance enrolls under its own hierarchical name and word width
+package macro_activity;
+  string  names [$];
+  int     widths [$];
+  longint enables [$];
+  longint writes [$];
+
+  function automatic int enroll(string name, int width);
+    names.push_back(name);
+    widths.push_back(width);
+    enables.push_back(0);
+    writes.push_back(0);
+    return names.size() - 1;
+  endfunction
+endpackage
+`endif
+
 module fakeram_256x64 (
   output reg  [63:0] rd_out,
   input  wire [7:0]  addr_in,
@@ -9,11 +29,19 @@ module fakeram_256x64 (
 
   reg [63:0] mem [0:255];
 
+  int index;
+
+  initial
+    index = macro_activity::enroll($sformatf("%m"), 64);
+
   // a write replaces the word and returns the old one
   always @(posedge clk) begin
     if (ce_in) begin
-      if (we_in)
+      macro_activity::enables[index]++;
+      if (we_in) begin
+        macro_activity::writes[index]++;
         mem[addr_in] <= wd_in;
+      end
       rd_out <= mem[addr_in];
     end
   end
