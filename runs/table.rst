@@ -35,4 +35,5 @@ R6     routed       +30.0 ps   0         +0.3 ps     0         n/a        57,578
 S2     routed       +57.0 ps   0         +5.3 ps     0         0          57,795    52,806        54.6%     clean checkout of 99e018a; slew 323.4 ps
 S3     routed       +66.3 ps   0         +5.9 ps     0         0          57,778    52,806        54.6%     clean b217180, ECO at bf34995; PASS, record
 S4     routed       +66.3 ps   0         +5.9 ps     0         0          57,778    52,806        54.6%     make signoff in S3's checkout at 4acec1f
+B3     bench        n/a        n/a       n/a         n/a       n/a        n/a       n/a           n/a       throughput accounting, base refill
 ====== ============ ========== ========= =========== ========= ========== ========= ============= ========= ====================================
