@@ -7,9 +7,10 @@ bench opens a window and a probe bound into the slice counts filter reads and
 writes, stale checks, filings, drain phases and macro enables, while the
 bench and the reference model count offers, acceptances, improvements,
 issues and live vertices. The probe is compiled only by ``tb/probes/run.sh``,
-so the sign-off bench and the netlist benches never see it. The RTL is that
-of cf804e3. Figures are per cycle of ``clk`` over each window, at seed 1 and
-width 8 (L = 3) for the sweep, width 16 for the workloads.
+so the sign-off bench and the netlist benches never see it. The bench is that
+of f61b031 and the RTL that of cf804e3. Figures are per cycle of ``clk`` over
+each window, at seed 1 and width 8 (L = 3) for the sweep, width 16 for the
+workloads.
 
 Load sweep
 ----------
