@@ -68,26 +68,29 @@ with both clocks running (eight cycles of their own clock and four ``pclk``
 cycles). After ``rst_n`` rises the slice initializes for 256 cycles and then
 raises its ingress readies; the interface page gives the bound.
 
-Ordering across slices
-----------------------
+Ordering and the window
+-----------------------
 
-A slice issues its vertices bucket by bucket from the lowest non-empty bucket
-of its window of ``BUCKET_COUNT`` buckets. No entry needs to be filed again
-while every update that reaches the slice lies within its window. An update
-from a vertex issued at distance ``d`` with edge weight ``w`` lies in bucket
-``(d + w) >> L``, at most ``w >> L`` plus one above the base, so the condition
-is ``w < 2**L * (N - 1)`` for every edge weight.
+A slice issues its vertices bucket by bucket, each from the lowest bucket
+that holds a live vertex, counted by distance. That holds for any distance:
+an update beyond the window of ``BUCKET_COUNT`` buckets is placed in the last
+bucket and filed again, by its own distance, each time that bucket becomes
+the base, N - 1 buckets further up at most. No order duty falls on the
+controller.
 
-The base of a slice moves only as its own buckets drain. A slice that has had
-no work keeps an old base, and files updates for distances beyond its window
-in its last bucket. It files them again each time that bucket becomes its
-base, N - 1 buckets further up at most, so they are issued in order but late:
-a distance of ``32'hFFFF_FFFE`` at width 2 sent to a slice at base 0 is filed
-again 69,273,666 times before it is issued. The controller must therefore keep
-the slices' bases together, for example by holding updates for a distance
-beyond a slice's window until that slice has reported the buckets below.
-CLAMPED counts the placements beyond the window, and REPLACED the entries
-filed again.
+The window condition is a matter of throughput and latency. Each filing
+again costs a read and a write of the vertex's bank and a place in a partial
+chunk, and a lone entry far above the base moves by N - 1 buckets about every
+26 cycles (a distance of ``32'hFFFF_FFFE`` at width 2 sent to a slice at base
+0 is filed again 69,273,666 times before it is issued). An update from a
+vertex issued at distance ``d`` with edge weight ``w`` lies in bucket
+``(d + w) >> L``, at most ``w >> L`` plus one above the base, so no update is
+filed again while ``w < 2**L * (N - 1)`` for every edge weight. A slice that
+has had no work keeps an old base, so a controller that keeps the slices'
+bases together, for example by holding updates for a distance beyond a
+slice's window until that slice has reported the buckets below, avoids the
+delay. CLAMPED counts the placements beyond the window and REPLACED the
+entries filed again.
 
 Bucket-empty sideband
 ---------------------
