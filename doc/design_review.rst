@@ -38,8 +38,10 @@ First review
    overstated.
 9  Two entries of one vertex in one bucket are both  moderate  An improvement already pending in the same       bench ``test=directed``; reference
    issued.                                                     non-base bucket files no entry.                  model counts issues a bucket
-10 Entries clamped into the last bucket issue        moderate  Kept: order is exact while the window spans the  bench ``test=directed``; reference
-   before lower true buckets.                                  edge weights; CLAMPED counts the placements.     model
+10 Entries clamped into the last bucket issue        moderate  First kept, with order exact while the window   bench ``test=directed,group=order``
+   before lower true buckets.                                  spans the edge weights. Now fixed: a clamped     (``clamp_order``); reference model
+                                                               entry is filed again when its bucket becomes     judges every issue by its true bucket
+                                                               the base (second review, case 5).
 11 Buses over the macro columns have M6 alone.       moderate  Crossings budgeted on M6; sparse M6 straps over  congestion map after placement
                                                                the columns, M7 carries the supply there.        (run record)
 12 A 31-bit pending bucket overflows at width 1.     moderate  The width's log2 is at least 1.                  bench ``test=directed`` (largest
@@ -67,10 +69,13 @@ Second review
 4  A write lands after the stale-check read but      serious   Every bank write is seen by every stage from     Murphi filter model; bench
    before the result reaches the egress FIFO, so               the check result to the FIFO in the cycle it is  ``test=directed`` (write swept over
    the old distance is issued.                                 made.                                            the cycles after a check)
-5  A slice with no work keeps base 0 while other     moderate  Open in the design. The integration condition    bench ``test=directed`` (clamped
-   slices send it updates beyond its window; two               is corrected to ``w < 2**L * (N - 1)``, and the  order rule), listed as open in the
-   clamped entries issue out of order. The stated              controller must keep the slices' bases           README
-   condition was also one bucket short.                        together; CLAMPED counts the placements.
+5  A slice with no work keeps base 0 while other     serious   Fixed in the RTL after freeze. At the stale      Murphi filter and pool models; bench
+   slices send it updates beyond its window; two               check an entry whose distance lies above the     ``test=directed,group=order``
+   clamped entries issue out of order. Within one              base is filed again by its bank's filter in the  (``beyond_last_bucket``,
+   slice too: width 16, base 0, vertex A at 526                window as it then stands, not issued. The        ``far_then_near``,
+   (bucket 32) is clamped into 31 beside B at 500              window condition ``w < 2**L * (N - 1)`` is now   ``replacement_chain``); reference
+   and may be issued first.                                    a note on throughput.                            model without the last-bucket
+                                                                                                                exemption
 6  The last occupied bucket never gives a pulse.     serious   A finished base bucket is reported also when no  bench ``test=directed`` (last
                                                                other bucket is occupied; skipped buckets are    bucket, refill, move from 7 to 12)
                                                                not reported; a refilled base reports again.
