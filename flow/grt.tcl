@@ -28,10 +28,12 @@ report_worst_slack -min
 # extraction than here, so their hold is repaired against an input 15 ps early. slew and load keep
 # 10% of their limits, since one driver read 23.2 fF against 23.04 at FF after extraction (run S1)
 set_input_delay {*}[at_mean_arrival clk] -min -15 [get_ports scan_in*]
-# the core inputs' paths read up to 14 ps worse at sign-off than here, since their crossbar slots
+# the ingress data paths read up to 14 ps worse at sign-off than here, since their crossbar slots
 # sit on gated leaves 33 ps after the mean arrival (run S4), so their hold is repaired against an
-# input 20 ps early
-set_input_delay {*}[at_mean_arrival clk] -min -20 [get_ports {ingress*_valid ingress*_data* egress*_ready}]
+# input 20 ps early. the valid and ready inputs keep 10 ps, because ingress valid also reaches the
+# width register on a path with little setup slack
+set_input_delay {*}[at_mean_arrival clk] -min -20 [get_ports ingress*_data*]
+set_input_delay {*}[at_mean_arrival clk] -min -10 [get_ports {ingress*_valid egress*_ready}]
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $setup_margin
