@@ -29,6 +29,26 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after synthesis"
 
+[[rebuilt]]
+committed = "views/delta_scheduler.lef"
+built = "build/delta_scheduler/views/delta_scheduler.lef"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built = "build/delta_scheduler/views/*.lib"
+
+[[rebuilt]]
+committed = "views/*.sdc"
+built = "build/delta_scheduler/views/*.sdc"
+
+[[rebuilt]]
+committed = "views/delta_scheduler_scan.txt"
+built = "build/delta_scheduler/views/delta_scheduler_scan.txt"
+
+[[rebuilt]]
+committed = "views/manifest.txt"
+built = "build/delta_scheduler/views/manifest.txt"
+
 [[fault]]
 patch = "tests/faults/egress_valid_no_reset.patch"
 command = "tests/reset_xcheck/run.sh"
