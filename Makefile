@@ -42,17 +42,21 @@ reset-check-bad:
 	  echo "reset-check-bad: the check passed a design without the egress valid reset"; exit 1; fi
 	grep '^RESET XCHECK FAIL' build/reset_xcheck_bad/run.log
 
+# the chains' order and lengths come from the committed scan file, which make views writes
+SCAN_FILE := views/delta_scheduler_scan.txt
 scan-shift: $(BUILD)/final.v
-	tests/scan_shift/run.sh $(BUILD)/final.v $(BUILD)/final_chains.txt
+	tests/scan_shift/run.sh $(BUILD)/final.v $(SCAN_FILE)
 
-# the scan shift check must fail on a copy of the netlist with one flop cut out of chain 3
+# the scan shift check must fail on a netlist with one flop cut out of chain 3, and on a scan file
+# with two flops of chain 5 out of order
 scan-shift-bad: $(BUILD)/final.v
-	tests/scan_shift/run_bad.sh $(BUILD)/final.v $(BUILD)/final_chains.txt
+	tests/scan_shift/run_bad.sh $(BUILD)/final.v $(SCAN_FILE)
 
 CHECKS_DIR := $(FLOW_ROOT)/build/checks
 PYTHON_EXE ?= python3
 
-.PHONY: check-gds-layers check-gds-layers-bad check-stack check-stack-bad check-targets check-targets-bad check-chains
+.PHONY: check-gds-layers check-gds-layers-bad check-stack check-stack-bad check-targets check-targets-bad check-chains \
+	check-views check-views-bad
 
 # a check run on a bad input must fail, and on exactly the expected items
 define expect_failure
@@ -109,10 +113,32 @@ check-chains: $(FLOW_BUILD)/final.odb
 	cd $(FLOW_ROOT) && CHECK_LAYOUT=$(FLOW_BUILD)/final.odb CHECK_START=$(FLOW_BUILD)/floorplan.odb CHECK_CHAINS=1 \
 		$(OPENROAD) -exit scripts/check_floorplan.tcl 2>&1 | tee $(FLOW_LOGS)/check_chains.log
 
+# ports of the RTL's top, against the committed abstract and timing models
+RTL_PORTS := $(CHECKS_DIR)/rtl_ports.json
+define rtl_ports
+	@mkdir -p $(CHECKS_DIR)
+	cd $(FLOW_ROOT) && $(YOSYS) -q -p "read_liberty -lib $(FLOW_PLATFORM)/lib/NLDM/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
+		$(FLOW_PLATFORM)/lib/NLDM/fakeram_256x64.lib $(FLOW_PLATFORM)/lib/NLDM/fakeram_256x128.lib; \
+		read_slang --top delta_scheduler $(FLOW_RTL); select -module delta_scheduler; write_json -selected $(RTL_PORTS)"
+endef
+VIEWS_LIBERTY = $(VIEWS_CORNERS:%=delta_scheduler_%.lib)
+
+check-views:
+	$(rtl_ports)
+	cd $(FLOW_ROOT) && $(PYTHON_EXE) scripts/check_views.py --rtl-ports $(RTL_PORTS) --lef views/delta_scheduler.lef \
+		--liberty $(addprefix views/,$(VIEWS_LIBERTY))
+
+VIEWS_BAD_CASE := $(FLOW_ROOT)/tests/cases/views_bad
+check-views-bad:
+	$(rtl_ports)
+	cd $(FLOW_ROOT) && $(PYTHON_EXE) $(VIEWS_BAD_CASE)/make_cases.py views $(CHECKS_DIR)/views_bad
+	$(call expect_failure,views_bad,$(PYTHON_EXE) scripts/check_views.py --rtl-ports $(RTL_PORTS) \
+		--lef $(CHECKS_DIR)/views_bad/delta_scheduler.lef --liberty $(addprefix $(CHECKS_DIR)/views_bad/,$(VIEWS_LIBERTY)),$(VIEWS_BAD_CASE)/expected_failures.txt)
+
 # outside CI: everything from a clean checkout to GDS and the views, the sign-off run and every own check.
 # only SIGNOFF PASS with every own check passing signs the block off
 OWN_CHECKS := check-stack check-stack-bad check-gds-layers check-gds-layers-bad check-targets check-targets-bad \
-	check-chains check-floorplan-bad scan-shift scan-shift-bad reset-check reset-check-bad
+	check-chains check-floorplan-bad scan-shift scan-shift-bad reset-check reset-check-bad check-views check-views-bad
 signoff: gds views
 	@mkdir -p build/signoff; failed=""; \
 	signoff run $(SIGNOFF_CONFIG) 2>&1 | tee build/signoff/run.log; \

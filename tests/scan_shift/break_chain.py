@@ -7,7 +7,7 @@ elements = []
 with open(chains_path) as source:
     for line in source:
         fields = line.split()
-        if len(fields) == 6 and fields[0] == "chain" and int(fields[1]) == chain:
+        if len(fields) == 6 and fields[0] == "element" and int(fields[1]) == chain:
             elements.append((int(fields[2]), fields[3].replace("\\", ""), fields[4]))
 elements.sort()
 if len(elements) < 3:

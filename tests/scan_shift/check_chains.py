@@ -33,33 +33,60 @@ def element_pins(master):
     return "D", "Q"
 
 
-# chain file
+# scan file: setup, chain, lockup and element records
+applied = {"scan_en": ["1"], "clk": ["tester_clock", "10ns"], "pclk": ["tester_clock", "10ns"],
+           "rst_n": ["1"], "presetn": ["1"], "clock_gates": ["open"], "macro_chip_enables": ["off"]}
 chains = {}
+declared = {}
+lockups = {}
+setup = {}
 try:
     with open(options.chains) as source:
         lines = source.readlines()
 except OSError as error:
     lines = []
-    fail(None, "cannot read the chain file: %s" % error)
+    fail(None, "cannot read the scan file: %s" % error)
 listed = {}
 for number, line in enumerate(lines, 1):
     fields = line.split()
     if not fields or fields[0].startswith("#"):
         continue
-    if len(fields) != 6 or fields[0] != "chain" or not fields[1].isdigit() or not fields[2].isdigit():
-        fail(None, "chain file line %d not understood: %s" % (number, line.strip()))
+    kind = fields[0]
+    if kind == "setup" and len(fields) >= 3:
+        setup[fields[1]] = fields[2:]
+        continue
+    if kind == "chain" and len(fields) == 7 and fields[1].isdigit() and fields[4].isdigit() and fields[5].isdigit():
+        index = int(fields[1])
+        if fields[2] != "scan_in[%d]" % index or fields[3] != "scan_out[%d]" % index:
+            fail(index, "runs from %s to %s" % (fields[2], fields[3]))
+        if fields[6] != ("inverted" if int(fields[4]) % 2 else "true"):
+            fail(index, "output given as %s for %s scan flops" % (fields[6], fields[4]))
+        declared[index] = (int(fields[4]), int(fields[5]))
+        continue
+    if kind == "lockup" and len(fields) == 7 and fields[1].isdigit() and fields[2].isdigit():
+        lockups[(int(fields[1]), int(fields[2]))] = (fields[3].replace("\\", ""), fields[5], fields[6])
+        continue
+    if kind != "element" or len(fields) != 6 or not fields[1].isdigit() or not fields[2].isdigit():
+        fail(None, "scan file line %d not understood: %s" % (number, line.strip()))
         continue
     index = int(fields[1])
     position = int(fields[2])
     instance = fields[3].replace("\\", "")
     element = {"position": position, "instance": instance, "master": fields[4], "clock": fields[5]}
     if index >= chain_count:
-        fail(None, "chain file line %d: chain %d beyond scan_in[%d:0]" % (number, index, chain_count - 1))
+        fail(None, "scan file line %d: chain %d beyond scan_in[%d:0]" % (number, index, chain_count - 1))
         continue
     if instance in listed:
         fail(index, "%s listed twice (also chain %d position %d)" % (instance, *listed[instance]))
     listed[instance] = (index, position)
     chains.setdefault(index, []).append(element)
+
+# the testbench applies exactly this setup
+if setup != applied:
+    fail(None, "scan file gives the setup %s, the testbench applies %s" % (setup, applied))
+for index in range(chain_count):
+    if index not in declared:
+        fail(index, "no chain record")
 
 for index in chains:
     chains[index].sort(key=lambda element: element["position"])
@@ -72,7 +99,23 @@ for index in chains:
                  % (element["position"], element["instance"], element["master"]))
 for index in range(chain_count):
     if index not in chains:
-        fail(index, "missing from the chain file")
+        fail(index, "no elements in the scan file")
+
+# lockup records against the latches in the element list
+for index, elements in chains.items():
+    for element in elements:
+        if lockup_latch.match(element["master"]) and (index, element["position"]) not in lockups:
+            fail(index, "position %d %s: latch without a lockup record" % (element["position"], element["instance"]))
+for (index, position), (name, before, after) in sorted(lockups.items()):
+    elements = {element["position"]: element for element in chains.get(index, [])}
+    latch = elements.get(position)
+    if latch is None or latch["instance"] != name or not lockup_latch.match(latch["master"]):
+        fail(index, "lockup record at position %d names %s, which is not the latch there" % (position, name))
+        continue
+    earlier = elements.get(position - 1)
+    later = elements.get(position + 1)
+    if earlier is None or later is None or earlier["clock"] != before or later["clock"] != after:
+        fail(index, "lockup at position %d hands %s to %s, the elements around it do not" % (position, before, after))
 
 # netlist
 try:
@@ -139,7 +182,7 @@ if netlist is not None:
                 continue
             master, pins = netlist.instances[name]
             if master != element["master"]:
-                messages.append("%s: master %s in the netlist, %s in the chain file" % (label, master, element["master"]))
+                messages.append("%s: master %s in the netlist, %s in the scan file" % (label, master, element["master"]))
             input_pin, output_pin = element_pins(master)
             if input_pin not in pins:
                 messages.append("%s: %s not connected" % (label, input_pin))
@@ -179,16 +222,22 @@ if netlist is not None:
     if unchained:
         fail(None, "%d scan flops of the netlist are on no chain: %s" % (len(unchained), ", ".join(unchained[:10])))
 
-# lengths and inversion
-lengths = {index: sum(1 for element in elements if scan_flop.match(element["master"])) for index, elements in chains.items()}
+# lengths and inversion: the shift takes the scan file's declared length, which must equal its element list
+lengths = {index: counts[0] for index, counts in declared.items()}
+for index, elements in chains.items():
+    flops = sum(1 for element in elements if scan_flop.match(element["master"]))
+    latches = len(elements) - flops
+    if index in declared and declared[index] != (flops, latches):
+        fail(index, "chain record gives %d scan flops and %d latches, the element list %d and %d"
+             % (*declared[index], flops, latches))
 if lengths:
     average = sum(lengths.values()) / len(lengths)
     for index, length in sorted(lengths.items()):
         if abs(length - average) > length_tolerance * average:
             fail(index, "%d scan flops, more than %.0f%% from the average %.1f" % (length, 100 * length_tolerance, average))
 for index in range(chain_count):
-    if index in lengths:
-        latches = len(chains[index]) - lengths[index]
+    if index in lengths and index in chains:
+        latches = len(chains[index]) - sum(1 for element in chains[index] if scan_flop.match(element["master"]))
         print("chain %d: %d scan flops, %d lockup latches, parity %d" % (index, lengths[index], latches, lengths[index] % 2))
 
 with open(options.lengths, "w") as table:

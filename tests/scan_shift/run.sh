@@ -10,7 +10,7 @@ if [ -z "$netlist" ]; then
     netlist=build/delta_scheduler/stitch.v
   fi
 fi
-chains=${2:-build/delta_scheduler/scan_chains.txt}
+chains=${2:-views/delta_scheduler_scan.txt}
 out=${3:-build/scan_shift/run}
 flow_home=${FLOW_HOME:-/opt/orfs/flow}
 kit=$flow_home/platforms/asap7/verilog/stdcell

@@ -107,7 +107,7 @@ module scan_shift_tb;
     for (chain = 0; chain < chains; chain = chain + 1) begin
       if (lengths[chain] == 0) begin
         $display("chain %0d length unknown, not shifted", chain);
-        $display("FAIL shift chain %0d: no length from the chain file", chain);
+        $display("FAIL shift chain %0d: no length from the scan file", chain);
         failed = failed + 1;
       end
       else begin
