@@ -9,7 +9,7 @@ include flow/flow.mk
 .PHONY: ci bench mutants early model reset-check reset-check-bad scan-shift scan-shift-bad signoff signoff-record power-sources picture
 
 # landing checks
-ci: bench reset-check reset-check-bad check-stack check-stack-bad check-gds-layers-bad place check-floorplan check-floorplan-bad check-targets-bad early
+ci: bench reset-check reset-check-bad check-stack check-stack-bad check-gds-layers-bad check-views check-views-bad place check-floorplan check-floorplan-bad check-targets-bad early
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage

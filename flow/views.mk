@@ -7,11 +7,14 @@ INPUTS_views = $(FLOW_DIR)/views.tcl $(FLOW_DIR)/views.mk $(FLOW_SETTINGS) $(FLO
 	$(FLOW_ROOT)/signoff/delta_scheduler.power.toml $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.spef $(FLOW_BUILD)/final.gds \
 	$(FLOW_SDC)
 
-.PHONY: views
+.PHONY: views views-commit
 
-# the views are checked before any is copied into views/, where those that may be committed are kept
 views: $(VIEWS) $(VIEWS_DIR)/manifest.txt
 	$(call run_stage,views_check,env VIEWS_SESSION=check $(OPENROAD) -exit flow/views.tcl)
+
+# copies the checked views into views/, to be committed; sign-off compares views/ with the build,
+# so no other target writes there
+views-commit: views
 	@mkdir -p $(VIEWS_COMMITTED)
 	@for view in $(VIEWS_PUBLISHED); do \
 		if ! cmp -s $(VIEWS_DIR)/$$view $(VIEWS_COMMITTED)/$$view; then \
