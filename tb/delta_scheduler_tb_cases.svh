@@ -981,7 +981,11 @@
     start_case("entry filed again twice on its way to its bucket");
     far = vertex_at(2, 60);
     start = vertex_at(6, 61);
-    between = '{vertex_at(0, 62), vertex_at(5, 63), vertex_at(7, 64)};
+    // one call a statement; Verilator evaluates only the first function call
+    // of an assignment pattern and leaves the other elements at 0
+    between[0] = vertex_at(0, 62);
+    between[1] = vertex_at(5, 63);
+    between[2] = vertex_at(7, 64);
     buckets = '{bucket_count + 13, 2 * bucket_count - 2, 2 * bucket_count + 1};
     far_bucket = 2 * bucket_count + 4;
     hold_base_at_zero();
