@@ -719,6 +719,7 @@ module delta_scheduler_tb;
         break;
       waited += 100;
     end
+    mark_idle_macros();
     wait_cycles(64);
     if (status[3] || status[4])
       fail($sformatf("STATUS reads 0x%02x at idle", status));
@@ -736,12 +737,15 @@ module delta_scheduler_tb;
       read_register(FREE, value);
       if (value != free_after_reset)
         fail($sformatf("FREE reads %0d at idle, %0d after the reset", value, free_after_reset));
+      read_register(REPLACED, value);
+      expect_vertex_accesses(values, value);
     end
     else begin
       model.idle_full = 0;
       model.idle_request = 1;
       wait (!model.idle_request);
     end
+    expect_idle_macros();
   endtask
 
   bit          case_request;
@@ -846,6 +850,7 @@ module delta_scheduler_tb;
 
   `include "delta_scheduler_tb_cases.svh"
   `include "delta_scheduler_tb_runs.svh"
+  `include "delta_scheduler_tb_macros.svh"
 
   // each run and each directed case is its own process, started by name;
   // this keeps the generated code in pieces of moderate size
