@@ -900,6 +900,14 @@ module delta_scheduler_tb;
   initial begin wait_step("loaded_pairs"); case_loaded_pairs(); step_done = 1; end
   initial begin wait_step("survivor_at_finish"); case_survivor_at_finish(); step_done = 1; end
   initial begin wait_step("partial_completion"); case_partial_completion(); step_done = 1; end
+  initial begin wait_step("macro_accesses"); case_macro_accesses(); step_done = 1; end
+  initial begin wait_step("egress_nine"); case_egress_nine(); step_done = 1; end
+  initial begin wait_step("egress_turn"); case_egress_turn(); step_done = 1; end
+  initial begin wait_step("egress_pair"); case_egress_pair(); step_done = 1; end
+  initial begin wait_step("report_alone"); case_report_alone(); step_done = 1; end
+  initial begin wait_step("report_next"); case_report_next(); step_done = 1; end
+  initial begin wait_step("report_busy"); case_report_busy(); step_done = 1; end
+  initial begin wait_step("report_improvement"); case_report_improvement(); step_done = 1; end
 
   task automatic open_window(input string name);
     window_name = name;

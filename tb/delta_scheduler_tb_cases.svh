@@ -1037,15 +1037,394 @@
     expect_register(12'h047, 0, "REPLACED at 0x047");
   endtask
 
+  // vertex macro accesses by bank: an improvement reads and writes the
+  // record and its entry is read again by the stale check, a worse update
+  // is read alone, and a merged improvement writes without a check
+  task automatic case_macro_accesses();
+    int reads [8];
+    int writes [8];
+    start_case("vertex macro accesses of improvements");
+    mark_banks();
+    for (int b = 0; b < 8; b++) begin
+      for (int i = 0; i <= b; i++)
+        void'(send((b + i) % 4, vertex_at(b, 20 + i), at_bucket(2 + i, b)));
+      reads[b] = 2 * (b + 1);
+      writes[b] = b + 1;
+    end
+    wait_quiet();
+    expect_bank_accesses(reads, writes, "improvements");
+
+    mark_banks();
+    for (int b = 0; b < 8; b++) begin
+      void'(send(b % 4, vertex_at(b, 20), at_bucket(2, b) + 1));
+      reads[b] = 1;
+      writes[b] = 0;
+    end
+    wait_quiet();
+    expect_bank_accesses(reads, writes, "worse updates");
+
+    start_case("vertex macro accesses of merged improvements");
+    mark_banks();
+    hold_base_at_zero();
+    for (int b = 0; b < 8; b++)
+      void'(send(b % 4, vertex_at(b, 40), at_bucket(5, 9)));
+    wait_cycles(30);
+    for (int b = 0; b < 8; b++) begin
+      void'(send((b + 1) % 4, vertex_at(b, 40), at_bucket(5, 3)));
+      reads[b] = 3;
+      writes[b] = 2;
+    end
+    wait_cycles(30);
+    reads[0] += 2;
+    writes[0] += 1;
+    release_base();
+    wait_quiet();
+    expect_bank_accesses(reads, writes, "merged improvements");
+    expect_counters('{17, 0, 9, 8, 9, 0, 0, 0, 2}, "counters");
+  endtask
+
+  // egress order
+  function automatic void port_issues(input int port, ref int vertices [$]);
+    vertices.delete();
+    foreach (model.issue_log[i])
+      if (model.issue_log[i].port == port)
+        vertices.push_back(model.issue_log[i].vertex);
+  endfunction
+
+  function automatic string vertex_list(int vertices [$]);
+    string text;
+    text = "";
+    foreach (vertices[i])
+      text = {text, $sformatf(" 0x%03x", vertices[i])};
+    return text;
+  endfunction
+
+  task automatic expect_port_order(input int port, input int expected [$], input int later [$], input string what);
+    int seen [$];
+    int rest [$];
+    port_issues(port, seen);
+    if (seen.size() != expected.size() + later.size()) begin
+      fail($sformatf("%s: egress%0d issued%s, expected%s and then%s", what, port, vertex_list(seen),
+                     vertex_list(expected), vertex_list(later)));
+      return;
+    end
+    foreach (expected[i])
+      if (seen[i] != expected[i])
+        fail($sformatf("%s: egress%0d issued%s, expected%s first", what, port, vertex_list(seen), vertex_list(expected)));
+    for (int i = expected.size(); i < seen.size(); i++)
+      rest.push_back(seen[i]);
+    foreach (later[i]) begin
+      int found [$];
+      found = rest.find_index(x) with (x == later[i]);
+      if (found.size() != 1)
+        fail($sformatf("%s: egress%0d issued%s after the first %0d, expected%s in any order", what, port,
+                       vertex_list(rest), expected.size(), vertex_list(later)));
+    end
+  endtask
+
+  function automatic int port_issue_count(int port);
+    int count;
+    count = 0;
+    foreach (model.issue_log[i])
+      if (model.issue_log[i].port == port)
+        count++;
+    return count;
+  endfunction
+
+  // one handshake with ready high for a single cycle
+  task automatic take_one(input int port);
+    int issued_before;
+    int waited;
+    issued_before = port_issue_count(port);
+    waited = 0;
+    egress_hold[port] = 0;
+    while (port_issue_count(port) == issued_before) begin
+      tick();
+      waited++;
+      if (waited > 100)
+        fail($sformatf("egress%0d issues nothing within 100 cycles of ready", port));
+    end
+    egress_hold[port] = 1;
+  endtask
+
+  // entries of the base bucket that reach a held port one at a time fill
+  // the offer and then places 0 to 7 of the FIFO; the first pick after the
+  // offer goes to place 1, so the entry in place 0 waits for seven offers,
+  // and the two entries beyond nine follow the nine
+  task automatic case_egress_nine();
+    for (int p = 0; p < 4; p++) begin
+      int entries [$];
+      int expected [$];
+      int later [$];
+      start_case($sformatf("nine entries held at egress%0d", p));
+      egress_hold[p] = 1;
+      for (int i = 0; i < 11; i++) begin
+        entries.push_back(vertex_at(2 * p + i % 2, 30 + i));
+        void'(send(i % 4, entries[i], at_bucket(0, i)));
+        wait_cycles(40);
+      end
+      expected.push_back(entries[0]);
+      for (int i = 2; i < 9; i++)
+        expected.push_back(entries[i]);
+      expected.push_back(entries[1]);
+      later.push_back(entries[9]);
+      later.push_back(entries[10]);
+      ready_percent[p] = 40;
+      egress_hold[p] = 0;
+      wait_quiet();
+      expect_port_order(p, expected, later, "issue order");
+    end
+  endtask
+
+  // a single handshake moves the pick to place 1; the next single result
+  // takes place 1 again, the lowest free one, and waits for a full turn
+  task automatic case_egress_turn();
+    for (int p = 0; p < 4; p++) begin
+      int entries [$];
+      int expected [$];
+      int later [$];
+      start_case($sformatf("round robin at egress%0d after one handshake", p));
+      egress_hold[p] = 1;
+      for (int i = 0; i < 4; i++) begin
+        entries.push_back(vertex_at(2 * p + (i + p) % 2, 50 + i));
+        void'(send((i + 1) % 4, entries[i], at_bucket(0, i)));
+        wait_cycles(40);
+      end
+      take_one(p);
+      wait_cycles(20);
+      entries.push_back(vertex_at(2 * p + 1, 60));
+      void'(send(2, entries[4], at_bucket(0, 9)));
+      wait_cycles(40);
+      expected = '{entries[0], entries[2], entries[3], entries[1], entries[4]};
+      ready_percent[p] = 60;
+      egress_hold[p] = 0;
+      wait_quiet();
+      expect_port_order(p, expected, later, "issue order");
+    end
+  endtask
+
+  // after one issue from an empty port the pick stands at place 1, where a
+  // pair of results of one cycle puts the entry of bank 2P+1
+  task automatic case_egress_pair();
+    for (int p = 0; p < 4; p++)
+      for (int variant = 0; variant < 6; variant++) begin
+        int     first;
+        int     low;
+        int     high;
+        int     later [$];
+        longint when;
+        start_case($sformatf("bank pair at egress%0d after one issue, variant %0d", p, variant));
+        first = vertex_at(2 * p + variant % 2, 10);
+        low = vertex_at(2 * p, 11);
+        high = vertex_at(2 * p + 1, 12);
+        void'(send(variant % 4, first, at_bucket(1, 5)));
+        wait_quiet(0);
+        when = bench_cycle + 4;
+        void'(send((p + 1) % 4, low, at_bucket(4, 2), when + (variant / 2 == 1 ? 3 : 0)));
+        void'(send((p + 2) % 4, high, at_bucket(4, 7), when + (variant / 2 == 2 ? 3 : 0)));
+        wait_quiet();
+        expect_port_order(p, '{first, high, low}, later, "issue order");
+      end
+  endtask
+
+  // sideband report timing; the last entry of the base is offered on
+  // egress1, and R is three edges after its handshake or four after the
+  // start of its offer, whichever is later
+  localparam int REPORTED = 12'h0D2;
+
+  function automatic longint report_edge(longint start, longint taken);
+    return taken + 3 > start + 4 ? taken + 3 : start + 4;
+  endfunction
+
+  task automatic held_entry(input longint bucket, input bit hold);
+    egress_hold[1] = hold;
+    void'(send(0, REPORTED, at_bucket(bucket, 3)));
+    wait_offer(REPORTED);
+  endtask
+
+  task automatic taken_at(output longint start, output longint taken);
+    start = -1;
+    taken = issue_cycle(REPORTED, 0);
+    foreach (model.issue_log[i])
+      if (model.issue_log[i].vertex == REPORTED)
+        start = model.issue_log[i].start;
+  endtask
+
+  task automatic expect_pulse_at(input longint index, input longint expected, input string what);
+    longint seen;
+    seen = pulse_cycle(index);
+    if (seen != expected)
+      fail($sformatf("%s: pulse for bucket %0d at edge %0d, expected edge %0d (pulses%s)", what, index, seen, expected, pulse_text()));
+  endtask
+
+  function automatic longint first_offer_from(longint bucket);
+    longint first;
+    first = -1;
+    foreach (model.issue_log[i])
+      if (model.bucket_of(model.issue_log[i].distance) == bucket && (first < 0 || model.issue_log[i].start < first))
+        first = model.issue_log[i].start;
+    for (int p = 0; p < 4; p++)
+      if (model.offer_active[p] && model.offer_bucket[p] == bucket && (first < 0 || model.offer_start[p] < first))
+        first = model.offer_start[p];
+    return first;
+  endfunction
+
+  // no other bucket occupied: the pulse comes at R, for a handshake at the
+  // first edge of the offer or some edges later
+  task automatic case_report_alone();
+    int holds [5];
+    holds = '{0, 1, 2, 3, 6};
+    foreach (holds[k]) begin
+      longint start;
+      longint taken;
+      start_case($sformatf("report of a lone base, ready after %0d edges", holds[k]));
+      held_entry(5, holds[k] > 0);
+      if (holds[k] > 0) begin
+        wait_cycles(holds[k]);
+        egress_hold[1] = 0;
+      end
+      wait_quiet();
+      taken_at(start, taken);
+      if (taken - start != holds[k])
+        fail($sformatf("offer taken %0d edges after it began", taken - start));
+      expect_pulse_at(5, report_edge(start, taken), "report");
+    end
+  endtask
+
+  // another bucket occupied: the pulse comes at R + 5, BASE reads the new
+  // base, and its first offer begins 11 edges after the pulse from a full
+  // chunk, 15 from a partial one; the new base's entries wait on egress3
+  task automatic case_report_next();
+    int counts [6];
+    longint olds [2];
+    counts = '{1, 2, 5, 6, 7, 12};
+    olds = '{0, 5};
+    foreach (olds[o])
+      foreach (counts[k]) begin
+        longint start;
+        longint taken;
+        longint pulse;
+        longint offered;
+        int     waited;
+        start_case($sformatf("report before the base moves from %0d over %0d entries", olds[o], counts[k]));
+        egress_hold[3] = 1;
+        held_entry(olds[o], 1);
+        for (int i = 0; i < counts[k]; i++)
+          void'(send(i % 4, vertex_at(6 + i % 2, 80 + i), at_bucket(olds[o] + 4, i)));
+        wait_cycles(60);
+        egress_hold[1] = 0;
+        waited = 0;
+        while (pulse_cycle(olds[o]) < 0 && waited < 200) begin
+          tick();
+          waited++;
+        end
+        expect_register(BASE, olds[o] + 4, "base after the pulse");
+        taken_at(start, taken);
+        pulse = report_edge(start, taken) + 5;
+        expect_pulse_at(olds[o], pulse, "report");
+        offered = first_offer_from(olds[o] + 4);
+        if (offered != pulse + (counts[k] >= 6 ? 11 : 15))
+          fail($sformatf("first offer from bucket %0d at edge %0d, %0d edges after the pulse, expected %0d",
+                         olds[o] + 4, offered, offered - pulse, counts[k] >= 6 ? 11 : 15));
+        egress_hold[3] = 0;
+        wait_quiet();
+      end
+  endtask
+
+  // another bucket occupied, and one update a cycle for buckets above the
+  // new base taken around R, each bank in turn, in every phase of the banks
+  task automatic case_report_busy();
+    for (int phase = 0; phase < 16; phase++) begin
+      longint start;
+      longint taken;
+      longint opening;
+      longint report;
+      int     tags [$];
+      longint old;
+      old = phase < 8 ? 0 : 5;
+      start_case($sformatf("report before the base moves from %0d under updates, bank phase %0d", old, phase % 8));
+      held_entry(old, 1);
+      void'(send(1, vertex_at(7, 90), at_bucket(old + 4, 1)));
+      wait_cycles(60);
+      opening = bench_cycle + 20;
+      report = opening + 4;
+      for (int step = -12; step <= 6; step++) begin
+        int bank;
+        bank = (step + 12 + phase) % 8;
+        tags.push_back(send(3, vertex_at(bank, 112 + step), at_bucket(old + 10 + (step + 12) % 3, step + 12), report + step));
+      end
+      wait_until_cycle(opening);
+      egress_hold[1] = 0;
+      wait_quiet();
+      taken_at(start, taken);
+      if (taken != opening + 1)
+        fail($sformatf("base entry taken at edge %0d, expected %0d", taken, opening + 1));
+      foreach (tags[i])
+        if (!accept_cycle.exists(tags[i]) || accept_cycle[tags[i]] != report - 12 + i)
+          fail($sformatf("update %0d not taken at edge %0d", i, report - 12 + i));
+      expect_pulse_at(old, report_edge(start, taken) + 5, "report");
+    end
+  endtask
+
+  // no other bucket occupied, one improvement for bucket 8 taken at edge u:
+  // from R - 5 on the pulse stays at R, from R - 8 to R - 6 it waits for the
+  // improvement to land until u + 14, and before that the base moves as if
+  // the bucket had been occupied all along
+  task automatic case_report_improvement();
+    for (int delta = -10; delta <= -4; delta++) begin
+      longint start;
+      longint taken;
+      longint opening;
+      longint report;
+      longint expected;
+      longint pulse;
+      longint offered;
+      int     tag;
+      int     vertex;
+      start_case($sformatf("report of a lone base with an improvement at R%0d", delta));
+      held_entry(5, 1);
+      wait_cycles(20);
+      opening = bench_cycle + 20;
+      report = opening + 4;
+      vertex = vertex_at(5, 110);
+      tag = send(3, vertex, at_bucket(8, 4), report + delta);
+      wait_until_cycle(opening);
+      egress_hold[1] = 0;
+      wait_quiet();
+      taken_at(start, taken);
+      if (taken != opening + 1 || !accept_cycle.exists(tag) || accept_cycle[tag] != report + delta)
+        fail($sformatf("base entry taken at edge %0d, improvement at %0d, expected %0d and %0d",
+                       taken, accept_cycle.exists(tag) ? accept_cycle[tag] : -1, opening + 1, report + delta));
+      report = report_edge(start, taken);
+      expected = delta >= -5 ? report : delta >= -8 ? report + delta + 14 : report + 5;
+      expect_pulse_at(5, expected, "report");
+      expect_pulses('{5, 8}, "pulses");
+      if (delta <= -9) begin
+        pulse = pulse_cycle(5);
+        offered = issue_log_start(vertex);
+        if (offered != pulse + 15)
+          fail($sformatf("bucket 8 offered at edge %0d, %0d edges after the pulse, expected 15", offered, offered - pulse));
+      end
+    end
+  endtask
+
+  function automatic longint issue_log_start(int vertex);
+    foreach (model.issue_log[i])
+      if (model.issue_log[i].vertex == vertex)
+        return model.issue_log[i].start;
+    return -1;
+  endfunction
+
   task automatic run_directed();
     string names [$];
     case (group)
       "filter": names = '{"infinity", "dropped", "same_cycle", "consecutive", "two_survivors", "distance_bits", "merged", "chunk_reuse",
-                          "loaded_pairs", "offer_improved", "cancel_sweep"};
-      "window": names = '{"largest_distance", "last_bucket", "survivor_at_finish", "partial_completion"};
+                          "loaded_pairs", "offer_improved", "cancel_sweep", "macro_accesses"};
+      "window": names = '{"largest_distance", "last_bucket", "survivor_at_finish", "partial_completion", "report_alone",
+                          "report_next", "report_busy", "report_improvement"};
       "cancel": names = '{"offer_improved", "cancel_sweep"};
       "order": names = '{"beyond_last_bucket", "far_then_near", "replacement_chain", "clamp_order", "base_advance",
-                         "largest_distance_far", "replaced_register"};
+                         "largest_distance_far", "replaced_register", "egress_nine", "egress_turn", "egress_pair"};
       default: fail($sformatf("unknown group %s", group));
     endcase
     foreach (names[i])
