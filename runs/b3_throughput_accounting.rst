@@ -110,6 +110,11 @@ bench_refill_backlog             1,868
 bench_refill_backlog_end         1,332
 ================================ =======
 
+The final bench reads REPLACED and checks the macro enables at every idle
+point, and the APB reads that adds move the random traffic after them. With
+that bench and the re-placement RTL (fa1970f) the same figures read 3.161,
+0.936 and 0.283; the sustained workload's 2.990 and 2.472 are unchanged.
+
 The base never advanced in the window. By quarters of the window the slice
 issued 2.389, 0.394, 0.349 and 0.349 a cycle: it drains the 512 entries that
 the fill put in bucket 1 at the workload's rate, and from then on the base is
@@ -127,8 +132,7 @@ Not checked
 The figures are at seed 1 only. Over seeds 1 to 3 the base refill workload
 alone (``+test=base_refill``) issues 0.870, 0.899 and 0.843 a cycle. The probe
 was not run on the netlists. The refill figures are new main figures of the
-bench run, so the sign-off record does not hold them yet. On this RTL the
-order group and every run whose traffic clamps entries (both random runs,
-``egress_hold``, ``config``, ``resets``) fail, since clamped entries are
-issued from the last bucket. They are open items until the re-placement is
-in the RTL.
+bench run. On the RTL of cf804e3 the order group and every run whose traffic
+clamps entries (both random runs, ``egress_hold``, ``config``, ``resets``)
+failed, since clamped entries were issued from the last bucket. With the
+re-placement in the RTL (f9ef1d0) every run passes.
