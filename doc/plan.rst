@@ -471,8 +471,16 @@ The RTL is frozen at the commit that the README names. On the frozen netlist
 (52,818 cells at synthesis, 7,584 um2 of standard cells and 11,236 um2 of
 macros) 50% starting utilization gives a core of 212.112 x 177.660 um, and with
 the 2.16 um margin a die of 216.432 x 181.980 um (39,386 um2, aspect 1.19).
-That outline is kept from here on. A later RTL change needs a reason from a
-report, a review or a failing test.
+That outline is kept from here on, and the floorplan takes it from these
+figures rather than from the netlist. A later RTL change needs a reason from
+a report, a review or a failing test.
+
+The RTL changed once after the freeze, at commit 1716a43 (merged as f9ef1d0),
+to file clamped entries again at the base instead of issuing them out of
+order (second review, case 5). The re-placement queues and their control add
+812 flops and bring the netlist to 56,143 cells at synthesis and 55,184
+placed (run W1). On the frozen outline that is 51.2% utilization at the
+floorplan and 53.5% placed.
 
 Verification
 ------------
