@@ -483,19 +483,32 @@ Model checking
 ~~~~~~~~~~~~~~
 
 The pool protocol and the filter pipeline were model-checked in Murphi
-(``make model``) before their RTL was written.
+(``make model``) before their RTL was written, and again with the
+re-placement of clamped entries.
 
 ============== ============================================ =========== ===========
 model          size                                         states      time (4 threads)
 ============== ============================================ =========== ===========
-filter         one bank, 2 vertices, N = 3, width 2,        1,227,333   about 2 min
-               distances 0 to 7, 4 updates, FIFO of 2
-pool           2 buckets, 6 chunks of 2, reserve 2,         513,212     about 31 s
-               channels 2 deep, unbounded traffic
+filter         one bank, 2 vertices, N = 3, width 2,        2,458,681   201 s
+               buckets 0 to 5, seven distances from 0 to
+               10, 4 updates, FIFO of 2, re-placement
+               queue of 2
+pool           2 buckets, 7 chunks of 2, reserve 4,         1,723,848   67 s
+               1 survivor and 1 request on the way to the
+               lanes, channels 2 deep, unbounded traffic
 ============== ============================================ =========== ===========
 
 Both check ownership, data, order and that a quiet state can be reached from
-every state. Three defects of the first rules were found and fixed here:
+every state. The pool figure is for exploration alone: with re-filing, its
+proof that a quiet state can be reached did not finish within the five
+minutes that ``make model`` allows, so that property of the pool is open and
+``make model`` fails. The filter model checks order against the bucket of each
+distance, floored at the base, so an entry clamped into the top bucket and
+issued there is an order violation. It also reaches clamping, two
+re-placements of one entry, a re-placement ending as stale and the report of
+a base whose entries were all re-placed. The pool model sends any entry the
+drain reads back into the other bucket and reaches an empty free list. Three
+defects of the first rules were found and fixed here:
 
 * The base was reported with no next bucket while a survivor of the base was
   still in flight. The report now waits for both epochs to be empty.
@@ -504,11 +517,34 @@ every state. Three defects of the first rules were found and fixed here:
 * The free list ran empty because ingress ready looked at the free count
   alone. Ready now subtracts the chunks that the hand-off will take.
 
+The re-placement rules of the filter passed as specified. The pool model
+found that the reserve argument for re-placement is short. The drain frees a
+chunk when it reads it, so the free count recovers and ingress opens again
+while the entries of that chunk are still to be filed. ``U`` must therefore
+also count the entries of the two chunks the drain holds, besides the
+requests and one check result a bank. That is about 36 entries, six chunks
+rather than three, and the bound of about ``0.83 N + 23`` stays below
+``N + 32``. With only the requests counted the model's free list runs empty.
+
+Each check added for re-placement was seen to fail on a variant with one bad
+rule: a clamped entry issued, the base finished with a request in the
+queue, a check accepted without queue room, a request acting without its
+stale decision or without the bypass, clamped entries dropped, the reported
+bit mishandled, a pulse of ``S1`` ahead of the base, a request waiting for
+the base to finish (no quiet state reachable) and a reserve below the bound.
+The results of each model are kept beside it.
+
 The models leave out the following, which the bench covers: more than one
 bank and the two-lane merge (the filter model lands survivors in order), the
 chunk walk and prefetch (in the filter model), the window (in the pool model,
-which drains any occupied bucket), reset and initialization, the width, and
-the four pool macros with their timing. The pool model sees occupancy and
-ready without delay, so the one-cycle-late ready of the RTL is covered by
-counting that cycle's updates in ``U``. Egress FIFOs are two entries deep in
-the filter model, and the credit rule is the same at any depth.
+which drains any occupied bucket and re-files into the other one), reset and
+initialization, the width, and the four pool macros with their timing. The
+pool model sees occupancy and ready without delay, so the one-cycle-late
+ready of the RTL is covered by counting that cycle's updates in ``U``. Egress
+FIFOs are two entries deep in the filter model, and the credit rule is the
+same at any depth. With two vertices the re-placement queue of two never
+fills, so its credit was exercised only on a queue of one. Distances are a
+set of seven values, not every value in range. A vertex can hold two live
+entries in one bucket outside the base after an improvement placed at ``S1``
+during the advance, and is then issued twice with the same distance. The
+model reaches this but has no check for it.

@@ -1,12 +1,14 @@
 const
   BUCKETS: 2;
-  CHUNKS: 6;
+  CHUNKS: 7;
   CAPACITY: 2;
-  RESERVE: 2;
-  BUFFER: 2;
+  MASKS: 4; -- 2 ^ CAPACITY
+  RESERVE: 4;
+  BUFFER: 1;
+  REQUESTS: 1;
   TRACKED: 1;
   DEPTH: 2;
-  HELD_MAX: BUFFER + (BUCKETS + DEPTH + CHUNKS + 2) * CAPACITY;
+  HELD_MAX: BUFFER + REQUESTS + (BUCKETS + DEPTH + CHUNKS + 2) * CAPACITY;
 
 type
   bucket_t: 0..BUCKETS - 1;
@@ -20,8 +22,10 @@ type
   occupancy_t: 0..CHUNKS;
   depth_t: 0..DEPTH;
   buffer_count_t: 0..BUFFER;
+  request_count_t: 0..REQUESTS;
+  mask_t: 0..MASKS - 1;
   prefetch_t: 0..2;
-  status_t: enum { WAITING, BUFFERED, LANDED, ISSUED };
+  status_t: enum { WAITING, REQUESTED, BUFFERED, LANDED, ISSUED };
 
   entries_t: array [0..CAPACITY - 1] of entry_t;
 
@@ -67,6 +71,10 @@ var
   buffer: array [0..BUFFER - 1] of survivor_t;
   buffer_count: buffer_count_t;
 
+  -- re-placement requests on their way back through the filters
+  requests: array [0..REQUESTS - 1] of survivor_t;
+  request_count: request_count_t;
+
   -- enqueue unit
   partial: array [bucket_t] of held_chunk_t;
 
@@ -100,6 +108,8 @@ var
   status: array [id_t] of status_t;
   bucket_of: array [id_t] of bucket_t;
   outstanding: array [bucket_t] of held_count_t;
+  base_issued: boolean;
+  base_refiled: boolean;
 
 procedure send_to_manager(message: enqueue_message_t);
 begin
@@ -220,6 +230,13 @@ var
 begin
   found := 0;
   if ingress then
+    for i: 0..REQUESTS - 1 do
+      if i < request_count then
+        if (whole & requests[i].bucket = bucket) | (!whole & requests[i].entry = entry) then
+          found := found + 1;
+        end;
+      end;
+    end;
     for i: 0..BUFFER - 1 do
       if i < buffer_count then
         if (whole & buffer[i].bucket = bucket) | (!whole & buffer[i].entry = entry) then
@@ -400,7 +417,7 @@ end;
 
 function quiet(): boolean;
 begin
-  if buffer_count > 0 | draining | to_manager_count > 0 | drain_to_manager_count > 0 | to_drain_count > 0 | flush_request then
+  if buffer_count > 0 | request_count > 0 | draining | to_manager_count > 0 | drain_to_manager_count > 0 | to_drain_count > 0 | flush_request then
     return false;
   end;
   for b: bucket_t do
@@ -417,6 +434,10 @@ var
 begin
   undefine buffer;
   buffer_count := 0;
+  undefine requests;
+  request_count := 0;
+  base_issued := false;
+  base_refiled := false;
   for b: bucket_t do
     partial[b].count := 0;
     undefine partial[b].entries;
@@ -473,7 +494,8 @@ begin
   return pending;
 end;
 
--- ingress: ready falls when the free chunks fall to the reserve
+-- ingress: ready falls when the free chunks fall to the reserve, which
+-- also covers the requests that the drain sends back without asking ready
 ruleset b: bucket_t do
 ruleset id: id_choice_t do
 rule "accept"
@@ -495,6 +517,25 @@ end;
 end;
 end;
 
+-- filter: a request goes back to the lanes as a survivor
+rule "request re-filed"
+  request_count > 0 & buffer_count < BUFFER
+==>
+begin
+  buffer[buffer_count] := requests[0];
+  buffer_count := buffer_count + 1;
+  if requests[0].entry < TRACKED then
+    status[requests[0].entry] := BUFFERED;
+  end;
+  for i: 0..REQUESTS - 1 do
+    if i + 1 < REQUESTS then
+      requests[i] := requests[i + 1];
+    end;
+  end;
+  undefine requests[REQUESTS - 1];
+  request_count := request_count - 1;
+end;
+
 -- enqueue unit: a survivor lands in its partial chunk
 ruleset i: 0..BUFFER - 1 do
 rule "land"
@@ -506,8 +547,8 @@ var
   message: enqueue_message_t;
 begin
   survivor := buffer[i];
-  for k: 0..BUFFER - 2 do
-    if k >= i then
+  for k: 0..BUFFER - 1 do
+    if k >= i & k + 1 < BUFFER then
       buffer[k] := buffer[k + 1];
     end;
   end;
@@ -603,6 +644,35 @@ begin
   end;
 end;
 
+function refiled(refile: mask_t; k: 0..CAPACITY - 1): boolean;
+var rest: mask_t;
+begin
+  rest := refile;
+  for i: 0..CAPACITY - 1 do
+    if i < k then
+      rest := rest / 2;
+    end;
+  end;
+  return rest % 2 = 1;
+end;
+
+-- entries of the held chunk to send back, none beyond its count
+function refiled_count(refile: mask_t): 0..CAPACITY + 1;
+var count: 0..CAPACITY + 1;
+begin
+  count := 0;
+  for k: 0..CAPACITY - 1 do
+    if refiled(refile, k) then
+      if k < held[0].count then
+        count := count + 1;
+      else
+        return CAPACITY + 1;
+      end;
+    end;
+  end;
+  return count;
+end;
+
 -- drain unit
 ruleset b: bucket_t do
 rule "drain selects a bucket"
@@ -611,6 +681,8 @@ rule "drain selects a bucket"
 begin
   draining := true;
   base := b;
+  base_issued := false;
+  base_refiled := false;
 end;
 end;
 
@@ -668,8 +740,12 @@ begin
   end;
 end;
 
+-- each entry of the chunk is either issued or, with its bit of refile
+-- set, sent back to be filed in the other bucket
+ruleset refile: mask_t do
 rule "drain issues a chunk"
   held_count > 0
+  & refiled_count(refile) <= REQUESTS - request_count
 ==>
 var entry: entry_t;
 begin
@@ -678,16 +754,34 @@ begin
       entry := held[0].entries[k];
       if entry < TRACKED then
         assert status[entry] = LANDED "entry issued twice";
-        status[entry] := ISSUED;
       end;
       assert entry_bucket(entry) = base "entry issued from another bucket";
       assert outstanding[base] > 0 "more entries issued than accepted";
       outstanding[base] := outstanding[base] - 1;
+      if refiled(refile, k) then
+        requests[request_count].bucket := 1 - base;
+        if entry < TRACKED then
+          requests[request_count].entry := entry;
+          status[entry] := REQUESTED;
+          bucket_of[entry] := 1 - base;
+        else
+          requests[request_count].entry := TRACKED + 1 - base;
+        end;
+        request_count := request_count + 1;
+        outstanding[1 - base] := outstanding[1 - base] + 1;
+        base_refiled := true;
+      else
+        if entry < TRACKED then
+          status[entry] := ISSUED;
+        end;
+        base_issued := true;
+      end;
     end;
   end;
   held[0] := held[1];
   undefine held[1];
   held_count := held_count - 1;
+end;
 end;
 
 rule "drain finishes the bucket"
@@ -696,6 +790,7 @@ rule "drain finishes the bucket"
 ==>
 begin
   assert holders(0, base, true, false) = 0 "bucket finished while one of its entries is held";
+  cover "bucket finished with all its entries filed again" base_refiled & !base_issued;
   draining := false;
   undefine base;
 end;
@@ -710,9 +805,12 @@ end;
 invariant "every chunk is in exactly one place"
   ownership_ok();
 
+cover "free list empty"
+  free_count = 0;
+
 invariant "every tracked entry is held once until issued"
   forall id: id_t do
-    (status[id] = BUFFERED | status[id] = LANDED -> holders(id, 0, false, true) = 1)
+    (status[id] = REQUESTED | status[id] = BUFFERED | status[id] = LANDED -> holders(id, 0, false, true) = 1)
     & (status[id] = WAITING | status[id] = ISSUED -> holders(id, 0, false, true) = 0)
   end;
 
