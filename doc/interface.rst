@@ -134,7 +134,11 @@ while its bucket is the base is filed again in the base, so it can be issued
 twice from that bucket, each time with its distance of that moment. An entry
 that has passed the stale check but has not yet been offered is cancelled
 (CANCELLED) when its vertex is written again, since that write files it anew.
-Outside the base bucket a vertex has at most one live entry a bucket.
+Outside the base bucket a vertex has at most one live entry a bucket, with
+one exception. A vertex improved below the next bucket while the base
+advances is placed in that bucket beside an older entry of its own, and both
+entries are then live, so it is issued twice from that bucket with the same
+distance.
 
 An entry whose record is pending in the base bucket but whose distance lies
 above it, ``distance >> L > B``, was placed in the last bucket of an earlier

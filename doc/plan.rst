@@ -157,10 +157,12 @@ the hand-off empty the free list. The enqueue unit itself never stalls for chunk
 be taken and not yet landed: each bucket's partial chunk can absorb five, and
 every further six complete a chunk. The buffers from the ports to the lanes
 hold about 100 updates, so the bound is about ``0.83 N + 17``, below ``N + 32``
-over the whole range of N. Re-placement adds at most two requests a bank to
-``U``. Its entries come from chunks that the drain has already freed, and
-ingress is closed by the same reserve, so the bound moves by three chunks at
-most. Every survivor
+over the whole range of N. With re-placement ``U`` also counts two requests
+and one check result a bank, and the entries of the two chunks that the
+drain holds. The drain frees a chunk when it reads it, so the free count
+recovers and ingress may open again while those entries are still to be
+filed (pool model). That is about 36 entries, and the bound of about
+``0.83 N + 23`` stays below ``N + 32``. Every survivor
 in flight therefore lands, the base bucket can finish, and the drain's reads
 and frees never wait on the filters. A full pool always drains.
 
