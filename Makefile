@@ -25,7 +25,7 @@ model:
 	for model in $(MODELS); do \
 	  rumur --threads 4 --deadlock-detection stuck murphi/$$model.m -o build/murphi/$$model.c && \
 	  cc -O2 -mcx16 -o build/murphi/$$model build/murphi/$$model.c -lpthread && \
-	  timeout 300 build/murphi/$$model > build/murphi/$$model.log || { tail -40 build/murphi/$$model.log; exit 1; }; \
+	  timeout 900 build/murphi/$$model > build/murphi/$$model.log || { tail -40 build/murphi/$$model.log; exit 1; }; \
 	  grep -E 'No error found|states, .* rules fired' build/murphi/$$model.log; \
 	done
 

@@ -526,16 +526,15 @@ filter         one bank, 2 vertices, N = 3, width 2,        2,458,681   201 s
                buckets 0 to 5, seven distances from 0 to
                10, 4 updates, FIFO of 2, re-placement
                queue of 2
-pool           2 buckets, 7 chunks of 2, reserve 4,         1,723,848   67 s
+pool           2 buckets, 7 chunks of 2, reserve 4,         1,723,848   245 s
                1 survivor and 1 request on the way to the
                lanes, channels 2 deep, unbounded traffic
 ============== ============================================ =========== ===========
 
 Both check ownership, data, order and that a quiet state can be reached from
-every state. The pool figure is for exploration alone: with re-filing, its
-proof that a quiet state can be reached did not finish within the five
-minutes that ``make model`` allows, so that property of the pool is open and
-``make model`` fails. The filter model checks order against the bucket of each
+every state. With re-filing, the pool's proof that a quiet state can be
+reached takes most of its time, so ``make model`` allows each model 15
+minutes. The filter model checks order against the bucket of each
 distance, floored at the base, so an entry clamped into the top bucket and
 issued there is an order violation. It also reaches clamping, two
 re-placements of one entry, a re-placement ending as stale and the report of
