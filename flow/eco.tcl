@@ -114,6 +114,9 @@ set slew_drivers [lmap swap $slew_swapped {lindex $swap 0}]
 # on the worst hold path of the first routed run
 set eco_hold_margin 16
 set eco_setup_margin 10
+# a launching scan flop is swapped only with more setup slack, because every path from it slows. scan
+# hops between leaves with no cell between the flops kept 3.8 ps of hold at FF after routing (run W1)
+set eco_flop_setup_margin 30
 set swapped {}
 for {set round 0} {$round < 4} {incr round} {
     set worst [sta::time_sta_ui [sta::worst_slack_cmd min]]
@@ -134,11 +137,12 @@ for {set round 0} {$round < 4} {incr round} {
         if {$cell eq ""} continue
         set inst [sta::sta_to_db_inst $cell]
         set name [[$inst getMaster] getName]
-        if {[regexp {^(SDF|DFF|DLL|ICG|TIE)} $name] || [$inst getName] in $slew_drivers} continue
+        if {[regexp {^(DFF|DLL|ICG|TIE)} $name] || [$inst getName] in $slew_drivers} continue
         if {![regexp {^(.*)_ASAP7_75t_(L|SL)$} $name -> base flavor]} continue
         set slower [$db findMaster ${base}_ASAP7_75t_[expr {$flavor eq "SL" ? "L" : "R"}]]
         if {$slower eq "NULL" || [$slower getWidth] != [[$inst getMaster] getWidth]} continue
-        if {[get_property $pin slack_max] < $eco_setup_margin} continue
+        set margin [expr {[string match SDF* $name] ? $eco_flop_setup_margin : $eco_setup_margin}]
+        if {[get_property $pin slack_max] < $margin} continue
         dict set candidates [$inst getName] [list $inst $slower]
     }
     set round_swaps 0
