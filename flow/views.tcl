@@ -670,14 +670,14 @@ if {$session eq "scan"} {
         } else {
             continue
         }
-        # a bounded search of the pin's fan-in for the enable port
+        # a bounded search of the pin's fan-in for the enable port; the enable's buffer tree is 10 deep (run W1)
         set queue [list [list [[$inst findITerm $pin] getNet] 0]]
         set seen {}
         set reached 0
         while {[llength $queue] && !$reached} {
             set queue [lassign $queue entry]
             lassign $entry net depth
-            if {$net eq "NULL" || [dict exists $seen [$net getName]] || $depth > 8} continue
+            if {$net eq "NULL" || [dict exists $seen [$net getName]] || $depth > 32} continue
             dict set seen [$net getName] 1
             foreach bterm [$net getBTerms] {
                 if {[$bterm getName] eq "scan_en"} {
