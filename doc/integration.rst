@@ -79,7 +79,7 @@ a driving cell on the clock ports, because the timer counts the clock port's
 driver into every arc. ``write_timing_model`` writes no leakage, so each model
 carries the timer's leakage at its corner, of which 1.55 mW is the SRAMs'
 typical-only figure at every corner. Setup and hold values assume a sharp
-input edge. ``scan_in[3]`` enters chain 3 at a ``pclk`` flop, and the models
+input edge. ``scan_in[4]`` enters chain 4 at a ``pclk`` flop, and the models
 give it a hold arc against ``pclk`` that the block's constraints leave false,
 as every crossing between the two clocks is in ``func``.
 
@@ -207,7 +207,7 @@ and ``pclk``. ``rst_n`` and ``presetn`` are held high, and ``scan_en`` holds
 every clock gate open and every SRAM chip enable off. SDFH has only an
 inverting output, so a chain with an odd number of flops delivers
 ``scan_in`` inverted at ``scan_out``. Chains 0 to 6 hold 1,427 flops and
-chain 7 holds 1,426. Chain 3 starts with the 57 ``pclk`` flops, and the
+chain 7 holds 1,426. Chain 4 starts with the 57 ``pclk`` flops, and the
 lockup latch at position 57 hands over to the ``clk`` flops. Instance names
 are the database's, with brackets escaped by a backslash. The SRAMs are not
 scanned. ``make scan-shift`` shifts a pattern through every chain of the

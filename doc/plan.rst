@@ -447,8 +447,10 @@ flops each, and 1,426 on chain 7.
 
 Flops are swapped to SDFH after the floorplan, because the tool's own scan
 replacement fails on ASAP7. SDFH has only a QN output, so every stage
-inverts. The 57 ``pclk`` flops lead chain 3, followed by a lockup latch
-(``DLLx1``, transparent while its clock is low) on the leaf of the last
+inverts. The 57 ``pclk`` flops lead the chain whose strip holds them (chain 3
+in run S4, chain 4 from run W1 on), followed by a lockup latch
+(``DLLx1`` when stitched and ``DLLx2`` after repair, transparent while its
+clock is low) on the leaf of the last
 ``pclk`` flop. No chain ends on a synchronizer's first stage, and the macros
 are not scanned.
 
