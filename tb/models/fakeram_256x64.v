@@ -1,3 +1,6 @@
+// icarus cannot elaborate the package, so its four-state checks leave the
+// activity out with NO_MACRO_ACTIVITY
+`ifndef NO_MACRO_ACTIVITY
 `ifndef MACRO_ACTIVITY
 `define MACRO_ACTIVITY
 // chip-enable and write cycles of every macro model, and the row of its
@@ -20,6 +23,7 @@ package macro_activity;
   endfunction
 endpackage
 `endif
+`endif
 
 module fakeram_256x64 (
   output reg  [63:0] rd_out,
@@ -32,18 +36,24 @@ module fakeram_256x64 (
 
   reg [63:0] mem [0:255];
 
+`ifndef NO_MACRO_ACTIVITY
   int index;
 
   initial
     index = macro_activity::enroll($sformatf("%m"), 64);
+`endif
 
   // a write replaces the word and returns the old one
   always @(posedge clk) begin
     if (ce_in) begin
-      macro_activity::enables[index]++;
+`ifndef NO_MACRO_ACTIVITY
+      macro_activity::enables[index] = macro_activity::enables[index] + 1;
       macro_activity::rows[index] = addr_in;
+`endif
       if (we_in) begin
-        macro_activity::writes[index]++;
+`ifndef NO_MACRO_ACTIVITY
+        macro_activity::writes[index] = macro_activity::writes[index] + 1;
+`endif
         mem[addr_in] <= wd_in;
       end
       rd_out <= mem[addr_in];

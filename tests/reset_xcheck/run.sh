@@ -18,7 +18,7 @@ test -f $kit
 } > $out/kit_clock_gates.v
 
 rtl=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-iverilog -g2012 -o $out/sim -s reset_xcheck_tb \
+iverilog -g2012 -DNO_MACRO_ACTIVITY -o $out/sim -s reset_xcheck_tb \
   tb/models/fakeram_256x64.v tb/models/fakeram_256x128.v $out/kit_clock_gates.v \
   $rtl tests/reset_xcheck/reset_xcheck_tb.v 2>&1 | tee $out/compile.log
 vvp -n $out/sim | tee $out/sim.log

@@ -72,7 +72,7 @@ models="$cells tb/models/fakeram_256x64.v tb/models/fakeram_256x128.v"
 
 # cell behaviour
 status=0
-if ! iverilog -g2012 -Dsequential_output_delay=$output_delay -o $out/cell_check -s cell_check_tb \
+if ! iverilog -g2012 -DNO_MACRO_ACTIVITY -Dsequential_output_delay=$output_delay -o $out/cell_check -s cell_check_tb \
     $here/cell_check_tb.v $cells > $out/cell_check_compile.log 2>&1; then
   grep -v 'sorry: ifnone' $out/cell_check_compile.log
   echo "FAIL cells: the cell check does not compile"
@@ -98,7 +98,7 @@ fi
 
 # shift
 start=$SECONDS
-if ! iverilog -g2012 -Dsequential_output_delay=$output_delay -o $out/sim -s scan_shift_tb \
+if ! iverilog -g2012 -DNO_MACRO_ACTIVITY -Dsequential_output_delay=$output_delay -o $out/sim -s scan_shift_tb \
     $here/scan_shift_tb.v $models $netlist > $out/compile.log 2>&1; then
   grep -v 'sorry: ifnone' $out/compile.log | head -40
   echo "FAIL shift: the netlist does not compile"
