@@ -154,7 +154,48 @@ for {set round 0} {$round < 4} {incr round} {
     }
     if {!$round_swaps} break
 }
-set swapped [concat $slew_swapped $swapped]
+# setup under 40 ps at SS is mended by swapping cells on those paths to the faster threshold, where
+# the cell's own hold slack keeps the hold margin and 6 ps more for the faster cell. the hold repair
+# put a 51 ps buffer on a clock-gate enable path, which kept 14.6 ps of setup (run W1)
+set eco_setup_target 40
+set eco_hold_keep [expr {$eco_hold_margin + 6}]
+set setup_swapped {}
+if {$eco_mode eq "func"} {
+    for {set round 0} {$round < 4} {incr round} {
+        set worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
+        set failing [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max $eco_setup_target]
+        puts [format "eco: setup round %d, %d endpoints under %s ps, worst %.1f ps" $round [llength $failing] $eco_setup_target $worst]
+        if {![llength $failing]} break
+        set pins {}
+        foreach path_end $failing {
+            foreach point [get_property $path_end points] {
+                lappend pins [get_property $point pin]
+            }
+        }
+        set candidates [dict create]
+        foreach pin $pins {
+            if {[get_property $pin direction] ne "output"} continue
+            set cell [get_cells -of_objects $pin]
+            if {$cell eq ""} continue
+            set inst [sta::sta_to_db_inst $cell]
+            set name [[$inst getMaster] getName]
+            if {[regexp {^(DLL|ICG|TIE)} $name] || [[$inst getMaster] isBlock]} continue
+            if {![regexp {^(.*)_ASAP7_75t_(R|L)$} $name -> base flavor]} continue
+            set faster [$db findMaster ${base}_ASAP7_75t_[expr {$flavor eq "R" ? "L" : "SL"}]]
+            if {$faster eq "NULL" || [$faster getWidth] != [[$inst getMaster] getWidth]} continue
+            if {[get_property $pin slack_min] < $eco_hold_keep} continue
+            dict set candidates [$inst getName] [list $inst $faster]
+        }
+        if {![dict size $candidates]} break
+        dict for {name candidate} $candidates {
+            lassign $candidate inst faster
+            lappend setup_swapped "$name [[$inst getMaster] getName] [$faster getName]"
+            $inst swapMaster $faster
+        }
+    }
+}
+
+set swapped [concat $slew_swapped $swapped $setup_swapped]
 puts "eco: $eco_mode swapped [llength $swapped] cells"
 foreach swap $swapped {
     puts "eco: swap $swap"
