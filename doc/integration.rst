@@ -206,8 +206,8 @@ During shift ``scan_en`` is 1 and one tester clock at 10 ns drives ``clk``
 and ``pclk``. ``rst_n`` and ``presetn`` are held high, and ``scan_en`` holds
 every clock gate open and every SRAM chip enable off. SDFH has only an
 inverting output, so a chain with an odd number of flops delivers
-``scan_in`` inverted at ``scan_out``. Chains 0 to 6 hold 1,427 flops and
-chain 7 holds 1,426. Chain 4 starts with the 57 ``pclk`` flops, and the
+``scan_in`` inverted at ``scan_out``. Chains 0 to 2 hold 1,529 flops and
+chains 3 to 7 hold 1,528. Chain 4 starts with the 57 ``pclk`` flops, and the
 lockup latch at position 57 hands over to the ``clk`` flops. Instance names
 are the database's, with brackets escaped by a backslash. The SRAMs are not
 scanned. ``make scan-shift`` shifts a pattern through every chain of the

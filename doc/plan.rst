@@ -442,8 +442,8 @@ built. Each chain takes a strip of whole clock leaves, west to east, and runs
 north through the west half of its strip and back south through the east
 half, leaf by leaf. Its ``scan_in`` and ``scan_out`` pins sit side by side on
 the south edge under the strip. Neighbours on one leaf see no skew, so only
-the hops between leaves need hold buffers (run C1). The chains hold 1,427
-flops each, and 1,426 on chain 7.
+the hops between leaves need hold buffers (run C1). The chains hold 1,529
+flops on chains 0 to 2 and 1,528 on the others (run W1).
 
 Flops are swapped to SDFH after the floorplan, because the tool's own scan
 replacement fails on ASAP7. SDFH has only a QN output, so every stage

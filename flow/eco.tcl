@@ -156,7 +156,7 @@ for {set round 0} {$round < 4} {incr round} {
 }
 # setup under 40 ps at SS is mended by swapping cells on those paths to the faster threshold, where
 # the cell's own hold slack keeps the hold margin and 6 ps more for the faster cell. the hold repair
-# put a 51 ps buffer on a clock-gate enable path, which kept 14.6 ps of setup (run W1)
+# put a 51 ps buffer on a clock-gate enable path, which kept 14.6 ps of setup (run W2)
 set eco_setup_target 40
 set eco_hold_keep [expr {$eco_hold_margin + 6}]
 set setup_swapped {}

@@ -19,8 +19,8 @@ delta_scheduler,exceptions,12
 delta_scheduler,hold_slack_ns,0.01287
 delta_scheduler,max_delays_ns,25.176
 delta_scheduler,period_ns,1.176
-delta_scheduler,power_mw,82.7031
-delta_scheduler,setup_slack_ns,0.014646
+delta_scheduler,power_mw,82.7089
+delta_scheduler,setup_slack_ns,0.047212
 delta_scheduler,synth_cells,56131
 delta_scheduler,timed_endpoints,51734
 delta_scheduler,wire_length_um,608648

@@ -1,0 +1,69 @@
+Release notes
+=============
+
+Release 1.0
+-----------
+
+Release 1.0 is the ``delta_scheduler`` slice as the README's first section
+names it, with its commit and the clean run that signed it off. It holds:
+
+* the specification (the plan, the interface page and the integration
+  notes), the design review and the run records;
+* the RTL, the reference model and the self-checking testbench, with the
+  Murphi models of the filter pipeline and the pool protocol;
+* the constraints of ``func`` and ``shift``, the flow from synthesis to GDS
+  with its closing ECO, and the sign-off configuration with the locked
+  limits;
+* the committed views in ``views/``: the seven-metal abstract, timing models
+  at SS, TT and FF, both modes' constraints, the scan interface file and the
+  manifest of the netlist, GDS and SPEF, which ``make views`` rebuilds.
+
+The outline is the one frozen at RTL freeze. The RTL changed once after the
+freeze, to file clamped entries again at the base, so that issue order is
+exact whatever the distances (second review, case 5).
+
+Known limitations
+-----------------
+
+* Timing and power through the SRAMs rest on their typical-only Liberty and
+  the specification's flat power figures, so those figures are estimates.
+  The timing models carry no on-chip variation; the integration notes say
+  how the top applies it.
+* A vertex improved below the next bucket while the base advances can hold
+  two live entries in that bucket and is then issued twice with the same
+  distance (interface page, Egress). The filter model reaches this case but
+  does not check it.
+* The slice's sustained issue rate depends on how much work each base holds.
+  With improvements one to three buckets above the base, at width 8, the
+  load sweep issues 1.657 a cycle from an offered 2.0, because each base
+  spends about a fifth of its cycles in the advance (run B3). The sustained
+  workload, whose bases are large, issues 2.472 a cycle against the
+  specification's 2.0 (run B2). The rate at small bases is listed as a miss
+  of the sustained rate and is not fixed in this release.
+* An update far beyond the window is filed again every time the last bucket
+  becomes the base, about every 26 cycles, until its bucket is reached. Order
+  is kept, and throughput and latency are the controller's to protect by
+  keeping the slices' bases together.
+* The read count that the testbench checks at each macro has a slack of up
+  to the number of stale entries, since a re-placement read that ends as
+  stale cannot be told apart at the ports. Pool macros are checked at
+  initialization and at idle only.
+* Each committed view is rebuilt byte for byte from the same database. The
+  SPEF carries the date of its extraction, so the manifest hashes it
+  without that line.
+
+Checks that are not applicable
+------------------------------
+
+``signoff`` reports these checks as not applicable on this block, each for
+the reason given:
+
+=========== =====================================================================
+check       reason
+=========== =====================================================================
+frozen      no ECO configuration with a ``[frozen]`` table exists; the closing
+            ECO is a stage of the flow, which ``make`` reruns from the
+            committed files
+antenna     the ASAP7 kit has no antenna rules
+levels      the slice is one flat level, with no hardened block inside it
+=========== =====================================================================
