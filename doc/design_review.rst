@@ -38,7 +38,7 @@ First review
    overstated.
 9  Two entries of one vertex in one bucket are both  moderate  An improvement already pending in the same       bench ``test=directed``; reference
    issued.                                                     non-base bucket files no entry.                  model counts issues a bucket
-10 Entries clamped into the last bucket issue        moderate  First kept, with order exact while the window   bench ``test=directed,group=order``
+10 Entries clamped into the last bucket issue        moderate  First kept, with order exact while the window    bench ``test=directed,group=order``
    before lower true buckets.                                  spans the edge weights. Now fixed: a clamped     (``clamp_order``); reference model
                                                                entry is filed again when its bucket becomes     judges every issue by its true bucket
                                                                the base (second review, case 5).
@@ -153,4 +153,12 @@ and in the first scripts. Runs are named as in ``runs/``.
    addresses, so two builds from one clock tree                                                                 byte
    stitch chain 4 in different orders (S2 against
    R6).
+12 Ingress data paths into the crossbar slots, on    moderate  Repair keeps 14 ps of hold, global route         ``signoff`` slack, both modes at FF;
+   gated leaves 33 ps after the mean arrival, kept             repairs the ingress data against an input 20 ps  runs W1 to W3
+   +5.9 ps of hold at FF (S4), below the 10 ps that            early, and the ECO aims at 16 ps and may swap a
+   a top timed flat needs; scan hops with no cell              launching scan flop with 30 ps of setup to the
+   between flops kept +3.8 ps (W1).                            slower threshold.
+13 A hold buffer at a flop's output, ahead of its    moderate  The ECO swaps the cells of every path under      ``signoff`` slack at SS; runs W2, W3
+   fan-out, left a clock-gate enable path with                 40 ps at SS to the faster threshold where their
+   +14.6 ps of setup at SS (W2).                               own hold keeps 22 ps.
 == ================================================= ========= ================================================ ====================================

@@ -17,7 +17,7 @@ Load sweep
 
 ========= ======= ======== ========= ====== ====== ===== ====== ===== ========== ======= ============ ======== ========
 offered   offered accepted improving filed  stale  stale issued live  bank port  advance walk starved issues a drain
-(nominal) (seen)                            checks                    busy (of 8) share                base     per busy
+(nominal) (seen)                            checks                    busy, of 8 share                 base     per busy
 ========= ======= ======== ========= ====== ====== ===== ====== ===== ========== ======= ============ ======== ========
 1.00      1.022   1.015    1.002     0.695  1.022  0.013 1.010  67    0.381      0.253   0.295        45       2.23
 1.24      1.195   1.188    1.160     0.780  1.127  0.010 1.117  74    0.437      0.265   0.245        50       2.28
@@ -40,13 +40,13 @@ held for its bank port.
 The bank ports split as follows (mean of the eight banks, then the busiest
 bank's update reads):
 
-========= =========== ===== =========== ============= ============= ==============
+========= =========== ===== =========== ============= ============== ==============
 offered   update read write stale check check waiting update waiting busiest reads
-========= =========== ===== =========== ============= ============= ==============
-1.00      0.128       0.126 0.128       0.035         0.026         0.152 (bank 0)
-2.00      0.243       0.229 0.210       0.146         0.191         0.278 (bank 6)
-2.48      0.273       0.253 0.194       0.159         0.419         0.305 (bank 2)
-========= =========== ===== =========== ============= ============= ==============
+========= =========== ===== =========== ============= ============== ==============
+1.00      0.128       0.126 0.128       0.035         0.026          0.152 (bank 0)
+2.00      0.243       0.229 0.210       0.146         0.191          0.278 (bank 6)
+2.48      0.273       0.253 0.194       0.159         0.419          0.305 (bank 2)
+========= =========== ===== =========== ============= ============== ==============
 
 The macro models' own enable counts equal the filter's port use in every
 window (0.721 a cycle at 2.48), and no egress FIFO ever refused a check for

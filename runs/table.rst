@@ -36,4 +36,7 @@ S2     routed       +57.0 ps   0         +5.3 ps     0         0          57,795
 S3     routed       +66.3 ps   0         +5.9 ps     0         0          57,778    52,806        54.6%     clean b217180, ECO at bf34995; PASS, record
 S4     routed       +66.3 ps   0         +5.9 ps     0         0          57,778    52,806        54.6%     make signoff in S3's checkout at 4acec1f
 B3     bench        n/a        n/a       n/a         n/a       n/a        n/a       n/a           n/a       throughput accounting, base refill
+W1     routed       n/a        n/a       +3.8 ps     0         n/a        63,004    56,131        56.4%     re-placement RTL, hold margins; ECO's own timing
+W2     routed       +14.6 ps   0         +12.9 ps    0         0          63,004    56,131        56.4%     ECO swaps launching flops; FAIL structure, faults
+W3     routed       +47.2 ps   0         +12.9 ps    0         0          63,004    56,131        56.4%     ECO setup swaps; SIGNOFF PASS, record
 ====== ============ ========== ========= =========== ========= ========== ========= ============= ========= ====================================
