@@ -32,9 +32,9 @@ keep-out                      25 x 25 um at the south-east corner: no cells and
 
 Copies may abut on any edge. The abstract obstructs M1 to M7 over the whole
 outline, so no wire of the top crosses the slice. The top's grid must land
-on the M7 feed points. At the signed-off power each rail carries the current given
-in the Status section of the README, spread over its 99 points, and the
-slice's own drop leaves more than half of the 3% limit to the chip's grid.
+on the M7 feed points. At the signed-off 82.7 mW (SS, run W3) each rail
+carries 131 mA, about 1.3 mA a feed point, and the slice's own static drop of
+8.0 mV (1.27%) leaves more than half of the 3% limit to the chip's grid.
 
 Views
 -----
@@ -169,10 +169,22 @@ every port in ``shift``                           4 ns     4 ns     own
 
 The budgets assume a ``BUFx2_ASAP7_75t_R`` driver and a 4 fF load at each
 port. The slice's inputs are also timed for hold against a minimum input
-delay of 0. A top that times the slice flat reads hold inside the block 4 to
-6 ps worse than the block alone, so the block keeps at least 10 ps of hold
-at FF in both modes; the Status section of the README gives the margins of
-the signed-off database.
+delay of 0. The margins left inside the slice on the signed-off database, in
+``func``, are these (run W3):
+
+==================================== ============== =============
+ports                                setup at SS    hold at FF
+==================================== ============== =============
+ingress valid and data, egress ready +60.1 ps       +22.7 ps
+egress valid and data, ingress ready +249.7 ps      +60.5 ps
+bucket-empty sideband                +350.6 ps      +48.5 ps
+APB inputs                           +4,442.1 ps    +15.2 ps
+APB outputs                          +4,777.0 ps    +40.2 ps
+==================================== ============== =============
+
+A top that times the slice flat reads hold inside the block 4 to 6 ps worse
+than the block alone, so the block keeps at least 10 ps of hold at FF in both
+modes (+12.9 ps in run W3).
 
 What the views do not model
 ---------------------------
