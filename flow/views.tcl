@@ -381,6 +381,21 @@ if {$session in {func shift}} {
         }
         lappend lines $statement
     }
+
+    # the timer writes the macros' derates in the order of its own tables, which differs between runs
+    set sorted {}
+    set derates {}
+    foreach line $lines {
+        if {[string match "set_timing_derate *" $line]} {
+            lappend derates $line
+            continue
+        }
+        lappend sorted {*}[lsort $derates] $line
+        set derates {}
+    }
+    lappend sorted {*}[lsort $derates]
+    set lines $sorted
+
     set channel [open $view w]
     puts $channel [join [lrange $lines 0 end-1] "\n"]
     close $channel
