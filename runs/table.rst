@@ -39,4 +39,6 @@ B3     bench        n/a        n/a       n/a         n/a       n/a        n/a   
 W1     routed       n/a        n/a       +3.8 ps     0         n/a        63,004    56,131        56.4%     re-placement RTL, hold margins; ECO's own timing
 W2     routed       +14.6 ps   0         +12.9 ps    0         0          63,004    56,131        56.4%     ECO swaps launching flops; FAIL structure, faults
 W3     routed       +47.2 ps   0         +12.9 ps    0         0          63,004    56,131        56.4%     ECO setup swaps; SIGNOFF PASS, record
+S5     routed       +47.2 ps   0         +12.9 ps    0         0          63,004    56,131        56.4%     clean clone of f6328bd; FAIL rebuilt (two views)
+S6     routed       +47.2 ps   0         +12.9 ps    0         0          63,004    56,131        56.4%     clean clone of 3692f10; PASS, --release PASS
 ====== ============ ========== ========= =========== ========= ========== ========= ============= ========= ====================================

@@ -3,96 +3,107 @@
 `delta_scheduler` is one of the 64 shard slices of a graph accelerator's
 delta-stepping update scheduler. It owns 2,048 vertices, takes updates
 (vertex, distance) on four ingress ports, keeps each improvement in a bucket
-chosen by distance, and issues the vertices of the lowest non-empty bucket of
-a cyclic window, each with its current distance, on four egress ports. APB3
-carries configuration and counters. It is built flat on ASAP7 with a
-seven-metal stack (M8 and M9 removed) at 850 MHz, with about 52,000 placed
-cells and twelve SRAM macros.
+chosen by distance, and issues the vertices of the lowest non-empty bucket,
+each with its current distance, on four egress ports. APB3 carries
+configuration and counters. It is built flat on ASAP7 with a seven-metal
+stack (M8 and M9 removed) at 850 MHz, with about 52,000 placed cells and
+twelve SRAM macros.
 
 ![routed layout](doc/layout.png)
 
-The picture shows the routed block of run S3: vertex columns A and B with the
-bank channel between them, the enqueue band, pool columns C and D with the
-pool channel, and the egress band with the keep-out at the south-east corner.
+The picture shows the routed block of run S6: vertex columns A and B
+with the bank channel between them, the enqueue band, pool columns C and D
+with the pool channel, and the egress band with the keep-out at the
+south-east corner.
 
-## Status
+## Release 1.0
 
-`make signoff` passes: `signoff` says SIGNOFF PASS (29 checks passed, 5
-not applicable) in both modes at SS, TT and FF, and every own check passes
-with each bad case failing (run S4). S4 ran in the checkout of S3: a clean
-clone of b217180 built from synthesis to the views, then moved to bf34995 and
-4acec1f, where the content stamps rebuilt the ECO, the final database, the
-GDS and the views and nothing before them. A clone of the landed commit has
-not run `make signoff` from empty; clean clones ran it end to end at 119a61f
-(S1, 92 minutes) and 99e018a (S2, 81 minutes), and failed only on the
-sign-off items that the later commits mend (`runs/s1_clean_checkout.rst`,
-`runs/s2_s3_clean_builds.rst`). The landing checks were rehearsed from a
-clean clone of a85c626: 11 passed, 0 failed, in 9 minutes.
+Release 1.0 is commit 3692f10. A fresh clone of that commit, with an empty
+build folder, an empty HOME and the locked limits beside it, ran `make
+signoff` as one command in 96 minutes (run S6): `signoff` said SIGNOFF PASS (31 checks passed; frozen, antenna
+and levels not applicable),
+with `lock`, `rebuilt` and the die-area goal judged, and every own check passed with each bad case failing. In the same
+clone `signoff run signoff/delta_scheduler.toml --release` said
+SIGNOFF PASS as well, with nothing open (19 minutes). The run before it (S5, at f6328bd) differed only in
+two committed views, which the views stage now writes in a fixed order
+(`runs/s5_s6_clean_clones.rst`).
 
-RTL freeze is declared at commit 28c2620 ("Egress port registers only the
-data bits that vary"). The outline on the frozen netlist is 216.432 x
-181.980 um (`doc/plan.rst`, RTL freeze).
+Every view is rebuilt from the committed files: `make gds` runs the flow and
+`make views` writes and checks the views in `build/delta_scheduler/views/`.
+`make views-commit` copies the committed ones into `views/`, and `signoff`'s
+`rebuilt` check compares them with a fresh build. The netlist, GDS and SPEF
+are not committed; `views/manifest.txt` gives their size, SHA-256 and the
+command that rebuilds them. `doc/release_notes.rst` lists what the release
+contains, its known limitations and the checks that are not applicable.
 
 Figures name the run that made them; `runs/` holds the table and the
 records. Timing through the macros rests on their typical-only Liberty, and
 their power on the specification's flat figures, so those figures are
 estimates.
 
+## Status
+
+The RTL changed once after the freeze at 28c2620, at 1716a43 (merged as
+f9ef1d0), so that clamped entries are filed again at the base and issue
+order is exact whatever the distances (`doc/plan.rst`, RTL freeze). The
+outline stays at the frozen 216.432 x 181.980 um, which the floorplan now
+takes from the plan's figures.
+
 | target | specification | measured | run | state |
 | --- | --- | --- | --- | --- |
-| core clock | 850 MHz at SS 0.63 V 100 C, 5% OCV, 35 ps setup uncertainty | setup +66.3 ps in `func` at SS, TNS 0 | S4 | met |
-| hold | 8 ps uncertainty at SS and FF | `func` +5.9 ps at FF, +26.6 ps at SS; `shift` the same, as the worst paths are functional | S4 | met |
-| APB clock | 100 MHz | `pclk` setup +4,494.6 ps at SS (flow report) | S4 | met |
-| scan shift | 100 MHz, `shift` mode | chains shift end to end in simulation of the final netlist; `shift` setup and hold pass at every corner | S4 | met |
-| port budgets | 470, 530, 590 ps; 5 ns on APB | `signoff` sdc, constrained and exceptions pass; port-register skew 33.2 ps against 58.8 ps | S4 | met |
-| clock-pin slew | `signoff`'s 60 ps at TT on ASAP7 | 40.6 ps at most | S4 | met |
-| sustained accepted | 2.0 a cycle | 2.990 (2.85 to 2.99 over ten seeds) | B2 | met |
-| sustained issued | 2.0 a cycle | 2.472 (2.41 to 2.47 over ten seeds) | B2 | met |
-| cells | about 52,000 placed, without taps and fill | 51,585 placed; 57,778 routed with the clock trees and hold buffers; 52,818 at synthesis | P10, S4 | met as placed |
-| SLVT share | at most 32% of cells | 0.4% (LVT 92.5%, RVT 7.1%) | S4 | met |
-| utilization | 50% at the start | 49.9% at floorplan, 52.1% placed, 54.6% routed | P10, S4 | met |
-| outline | aspect 1.0 to 1.25, fixed at RTL freeze | die 216.432 x 181.980 um (39,386 um2), core aspect 1.194 | P10 | met |
-| keep-out, pin sides, macro orientation, layers, chains | as the plan | `make check-floorplan` and `make check-chains` pass | P10, S4 | met |
-| scan | eight chains within 5%, lockup latch, clock gating | 8 chains of 1,427 (1,426), one lockup latch; 208 clock gates over 7,320 flops | S4 | met |
-| static IR drop | 3% per rail | 1.27% (8.0 mV) with M7 feed points at a 20 um pitch, 82.4 mW | S4 | met |
-| top layer | M7, signals and supply | routed on M2 to M7; `check-stack` passes | S4 | met |
-| GDS | no shape on M8, M9, V7 or V8 | `check-gds-layers` finds none | S4 | met |
-| DRC, LVS, antennas | no class of error beyond a stock block's | routing, DRC (84 of 418 windows, as the command samples) and LVS pass; the kit has no antenna rules | S4 | met |
-| electrical | Liberty's slew and load limits | no pin over; worst slew 282.7 ps against 320 at SS, worst load 17.8 fF against 23.0 | S4 | met |
-| coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | both pass (lines 100%, branches 99.3%); three survivors, listed below | S4 | met |
+| core clock | 850 MHz at SS 0.63 V 100 C, 5% OCV, 35 ps setup uncertainty | setup +47.2 ps in `func` at SS, TNS 0 | S6 | met |
+| setup margin | at least +35 ps at SS | +47.2 ps | S6 | met |
+| hold | 8 ps uncertainty at SS and FF; at least +10 ps at FF in both modes for flat timing at the top | `func` +12.9 ps at FF, +35.8 ps at SS; `shift` +12.9 ps at FF | S6 | met |
+| APB clock | 100 MHz | `pclk` setup met with more than 4 ns | S6 | met |
+| scan shift | 100 MHz, `shift` mode | chains shift end to end in simulation of the final netlist, in the order of the committed scan file; `shift` setup and hold pass at every corner | S6 | met |
+| port budgets | 470, 530, 590 ps; 5 ns on APB | `signoff` sdc, constrained and exceptions pass; port-register skew 30.4 ps against 58.8 ps | S6 | met |
+| clock-pin slew | `signoff`'s 60 ps at TT on ASAP7 | 51.5 ps at most | S6 | met |
+| issue order | every issued vertex from the lowest non-empty bucket, by distance | bench order group and reference model, no exemption for clamped entries; Murphi filter model | S6 | met |
+| sustained accepted | 2.0 a cycle | 2.990 (sustained workload) | B2, S6 | met |
+| sustained issued | 2.0 a cycle | 2.472 (sustained workload); 1.657 from an offered 2.0 at small bases | B2, B3 | met on the workload; missed at small bases |
+| cells | about 52,000 placed, without taps and fill | 55,184 placed; 63,004 routed with the clock trees and hold buffers; 56,131 at synthesis | W1, S6 | met as placed (within 10%) |
+| SLVT share | at most 32% of cells | 0.4% (LVT 87.5%, RVT 12.2%) | S6 | met |
+| utilization | 50% at the start | 51.2% at floorplan, 53.5% placed, 56.4% routed | W1, S6 | met |
+| outline | aspect 1.0 to 1.25, fixed at RTL freeze | die 216.432 x 181.980 um (39,386 um2 against the locked 39,387), core aspect 1.194 | S6 | met |
+| keep-out, pin sides, macro orientation, layers, chains | as the plan | `make check-floorplan` and `make check-chains` pass | S6 | met |
+| scan | eight chains within 5%, lockup latch, clock gating | 8 chains of 1,528 or 1,529 flops, one lockup latch; 224 clock gates | S6 | met |
+| static IR drop | 3% per rail | 1.27% (8.0 mV) with M7 feed points at a 20 um pitch, 82.7 mW | S6 | met |
+| top layer | M7, signals and supply | routed on M2 to M7; `check-stack` passes | S6 | met |
+| GDS | no shape on M8, M9, V7 or V8 | `check-gds-layers` finds none | S6 | met |
+| DRC, LVS, antennas | no class of error beyond a stock block's | routing, DRC (as the command samples) and LVS pass; the kit has no antenna rules | S6 | met |
+| electrical | Liberty's slew and load limits | no pin over | S6 | met |
+| coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | lines 100%, branches 99.4%; 30 of 30 and 20 of 20 mutants caught, none survives | S6 | met |
+| views | abstract, timing models at three corners, constraints, scan file | committed in `views/`, `rebuilt` passes; `check-views` passes | S6 | met |
 
 ## Open items
 
-- The landed commit has not been built from an empty checkout; S4 reused
-  S3's stages up to routing, which the stamps found unchanged by content.
-- Issue order across slices relies on the controller keeping the slices'
-  bases together; the slice alone cannot keep it when another slice runs
-  ahead (`doc/integration.rst`, `doc/design_review.rst`).
-- Three mutants survive the bench without a test that the specification
-  supports: the epoch bit of the filter's in-flight flag (it delays a base
-  advance by a cycle or two, whose exact cycle is free), the egress
-  round-robin mask update (the order within a bucket is free), and a vertex
-  macro chip enable stuck on (it changes only power; the specification does
-  not say when the macro is idle). The stuck bit of a bank queue word is now
-  caught by the `distance_bits` case.
-- The load sweep levels off near 1.5 issued a cycle from an offered 2.0 at
-  width 3; that plateau was not analysed (runs/b2_workload_generator.rst).
-- The views carry no on-chip variation, and the abstract also covers the
-  keep-out (`doc/integration.rst`).
-- `func` hold at FF has little margin (+5.9 ps): the worst paths run from
-  the ingress data ports into the crossbar slots, and the ECO has no
-  threshold swap left on them.
+- The sustained issue rate falls at small bases: with improvements one to
+  three buckets above the base, at width 8, the slice issues 1.657 a cycle
+  from an offered 2.0, since each base spends about a fifth of its cycles in
+  the advance (run B3, `runs/b3_throughput_accounting.rst`). The sustained
+  workload, whose bases are large, issues 2.472 a cycle. The per-base cost of
+  the advance is listed as a miss of the sustained rate and is not fixed.
+- A vertex improved below the next bucket while the base advances can hold
+  two live entries in that bucket and is issued twice with the same
+  distance (`doc/interface.rst`, Egress). The filter model reaches the case
+  without a check for it.
+- The testbench's macro read count has a slack of up to the STALE count, and
+  the pool macros are checked only at initialization and at idle. Mutant 23
+  (the epoch bit of the filter's in-flight flag) is caught by one phase of
+  one report-timing case.
+- The views carry no on-chip variation (`doc/integration.rst`).
 
 ## Use
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the landing checks, as `.ci/run` calls them: bench, mutants and coverage in `signoff`, the four-state reset check, the stack and GDS layer checks' bad cases, the flow through placement, the floorplan check and its bad case, the target check's bad cases, `signoff --early` on the placed database |
+| `make ci` | the landing checks, as `.ci/run` calls them: bench, mutants and coverage in `signoff`, the four-state reset check, the stack and GDS layer checks' bad cases, the view check and its bad case, the flow through placement, the floorplan check and its bad case, the target check's bad cases, `signoff --early` on the placed database |
 | `make place`, `make gds` | the flow into `build/delta_scheduler/`, to placement or to the final GDS |
-| `make views` | the hand-off views (`doc/integration.rst`) |
-| `make signoff` | from a clean checkout: the flow to GDS, the views, the full `signoff` run and every own check with its bad case; it passes only on SIGNOFF PASS with every check passing (about 80 minutes on this machine, 13 GB at most; outside CI) |
+| `make views` | the hand-off views in `build/delta_scheduler/views/`, written and checked (`doc/integration.rst`) |
+| `make views-commit` | copies the committed views into `views/`, to be committed after a change that moves them |
+| `make signoff` | from a clean checkout: the flow to GDS, the views, the full `signoff` run and every own check with its bad case; it passes only on SIGNOFF PASS with every check passing (96 minutes on this machine in run S6, 13.1 GB at most; outside CI) |
 | `make power-sources` | copies the grid stage's M7 feed points into `signoff/delta_scheduler.power.toml` |
-| `make model` | the two Murphi models (outside CI; needs Debian's `rumur`) |
+| `make model` | the two Murphi models, up to 15 minutes each (outside CI; needs Debian's `rumur`) |
 | `make bench` | `signoff run signoff/delta_scheduler.toml --only lock,design,bench,mutants,coverage` |
 
 The own checks are `check-stack` (the seven-metal LEF is the kit's less whole
@@ -100,7 +111,10 @@ blocks), `check-gds-layers` (no shape on M8, M9, V7 or V8),
 `check-targets` (SLVT share, placed cell count, clock gates and gated flops),
 `check-floorplan` and `check-chains` (floorplan, pins, layers and the eight
 chains), `scan-shift` (a pattern shifted through every chain of the final
-netlist in Icarus) and `reset-check` (no control output unknown after reset).
+netlist in Icarus, in the order of the committed scan file), `reset-check`
+(no control output unknown after reset) and `check-views` (the committed
+abstract and timing models against the RTL top's ports, with the models'
+arcs, clock-pin capacitance and leakage).
 Each has a `-bad` target that must see it fail. Skew and insertion at the
 port registers are judged by `signoff`'s clocks check, which the project does
 not copy; the SDC sets no clock-path slew limit, so no own slew check exists.
@@ -118,7 +132,9 @@ result is rebuilt from the committed files.
 | --- | --- |
 | `doc/plan.rst` | the specification, with floorplan, clocking, scan and model-checking results |
 | `doc/interface.rst` | ports, registers, resets and the outcome where requests meet |
-| `doc/integration.rst` | views and notes for the top-level team |
+| `doc/integration.rst` | views, integration and test notes for the top-level team |
+| `doc/release_notes.rst` | what release 1.0 contains, its limitations and the checks not applicable |
+| `views/` | the committed hand-off views and the manifest of the others |
 | `doc/design_review.rst` | review findings, fixes and the tests that cover them |
 | `rtl/` | the RTL, one module per file |
 | `tb/`, `model/` | the testbench, its reference model and the macro models |
