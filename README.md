@@ -20,12 +20,13 @@ south-east corner.
 
 Release 1.0 is commit 3692f10. A fresh clone of that commit, with an empty
 build folder, an empty HOME and the locked limits beside it, ran `make
-signoff` as one command in 96 minutes (run S6): `signoff` said SIGNOFF PASS (31 checks passed; frozen, antenna
-and levels not applicable),
-with `lock`, `rebuilt` and the die-area goal judged, and every own check passed with each bad case failing. In the same
-clone `signoff run signoff/delta_scheduler.toml --release` said
-SIGNOFF PASS as well, with nothing open (19 minutes). The run before it (S5, at f6328bd) differed only in
-two committed views, which the views stage now writes in a fixed order
+signoff` as one command in 96 minutes (run S6): `signoff` said SIGNOFF PASS
+(31 checks passed; frozen, antenna and levels not applicable), with `lock`,
+`rebuilt` and the die-area goal judged, and every own check passed with each
+bad case failing. In the same clone `signoff run
+signoff/delta_scheduler.toml --release` said SIGNOFF PASS as well, with
+nothing open (19 minutes). The run before it (S5, at f6328bd) differed only
+in two committed views, which the views stage now writes in a fixed order
 (`runs/s5_s6_clean_clones.rst`).
 
 Every view is rebuilt from the committed files: `make gds` runs the flow and
