@@ -64,13 +64,16 @@ value of every vertex after initialization. The bucket width is ``2**L``, with
 The slice keeps a window of N consecutive buckets, from the base ``B`` (the
 BASE register) to ``B + N - 1``. An update that improves its vertex is placed
 in bucket ``b = min(max(distance >> L, F), B + N - 1)``, where ``F`` is the
-placement base. ``F`` equals ``B`` except for a few cycles while the base
-advances, and is never below it. An update below the window joins the lowest
-bucket and one beyond it joins the last bucket (counted in CLAMPED). An entry
-that joined the last bucket from beyond the window is filed again when that
-bucket becomes the base (REPLACED), so issue order is exact whatever the
-distances. The integration notes give the condition on edge weights under
-which no entry needs to be filed again.
+floor. ``F`` equals ``B`` except between the commit of the next base and the
+base's move, when it equals the next base. It never falls. An update below
+the floor joins the floor's bucket and one beyond the window joins the last
+bucket (counted in CLAMPED). An entry that joined the last bucket from beyond
+the window is filed again when that bucket is walked (REPLACED), so issue
+order is exact whatever the distances. The integration notes give the
+condition on edge weights under which no entry needs to be filed again.
+
+The drain walks the base, and from the commit on the next base as well.
+Both are walked buckets.
 
 Ingress
 -------
@@ -90,8 +93,14 @@ An accepted update ``(v, d)`` is compared with the stored record of ``v``:
 * If ``d`` is not below the stored distance, the update is dropped (DROPPED).
 * Otherwise the record becomes ``(d, b, pending)``. A new entry for ``v`` is
   filed in bucket ``b`` (FILED), unless the record was already pending in
-  bucket ``b`` and ``b`` is not the base, in which case the entry that waits in
-  ``b`` will carry the new distance and nothing is filed (MERGED).
+  bucket ``b``, ``b`` is not walked and the stored distance lies in the same
+  relation to ``b`` as ``d`` (both in the bucket's range, or both beyond the
+  window). Then the entry that waits in ``b`` will carry the new distance and
+  nothing is filed (MERGED).
+
+Each entry keeps its relation to its bucket as filed: below the bucket's
+range (placed at the floor), in it, or above it (clamped to the last
+bucket).
 
 No improvement is lost, and the stored distance of a vertex is always the
 least distance accepted for it since the core reset.
@@ -125,28 +134,36 @@ each bank of the port, both in its partial chunk, issues the entry of bank
 2P+1 first. When a single place of the FIFO is free, the drain gives it to
 the next stale check of bank 2P before one of bank 2P+1, so under
 back-pressure bank 2P+1 can wait for every entry of bank 2P that is ready for
-its check. The order between the two banks is otherwise free.
+its check. The exception is a check of the next base in bank 2P while a check
+of the base waits in either bank of the port: it waits, and the place goes to
+bank 2P+1. The order between the two banks is otherwise free.
 
-The drain works on the base bucket alone. An entry is dropped at drain as
-stale (STALE) when its record is no longer pending in the base bucket, because
-a later improvement moved the vertex to another bucket. A vertex improved
-while its bucket is the base is filed again in the base, so it can be issued
-twice from that bucket, each time with its distance of that moment. An entry
-that has passed the stale check but has not yet been offered is cancelled
-(CANCELLED) when its vertex is written again, since that write files it anew.
-Outside the base bucket a vertex has at most one live entry a bucket, with
-one exception. A vertex improved below the next bucket while the base
-advances is placed in that bucket beside an older entry of its own, and both
-entries are then live, so it is issued twice from that bucket with the same
-distance.
+Entries of the next base pass their checks while the last entries of the
+base are still held in the ports. Such an entry waits in its FIFO, and the
+port's round robin passes over it, until no port holds an entry of the old
+base. Its offer therefore begins after the base has moved to its bucket.
 
-An entry whose record is pending in the base bucket but whose distance lies
-above it, ``distance >> L > B``, was placed in the last bucket of an earlier
-window. It is not issued. Its bank files it again, as if its own distance
-had just improved it, in the bucket that the placement rule gives in the
-window as it then stands (REPLACED). That bucket is always above the base. If the
-record has been written since its stale check, the entry is dropped as
-STALE instead, because that write filed the vertex anew. An entry may be
+The drain walks the base and, once it is committed, the next base, and
+checks each entry against the bucket it was walked in. An entry is dropped at
+drain as stale (STALE) when its record is no longer pending in that bucket
+with the entry's relation, because a later improvement filed the vertex
+anew, in another bucket or with another relation. An entry superseded that
+way is never issued, also when its vertex later returns to its bucket. A
+vertex improved while its bucket is walked, with the same relation, is filed
+again there, so it can be issued twice from that bucket, each time with the
+distance that its check reads. If its older entry is checked after the
+improvement, both issues carry the new distance. This is the only case in
+which a vertex is issued twice with one distance. An entry that has passed
+the stale check but has not yet been offered is cancelled (CANCELLED) when
+its vertex is written again, since that write files it anew.
+
+An entry whose record is pending in its walked bucket ``X`` with the
+relation above, ``distance >> L > X``, was placed in the last bucket of an
+earlier window. It is not issued. Its bank files it again, as if its own
+distance had just improved it, in ``min(max(distance >> L, F), X + N - 1)``
+(REPLACED). That bucket is always above ``X``. If the record has been written
+since its stale check, the entry is dropped as STALE instead, because that
+write filed the vertex anew. An entry may be
 filed again several times before its bucket becomes the base (bucket 68 at
 width 16 and N = 32 from base 0 goes to 31, then to 62, then to 68). Each time
 it moves up N - 1 buckets at most, so an entry of bucket ``b`` that joined
@@ -168,22 +185,25 @@ The report follows the last issue of a base by a fixed number of cycles.
 Let the last entry of the base be taken at rising edge ``h`` of ``clk``, its
 offer having begun at edge ``s`` (the first edge at which its valid was
 high), with no other entry of the base left, every other egress port empty
-and each bank free to take an update at once, and let
-``R = max(h + 3, s + 4)``:
+and each bank free to take an update at once.
 
-* If another bucket is occupied, the base moves to the lowest such bucket
-  and the pulse for the old base is high at edge ``R + 5``, also when
+* If another bucket holds an entry, the drain commits the lowest such bucket
+  as the next base in cycle ``c``, the cycle that begins at edge ``c``. That
+  is the first cycle no earlier than ``u + 8``, where ``u`` is the edge at
+  which the update that first filled that bucket was taken, that begins at
+  an edge at which every port still to issue an entry of the base is ready.
+  The pulse for the old base is high at edge ``max(c + 4, h + 2)``, also when
   updates for buckets above the new base are taken at any edge. BASE gives
-  the new base from that edge on, and the first offer from the new base
-  begins 11 edges after the pulse if that bucket holds a full chunk, or 15
-  edges after it if all its entries are in its partial chunk.
-* If no other bucket is occupied and no improvement is taken, the pulse is
-  high at edge ``R``. A single improvement for a higher bucket taken at edge
-  ``u`` leaves the pulse at ``R`` if ``u >= R - 5``, because it is decided
-  after the report. If ``R - 8 <= u <= R - 6`` it holds the report until it
-  lands, the base then moves to its bucket, and the pulse is high at edge
-  ``u + 14``. If ``u <= R - 9`` it has landed in time, and the first case
-  applies.
+  the new base from edge ``c + 2`` on. The first offer from the new base
+  begins at edge ``c + 10`` if that bucket holds a full chunk, or at edge
+  ``c + 14`` if all its entries are in its partial chunk, and not before
+  the pulse. A port that held the last entry not ready until edge ``h``
+  therefore gives ``c = h`` and a pulse at ``h + 4``.
+* If no other bucket holds an entry and no improvement is taken, the pulse
+  is high at edge ``R = max(h + 3, s + 4)``. A single improvement for a
+  higher bucket taken at edge ``u`` leaves the pulse at ``R`` if
+  ``u >= R - 5``, because it is decided after the report. Otherwise the
+  first case applies to its bucket.
 
 A pulse with index ``i`` means that the slice holds no entry of bucket ``i``
 or of any lower bucket. Buckets that the base skips because they were never
@@ -210,7 +230,7 @@ offset  name         type contents
 0x000   ID           RO   ``32'h4453_0100 | N``; served in the APB domain alone
 0x004   CONFIG       RW   ``[4:0]`` L, the log2 of the bucket width; reset value 4
 0x008   STATUS       RO   ``[0]`` initialized, ``[1]`` width writable, ``[2]`` idle,
-                          ``[3]`` pool hold (ingress held for the reserve), ``[4]`` base advancing
+                          ``[3]`` pool hold (ingress held for the reserve), ``[4]`` next base committed
 0x00C   BASE         RO   ``[30:0]`` base bucket B
 0x010   FREE         RO   ``[10:0]`` free chunks, not counting the N tail chunks; 1024 - N after reset
 0x020   ACCEPTED     RO   updates taken at the ingress ports
@@ -297,9 +317,13 @@ a filter write and a stale-check read of one record     a read after the write s
                                                         before it and not yet offered is cancelled and the write
                                                         files it again; an offered entry keeps its distance
 an update for the base bucket while it is being         the entry joins the base bucket and is issued before the
-drained                                                 base advances
-an update for a bucket between the base and the         the base advance waits for it, and the base moves to the
-next occupied one, decided as the base advances         lowest occupied bucket once every such update has landed
+drained, before the next base is committed              base advances
+an update for the base bucket or below the              it joins the next base at the floor, with the relation
+next base, decided after the commit                     below, and is issued from it
+an update for a bucket between the base and the         the commit waits for it, and the next base is the lowest
+next occupied one, decided before the commit            occupied bucket once every such update has landed
+an improvement of a vertex pending in a walked bucket   a new entry is filed; both entries are issued with the
+with the same relation                                  distance each check reads
 a full pool                                             every ingress ready falls; entries already accepted land
                                                         and drain; nothing is lost
 a CONFIG write while the core uses the width            ends with ``apb_pslverr``; the width is unchanged

@@ -83,47 +83,104 @@ Record and filing rule
 A record is one 64-bit word: distance (bits 31:0), pending bucket (62:32) and
 pending flag (63). An update improves when its distance is below the stored
 one. The improved record stores the new distance, the bucket ``b`` in which the
-update is placed and the pending flag. A new entry is filed unless the record
-was already pending in ``b`` and ``b`` is not the base. The drain never writes
-a record, so a pending flag stays set after its vertex is issued. That is
-harmless: a later improvement lies in the base or above it, never in an older
-bucket.
+update is placed and the pending flag. The drain never writes a record, so a
+pending flag stays set after its vertex is issued.
+
+Each entry carries its relation, two bits that say where its distance lay
+against its bucket when it was filed: below it (placed at the floor), in it,
+or above it (clamped to the last bucket). The relation of a record is that of
+its distance against its pending bucket. A new entry is filed unless the
+record is already pending in ``b`` with the relation that the update has
+there and ``b`` is not being walked, that is, neither the base nor the
+committed next base. An entry is live at its check only if the record is
+pending in the bucket being walked and has the entry's relation there.
+
+Distances only fall, the floor only rises and the top of the window only
+rises, so a vertex that leaves a bucket returns to it only below it, at the
+floor, or in it after having been above it. Either way its older entry
+there has another relation and is stale. Before the drain begins to walk a
+bucket, a vertex therefore has at most one live entry in it. An improvement
+of a vertex pending in the bucket being walked, with the same relation,
+files it again there. Its older entry, if not yet walked, is then live too,
+and the vertex is issued twice with the distance that each check reads. This
+is the only way the slice issues a vertex twice with one distance.
 
 Window and base advance
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The drain base ``B`` and the placement base ``F`` are absolute bucket numbers
-with ``B <= F``. A survivor is placed in ``min(max(distance >> L, F), B + N - 1)``
-and carries its slot, the bucket number modulo N. Because every placed bucket
-lies in ``[B, B + N - 1]`` and ``B`` only grows, no two live buckets share a
-slot. The top of the window is computed in 32 bits, so it cannot overflow.
+The drain base ``B`` and the floor ``F`` are absolute bucket numbers. A
+survivor is placed in ``min(max(distance >> L, F), B + N - 1)`` and carries its
+slot, the bucket number modulo N. The floor equals the base, except between
+the commit of the next base and the base's move, when it equals the next
+base. It never falls, so no two live buckets share a slot. The top of the
+window is computed in 32 bits, so it cannot overflow.
 
-The occupied flags change only when an entry lands in the partial chunk array,
-so survivors in flight are not in them, and the base advances in two steps:
+The occupied flags change only when an entry lands in the partial chunk array
+or a chunk is handed to the chunk manager. A survivor is in flight from the
+write stage of its filter, through the survivor buffer and the enqueue lanes,
+until it lands. The advance has three steps:
 
-#. The base bucket is finished when its chunk list and partial chunk are empty
-   and no entry of it is between the stale-check read and the egress
-   handshake. The drain selects the lowest occupied bucket above the base,
-   ``S1``. If there is none, the sideband reports the base once no survivor
-   of either epoch is in flight, and the base stays. Otherwise ``F`` moves to ``S1`` and the one-bit placement epoch
-   toggles. Survivors carry the epoch in which they were decided.
-#. The drain waits until no survivor of the old epoch is in flight.
-#. It selects again, from the base itself: ``S2``. If the base bucket was
-   filled by a late survivor, ``S2`` is the base, ``F`` returns to it and the
-   drain goes on. Otherwise ``B`` and ``F`` both move to ``S2`` and the
-   sideband reports the old base, unless it was reported already.
+#. Proposal. In every cycle the drain registers the lowest occupied bucket
+   above the base, ``S``, and its offset from the base. Every filter and the
+   enqueue unit report whether a survivor in flight has a slot whose offset
+   from the base is below that of ``S``.
+#. Commit. The drain commits ``S`` as the next base in a cycle in which the
+   base is read out (its chunk list and partial chunk are empty and no
+   append, flush or chunk read of it is under way), ``S`` equals the
+   proposal of the cycle before, no survivor in flight lies below ``S`` in
+   this cycle or in the one before, the entries of the previous base have
+   all left the ports, no move happened in the two cycles before, and every
+   egress port with work of the base (an entry in the walk, a check or a
+   result) was ready at the edge that began the cycle. The floor moves to
+   ``S`` at the next edge, and the walk turns to ``S`` one cycle later, once
+   the chunk manager's copies of ``S``'s list are loaded.
+#. Move. Once the last entry of the base has its check result, at least
+   three cycles after the check's read, and no re-placement is queued or in
+   a filter's stages, the base moves to ``S`` and the base parity toggles.
 
-With ``F`` equal to the base, any survivor in flight may be for the base, so
-a report without a next bucket waits for both epochs to be empty. A survivor
+A survivor that lands in the cycle of the commit decision was in flight, and
+below the same proposal, in the cycle before, so the two-cycle rule sees it.
+A survivor that lands below ``S`` earlier changes the proposal. An update in
+a filter's compare stage in the cycle of the commit decision is placed with
+the old floor. The filter raises it to the new floor as it is written, with
+the relation below, so that after the commit nothing joins the base or any
+bucket below ``S``, and ``S`` is final. A base that is refilled before the
+commit is not read out, and its walk goes on. The rule on ready keeps a held
+port from letting the floor pass the bucket that it holds, so a port held not
+ready keeps the base as in release 1.0.
+
+With no occupied bucket above the base, the sideband reports the finished
+base once no survivor is in flight anywhere, and the base stays. A survivor
 that lands after the report fills the base again, and it is reported again
 when it is finished.
 
-Setting ``F`` to ``S2`` matters when a late survivor lands between the base
-and ``S1``. If ``F`` stayed at ``S1`` while ``B`` moved to the lower ``S2``,
-updates of the new base would be placed above it, and an improvement filed
-again after a cancellation would leave the base, so issue order by distance
-would be lost. The top of the window is always taken from ``B``: taken from
-``F``, a survivor could be placed in the slot of the bucket being drained.
+Entries checked for the next base pass their check before the old base's
+last entries have been offered. Every check and its result therefore carry
+the base parity of their bucket, and a port offers only entries of the offer
+parity. The offer parity follows the base parity in the cycle after no port
+holds an entry of the old parity, and the sideband reports the old base in
+that cycle. A commit waits for that, so no more than two parities are ever
+held. Two rules keep the old base's last entries from waiting behind the
+next base's. A chunk of the next base is read only after every entry of the
+base has left the chunk buffers for the check queues, and a check of the
+next base is not offered while its port's banks still queue a check of the
+base. Otherwise, with a port held, checks of the next base could take every
+place of the port's FIFO while the base's last check waits for a place, and
+the move, which needs that check, would never come.
+
+The top of the window is ``B + N - 1`` until the move. A re-placement takes
+the top of the bucket that it leaves, ``X + N - 1`` for an entry walked in
+``X``. An entry of the next base that was clamped into its last bucket is
+then filed above it, instead of into the walked bucket again. The first
+distance of the base and of the next base, ``X << L``, and the first
+distance above each, ``(X + 1) << L``, are registered in 33 bits beside each
+bucket and follow every change of the width, so the last bucket of the
+distance range has an upper limit above every distance.
+
+Per base, the advance costs the following, with the rate of 2.0 accepted
+and 2.0 issued a cycle:
+
+(per-base cost and bank-port budget: filled in from the RTL)
 
 Pool
 ~~~~
@@ -170,62 +227,67 @@ Drain and egress
 ~~~~~~~~~~~~~~~~
 
 The drain reads one chunk every two cycles at most and sends its entries to
-the stale-check ports of their banks. An entry is live when its record is
-pending in the base bucket, and then takes the record's distance. Port P takes
-the live entries of banks 2P and 2P+1 into a FIFO of eight entries.
+the stale-check ports of their banks. Each check carries the base parity of
+the bucket being walked, so the filter compares the record with the base, or
+with the committed next base when the parity differs. An entry is live when
+its record is pending in that bucket with the entry's relation, and then
+takes the record's distance. Port P takes the live entries of banks 2P and
+2P+1 into a FIFO of eight entries.
 
-A live entry whose distance lies above the base, ``distance >> L > B``, was
-clamped to the top of an earlier window. Issued, it would leave the slice
-ahead of entries of lower buckets that joined the same bucket. The stale
-check compares the distance read with ``(B + 1) << L``, the first distance
-above the base bucket, which the drain registers beside the base, so no shift
-follows the macro output. Such a result frees its egress place, and the
-bank's filter takes the row and the distance read into a re-placement queue
-of two entries. A request takes the bank port after the filter's own write
-and ahead of the next update read, and runs through the read, compare and
-write stages like an update with the same distance, so its bucket and clamps
-are formed at its read. It acts only if the record is still pending in the
-base bucket with that distance. It then writes the record with the bucket
-that the placement rule gives in the current window and files the survivor
-there, with the current epoch. Otherwise a write after the stale check has
-filed the vertex already, and the request ends as stale. The bucket is above
-the base, because the distance is and ``F >= B``, so a re-placed entry never
-returns to the base and the drain cannot loop on it.
+A record pending in the walked bucket ``X`` whose distance lies above it,
+``distance >> L > X``, was clamped to the top of an earlier window. Issued,
+it would leave the slice ahead of entries of lower buckets that joined the
+same bucket. The stale check compares the distance read with ``X << L`` and
+``(X + 1) << L``, which the drain registers beside the base and the next
+base, so no shift follows the macro output. Such a result, for an entry
+whose relation is above, frees its egress place, and the bank's filter takes
+the row, the parity and the distance read into a re-placement queue of two
+entries. A request takes the bank port after the filter's own write and
+ahead of the next update read, and runs through the read, compare and write
+stages like an update with the same distance, so its bucket and clamps are
+formed at its read. It acts only if the record is still pending in the
+bucket of its parity with that distance. It then writes the record with the
+bucket that the placement rule gives in the current window and files the
+survivor there. Otherwise a write after the stale check has filed the vertex
+already, and the request ends as stale. The bucket is above ``X``, because
+the distance is and the floor is at least ``X``, so a re-placed entry never
+returns to the bucket being walked and the drain cannot loop on it.
 
 A request compares with the macro word alone. A write of its row in the write
 stage was decided after the stale check that made the request, and every
 write changes the record (an improvement lowers the distance, a re-placement
-moves the bucket off the base), so forwarding could only end the request, and
-a row match with the write stage ends it. The survivor carries a flag through
-the survivor buffer, so REPLACED counts it and FILED does not when the
-enqueue unit takes it.
+moves the bucket off the walked bucket), so forwarding could only end the
+request, and a row match with the write stage ends it. The survivor carries a
+flag through the survivor buffer, so REPLACED counts it and FILED does not
+when the enqueue unit takes it.
 
 A filter accepts a stale check only while its re-placement queue has room
 for it, for the check between read and result, and for a result of the same
 cycle that needs re-placement, so a result never waits. A result that is
 issued or stale gives its place back in its own cycle. While no result needs
-re-placement, a bank therefore serves a check every cycle, as before. A bank
-all of whose entries need re-placement spends a check read, a request read
-and a request write on each, and loses one cycle in seven to the queue
-rule, so it re-places two entries every seven cycles. Over the
-eight banks the enqueue unit's two lanes bound re-placement at two survivors a
-cycle, against the drain's three entries a cycle. The base is not finished
-while any request is in a queue or in the filter's stages. Once written, the
-survivor counts in flight by its epoch like any other, so the two steps of the
-base advance apply to it unchanged, and it keeps the slice from being idle
-until it lands. A base whose entries were all re-placed is reported like any
-finished base, because it was occupied.
+re-placement, a bank therefore serves a check every cycle. A bank all of
+whose entries need re-placement spends a check read, a request read and a
+request write on each, and loses one cycle in seven to the queue rule, so it
+re-places two entries every seven cycles. Over the eight banks the enqueue
+unit's two lanes bound re-placement at two survivors a cycle, against the
+drain's three entries a cycle. The base does not move while any request is
+in a queue or in the filter's stages. Once written, the survivor is in flight
+like any other, so the commit rule applies to it unchanged, and it keeps the
+slice from being idle until it lands. A base whose entries were all
+re-placed is reported like any finished base, because it was occupied.
 
 Every bank write is sent to the drain stages and the egress FIFOs in the cycle
 it is made. An entry of the written vertex that has passed its stale check
 and is not yet offered is cancelled in whichever stage it is, because the
-write always files the vertex again in the base bucket. A re-placement write
-never meets such an entry: an entry checked live carries a distance in the
-base or below, the record keeps that distance, and a request for a distance
-above the base therefore cannot act. The entry at the head
-of a FIFO is offered from a register whose next state already includes the
-cancellation of that cycle. An offer is held unchanged until its handshake, so
-an issued vertex carries the distance stored in the first cycle of its offer.
+write files the vertex again in the bucket being walked: its distance now
+lies in that bucket or below it, and the floor is that bucket or the
+committed next base. A re-placement write never meets such an entry: an
+entry checked live carries a distance in the walked bucket or below, the
+record keeps that distance, and a request for a distance above that bucket
+therefore cannot act. The entry at the head of a FIFO is offered from a
+register whose next state already includes the cancellation of that cycle.
+An offer is held unchanged until its handshake, so an issued vertex carries
+the distance stored in the first cycle of its offer.
 
 Configuration
 ~~~~~~~~~~~~~

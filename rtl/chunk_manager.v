@@ -10,19 +10,19 @@ module chunk_manager #(
   input  wire                    handoff0_flush,
   input  wire [5:0]              handoff0_slot,
   input  wire [2:0]              handoff0_count,
-  input  wire [65:0]             handoff0_entries,
+  input  wire [77:0]             handoff0_entries,
   input  wire                    handoff1_valid,
   input  wire [5:0]              handoff1_slot,
-  input  wire [65:0]             handoff1_entries,
+  input  wire [77:0]             handoff1_entries,
   output reg  [3:0]              handoff_count,
   output reg                     flushed,
 
   // drain
-  input  wire [5:0]              base_slot,
+  input  wire [5:0]              walk_slot,
   input  wire                    read_request,
-  output wire                    base_has_chunk,
+  output wire                    walk_has_chunk,
   output reg                     chunk_valid,
-  output wire [65:0]             chunk_entries,
+  output wire [77:0]             chunk_entries,
   output wire [2:0]              chunk_count,
 
   output reg  [BUCKET_COUNT-1:0] chunk_occupied,
@@ -37,7 +37,7 @@ module chunk_manager #(
   localparam RESERVE = BUCKET_COUNT + 32;
 
   // hand-off queue: {flush, slot, count, entries}
-  localparam ENTRY_BITS = 76;
+  localparam ENTRY_BITS = 88;
 
   reg  [2:0]                         handoff_write;
   reg  [2:0]                         handoff_read;
@@ -76,15 +76,15 @@ module chunk_manager #(
       wire       held = {1'b0, age} < handoff_count;
 
       assign handoff_words[e*ENTRY_BITS +: ENTRY_BITS] = word;
-      assign handoff_slot_match[e] = held && word[74:69] == base_slot;
+      assign handoff_slot_match[e] = held && word[86:81] == walk_slot;
     end
   endgenerate
 
   wire [ENTRY_BITS-1:0] head_word = handoff_words[handoff_read*ENTRY_BITS +: ENTRY_BITS];
-  wire                  head_flush = head_word[75];
-  wire [5:0]            head_slot = head_word[74:69];
-  wire [2:0]            head_count = head_word[68:66];
-  wire [65:0]           head_entries = head_word[65:0];
+  wire                  head_flush = head_word[87];
+  wire [5:0]            head_slot = head_word[86:81];
+  wire [2:0]            head_count = head_word[80:78];
+  wire [77:0]           head_entries = head_word[77:0];
   wire                  head_valid = handoff_count != 4'd0;
   wire                  head_empty = head_count == 3'd0;
 
@@ -111,7 +111,7 @@ module chunk_manager #(
   wire [9:0]  fifo_head = free_fifo[fifo_read];
   wire        fifo_ready = fifo_count != 4'd0;
 
-  // heads, tails and the base's copies, one cycle behind a base move
+  // heads, tails and the walked slot's copies, one cycle behind a turn of the walk
   wire [9:0] head [0:BUCKET_COUNT-1];
   wire [9:0] tail [0:BUCKET_COUNT-1];
   reg [9:0] walk_head;
@@ -131,13 +131,13 @@ module chunk_manager #(
   wire       free_direct = freed && fifo_count != FREE_DEPTH;
   wire       list_push = freed && fifo_count == FREE_DEPTH;
 
-  assign base_has_chunk = walk_head != walk_tail;
+  assign walk_has_chunk = walk_head != walk_tail;
 
-  wire read_issued = read_request & base_has_chunk & ~chunk_valid;
+  wire read_issued = read_request & walk_has_chunk & ~chunk_valid;
 
   wire [1:0] read_macro = walk_head[1:0];
   wire [1:0] push_macro = freed_chunk[1:0];
-  // a flush is always for the base, whose tail is at hand
+  // a flush is always for the walked slot, whose tail is at hand
   wire [9:0] write_target = head_flush ? walk_tail : write_chunk;
   wire [1:0] write_macro = write_target[1:0];
   wire [1:0] list_macro = list_head[1:0];
@@ -152,7 +152,7 @@ module chunk_manager #(
   // the macro pins
   wire       head_known = head_valid & (write_ready | head_flush);
   wire [2:0] read_next = handoff_read + 3'd1;
-  wire [5:0] next_slot = handoff_words[read_next*ENTRY_BITS + 69 +: 6];
+  wire [5:0] next_slot = handoff_words[read_next*ENTRY_BITS + 81 +: 6];
   wire [5:0] look_slot = head_known ? next_slot : head_slot;
   wire       look_held = {3'd0, head_known} < handoff_count;
   wire [9:0] look_tail = (handoff_write_go && head_slot == next_slot) ? fifo_head : tail[look_slot];
@@ -174,8 +174,8 @@ module chunk_manager #(
   // pool macros
   // a chunk on the free list is read only for its link, so a push leaves the
   // hand-off fields on the data pins
-  wire [127:0] push_word = {49'd0, list_head, head_count, head_entries};
-  wire [127:0] write_word = {49'd0, fifo_head, head_count, head_entries};
+  wire [127:0] push_word = {37'd0, list_head, head_count, head_entries};
+  wire [127:0] write_word = {37'd0, fifo_head, head_count, head_entries};
   wire [511:0] read_words;
   reg  [3:0]   macro_enable;
   reg  [3:0]   macro_write;
@@ -250,10 +250,10 @@ module chunk_manager #(
   // read data, valid only in the cycle after the read
   wire [127:0] chunk_word = read_words[data_macro*128 +: 128];
   wire [127:0] refill_word = read_words[refill_macro*128 +: 128];
-  wire [9:0]   chunk_link = chunk_word[78:69];
+  wire [9:0]   chunk_link = chunk_word[90:81];
 
-  assign chunk_entries = chunk_word[65:0];
-  assign chunk_count = chunk_word[68:66];
+  assign chunk_entries = chunk_word[77:0];
+  assign chunk_count = chunk_word[80:78];
 
   always @(posedge clk) begin
     if (reset) begin
@@ -303,7 +303,7 @@ module chunk_manager #(
         list_head <= freed_chunk;
         list_count <= list_count + 11'd1;
       end else if (refill_pending) begin
-        list_head <= refill_word[78:69];
+        list_head <= refill_word[90:81];
         list_count <= list_count - 11'd1;
       end
       free_count <= free_count + freed - fifo_pop;
@@ -332,7 +332,7 @@ module chunk_manager #(
 
       clock_gate u_head_gate (
         .clk         (clk),
-        .enable      ((chunk_valid && base_slot == list) || reset),
+        .enable      ((chunk_valid && walk_slot == list) || reset),
         .test_enable (scan_en),
         .gated_clk   (head_clk)
       );
@@ -360,16 +360,16 @@ module chunk_manager #(
       walk_head <= 10'd0;
       walk_tail <= 10'd0;
     end else begin
-      walk_head <= chunk_valid ? chunk_link : head[base_slot];
-      walk_tail <= (handoff_write_go && head_slot == base_slot) ? fifo_head : tail[base_slot];
+      walk_head <= chunk_valid ? chunk_link : head[walk_slot];
+      walk_tail <= (handoff_write_go && head_slot == walk_slot) ? fifo_head : tail[walk_slot];
     end
   end
 
   // a slot is occupied from its hand-off until its last chunk is read
-  wire handoff_for_base = (|handoff_slot_match)
-                          || (handoff0_valid && handoff0_count != 3'd0 && handoff0_slot == base_slot)
-                          || (handoff1_valid && handoff1_slot == base_slot);
-  wire last_chunk_read = chunk_valid && chunk_link == walk_tail && !handoff_for_base;
+  wire handoff_for_walk = (|handoff_slot_match)
+                          || (handoff0_valid && handoff0_count != 3'd0 && handoff0_slot == walk_slot)
+                          || (handoff1_valid && handoff1_slot == walk_slot);
+  wire last_chunk_read = chunk_valid && chunk_link == walk_tail && !handoff_for_walk;
 
   integer o;
 
@@ -381,7 +381,7 @@ module chunk_manager #(
       for (o = 0; o < BUCKET_COUNT; o = o + 1) begin
         if ((handoff0_valid && handoff0_count != 3'd0 && handoff0_slot == o) || (handoff1_valid && handoff1_slot == o))
           chunk_occupied[o] <= 1'b1;
-        else if (last_chunk_read && base_slot == o)
+        else if (last_chunk_read && walk_slot == o)
           chunk_occupied[o] <= 1'b0;
       end
       flushed <= handoff_pop & head_flush;

@@ -73,11 +73,19 @@ module delta_scheduler #(
   wire [30:0] base_bucket;
   wire [30:0] place_bucket;
   wire [5:0]  base_slot;
-  wire        place_epoch;
+  wire        place_parity;
   wire [31:0] window_top;
   wire [5:0]  top_slot;
+  wire [31:0] place_top;
+  wire [5:0]  place_top_slot;
+  wire        turning;
   wire [5:0]  place_slot;
-  wire [32:0] base_limit;
+  wire [31:0] base_lower;
+  wire [32:0] base_upper;
+  wire [31:0] place_lower;
+  wire [32:0] place_upper;
+  wire [30:0] proposal_bucket;
+  wire [5:0]  proposal_offset;
   wire        pool_hold;
 
   // ingress
@@ -114,14 +122,18 @@ module delta_scheduler #(
   wire [7:0]   survivor_ready;
   wire [87:0]  survivor_vertex;
   wire [47:0]  survivor_slot;
-  wire [7:0]   survivor_epoch;
-  wire [15:0]  survivor_epoch_held;
+  wire [15:0]  survivor_relation;
+  wire [7:0]   survivor_held;
+  wire [7:0]   survivor_held_low;
   wire [7:0]   check_valid;
   wire [7:0]   check_ready;
   wire [63:0]  check_row;
+  wire [15:0]  check_relation;
+  wire [7:0]   check_parity;
   wire [7:0]   check_result_valid;
   wire [63:0]  check_result_row;
   wire [7:0]   check_result_live;
+  wire [7:0]   check_result_parity;
   wire [7:0]   check_result_replace;
   wire [255:0] check_result_distance;
   wire [7:0]   write_valid;
@@ -148,11 +160,19 @@ module delta_scheduler #(
         .base_bucket           (base_bucket),
         .place_bucket          (place_bucket),
         .base_slot             (base_slot),
-        .place_epoch           (place_epoch),
+        .place_parity          (place_parity),
         .window_top            (window_top),
         .top_slot              (top_slot),
+        .place_top             (place_top),
+        .place_top_slot        (place_top_slot),
+        .turning               (turning),
         .place_slot            (place_slot),
-        .base_limit            (base_limit),
+        .base_lower            (base_lower),
+        .base_upper            (base_upper),
+        .place_lower           (place_lower),
+        .place_upper           (place_upper),
+        .proposal_bucket       (proposal_bucket),
+        .proposal_offset       (proposal_offset),
         .init_done             (init_done[b]),
         .update_valid          (bank_valid[b]),
         .update_ready          (bank_ready[b]),
@@ -162,14 +182,18 @@ module delta_scheduler #(
         .survivor_ready        (survivor_ready[b]),
         .survivor_vertex       (survivor_vertex[b*11 +: 11]),
         .survivor_slot         (survivor_slot[b*6 +: 6]),
-        .survivor_epoch        (survivor_epoch[b]),
-        .survivor_epoch_held   (survivor_epoch_held[b*2 +: 2]),
+        .survivor_relation     (survivor_relation[b*2 +: 2]),
+        .survivor_held         (survivor_held[b]),
+        .survivor_held_low     (survivor_held_low[b]),
         .check_valid           (check_valid[b]),
         .check_ready           (check_ready[b]),
         .check_row             (check_row[b*8 +: 8]),
+        .check_relation        (check_relation[b*2 +: 2]),
+        .check_parity          (check_parity[b]),
         .check_result_valid    (check_result_valid[b]),
         .check_result_row      (check_result_row[b*8 +: 8]),
         .check_result_live     (check_result_live[b]),
+        .check_result_parity   (check_result_parity[b]),
         .check_result_replace  (check_result_replace[b]),
         .check_result_distance (check_result_distance[b*32 +: 32]),
         .write_valid           (write_valid[b]),
@@ -189,9 +213,10 @@ module delta_scheduler #(
   wire                    flush_request;
   wire                    flush_now;
   wire [1:0]              lane_valid;
-  wire [21:0]             lane_vertex;
+  wire [25:0]             lane_entry;
   wire [11:0]             lane_slot;
-  wire [1:0]              enqueue_epoch_held;
+  wire                    enqueue_held;
+  wire                    enqueue_held_low;
   wire [1:0]              filed;
   wire [BUCKET_COUNT-1:0] partial_occupied;
   wire [BUCKET_COUNT-1:0] chunk_occupied;
@@ -199,35 +224,41 @@ module delta_scheduler #(
   wire                    handoff0_flush;
   wire [5:0]              handoff0_slot;
   wire [2:0]              handoff0_count;
-  wire [65:0]             handoff0_entries;
+  wire [77:0]             handoff0_entries;
   wire                    handoff1_valid;
   wire [5:0]              handoff1_slot;
-  wire [65:0]             handoff1_entries;
+  wire [77:0]             handoff1_entries;
   wire                    flushed;
   wire                    read_request;
-  wire                    base_has_chunk;
+  wire [5:0]              walk_slot;
+  wire                    walk_has_chunk;
   wire                    chunk_valid;
-  wire [65:0]             chunk_entries;
+  wire [77:0]             chunk_entries;
   wire [2:0]              chunk_count;
   wire [10:0]             free_chunks;
   wire                    pool_busy;
 
-  enqueue_unit u_enqueue (
-    .clk             (clk),
-    .reset           (reset),
-    .survivor_valid  (survivor_valid),
-    .survivor_ready  (survivor_ready),
-    .survivor_vertex (survivor_vertex),
-    .survivor_slot   (survivor_slot),
-    .survivor_epoch  (survivor_epoch),
-    .handoff_count   (handoff_count),
-    .flush_request   (flush_request),
-    .flush_now       (flush_now),
-    .lane_valid      (lane_valid),
-    .lane_vertex     (lane_vertex),
-    .lane_slot       (lane_slot),
-    .epoch_held      (enqueue_epoch_held),
-    .filed           (filed)
+  enqueue_unit #(
+    .BUCKET_COUNT (BUCKET_COUNT)
+  ) u_enqueue (
+    .clk               (clk),
+    .reset             (reset),
+    .survivor_valid    (survivor_valid),
+    .survivor_ready    (survivor_ready),
+    .survivor_vertex   (survivor_vertex),
+    .survivor_slot     (survivor_slot),
+    .survivor_relation (survivor_relation),
+    .handoff_count     (handoff_count),
+    .flush_request     (flush_request),
+    .flush_now         (flush_now),
+    .lane_valid        (lane_valid),
+    .lane_entry        (lane_entry),
+    .lane_slot         (lane_slot),
+    .base_slot         (base_slot),
+    .proposal_offset   (proposal_offset),
+    .held              (enqueue_held),
+    .held_low          (enqueue_held_low),
+    .filed             (filed)
   );
 
   partial_chunk_array #(
@@ -237,10 +268,10 @@ module delta_scheduler #(
     .reset            (reset),
     .scan_en          (scan_en),
     .lane_valid       (lane_valid),
-    .lane_vertex      (lane_vertex),
+    .lane_entry       (lane_entry),
     .lane_slot        (lane_slot),
     .flush_now        (flush_now),
-    .base_slot        (base_slot),
+    .walk_slot        (walk_slot),
     .partial_occupied (partial_occupied),
     .handoff0_valid   (handoff0_valid),
     .handoff0_flush   (handoff0_flush),
@@ -268,9 +299,9 @@ module delta_scheduler #(
     .handoff1_entries (handoff1_entries),
     .handoff_count    (handoff_count),
     .flushed          (flushed),
-    .base_slot        (base_slot),
+    .walk_slot        (walk_slot),
     .read_request     (read_request),
-    .base_has_chunk   (base_has_chunk),
+    .walk_has_chunk   (walk_has_chunk),
     .chunk_valid      (chunk_valid),
     .chunk_entries    (chunk_entries),
     .chunk_count      (chunk_count),
@@ -283,6 +314,9 @@ module delta_scheduler #(
   // drain
   wire [15:0] egress_released;
   wire [3:0]  egress_empty;
+  wire [3:0]  egress_parity_held;
+  wire [3:0]  egress_ready = {egress3_ready, egress2_ready, egress1_ready, egress0_ready};
+  wire        offer_parity;
   wire        drain_busy;
   wire        base_advancing;
 
@@ -298,9 +332,10 @@ module delta_scheduler #(
     .lane_slot          (lane_slot),
     .flush_now          (flush_now),
     .flush_request      (flush_request),
-    .enqueue_epoch_held (enqueue_epoch_held),
-    .filter_epoch_held  (survivor_epoch_held),
-    .base_has_chunk     (base_has_chunk),
+    .held               ((|survivor_held) | enqueue_held),
+    .held_low           ((|survivor_held_low) | enqueue_held_low),
+    .walk_slot          (walk_slot),
+    .walk_has_chunk     (walk_has_chunk),
     .chunk_valid        (chunk_valid),
     .chunk_entries      (chunk_entries),
     .chunk_count        (chunk_count),
@@ -308,18 +343,31 @@ module delta_scheduler #(
     .read_request       (read_request),
     .check_valid        (check_valid),
     .check_row          (check_row),
+    .check_relation     (check_relation),
+    .check_parity       (check_parity),
     .check_ready        (check_ready),
     .replace_busy       (replace_busy),
     .egress_released    (egress_released),
     .egress_empty       (egress_empty),
+    .egress_parity_held (egress_parity_held),
+    .egress_ready       (egress_ready),
+    .offer_parity       (offer_parity),
     .base_bucket        (base_bucket),
     .place_bucket       (place_bucket),
     .base_slot          (base_slot),
-    .place_epoch        (place_epoch),
+    .place_parity       (place_parity),
     .window_top         (window_top),
     .top_slot           (top_slot),
+    .place_top          (place_top),
+    .place_top_slot     (place_top_slot),
+    .turning            (turning),
     .place_slot         (place_slot),
-    .base_limit         (base_limit),
+    .base_lower         (base_lower),
+    .base_upper         (base_upper),
+    .place_lower        (place_lower),
+    .place_upper        (place_upper),
+    .proposal_bucket    (proposal_bucket),
+    .proposal_offset    (proposal_offset),
     .bucket_empty_valid (bucket_empty_valid),
     .bucket_empty_index (bucket_empty_index),
     .busy               (drain_busy),
@@ -327,7 +375,6 @@ module delta_scheduler #(
   );
 
   // egress
-  wire [3:0]   egress_ready = {egress3_ready, egress2_ready, egress1_ready, egress0_ready};
   wire [3:0]   egress_valid;
   wire [191:0] egress_data;
   wire [7:0]   stale;
@@ -356,10 +403,13 @@ module delta_scheduler #(
         .result_valid    (check_result_valid[p*2 +: 2]),
         .result_live     (check_result_live[p*2 +: 2]),
         .result_replace  (check_result_replace[p*2 +: 2]),
+        .result_parity   (check_result_parity[p*2 +: 2]),
         .result_row      (check_result_row[p*16 +: 16]),
         .result_distance (check_result_distance[p*64 +: 64]),
         .write_valid     (write_valid[p*2 +: 2]),
         .write_row       (write_row[p*16 +: 16]),
+        .offer_parity    (offer_parity),
+        .parity_held     (egress_parity_held[p]),
         .egress_ready    (egress_ready[p]),
         .egress_valid    (egress_valid[p]),
         .egress_data     (egress_data[p*48 +: 48]),

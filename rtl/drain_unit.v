@@ -9,18 +9,19 @@ module drain_unit #(
   input  wire [BUCKET_COUNT-1:0] partial_occupied,
   input  wire [BUCKET_COUNT-1:0] chunk_occupied,
 
-  // enqueue unit
+  // enqueue unit and survivors in flight
   input  wire [1:0]              lane_valid,
   input  wire [11:0]             lane_slot,
   input  wire                    flush_now,
   output reg                     flush_request,
-  input  wire [1:0]              enqueue_epoch_held,
-  input  wire [15:0]             filter_epoch_held,
+  input  wire                    held,
+  input  wire                    held_low,
 
   // chunk manager
-  input  wire                    base_has_chunk,
+  output wire [5:0]              walk_slot,
+  input  wire                    walk_has_chunk,
   input  wire                    chunk_valid,
-  input  wire [65:0]             chunk_entries,
+  input  wire [77:0]             chunk_entries,
   input  wire [2:0]              chunk_count,
   input  wire                    flushed,
   output wire                    read_request,
@@ -28,22 +29,35 @@ module drain_unit #(
   // stale checks
   output wire [7:0]              check_valid,
   output wire [63:0]             check_row,
+  output wire [15:0]             check_relation,
+  output wire [7:0]              check_parity,
   input  wire [7:0]              check_ready,
   input  wire [7:0]              replace_busy,
 
   // egress
   input  wire [15:0]             egress_released,
   input  wire [3:0]              egress_empty,
+  input  wire [3:0]              egress_parity_held,
+  input  wire [3:0]              egress_ready,
+  output reg                     offer_parity,
 
   // window
   output reg  [30:0]             base_bucket,
   output reg  [30:0]             place_bucket,
   output reg  [5:0]              base_slot,
-  output reg                     place_epoch,
+  output reg                     place_parity,
   output reg  [31:0]             window_top,
   output reg  [5:0]              top_slot,
+  output reg  [31:0]             place_top,
+  output reg  [5:0]              place_top_slot,
+  output reg                     turning,
   output reg  [5:0]              place_slot,
-  output reg  [32:0]             base_limit,
+  output reg  [31:0]             base_lower,
+  output reg  [32:0]             base_upper,
+  output reg  [31:0]             place_lower,
+  output reg  [32:0]             place_upper,
+  output reg  [30:0]             proposal_bucket,
+  output wire [5:0]              proposal_offset,
 
   // sideband
   output reg                     bucket_empty_valid,
@@ -53,53 +67,55 @@ module drain_unit #(
   output wire                    advancing
 );
 
-  // the filters may see the window registers two cycles late
-  localparam WAIT_CYCLES = 5;
-  localparam SETTLE_CYCLES = 4;
   localparam QUEUE_DEPTH = 4;
+  localparam WIDTH = 13;
 
   localparam [31:0] TOP_OFFSET = BUCKET_COUNT - 1;
   localparam [5:0]  LAST_SLOT = BUCKET_COUNT - 1;
 
-  localparam DRAIN = 2'd0;
-  localparam WAIT = 2'd1;
-  localparam SETTLE = 2'd2;
+  reg        base_parity;
+  reg        reported;
+  reg        report_pending;
+  reg [30:0] report_index;
+  reg        flush_pending;
+  reg        held_low_before;
+  reg [2:0]  old_checks;
+  reg [1:0]  since_move;
+  reg [3:0]  ready_before;
+  reg [11:0] port_checks;
+  wire [3:0] port_work;
 
-  reg [1:0] phase;
-  reg [2:0] phase_count;
-  reg       reported;
-  reg       flush_pending;
+  // the next base is committed while the floor's parity differs from the base's
+  wire committed = place_parity != base_parity;
 
-  // chunk buffers, A ahead of B
-  reg [65:0] chunk_a;
-  reg [65:0] chunk_b;
+  // chunk buffers, A ahead of B, each with the parity of its bucket
+  reg [77:0] chunk_a;
+  reg [77:0] chunk_b;
   reg [5:0]  pending_a;
   reg [5:0]  pending_b;
+  reg        parity_a;
+  reg        parity_b;
 
   reg [15:0] room;
   wire [7:0] queue_head_valid;
   wire [7:0] queue_full;
-
-  wire draining = phase == DRAIN;
-
-  // survivors in flight, by epoch
-  wire [1:0] filter_held = filter_epoch_held[1:0] | filter_epoch_held[3:2] | filter_epoch_held[5:4]
-                         | filter_epoch_held[7:6] | filter_epoch_held[9:8] | filter_epoch_held[11:10]
-                         | filter_epoch_held[13:12] | filter_epoch_held[15:14];
-  wire [1:0] held = filter_held | enqueue_epoch_held;
-  wire       old_epoch_held = place_epoch ? held[0] : held[1];
+  wire [7:0] queue_old;
 
   // base state
   wire [BUCKET_COUNT-1:0] occupied = partial_occupied | chunk_occupied;
   wire base_occupied = occupied[base_slot];
-  wire base_partial = partial_occupied[base_slot];
-  wire landed_in_base = (lane_valid[0] && lane_slot[5:0] == base_slot) || (lane_valid[1] && lane_slot[11:6] == base_slot);
+  // while a next base is committed the base's slot can take the bucket N above it
+  wire landed_in_base = !committed
+                        && ((lane_valid[0] && lane_slot[5:0] == base_slot) || (lane_valid[1] && lane_slot[11:6] == base_slot));
+
+  assign walk_slot = committed ? place_slot : base_slot;
+  wire walk_partial = partial_occupied[walk_slot];
 
   wire walk_empty = pending_a == 6'd0 && pending_b == 6'd0 && queue_head_valid == 8'd0
                     && room == {4{4'd8}} && !chunk_valid;
-  wire finished = draining && !base_occupied && !flush_request && !flush_pending && walk_empty && (&egress_empty)
-                  && replace_busy == 8'd0;
+  wire read_out = !base_occupied && !flush_request && !flush_pending && !chunk_valid;
 
+  // proposal: the lowest occupied bucket above the base
   wire       select_found;
   wire [5:0] select_slot;
   wire [5:0] select_offset;
@@ -109,137 +125,149 @@ module drain_unit #(
   ) u_select (
     .occupied  (occupied),
     .base_slot (base_slot),
-    .skip_base (draining),
+    .skip_base (1'b1),
     .found     (select_found),
     .slot      (select_slot),
     .offset    (select_offset)
   );
 
-  // each step of the advance acts one cycle after the state it was decided
-  // on; a survivor landing in that cycle was still counted in flight then
-  reg       decide_finished;
-  reg       decide_found;
-  reg [5:0] decide_slot;
-  reg [5:0] decide_offset;
-  reg       decide_idle;
-  reg       decide_old_idle;
+  reg        proposal_found;
+  reg        proposal_same;
+  reg [5:0]  proposal_slot;
+  reg [5:0]  proposal_step;
 
-  always @(posedge clk) begin
-    if (reset) begin
-      decide_finished <= 1'b0;
-      decide_found <= 1'b0;
-      decide_slot <= 6'd0;
-      decide_offset <= 6'd0;
-      decide_idle <= 1'b0;
-      decide_old_idle <= 1'b0;
-    end else begin
-      decide_finished <= finished;
-      decide_found <= select_found;
-      decide_slot <= select_slot;
-      decide_offset <= select_offset;
-      decide_idle <= held == 2'b00;
-      decide_old_idle <= !old_epoch_held;
-    end
-  end
-
-  // the upper bits of the base plus one are kept ready, since the base never
-  // moves within SETTLE_CYCLES of a decision
+  // the upper bits of the base plus one are kept ready, also across a move
   reg  [24:0] base_upper_next;
-  wire [6:0]  lower_sum = {1'b0, base_bucket[5:0]} + {1'b0, decide_offset};
+  wire [6:0]  lower_sum = {1'b0, base_bucket[5:0]} + {1'b0, select_offset};
   wire [30:0] select_bucket = {lower_sum[6] ? base_upper_next : base_bucket[30:6], lower_sum[5:0]};
 
   always @(posedge clk) begin
-    base_upper_next <= base_bucket[30:6] + 25'd1;
+    if (reset) begin
+      proposal_found <= 1'b0;
+      proposal_same <= 1'b0;
+      proposal_slot <= 6'd0;
+      proposal_step <= 6'd0;
+      proposal_bucket <= 31'd0;
+      held_low_before <= 1'b0;
+      ready_before <= 4'd0;
+    end else begin
+      proposal_found <= select_found;
+      proposal_same <= select_found && proposal_found && select_slot == proposal_slot;
+      proposal_slot <= select_slot;
+      proposal_step <= select_offset;
+      proposal_bucket <= select_bucket;
+      held_low_before <= held_low;
+      ready_before <= egress_ready;
+    end
   end
 
-  // the top of the window, in 32 bits so that it cannot wrap, and the slots
-  // of the top and of F, kept with the base for the filters; the top moves
-  // by the same offset as the base
-  wire [5:0] select_top_slot = decide_slot == 6'd0 ? LAST_SLOT : decide_slot - 6'd1;
+  assign proposal_offset = (proposal_found && !committed) ? proposal_step : 6'd0;
 
-  // first distance above the base bucket; bit 32 is set when the base is the
-  // last bucket of the distance range
-  wire [31:0] last_bucket = 32'hFFFFFFFF >> log2_width;
-  wire [31:0] limit_bucket = {1'b0, base_bucket} + 32'd1;
+  // every entry of the base has had its check, its result is in a port and
+  // no re-placement is left
+  wire old_a = pending_a != 6'd0 && parity_a != place_parity;
+  wire old_b = pending_b != 6'd0 && parity_b != place_parity;
+  wire base_checked = !old_a && !old_b && queue_old == 8'd0 && old_checks == 3'd0 && replace_busy == 8'd0;
+
+  // a survivor that landed in the last cycle was in flight, and counted
+  // against the same proposal, in the cycle before; for two cycles after a
+  // move the proposal and the counts are still relative to the old base; a
+  // port that holds entries of the base and was not ready keeps the base
+  wire commit = !committed && !turning && since_move == 2'd0 && read_out && proposal_same && !held_low
+                && !held_low_before && offer_parity == base_parity && (port_work & ~ready_before) == 4'd0;
+  wire move = committed && base_checked;
+
+  // a base with nothing above it is reported once nothing is in flight
+  wire finished = read_out && walk_empty && (&egress_empty) && replace_busy == 8'd0 && offer_parity == base_parity;
+  reg  decide_report;
 
   always @(posedge clk) begin
-    base_limit <= {base_bucket == last_bucket[30:0], limit_bucket << log2_width};
+    if (reset)
+      decide_report <= 1'b0;
+    else
+      decide_report <= finished && !committed && !select_found && !held && !reported;
   end
 
-  // base advance and sideband
+  always @(posedge clk) begin
+    base_upper_next <= (move ? place_bucket[30:6] : base_bucket[30:6]) + 25'd1;
+  end
+
+  // first distance of each bucket and first distance above it; the upper
+  // limit has bit 32 set above the last bucket of the distance range
+  always @(posedge clk) begin
+    base_lower <= {1'b0, base_bucket} << log2_width;
+    base_upper <= ({2'b0, base_bucket} + 33'd1) << log2_width;
+    place_lower <= {1'b0, place_bucket} << log2_width;
+    place_upper <= ({2'b0, place_bucket} + 33'd1) << log2_width;
+  end
+
+  // commit, move and sideband
   always @(posedge clk) begin
     if (reset) begin
-      phase <= DRAIN;
-      phase_count <= 3'd0;
-      reported <= 1'b1;
       base_bucket <= 31'd0;
-      place_bucket <= 31'd0;
       base_slot <= 6'd0;
-      place_epoch <= 1'b0;
+      base_parity <= 1'b0;
+      place_bucket <= 31'd0;
+      place_slot <= 6'd0;
+      place_parity <= 1'b0;
       window_top <= TOP_OFFSET;
       top_slot <= LAST_SLOT;
-      place_slot <= 6'd0;
+      place_top <= TOP_OFFSET;
+      place_top_slot <= LAST_SLOT;
+      turning <= 1'b0;
+      since_move <= 2'd0;
+      offer_parity <= 1'b0;
+      reported <= 1'b1;
+      report_pending <= 1'b0;
+      report_index <= 31'd0;
       bucket_empty_valid <= 1'b0;
       bucket_empty_index <= 31'd0;
     end else begin
       bucket_empty_valid <= 1'b0;
+      turning <= commit;
+      since_move <= {since_move[0], move};
       if (landed_in_base)
         reported <= 1'b0;
 
-      case (phase)
-        WAIT: begin
-          if (phase_count != 3'd0) begin
-            phase_count <= phase_count - 3'd1;
-          end else if (decide_old_idle) begin
-            if (!decide_found || decide_offset == 6'd0) begin
-              place_bucket <= base_bucket;
-              place_slot <= base_slot;
-              phase <= DRAIN;
-            end else begin
-              base_bucket <= select_bucket;
-              place_bucket <= select_bucket;
-              base_slot <= decide_slot;
-              window_top <= window_top + {26'd0, decide_offset};
-              top_slot <= select_top_slot;
-              place_slot <= decide_slot;
-              if (!reported) begin
-                bucket_empty_valid <= 1'b1;
-                bucket_empty_index <= base_bucket;
-              end
-              reported <= 1'b0;
-              phase <= SETTLE;
-              phase_count <= SETTLE_CYCLES - 1;
-            end
-          end
-        end
+      // the next base's top serves the re-placements of its own entries
+      if (commit) begin
+        place_bucket <= proposal_bucket;
+        place_slot <= proposal_slot;
+        place_parity <= ~base_parity;
+        place_top <= window_top + {26'd0, proposal_step};
+        place_top_slot <= proposal_slot == 6'd0 ? LAST_SLOT : proposal_slot - 6'd1;
+      end
 
-        SETTLE: begin
-          if (phase_count != 3'd0)
-            phase_count <= phase_count - 3'd1;
-          else
-            phase <= DRAIN;
-        end
+      if (move) begin
+        base_bucket <= place_bucket;
+        base_slot <= place_slot;
+        base_parity <= place_parity;
+        window_top <= place_top;
+        top_slot <= place_top_slot;
+        report_pending <= !reported;
+        report_index <= base_bucket;
+        reported <= 1'b0;
+      end
 
-        default: begin
-          if (decide_finished) begin
-            if (decide_found) begin
-              place_bucket <= select_bucket;
-              place_slot <= decide_slot;
-              place_epoch <= ~place_epoch;
-              phase <= WAIT;
-              phase_count <= WAIT_CYCLES - 1;
-            end else if (!reported && decide_idle) begin
-              bucket_empty_valid <= 1'b1;
-              bucket_empty_index <= base_bucket;
-              reported <= 1'b1;
-            end
-          end
+      // the old base is reported once its last entry has left the ports
+      if (offer_parity != base_parity && egress_parity_held == 4'd0) begin
+        offer_parity <= base_parity;
+        if (report_pending) begin
+          bucket_empty_valid <= 1'b1;
+          bucket_empty_index <= report_index;
+          report_pending <= 1'b0;
         end
-      endcase
+      end
+
+      if (decide_report && !reported && !committed) begin
+        bucket_empty_valid <= 1'b1;
+        bucket_empty_index <= base_bucket;
+        reported <= 1'b1;
+      end
     end
   end
 
-  // flush of the base's partial chunk
+  // flush of the walked bucket's partial chunk
   always @(posedge clk) begin
     if (reset) begin
       flush_request <= 1'b0;
@@ -248,7 +276,7 @@ module drain_unit #(
       if (flush_now) begin
         flush_request <= 1'b0;
         flush_pending <= 1'b1;
-      end else if (draining && !flush_request && !flush_pending && !base_has_chunk && !chunk_valid && base_partial) begin
+      end else if (!turning && !flush_request && !flush_pending && !walk_has_chunk && !chunk_valid && walk_partial) begin
         flush_request <= 1'b1;
       end
       if (flushed)
@@ -256,20 +284,25 @@ module drain_unit #(
     end
   end
 
-  // chunk walk, one chunk in use and one of prefetch
+  // chunk walk, one chunk in use and one of prefetch; the chunk manager's
+  // copies of the walked list follow a turn one cycle late
   wire a_empty = pending_a == 6'd0;
   wire b_empty = pending_b == 6'd0;
 
-  assign read_request = draining && !flush_request && (!flush_pending || flushed) && !chunk_valid && (a_empty || b_empty);
+  // a chunk of the next base loads only once every entry of the base has
+  // left the buffers for the check queues
+  assign read_request = !turning && !flush_request && (!flush_pending || flushed) && !chunk_valid && (a_empty || b_empty)
+                        && !old_a && !old_b;
 
   wire [5:0] chunk_pending = (6'b111111 >> (3'd6 - chunk_count));
   wire       load_a = chunk_valid && a_empty;
   wire       load_b = chunk_valid && !a_empty;
+  wire       walk_parity = committed ? place_parity : base_parity;
 
   // per bank, the first entry of A, else of B
   reg  [5:0]  pick_a [0:7];
   reg  [5:0]  pick_b [0:7];
-  reg  [7:0]  pick_row [0:7];
+  reg  [10:0] pick_word [0:7];
   reg  [7:0]  has_entry;
   reg  [5:0]  match_a;
   reg  [5:0]  match_b;
@@ -279,44 +312,51 @@ module drain_unit #(
   always @(*) begin
     for (b = 0; b < 8; b = b + 1) begin
       for (k = 0; k < 6; k = k + 1) begin
-        match_a[k] = pending_a[k] && chunk_a[k*11 +: 3] == b;
-        match_b[k] = pending_b[k] && chunk_b[k*11 +: 3] == b;
+        match_a[k] = pending_a[k] && chunk_a[k*WIDTH +: 3] == b;
+        match_b[k] = pending_b[k] && chunk_b[k*WIDTH +: 3] == b;
       end
       pick_a[b] = match_a & ~(match_a - 6'd1);
       pick_b[b] = (match_a == 6'd0) ? (match_b & ~(match_b - 6'd1)) : 6'd0;
-      pick_row[b] = 8'd0;
+      pick_word[b] = (match_a != 6'd0) ? {parity_a, 10'd0} : {parity_b, 10'd0};
       for (k = 0; k < 6; k = k + 1) begin
-        pick_row[b] = pick_row[b] | ({8{pick_a[b][k]}} & chunk_a[k*11+3 +: 8])
-                                  | ({8{pick_b[b][k]}} & chunk_b[k*11+3 +: 8]);
+        pick_word[b] = pick_word[b] | ({11{pick_a[b][k]}} & {1'b0, chunk_a[k*WIDTH+3 +: 10]})
+                                    | ({11{pick_b[b][k]}} & {1'b0, chunk_b[k*WIDTH+3 +: 10]});
       end
       has_entry[b] = (match_a != 6'd0) || (match_b != 6'd0);
     end
   end
 
   // a check queue per bank; a check is offered only when its result has a
-  // place reserved in the egress FIFO of its port
+  // place reserved in the egress FIFO of its port, and a check of the next
+  // base waits while its port's banks hold checks of the base, whose results
+  // would otherwise find every place taken by entries that cannot be offered
   reg [7:0] offer;
+  reg [7:0] ready_head;
   integer   port;
 
   always @(*) begin
     for (port = 0; port < 4; port = port + 1) begin
-      offer[2*port] = queue_head_valid[2*port] && room[port*4 +: 4] != 4'd0;
-      offer[2*port+1] = queue_head_valid[2*port+1]
-                        && (room[port*4 +: 4] > 4'd1 || (room[port*4 +: 4] == 4'd1 && !queue_head_valid[2*port]));
+      ready_head[2*port] = queue_head_valid[2*port]
+                           && !(check_parity[2*port] == place_parity && (queue_old[2*port] || queue_old[2*port+1]));
+      ready_head[2*port+1] = queue_head_valid[2*port+1]
+                             && !(check_parity[2*port+1] == place_parity && (queue_old[2*port] || queue_old[2*port+1]));
+      offer[2*port] = ready_head[2*port] && room[port*4 +: 4] != 4'd0;
+      offer[2*port+1] = ready_head[2*port+1]
+                        && (room[port*4 +: 4] > 4'd1 || (room[port*4 +: 4] == 4'd1 && !ready_head[2*port]));
     end
   end
 
   assign check_valid = offer;
 
   wire [7:0] taken = offer & check_ready;
-  wire [7:0] load = {8{draining}} & has_entry & (~queue_full | taken);
+  wire [7:0] load = has_entry & (~queue_full | taken);
 
   genvar g;
 
   generate
     for (g = 0; g < 8; g = g + 1) begin : check_queue
       reg [QUEUE_DEPTH-1:0] valid;
-      reg [7:0]             row [0:QUEUE_DEPTH-1];
+      reg [10:0]            word [0:QUEUE_DEPTH-1];
 
       // after a pop the push takes the first free place
       wire [QUEUE_DEPTH-1:0] kept = taken[g] ? valid >> 1 : valid;
@@ -334,19 +374,60 @@ module drain_unit #(
       always @(posedge clk) begin
         for (i = 0; i < QUEUE_DEPTH - 1; i = i + 1) begin
           if (place[i])
-            row[i] <= pick_row[g];
+            word[i] <= pick_word[g];
           else if (taken[g])
-            row[i] <= row[i+1];
+            word[i] <= word[i+1];
         end
         if (place[QUEUE_DEPTH-1])
-          row[QUEUE_DEPTH-1] <= pick_row[g];
+          word[QUEUE_DEPTH-1] <= pick_word[g];
+      end
+
+      reg [QUEUE_DEPTH-1:0] old;
+      integer j;
+
+      always @(*) begin
+        for (j = 0; j < QUEUE_DEPTH; j = j + 1)
+          old[j] = valid[j] && word[j][10] != place_parity;
       end
 
       assign queue_head_valid[g] = valid[0];
       assign queue_full[g] = valid[QUEUE_DEPTH-1];
-      assign check_row[g*8 +: 8] = row[0];
+      assign queue_old[g] = |old;
+      assign check_row[g*8 +: 8] = word[0][7:0];
+      assign check_relation[g*2 +: 2] = word[0][9:8];
+      assign check_parity[g] = word[0][10];
     end
   endgenerate
+
+  // a port has work of the base while its banks have entries in the walk,
+  // checks in flight or results waiting to be issued
+  genvar w;
+
+  generate
+    for (w = 0; w < 4; w = w + 1) begin : port_state
+      assign port_work[w] = egress_parity_held[w] | has_entry[2*w] | has_entry[2*w+1]
+                            | queue_head_valid[2*w] | queue_head_valid[2*w+1]
+                            | port_checks[w] | port_checks[4+w] | port_checks[8+w];
+    end
+  endgenerate
+
+  always @(posedge clk) begin
+    if (reset)
+      port_checks <= 12'd0;
+    else
+      port_checks <= {port_checks[7:0], taken[7] | taken[6], taken[5] | taken[4], taken[3] | taken[2], taken[1] | taken[0]};
+  end
+
+  // checks of the base still between their read and their result, counted
+  // also when they were read before the commit
+  wire old_taken = |(taken & ~(check_parity ^ {8{base_parity}}));
+
+  always @(posedge clk) begin
+    if (reset)
+      old_checks <= 3'd0;
+    else
+      old_checks <= {old_checks[1:0], old_taken};
+  end
 
   reg [5:0] taken_a;
   reg [5:0] taken_b;
@@ -374,10 +455,14 @@ module drain_unit #(
   end
 
   always @(posedge clk) begin
-    if (load_a)
+    if (load_a) begin
       chunk_a <= chunk_entries;
-    if (load_b)
+      parity_a <= walk_parity;
+    end
+    if (load_b) begin
       chunk_b <= chunk_entries;
+      parity_b <= walk_parity;
+    end
   end
 
   // places reserved in each egress FIFO, from the check to the offer
@@ -392,7 +477,8 @@ module drain_unit #(
     end
   end
 
-  assign busy = !walk_empty || flush_request || flush_pending || replace_busy != 8'd0 || held != 2'b00;
-  assign advancing = !draining;
+  assign busy = !walk_empty || flush_request || flush_pending || replace_busy != 8'd0 || held
+                || committed || offer_parity != base_parity;
+  assign advancing = committed;
 
 endmodule

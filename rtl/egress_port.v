@@ -9,12 +9,17 @@ module egress_port #(
   input  wire [1:0]  result_valid,
   input  wire [1:0]  result_live,
   input  wire [1:0]  result_replace,
+  input  wire [1:0]  result_parity,
   input  wire [15:0] result_row,
   input  wire [63:0] result_distance,
 
   // writes of banks 2P and 2P+1
   input  wire [1:0]  write_valid,
   input  wire [15:0] write_row,
+
+  // entries checked for a later base wait until the offer parity turns
+  input  wire        offer_parity,
+  output wire        parity_held,
 
   input  wire        egress_ready,
   output reg         egress_valid,
@@ -31,6 +36,7 @@ module egress_port #(
 
   reg  [DEPTH-1:0]    entry_valid;
   wire [DEPTH-1:0]    entry_bank;
+  wire [DEPTH-1:0]    entry_parity;
   wire [DEPTH*8-1:0]  entry_row;
   wire [DEPTH*32-1:0] entry_distance;
   reg  [DEPTH-1:0]    pick_mask;
@@ -64,7 +70,7 @@ module egress_port #(
   end
 
   // offer: round robin from the pick mask over entries that survive this cycle
-  wire [DEPTH-1:0] offerable = entry_valid & ~entry_cancel;
+  wire [DEPTH-1:0] offerable = entry_valid & ~entry_cancel & ~(entry_parity ^ {DEPTH{offer_parity}});
   wire [DEPTH-1:0] offerable_upper = offerable & pick_mask;
   wire [DEPTH-1:0] pick_source = (|offerable_upper) ? offerable_upper : offerable;
   wire [DEPTH-1:0] pick = pick_source & ~(pick_source - 1'b1);
@@ -102,14 +108,19 @@ module egress_port #(
   reg [31:0] data_distance;
   reg [7:0]  data_row;
   reg        data_bank;
+  reg        data_parity;
 
   always @(posedge clk) begin
     if (load) begin
       data_distance <= pick_distance;
       data_row <= pick_row;
       data_bank <= pick_bank;
+      data_parity <= offer_parity;
     end
   end
+
+  assign parity_held = (egress_valid & (data_parity == offer_parity))
+                     | (|(entry_valid & ~(entry_parity ^ {DEPTH{offer_parity}})));
 
   assign egress_data = {data_distance, 5'b0, data_row, PORT[1:0], data_bank};
 
@@ -136,6 +147,7 @@ module egress_port #(
     for (g = 0; g < DEPTH; g = g + 1) begin : entry
       wire        gated_clk;
       reg         bank;
+      reg         parity;
       reg  [7:0]  row;
       reg  [31:0] distance;
 
@@ -148,11 +160,13 @@ module egress_port #(
 
       always @(posedge gated_clk) begin
         bank <= write_odd[g];
+        parity <= write_odd[g] ? result_parity[1] : result_parity[0];
         row <= write_odd[g] ? row_odd : row_even;
         distance <= write_odd[g] ? result_distance[63:32] : result_distance[31:0];
       end
 
       assign entry_bank[g] = bank;
+      assign entry_parity[g] = parity;
       assign entry_row[g*8 +: 8] = row;
       assign entry_distance[g*32 +: 32] = distance;
     end

@@ -1,4 +1,6 @@
-module enqueue_unit (
+module enqueue_unit #(
+  parameter BUCKET_COUNT = 32
+) (
   input  wire        clk,
   input  wire        reset,
 
@@ -7,7 +9,7 @@ module enqueue_unit (
   output wire [7:0]  survivor_ready,
   input  wire [87:0] survivor_vertex,
   input  wire [47:0] survivor_slot,
-  input  wire [7:0]  survivor_epoch,
+  input  wire [15:0] survivor_relation,
 
   // hand-off room and flush request
   input  wire [3:0]  handoff_count,
@@ -16,14 +18,19 @@ module enqueue_unit (
 
   // lanes into the partial chunk array
   output reg  [1:0]  lane_valid,
-  output reg  [21:0] lane_vertex,
+  output reg  [25:0] lane_entry,
   output reg  [11:0] lane_slot,
 
-  output wire [1:0]  epoch_held,
+  // survivors on the lanes, any and below the proposed next base
+  input  wire [5:0]  base_slot,
+  input  wire [5:0]  proposal_offset,
+  output wire        held,
+  output wire        held_low,
   output wire [1:0]  filed
 );
 
   localparam HANDOFF_DEPTH = 8;
+  localparam [6:0] SLOT_COUNT = BUCKET_COUNT;
 
   // every survivor taken may complete a chunk, so the room counts the lanes too
   wire [4:0] handoff_used = handoff_count + lane_valid[0] + lane_valid[1];
@@ -94,31 +101,30 @@ module enqueue_unit (
       pointer_mask <= ~(last_shifted - 8'd1);
   end
 
-  reg [1:0] lane_epoch;
 
   // lane data
   reg [10:0] first_vertex;
   reg [5:0]  first_slot;
-  reg        first_epoch;
+  reg [1:0]  first_relation;
   reg [10:0] second_vertex;
   reg [5:0]  second_slot;
-  reg        second_epoch;
+  reg [1:0]  second_relation;
   integer i;
 
   always @(*) begin
     first_vertex = 11'd0;
     first_slot = 6'd0;
-    first_epoch = 1'b0;
+    first_relation = 2'd0;
     second_vertex = 11'd0;
     second_slot = 6'd0;
-    second_epoch = 1'b0;
+    second_relation = 2'd0;
     for (i = 0; i < 8; i = i + 1) begin
       first_vertex = first_vertex | ({11{first_filter[i]}} & survivor_vertex[i*11 +: 11]);
       first_slot = first_slot | ({6{first_filter[i]}} & survivor_slot[i*6 +: 6]);
-      first_epoch = first_epoch | (first_filter[i] & survivor_epoch[i]);
+      first_relation = first_relation | ({2{first_filter[i]}} & survivor_relation[i*2 +: 2]);
       second_vertex = second_vertex | ({11{second_filter[i]}} & survivor_vertex[i*11 +: 11]);
       second_slot = second_slot | ({6{second_filter[i]}} & survivor_slot[i*6 +: 6]);
-      second_epoch = second_epoch | (second_filter[i] & survivor_epoch[i]);
+      second_relation = second_relation | ({2{second_filter[i]}} & survivor_relation[i*2 +: 2]);
     end
   end
 
@@ -133,12 +139,20 @@ module enqueue_unit (
   end
 
   always @(posedge clk) begin
-    lane_vertex <= {second_vertex, first_vertex};
+    lane_entry <= {second_relation, second_vertex, first_relation, first_vertex};
     lane_slot <= {second_slot, first_slot};
-    lane_epoch <= {second_epoch, first_epoch};
   end
 
-  assign epoch_held[0] = (lane_valid[0] & ~lane_epoch[0]) | (lane_valid[1] & ~lane_epoch[1]);
-  assign epoch_held[1] = (lane_valid[0] & lane_epoch[0]) | (lane_valid[1] & lane_epoch[1]);
+  function below_proposal;
+    input [5:0] slot;
+    reg   [6:0] offset;
+    begin
+      offset = slot >= base_slot ? {1'b0, slot} - {1'b0, base_slot} : {1'b0, slot} + SLOT_COUNT - {1'b0, base_slot};
+      below_proposal = offset < {1'b0, proposal_offset};
+    end
+  endfunction
+
+  assign held = |lane_valid;
+  assign held_low = (lane_valid[0] & below_proposal(lane_slot[5:0])) | (lane_valid[1] & below_proposal(lane_slot[11:6]));
 
 endmodule

@@ -6,10 +6,10 @@ module partial_chunk_array #(
   input  wire                    scan_en,
 
   input  wire [1:0]              lane_valid,
-  input  wire [21:0]             lane_vertex,
+  input  wire [25:0]             lane_entry,
   input  wire [11:0]             lane_slot,
   input  wire                    flush_now,
-  input  wire [5:0]              base_slot,
+  input  wire [5:0]              walk_slot,
 
   output wire [BUCKET_COUNT-1:0] partial_occupied,
 
@@ -18,18 +18,19 @@ module partial_chunk_array #(
   output wire                    handoff0_flush,
   output wire [5:0]              handoff0_slot,
   output wire [2:0]              handoff0_count,
-  output wire [65:0]             handoff0_entries,
+  output wire [77:0]             handoff0_entries,
   output wire                    handoff1_valid,
   output wire [5:0]              handoff1_slot,
-  output wire [65:0]             handoff1_entries
+  output wire [77:0]             handoff1_entries
 );
 
   // a slot stores at most five entries: the sixth completes the chunk and
   // goes straight into the hand-off
   localparam STORED = 5;
+  localparam WIDTH = 13;
 
-  wire [10:0] vertex0 = lane_vertex[10:0];
-  wire [10:0] vertex1 = lane_vertex[21:11];
+  wire [WIDTH-1:0] entry0 = lane_entry[12:0];
+  wire [WIDTH-1:0] entry1 = lane_entry[25:13];
   wire [5:0]  slot0 = lane_slot[5:0];
   wire [5:0]  slot1 = lane_slot[11:6];
   wire        same_slot = lane_valid[0] && lane_valid[1] && slot0 == slot1;
@@ -38,7 +39,7 @@ module partial_chunk_array #(
   wire [BUCKET_COUNT-1:0]        hit1;
   wire [BUCKET_COUNT-1:0]        flush_hit;
   wire [BUCKET_COUNT*3-1:0]      counts;
-  wire [BUCKET_COUNT*STORED*11-1:0] entries;
+  wire [BUCKET_COUNT*STORED*WIDTH-1:0] entries;
 
   genvar s;
 
@@ -46,18 +47,18 @@ module partial_chunk_array #(
     for (s = 0; s < BUCKET_COUNT; s = s + 1) begin : slot
       wire                  gated_clk;
       reg  [2:0]            count;
-      reg  [STORED*11-1:0]  stored;
+      reg  [STORED*WIDTH-1:0] stored;
 
-      // the base never moves while a flush is requested, so a decode of it
+      // the walk never turns while a flush is requested, so a decode of it
       // registered a cycle earlier serves the flush
-      reg base_hit;
+      reg walk_hit;
 
       always @(posedge clk)
-        base_hit <= base_slot == s;
+        walk_hit <= walk_slot == s;
 
       assign hit0[s] = lane_valid[0] && slot0 == s;
       assign hit1[s] = lane_valid[1] && slot1 == s;
-      assign flush_hit[s] = flush_now & base_hit;
+      assign flush_hit[s] = flush_now & walk_hit;
 
       clock_gate u_gate (
         .clk         (clk),
@@ -89,37 +90,37 @@ module partial_chunk_array #(
       // entries move up a place for each write, so that no position needs a
       // hold path; the newest entry is at position 0
       always @(posedge gated_clk) begin
-        stored[10:0] <= hit1[s] ? vertex1 : vertex0;
-        stored[21:11] <= both_lanes ? vertex0 : stored[10:0];
-        stored[STORED*11-1:22] <= both_lanes ? stored[STORED*11-23:0] : stored[STORED*11-12:11];
+        stored[WIDTH-1:0] <= hit1[s] ? entry1 : entry0;
+        stored[2*WIDTH-1:WIDTH] <= both_lanes ? entry0 : stored[WIDTH-1:0];
+        stored[STORED*WIDTH-1:2*WIDTH] <= both_lanes ? stored[(STORED-2)*WIDTH-1:0] : stored[(STORED-1)*WIDTH-1:WIDTH];
       end
 
       assign counts[s*3 +: 3] = count;
-      assign entries[s*STORED*11 +: STORED*11] = stored;
+      assign entries[s*STORED*WIDTH +: STORED*WIDTH] = stored;
       assign partial_occupied[s] = count != 3'd0;
     end
   endgenerate
 
-  // read ports: lane 0's slot, or the base during a flush, and lane 1's slot
+  // read ports: lane 0's slot, or the walked slot during a flush, and lane 1's slot
   wire [BUCKET_COUNT-1:0] select0 = flush_now ? flush_hit : hit0;
   wire [BUCKET_COUNT-1:0] select1 = hit1;
 
   reg [2:0]          count0;
   reg [2:0]          count1;
-  reg [STORED*11-1:0] read0;
-  reg [STORED*11-1:0] read1;
+  reg [STORED*WIDTH-1:0] read0;
+  reg [STORED*WIDTH-1:0] read1;
   integer i;
 
   always @(*) begin
     count0 = 3'd0;
     count1 = 3'd0;
-    read0 = {STORED*11{1'b0}};
-    read1 = {STORED*11{1'b0}};
+    read0 = {STORED*WIDTH{1'b0}};
+    read1 = {STORED*WIDTH{1'b0}};
     for (i = 0; i < BUCKET_COUNT; i = i + 1) begin
       count0 = count0 | ({3{select0[i]}} & counts[i*3 +: 3]);
       count1 = count1 | ({3{select1[i]}} & counts[i*3 +: 3]);
-      read0 = read0 | ({STORED*11{select0[i]}} & entries[i*STORED*11 +: STORED*11]);
-      read1 = read1 | ({STORED*11{select1[i]}} & entries[i*STORED*11 +: STORED*11]);
+      read0 = read0 | ({STORED*WIDTH{select0[i]}} & entries[i*STORED*WIDTH +: STORED*WIDTH]);
+      read1 = read1 | ({STORED*WIDTH{select1[i]}} & entries[i*STORED*WIDTH +: STORED*WIDTH]);
     end
   end
 
@@ -130,14 +131,14 @@ module partial_chunk_array #(
 
   assign handoff0_valid = complete0 | flush_now;
   assign handoff0_flush = flush_now;
-  assign handoff0_slot = flush_now ? base_slot : slot0;
+  assign handoff0_slot = flush_now ? walk_slot : slot0;
   assign handoff0_count = flush_now ? count0 : 3'd6;
-  assign handoff0_entries = {full0 ? vertex0 : vertex1,
-                             (full0 || flush_now) ? read0[54:44] : vertex0,
-                             read0[43:0]};
+  assign handoff0_entries = {full0 ? entry0 : entry1,
+                             (full0 || flush_now) ? read0[5*WIDTH-1:4*WIDTH] : entry0,
+                             read0[4*WIDTH-1:0]};
 
   assign handoff1_valid = complete1;
   assign handoff1_slot = slot1;
-  assign handoff1_entries = {vertex1, read1};
+  assign handoff1_entries = {entry1, read1};
 
 endmodule

@@ -10,11 +10,19 @@ module vertex_filter #(
   input  wire [30:0] base_bucket,
   input  wire [30:0] place_bucket,
   input  wire [5:0]  base_slot,
-  input  wire        place_epoch,
+  input  wire        place_parity,
   input  wire [31:0] window_top,
   input  wire [5:0]  top_slot,
+  input  wire [31:0] place_top,
+  input  wire [5:0]  place_top_slot,
+  input  wire        turning,
   input  wire [5:0]  place_slot,
-  input  wire [32:0] base_limit,
+  input  wire [31:0] base_lower,
+  input  wire [32:0] base_upper,
+  input  wire [31:0] place_lower,
+  input  wire [32:0] place_upper,
+  input  wire [30:0] proposal_bucket,
+  input  wire [5:0]  proposal_offset,
 
   output reg         init_done,
 
@@ -27,16 +35,20 @@ module vertex_filter #(
   input  wire        survivor_ready,
   output wire [10:0] survivor_vertex,
   output wire [5:0]  survivor_slot,
-  output wire        survivor_epoch,
-  output wire [1:0]  survivor_epoch_held,
+  output wire [1:0]  survivor_relation,
+  output wire        survivor_held,
+  output wire        survivor_held_low,
 
   input  wire        check_valid,
   output wire        check_ready,
   input  wire [7:0]  check_row,
+  input  wire [1:0]  check_relation,
+  input  wire        check_parity,
 
   output reg         check_result_valid,
   output reg  [7:0]  check_result_row,
   output reg         check_result_live,
+  output reg         check_result_parity,
   output reg         check_result_replace,
   output reg  [31:0] check_result_distance,
 
@@ -52,7 +64,7 @@ module vertex_filter #(
 );
 
   localparam DEPTH      = 4;
-  localparam ENTRY_BITS = 16;
+  localparam ENTRY_BITS = 17;
 
   localparam [63:0] INIT_RECORD = {1'b0, 31'd0, 32'hFFFFFFFF};
   localparam [2:0]  BANK_ID     = BANK;
@@ -62,6 +74,8 @@ module vertex_filter #(
 
   reg         compare_valid;
   reg         compare_replace;
+  reg         compare_parity;
+  reg  [32:0] compare_end;
   reg  [7:0]  compare_row;
   reg  [31:0] compare_distance;
   reg  [30:0] compare_bucket;
@@ -70,22 +84,34 @@ module vertex_filter #(
   reg  [63:0] write_record;
   reg         write_file;
   reg  [5:0]  write_slot;
-  reg         write_epoch;
+  reg  [1:0]  write_relation;
   reg         write_replace;
 
   reg         check_stage_valid;
   reg  [7:0]  check_stage_row;
+  reg  [1:0]  check_stage_relation;
+  reg         check_stage_parity;
 
   reg  [1:0]  replace_valid;
   reg         replace_read_pointer;
   reg         replace_write_pointer;
   wire [7:0]  replace_row;
   wire [31:0] replace_distance;
+  wire        replace_parity;
 
   reg  [DEPTH-1:0]            buffer_valid;
   reg  [DEPTH*ENTRY_BITS-1:0] buffer_words;
 
   wire [63:0] read_data;
+
+  // a decision made in the cycle of a commit, with the old floor, is raised
+  // to the new floor as it is written
+  reg         write_raise;
+  wire        raised           = turning & write_raise;
+  wire [63:0] written_record   = raised ? {1'b1, place_bucket, write_record[31:0]} : write_record;
+  wire        written_file     = write_file | raised;
+  wire [5:0]  written_slot     = raised ? place_slot : write_slot;
+  wire [1:0]  written_relation = raised ? 2'd0 : write_relation;
 
   // port schedule: initialization, filter write, re-placement read, update
   // read, stale-check read
@@ -128,7 +154,7 @@ module vertex_filter #(
                               write_valid                ? write_row :
                               replace_read | update_read ? read_row :
                                                            check_row;
-  wire [63:0] store_data    = init_done ? write_record : INIT_RECORD;
+  wire [63:0] store_data    = init_done ? written_record : INIT_RECORD;
 
   vertex_store_ram u_store (
     .clk          (clk),
@@ -171,6 +197,7 @@ module vertex_filter #(
   end
 
   wire [31:0] read_bucket = read_distance >> log2_width;
+  wire [31:0] low_mask    = ~(32'hFFFFFFFF << log2_width);
 
   // the match with the update now in the compare stage selects the bypass
   // from the write register in the next cycle; the width changes only
@@ -180,13 +207,20 @@ module vertex_filter #(
     compare_distance <= read_distance;
     compare_bucket   <= read_bucket[30:0];
     compare_match    <= compare_valid & (compare_row == read_row);
+    compare_parity   <= replace_parity;
+    compare_end      <= {1'b0, read_distance | low_mask} + 33'd1;
   end
 
   // placement; the filing terms and the slot of each of the three candidate
   // buckets are formed in parallel and selected by the clamp
-  wire        above  = {1'b0, compare_bucket} > window_top;
+  // a re-placement of the next base's entry is placed below that base's own top
+  wire        own_top   = compare_replace & (compare_parity == place_parity);
+  wire [31:0] top       = own_top ? place_top : window_top;
+  wire [5:0]  slot_top  = own_top ? place_top_slot : top_slot;
+
+  wire        above  = {1'b0, compare_bucket} > top;
   wire        below  = compare_bucket < place_bucket;
-  wire [30:0] bucket = above ? window_top[30:0] :
+  wire [30:0] bucket = above ? top[30:0] :
                        below ? place_bucket :
                                compare_bucket;
 
@@ -200,39 +234,55 @@ module vertex_filter #(
     end
   endfunction
 
-  wire [5:0] bucket_offset = compare_bucket[5:0] - base_bucket[5:0];
-  wire [5:0] slot = above ? top_slot :
+  function below_proposal;
+    input [5:0] slot_in;
+    reg   [6:0] offset;
+    begin
+      offset = slot_in >= base_slot ? {1'b0, slot_in} - {1'b0, base_slot}
+                                    : {1'b0, slot_in} + SLOT_COUNT - {1'b0, base_slot};
+      below_proposal = offset < {1'b0, proposal_offset};
+    end
+  endfunction
+
+  wire [5:0] bucket_offset = compare_bucket[5:0] - place_bucket[5:0];
+  wire [5:0] slot = above ? slot_top :
                     below ? place_slot :
-                            slot_of(base_slot, bucket_offset);
+                            slot_of(place_slot, bucket_offset);
 
   // compare against the macro and the write register in parallel, then select
   wire forward = compare_match & write_valid;
 
   wire [30:0] stored_bucket    = read_data[62:32];
-  wire [30:0] forwarded_bucket = write_record[62:32];
+  wire [30:0] forwarded_bucket = written_record[62:32];
 
   wire less_stored    = compare_distance < read_data[31:0];
   wire less_forwarded = compare_distance < write_record[31:0];
 
-  wire same_stored = read_data[63] & (above ? stored_bucket == window_top[30:0] :
-                                      below ? stored_bucket == place_bucket :
-                                              stored_bucket == compare_bucket);
-  wire same_forwarded = above ? forwarded_bucket == window_top[30:0] :
-                        below ? forwarded_bucket == place_bucket :
-                                forwarded_bucket == compare_bucket;
+  // a merge also needs the stored distance in the same relation to the
+  // bucket; below the bucket means the floor, which is always walked
+  wire stored_within    = {1'b0, read_data[31:0]} < compare_end;
+  wire forwarded_within = {1'b0, write_record[31:0]} < compare_end;
 
-  // the top of the window is never the base
-  wire at_base = ~above & (below ? place_bucket == base_bucket : compare_bucket == base_bucket);
+  wire same_stored = read_data[63] & (above ? stored_bucket == top[30:0] :
+                                              (stored_bucket == compare_bucket) & stored_within);
+  wire same_forwarded = above ? forwarded_bucket == top[30:0] :
+                                (forwarded_bucket == compare_bucket) & forwarded_within;
+
+  // the base's top is walked when it is the committed next base
+  wire walked = above ? top[30:0] == place_bucket : below | (compare_bucket == base_bucket) | (compare_bucket == place_bucket);
 
   wire improve = forward ? less_forwarded : less_stored;
   wire same    = forward ? same_forwarded : same_stored;
-  wire file    = ~same | at_base;
+  wire file    = ~same | walked;
+
+  wire [1:0] relation = above ? 2'd2 : below ? 2'd0 : 2'd1;
 
   // a re-placement acts on the record that its check read; a write of the
   // row in the write stage came after that check, and every write changes
   // the record, so it ends the request
-  wire stored_at_base = read_data[63] & (stored_bucket == base_bucket);
-  wire replace        = stored_at_base & (read_data[31:0] == compare_distance) & ~forward;
+  wire [30:0] request_bucket   = compare_parity == place_parity ? place_bucket : base_bucket;
+  wire        stored_at_walked = read_data[63] & (stored_bucket == request_bucket);
+  wire        replace          = stored_at_walked & (read_data[31:0] == compare_distance) & ~forward;
   wire update_compare = compare_valid & ~compare_replace;
 
   // write stage
@@ -257,21 +307,22 @@ module vertex_filter #(
     write_record  <= {1'b1, bucket, compare_distance};
     write_file    <= file;
     write_slot    <= slot;
-    write_epoch   <= place_epoch;
+    write_relation <= relation;
+    write_raise   <= compare_bucket < proposal_bucket;
     write_replace <= compare_replace;
   end
 
   // survivor buffer, head at entry 0
-  wire push = write_valid & write_file;
+  wire push = write_valid & written_file;
   wire pop  = buffer_valid[0] & survivor_ready;
 
-  wire [ENTRY_BITS-1:0]       incoming = {write_replace, write_epoch, write_slot, write_row};
+  wire [ENTRY_BITS-1:0]       incoming = {write_replace, written_relation, written_slot, write_row};
   wire [DEPTH-1:0]            kept_valid = pop ? {1'b0, buffer_valid[DEPTH-1:1]} : buffer_valid;
   wire [DEPTH*ENTRY_BITS-1:0] kept_words = pop ? {buffer_words[DEPTH*ENTRY_BITS-1 -: ENTRY_BITS],
                                                   buffer_words[DEPTH*ENTRY_BITS-1:ENTRY_BITS]}
                                                : buffer_words;
   wire [DEPTH-1:0]            free_entry = ~kept_valid & {kept_valid[DEPTH-2:0], 1'b1};
-  wire [DEPTH-1:0]            buffer_epoch;
+  wire [DEPTH-1:0]            buffer_low;
 
   always @(posedge clk) begin
     if (reset)
@@ -289,18 +340,20 @@ module vertex_filter #(
       always @(posedge clk)
         buffer_words[ENTRY_BITS*entry +: ENTRY_BITS] <= load ? incoming : kept_words[ENTRY_BITS*entry +: ENTRY_BITS];
 
-      assign buffer_epoch[entry] = buffer_words[ENTRY_BITS*entry + 14];
+      assign buffer_low[entry] = below_proposal(buffer_words[ENTRY_BITS*entry + 8 +: 6]);
     end
   endgenerate
 
   assign survivor_valid  = buffer_valid[0];
   assign survivor_vertex = {buffer_words[7:0], BANK_ID};
-  assign survivor_slot   = buffer_words[13:8];
-  assign survivor_epoch  = buffer_words[14];
-  assign replaced        = pop & buffer_words[15];
+  assign survivor_slot     = buffer_words[13:8];
+  assign survivor_relation = buffer_words[15:14];
+  assign replaced          = pop & buffer_words[16];
 
-  assign survivor_epoch_held[0] = (push & ~write_epoch) | |(buffer_valid & ~buffer_epoch);
-  assign survivor_epoch_held[1] = (push & write_epoch) | |(buffer_valid & buffer_epoch);
+  // survivors in flight, and those that could still land below the proposed
+  // next base
+  assign survivor_held     = push | (|buffer_valid);
+  assign survivor_held_low = (push & below_proposal(written_slot)) | (|(buffer_valid & buffer_low));
 
   // stale check
   always @(posedge clk) begin
@@ -313,13 +366,27 @@ module vertex_filter #(
     end
   end
 
-  wire beyond_base = {1'b0, read_data[31:0]} >= base_limit;
+  // the bucket of the check's parity, with its first distance and the first
+  // distance above it
+  wire        check_at_place = check_stage_parity == place_parity;
+  wire [30:0] check_bucket   = check_at_place ? place_bucket : base_bucket;
+  wire [31:0] check_lower    = check_at_place ? place_lower : base_lower;
+  wire [32:0] check_upper    = check_at_place ? place_upper : base_upper;
+
+  wire       check_pending  = read_data[63] & (stored_bucket == check_bucket);
+  wire       check_below    = read_data[31:0] < check_lower;
+  wire       check_beyond   = {1'b0, read_data[31:0]} >= check_upper;
+  wire [1:0] check_found    = check_beyond ? 2'd2 : check_below ? 2'd0 : 2'd1;
+  wire       check_matching = check_pending & (check_found == check_stage_relation);
 
   always @(posedge clk) begin
     check_stage_row       <= check_row;
+    check_stage_relation  <= check_relation;
+    check_stage_parity    <= check_parity;
     check_result_row      <= check_stage_row;
-    check_result_live     <= stored_at_base & ~beyond_base;
-    check_result_replace  <= stored_at_base & beyond_base;
+    check_result_live     <= check_matching & ~check_beyond;
+    check_result_replace  <= check_matching & check_beyond;
+    check_result_parity   <= check_stage_parity;
     check_result_distance <= read_data[31:0];
   end
 
@@ -343,12 +410,14 @@ module vertex_filter #(
 
   wire [7:0]  replace_rows [0:1];
   wire [31:0] replace_distances [0:1];
+  wire [1:0]  replace_parities;
 
   generate
     for (entry = 0; entry < 2; entry = entry + 1) begin : g_replace
       wire        gated_clk;
       reg  [7:0]  row;
       reg  [31:0] distance;
+      reg         parity;
 
       clock_gate u_gate (
         .clk         (clk),
@@ -360,15 +429,18 @@ module vertex_filter #(
       always @(posedge gated_clk) begin
         row      <= check_result_row;
         distance <= check_result_distance;
+        parity   <= check_result_parity;
       end
 
       assign replace_rows[entry]      = row;
       assign replace_distances[entry] = distance;
+      assign replace_parities[entry]  = parity;
     end
   endgenerate
 
   assign replace_row      = replace_rows[replace_read_pointer];
   assign replace_distance = replace_distances[replace_read_pointer];
+  assign replace_parity   = replace_parities[replace_read_pointer];
 
   assign replace_busy = replace_waiting | compare_replace | (write_valid & write_replace);
 

@@ -84,6 +84,24 @@ min = 2.0
 figure = "bench_issued_per_cycle"
 min = 2.0
 
+# sustained rate at small bases: a backlog spread so that each base holds tens
+# of entries, every port offering every cycle, uniformly spread IDs
+[[goal]]
+figure = "bench_small_base_accepted_per_cycle"
+min = 2.0
+
+[[goal]]
+figure = "bench_small_base_issued_per_cycle"
+min = 2.0
+
+[[goal]]
+figure = "bench_small_base_issued_per_base"
+max = 100
+
+[[goal]]
+figure = "bench_small_base_backlog_end"
+min = 1
+
 # outline fixed at RTL freeze: 216.432 x 181.980 um, from 50% starting utilization
 [[goal]]
 figure = "die_area_um2"
