@@ -97,6 +97,24 @@ module scheduler_model (
   int unsigned  least_offered [VERTICES];
   improvement_t history [VERTICES][$];
 
+  // a vertex issued with its least distance from its own bucket has no other
+  // live entry once the base has passed that bucket, since the entries left
+  // in higher buckets were superseded when it moved below them, so the next
+  // improvement taken then is issued once; one taken while that bucket is
+  // still the base may be filed there twice and is not judged
+  longint       settled_bucket [VERTICES];
+  int unsigned  settled_distance [VERTICES];
+  int           return_state [VERTICES];
+  int unsigned  return_distance [VERTICES];
+  longint       return_base [VERTICES];
+  longint       return_cycle [VERTICES];
+  bit           single_valid [VERTICES];
+  int unsigned  single_distance [VERTICES];
+  longint       single_bucket [VERTICES];
+  longint       single_base [VERTICES];
+  longint       single_cycle [VERTICES];
+  longint       single_issue [VERTICES];
+
   // comparison order: one port's updates of a vertex are compared in the
   // order taken, updates taken on different ports in any order, with no
   // bound on how far apart; only an update below every earlier one of its
@@ -216,6 +234,10 @@ module scheduler_model (
       improve_bound[v] = 0;
       least_offered[v] = INFINITY;
       history[v].delete();
+      settled_bucket[v] = -1;
+      settled_distance[v] = INFINITY;
+      return_state[v] = 0;
+      single_valid[v] = 0;
       distinct_records[v] = 0;
       for (int p = 0; p < 4; p++) begin
         port_low[v][p] = INFINITY;
@@ -383,6 +405,19 @@ module scheduler_model (
     improvement_t record;
     bit           known;
     note(1, port, vertex, distance);
+
+    // lower distances taken since the issue: none, one or several
+    if (settled_bucket[vertex] >= 0 && distance < settled_distance[vertex]) begin
+      if (return_state[vertex] == 0) begin
+        return_state[vertex] = 1;
+        return_distance[vertex] = distance;
+        return_base[vertex] = base_low;
+        return_cycle[vertex] = cycle;
+      end
+      else if (distance != return_distance[vertex])
+        return_state[vertex] = 2;
+    end
+
     if (distance >= port_low[vertex][port])
       return;
     port_low[vertex][port] = distance;
@@ -644,6 +679,25 @@ module scheduler_model (
     end
   endfunction
 
+  function automatic void check_single_issue(int port, int vertex, int unsigned distance);
+    if (single_valid[vertex] && single_distance[vertex] == distance)
+      fail($sformatf("vertex 0x%03x issued again with distance %0d at egress%0d (first at cycle %0d); it took that distance at cycle %0d with the base at bucket %0d or above, after its issue from bucket %0d, so only one entry of it can be live",
+                     vertex, distance, port, single_issue[vertex], single_cycle[vertex], single_base[vertex], single_bucket[vertex]));
+    else if (return_state[vertex] == 1 && return_distance[vertex] == distance && return_base[vertex] > settled_bucket[vertex]) begin
+      single_valid[vertex] = 1;
+      single_distance[vertex] = distance;
+      single_bucket[vertex] = settled_bucket[vertex];
+      single_base[vertex] = return_base[vertex];
+      single_cycle[vertex] = return_cycle[vertex];
+      single_issue[vertex] = cycle;
+    end
+    if (distance == best[vertex]) begin
+      settled_bucket[vertex] = offer_normal[port] ? bucket_of(distance) : -1;
+      settled_distance[vertex] = distance;
+      return_state[vertex] = 0;
+    end
+  endfunction
+
   function automatic void take_handshakes();
     for (int p = 0; p < 4; p++)
       if (egress_valid[p] && egress_ready[p]) begin
@@ -657,6 +711,7 @@ module scheduler_model (
         issue_log.push_back('{cycle: cycle, start: offer_start[p], port: p, vertex: vertex, distance: distance});
         if (issue_count[vertex] > improve_bound[vertex])
           fail($sformatf("vertex 0x%03x issued %0d times after only %0d improvements", vertex, issue_count[vertex], improve_bound[vertex]));
+        check_single_issue(p, vertex, distance);
         if (distance == best[vertex]) begin
           issued_best[vertex] = 1;
           pending_remove(vertex);
@@ -1150,6 +1205,20 @@ module scheduler_model (
     end
     if (replaced < low || replaced > high)
       fail($sformatf("REPLACED reads %0d at idle, expected %0d to %0d", replaced, low, high));
+  endfunction
+
+  // a re-placement read finds the record written again only when its vertex
+  // improved after an improvement that could have been clamped, so the
+  // vertex macro reads at idle exceed their count by at most the number of
+  // such improvements
+  function automatic int replacement_slack();
+    int count;
+    count = 0;
+    foreach (improvement_log[i])
+      if (bucket_of(improvement_log[i].distance) > window_top(improvement_log[i].base_low)
+          && improvement_log[i].distance != best[improvement_log[i].vertex])
+        count++;
+    return count;
   endfunction
 
   // the idle check runs here, in one place, at the bench's request

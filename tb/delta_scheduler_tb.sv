@@ -511,6 +511,11 @@ module delta_scheduler_tb;
       distance = int'((bucket << width) + $urandom_range((1 << width) - 1));
     end
     else if (!at_floor && $urandom_range(1)) begin
+      // the small-base workload relaxes short edges, less than span buckets
+      // below the vertex's own, so that the improvements keep the buckets
+      // as evenly filled as the backlog
+      if (generator_mode == 5 && longint'(sent_best[vertex] >> width) - span + 1 > low)
+        low = longint'(sent_best[vertex] >> width) - span + 1;
       distance = improving_distance(vertex, low);
       if (longint'(distance >> width) > top)
         distance = int'((top << width) + $urandom_range((1 << width) - 1));
@@ -739,6 +744,7 @@ module delta_scheduler_tb;
         fail($sformatf("FREE reads %0d at idle, %0d after the reset", value, free_after_reset));
       read_register(REPLACED, value);
       expect_vertex_accesses(values, value);
+      expect_pool_accesses(values, value);
     end
     else begin
       model.idle_full = 0;
@@ -877,7 +883,8 @@ module delta_scheduler_tb;
   initial begin wait_step("workload"); run_workload(); step_done = 1; end
   initial begin wait_step("load_sweep"); run_load_sweep(); step_done = 1; end
   initial begin wait_step("base_refill"); run_base_refill(); step_done = 1; end
-  initial begin wait_step("throughput"); run_load_sweep(); run_base_refill(); step_done = 1; end
+  initial begin wait_step("small_base"); run_small_base(); step_done = 1; end
+  initial begin wait_step("throughput"); run_load_sweep(); run_base_refill(); run_small_base(); step_done = 1; end
   initial begin wait_step("infinity"); case_infinity(); step_done = 1; end
   initial begin wait_step("dropped"); case_dropped(); step_done = 1; end
   initial begin wait_step("same_cycle"); case_same_cycle(); step_done = 1; end
@@ -908,6 +915,8 @@ module delta_scheduler_tb;
   initial begin wait_step("report_next"); case_report_next(); step_done = 1; end
   initial begin wait_step("report_busy"); case_report_busy(); step_done = 1; end
   initial begin wait_step("report_improvement"); case_report_improvement(); step_done = 1; end
+  initial begin wait_step("base_return"); case_base_return(); step_done = 1; end
+  initial begin wait_step("advance_return"); case_advance_return(); step_done = 1; end
 
   task automatic open_window(input string name);
     window_name = name;

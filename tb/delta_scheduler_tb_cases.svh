@@ -1081,6 +1081,23 @@
     wait_quiet();
     expect_bank_accesses(reads, writes, "merged improvements");
     expect_counters('{17, 0, 9, 8, 9, 0, 0, 0, 2}, "counters");
+
+    // twenty entries for bucket 5 behind the held base complete three
+    // chunks, each written at once; released, the drain flushes the other
+    // two and reads four chunks, none from the free list while unused chunks
+    // remain, and each chunk it frees may be pushed onto the list
+    start_case("pool macro accesses of appends and the drain");
+    hold_base_at_zero();
+    wait_cycles(20);
+    mark_pool();
+    for (int i = 0; i < 20; i++)
+      void'(send(i % 4, vertex_at(i % 8, 60 + i), at_bucket(5, i % 16)));
+    wait_cycles(60);
+    expect_pool_counts(0, 3, 3, "appends behind the held base");
+    mark_pool();
+    release_base();
+    wait_quiet();
+    expect_pool_counts(4, 1, 5, "drain of bucket 5");
   endtask
 
   // egress order
@@ -1415,16 +1432,123 @@
     return -1;
   endfunction
 
+  // a vertex filed in bucket 6 moves to bucket 3 and is issued there, while
+  // its old entry waits in bucket 6 behind entries of its bank with egress2
+  // held, and an improvement below bucket 6 taken once 6 is the base files
+  // the vertex there again; the move to bucket 3 superseded the old entry,
+  // which must be dropped, so the new distance is issued once
+  localparam int RETURNING = 12'h0A4;
+  localparam int NEIGHBOUR = 12'h0B0;
+
+  task automatic case_base_return();
+    int fillers [$];
+    int waited;
+    start_case("superseded entry in the base as its vertex returns");
+    hold_base_at_zero();
+
+    // the model knows a placement exactly only while a landed entry holds
+    // the base, so the anchor lands first and stays until the vertex has
+    // landed in bucket 3
+    wait_cycles(model.latency);
+
+    // the drain may check the entries of a new chunk ahead of those left in
+    // the chunk before it, so four chunks of the bank are filed ahead of the
+    // old entry to keep nine checks of egress2 before it
+    egress_hold[2] = 1;
+    for (int i = 0; i < 24; i++) begin
+      fillers.push_back(vertex_at(4, 40 + i));
+      void'(send(i % 4, fillers[i], at_bucket(6, i % 16)));
+    end
+    wait_cycles(60);
+    void'(send(1, RETURNING, at_bucket(6, 13)));
+    wait_cycles(30);
+    void'(send(2, RETURNING, at_bucket(3, 5)));
+    wait_cycles(model.latency + 20);
+    release_base();
+    wait_offer(RETURNING);
+    take_one(2);
+
+    // bucket 6 is the base once its entries are offered
+    waited = 0;
+    while (!(egress_valid[2] && model.bucket_of(egress_data[2][47:16]) == 6)) begin
+      tick();
+      waited++;
+      if (waited > 200)
+        fail("bucket 6 is not offered at egress2 within 200 cycles of the issue from bucket 3");
+    end
+    wait_cycles(20);
+    expect_register(BASE, 6, "base while the old entry waits");
+    void'(send(3, RETURNING, at_bucket(2, 9)));
+    wait_cycles(40);
+    egress_hold[2] = 0;
+    wait_quiet();
+    foreach (fillers[i])
+      expect_issues(fillers[i], '{at_bucket(6, i % 16)}, case_name);
+    expect_issues(RETURNING, '{at_bucket(3, 5), at_bucket(2, 9)}, case_name);
+  endtask
+
+  // the same return while the base advances from bucket 3 to bucket 6: the
+  // vertex is the last entry of bucket 3, and its improvement below bucket 6
+  // is taken in each cycle from six before its issue to the last before the
+  // first offer from bucket 6, which begins 23 edges after the issue; placed
+  // in bucket 3 or in bucket 6 beside the old entry, its new distance is
+  // issued once
+  task automatic case_advance_return();
+    int in_lower;
+    int in_upper;
+    in_lower = 0;
+    in_upper = 0;
+    for (int delta = -6; delta <= 22; delta++) begin
+      longint release_cycle;
+      longint first_upper;
+      int     tag;
+      start_case($sformatf("superseded entry as its vertex returns during the advance, delta %0d", delta));
+      hold_base_at_zero();
+      void'(send(0, NEIGHBOUR, at_bucket(6, 2)));
+      wait_cycles(20);
+      void'(send(1, RETURNING, at_bucket(6, 13)));
+      wait_cycles(30);
+      void'(send(2, RETURNING, at_bucket(3, 5)));
+      wait_cycles(30);
+      egress_hold[2] = 1;
+      release_base();
+      wait_offer(RETURNING);
+      wait_cycles(10);
+      release_cycle = bench_cycle + 12;
+      tag = send(3, RETURNING, at_bucket(2, 9), release_cycle + delta);
+      wait_until_cycle(release_cycle - 1);
+      egress_hold[2] = 0;
+      wait_quiet();
+      if (issue_cycle(RETURNING, 0) != release_cycle)
+        fail($sformatf("vertex 0x%03x taken from bucket 3 at edge %0d, expected %0d", RETURNING, issue_cycle(RETURNING, 0), release_cycle));
+      if (accept_cycle[tag] != release_cycle + delta)
+        fail($sformatf("the improvement is taken at edge %0d, expected %0d", accept_cycle[tag], release_cycle + delta));
+      first_upper = first_offer_from(6);
+      if (accept_cycle[tag] >= first_upper)
+        fail($sformatf("the improvement is taken at edge %0d, after the first offer from bucket 6 at edge %0d", accept_cycle[tag], first_upper));
+      expect_issues(NEIGHBOUR, '{at_bucket(6, 2)}, case_name);
+      expect_issues(RETURNING, '{at_bucket(3, 5), at_bucket(2, 9)}, case_name);
+      if (issue_cycle(RETURNING, 1) < pulse_cycle(3))
+        in_lower++;
+      else
+        in_upper++;
+    end
+    $display("return during the advance: %0d cases issued from bucket 3, %0d from bucket 6", in_lower, in_upper);
+    if (in_lower == 0 || in_upper == 0)
+      fail("the sweep does not reach both placements of the improvement");
+  endtask
+
   task automatic run_directed();
     string names [$];
     case (group)
       "filter": names = '{"infinity", "dropped", "same_cycle", "consecutive", "two_survivors", "distance_bits", "merged", "chunk_reuse",
                           "loaded_pairs", "offer_improved", "cancel_sweep", "macro_accesses"};
       "window": names = '{"largest_distance", "last_bucket", "survivor_at_finish", "partial_completion", "report_alone",
-                          "report_next", "report_busy", "report_improvement"};
+                          "report_next", "report_busy", "report_improvement", "advance_return"};
       "cancel": names = '{"offer_improved", "cancel_sweep"};
       "order": names = '{"beyond_last_bucket", "far_then_near", "replacement_chain", "clamp_order", "base_advance",
-                         "largest_distance_far", "replaced_register", "egress_nine", "egress_turn", "egress_pair"};
+                         "largest_distance_far", "replaced_register", "egress_nine", "egress_turn", "egress_pair",
+                         "base_return"};
       default: fail($sformatf("unknown group %s", group));
     endcase
     foreach (names[i])

@@ -10,6 +10,11 @@
   longint enables_marked [$];
   longint vertex_enables_at_init;
   longint vertex_writes_at_init;
+  longint pool_enables_at_init;
+  longint pool_writes_at_init;
+  longint pool_enables_marked;
+  longint pool_writes_marked;
+  bit     chunk_unread [4][256];
   longint bank_enables_marked [8];
   longint bank_writes_marked [8];
   int     edges_low;
@@ -59,11 +64,55 @@
     return total;
   endfunction
 
+  function automatic longint pool_total(bit writes);
+    longint total;
+    total = 0;
+    foreach (pool_macro[k])
+      total += writes ? macro_activity::writes[pool_macro[k]] : macro_activity::enables[pool_macro[k]];
+    return total;
+  endfunction
+
   function automatic bit is_pool(int index);
     foreach (pool_macro[i])
       if (pool_macro[i] == index)
         return 1;
     return 0;
+  endfunction
+
+  function automatic int pool_position(int index);
+    foreach (pool_macro[k])
+      if (pool_macro[k] == index)
+        return k;
+    return -1;
+  endfunction
+
+  // every pool access after the reset alternates on its row: a chunk is
+  // written when it is appended, flushed or pushed onto the free list, and
+  // read once, by the drain or as the list's head, before its next write
+  function automatic void pool_access(int index, longint enabled, longint written);
+    int position;
+    int row;
+    position = pool_position(index);
+    row = macro_activity::rows[index];
+    if (enabled > 1 || written > enabled)
+      fail($sformatf("pool macro %s counts %0d enables and %0d writes at one edge", macro_activity::names[index], enabled, written));
+    else if (written == 1) begin
+      if (chunk_unread[position][row])
+        fail($sformatf("pool macro %s writes row %0d again before the chunk written there is read", macro_activity::names[index], row));
+      chunk_unread[position][row] = 1;
+    end
+    else if (enabled == 1) begin
+      if (!chunk_unread[position][row])
+        fail($sformatf("pool macro %s reads row %0d, which holds no chunk written since its last read or the core reset",
+                       macro_activity::names[index], row));
+      chunk_unread[position][row] = 0;
+    end
+  endfunction
+
+  function automatic void forget_chunks();
+    for (int m = 0; m < 4; m++)
+      for (int r = 0; r < 256; r++)
+        chunk_unread[m][r] = 0;
   endfunction
 
   // one edge: a vertex macro writes its initial record from the fourth edge
@@ -93,12 +142,19 @@
       else if ((!reset_low && initializing || quiet_after_init) && enabled != 0)
         fail($sformatf("macro %s is enabled at edge %0d after the core reset, %s", name, edges_high,
                        initializing ? "after the initialization writes" : "before the first update"));
+      else if (is_pool(i) && enabled != 0)
+        pool_access(i, enabled, written);
     end
-    if (reset_low)
+    if (reset_low) begin
+      if (edges_low >= 4)
+        forget_chunks();
       return;
+    end
     if (initializing && edges_high == INIT_EDGES) begin
       vertex_enables_at_init = vertex_total(0);
       vertex_writes_at_init = vertex_total(1);
+      pool_enables_at_init = pool_total(0);
+      pool_writes_at_init = pool_total(1);
     end
     if (initializing && edges_high > INIT_EDGES && ready_all) begin
       initializing = 0;
@@ -114,6 +170,7 @@
     initializing = 1;
     quiet_after_init = 0;
     macros_found = 0;
+    forget_chunks();
     #(0.5);
     find_macros();
   end
@@ -163,16 +220,59 @@
     longint writes;
     longint reads;
     longint least;
+    longint slack;
     writes = vertex_total(1) - vertex_writes_at_init;
     reads = vertex_total(0) - vertex_enables_at_init - writes;
     least = longint'(values[0]) + values[2] + 2 * longint'(replaced);
+    slack = model.replacement_slack();
+    if (slack > values[5])
+      slack = values[5];
     if (writes != longint'(values[2]) + values[3] + replaced)
       fail($sformatf("vertex macros write %0d times since the initialization, FILED %0d + MERGED %0d + REPLACED %0d",
                      writes, values[2], values[3], replaced));
-    if (reads < least || reads > least + values[5])
-      fail($sformatf("vertex macros read %0d times since the initialization, expected ACCEPTED %0d + FILED %0d + 2 REPLACED %0d, and at most STALE %0d more",
-                     reads, values[0], values[2], replaced, values[5]));
+    if (reads < least || reads > least + slack)
+      fail($sformatf("vertex macros read %0d times since the initialization, expected ACCEPTED %0d + FILED %0d + 2 REPLACED %0d, and at most %0d more for clamped entries whose vertex improved again (STALE %0d)",
+                     reads, values[0], values[2], replaced, slack, values[5]));
   endfunction
+
+  // pool macros at idle: each read takes a chunk that a write left, every
+  // chunk written for a bucket has been read by the drain, a push onto the
+  // free list follows the drain's read of its chunk, each such chunk holds
+  // one to six entries, and each bucket reported had one at least
+  function automatic void expect_pool_accesses(int unsigned values [9], int unsigned replaced);
+    longint writes;
+    longint reads;
+    longint entries;
+    longint fewest;
+    writes = pool_total(1) - pool_writes_at_init;
+    reads = pool_total(0) - pool_enables_at_init - writes;
+    entries = longint'(values[2]) + replaced;
+    fewest = (entries + 5) / 6;
+    if (fewest < values[8])
+      fewest = values[8];
+    if (reads > writes || writes - reads > free_after_reset)
+      fail($sformatf("pool macros write %0d and read %0d times since the initialization at idle, so %0d chunks would lie on the free list of %0d",
+                     writes, reads, writes - reads, free_after_reset));
+    if (reads < fewest || writes > 2 * reads)
+      fail($sformatf("pool macros read %0d and write %0d times since the initialization, for %0d entries filed in %0d buckets reported: at least %0d reads and at most twice as many writes",
+                     reads, writes, entries, values[8], fewest));
+  endfunction
+
+  // pool accesses of a directed case
+  function automatic void mark_pool();
+    pool_enables_marked = pool_total(0);
+    pool_writes_marked = pool_total(1);
+  endfunction
+
+  task automatic expect_pool_counts(input int reads, input int least_writes, input int most_writes, input string what);
+    longint written;
+    longint read;
+    written = pool_total(1) - pool_writes_marked;
+    read = pool_total(0) - pool_enables_marked - written;
+    if (read != reads || written < least_writes || written > most_writes)
+      fail($sformatf("%s: pool macros read %0d and write %0d times, expected %0d reads and %0d to %0d writes",
+                     what, read, written, reads, least_writes, most_writes));
+  endtask
 
   // per bank, where a directed case knows every access
   function automatic void mark_banks();

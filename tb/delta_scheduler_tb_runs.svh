@@ -873,3 +873,58 @@
     generator_mode = 0;
     wait_quiet();
   endtask
+
+  // the sustained workload over small bases: the backlog and the
+  // improvements are spread over the whole window, so that each base holds
+  // tens of entries and the base advances often
+  task automatic run_small_base();
+    longint window_cycles;
+    longint start_cycle;
+    longint accepted_start;
+    longint issued_start;
+    longint pulses_start;
+    longint advances;
+    int     backlog;
+    int     least_backlog;
+    real    issued_per_base;
+    start_case("small base workload", 256);
+    hold_egress(1);
+    for (int v = 0; v < VERTICES; v++)
+      void'(send(v % 4, v, at_bucket(1 + (v >> 3) % (bucket_count - 1), (v * 7) % 16)));
+    wait_sent();
+    wait_cycles(300);
+    span = 2;
+    generator_mode = 5;
+    hold_egress(0);
+    wait_cycles(50);
+    backlog = model.live_count();
+    start_cycle = bench_cycle;
+    accepted_start = model.accepted_count;
+    issued_start = model.issued_count;
+    pulses_start = model.pulse_count;
+    window_cycles = backlog * 3 / 8;
+    least_backlog = backlog;
+    open_window("small base");
+    repeat (int'(window_cycles)) begin
+      tick();
+      if (model.live_count() < least_backlog)
+        least_backlog = model.live_count();
+    end
+    close_window();
+
+    // every pulse in the window ends a base that another occupied bucket
+    // follows, so the pulses count the base advances; with none, every issue
+    // of the window came from one base
+    advances = model.pulse_count - pulses_start;
+    issued_per_base = real'(model.issued_count - issued_start) / real'(advances > 0 ? advances : 1);
+    $display("small base: %0d live entries at the start of the %0d-cycle window, %0d base advances in it, ending at bucket %0d or above",
+             backlog, window_cycles, advances, model.base_low);
+    $display("FIGURE small_base_accepted_per_cycle %.3f", real'(model.accepted_count - accepted_start) / real'(bench_cycle - start_cycle));
+    $display("FIGURE small_base_issued_per_cycle %.3f", real'(model.issued_count - issued_start) / real'(bench_cycle - start_cycle));
+    $display("FIGURE small_base_issued_per_base %.1f", issued_per_base);
+    $display("FIGURE small_base_backlog_end %0d", model.live_count());
+    if (least_backlog == 0)
+      fail($sformatf("the backlog runs out inside the %0d-cycle window, so the figures measure the supply", window_cycles));
+    generator_mode = 0;
+    wait_quiet();
+  endtask

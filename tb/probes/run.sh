@@ -1,7 +1,7 @@
 #!/bin/bash
 # measurement build: the bench with the throughput probe bound into the slice,
-# run once for the load sweep with the base refill workload and once for the
-# sustained workload; logs go to build/probes
+# run once for the load sweep with the base refill and small-base workloads
+# and once for the sustained workload; logs go to build/probes
 set -euo pipefail
 cd "$(dirname "$0")/../.."
 
@@ -15,6 +15,6 @@ verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOP
 
 for test in throughput workload; do
   $out/obj/bench +test=$test +period_ns=1.176 > $out/$test.log
-  grep -E '^(window|probe|offered|base refill|FIGURE)' $out/$test.log
+  grep -E '^(window|probe|offered|base refill|small base|FIGURE)' $out/$test.log
   grep -q '^BENCH PASS' $out/$test.log
 done

@@ -132,6 +132,8 @@ module throughput_probe (
              live_results / c, stale_count / c, cancel_count / c, issued_count / c);
     $display("probe %s: bank port mean of 8: update read %.3f, write %.3f, stale check %.3f, busy %.3f; macro enable %.3f, macro write %.3f",
              name, mean(update_reads), mean(writes), mean(checks), mean(update_reads) + mean(writes) + mean(checks), mean(enables), mean(macro_writes));
+    $display("probe %s: waiting on a busy port, mean of 8: update %.3f, check %.3f",
+             name, mean(update_waits), mean(check_waits));
     $display("probe %s: update read by bank%s", name, per_bank(update_reads));
     $display("probe %s: write by bank%s", name, per_bank(writes));
     $display("probe %s: stale check by bank%s", name, per_bank(checks));
@@ -146,6 +148,10 @@ module throughput_probe (
     $display("probe %s: base advances %0d, pulses %0d, %.1f cycles and %.1f issues a base; ingress held for the pool %.3f, some ingress ready low %.3f",
              name, advances, pulses, advances > 0 ? c / advances : 0.0, advances > 0 ? issued_count / real'(advances) : 0.0,
              hold_cycles / c, ready_low / c);
+    if (advances > 0)
+      $display("probe %s: cycles a base: deciding %.1f, waiting for the old epoch %.1f, settling %.1f, walk starved %.1f",
+               name, finished_cycles / real'(advances), phase_cycles[1] / real'(advances), phase_cycles[2] / real'(advances),
+               starved / real'(advances));
   endfunction
 
   initial begin
