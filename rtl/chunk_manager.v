@@ -21,6 +21,7 @@ module chunk_manager #(
   input  wire [5:0]              walk_slot,
   input  wire                    read_request,
   output wire                    walk_has_chunk,
+  output wire                    walk_last,
   output reg                     chunk_valid,
   output wire [77:0]             chunk_entries,
   output wire [2:0]              chunk_count,
@@ -370,6 +371,8 @@ module chunk_manager #(
                           || (handoff0_valid && handoff0_count != 3'd0 && handoff0_slot == walk_slot)
                           || (handoff1_valid && handoff1_slot == walk_slot);
   wire last_chunk_read = chunk_valid && chunk_link == walk_tail && !handoff_for_walk;
+
+  assign walk_last = last_chunk_read;
 
   integer o;
 

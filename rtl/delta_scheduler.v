@@ -78,7 +78,7 @@ module delta_scheduler #(
   wire [5:0]  top_slot;
   wire [31:0] place_top;
   wire [5:0]  place_top_slot;
-  wire        turning;
+  wire        committing;
   wire [5:0]  place_slot;
   wire [31:0] base_lower;
   wire [32:0] base_upper;
@@ -125,6 +125,7 @@ module delta_scheduler #(
   wire [15:0]  survivor_relation;
   wire [7:0]   survivor_held;
   wire [7:0]   survivor_held_low;
+  wire [7:0]   survivor_held_base;
   wire [7:0]   check_valid;
   wire [7:0]   check_ready;
   wire [63:0]  check_row;
@@ -165,7 +166,7 @@ module delta_scheduler #(
         .top_slot              (top_slot),
         .place_top             (place_top),
         .place_top_slot        (place_top_slot),
-        .turning               (turning),
+        .committing            (committing),
         .place_slot            (place_slot),
         .base_lower            (base_lower),
         .base_upper            (base_upper),
@@ -185,6 +186,7 @@ module delta_scheduler #(
         .survivor_relation     (survivor_relation[b*2 +: 2]),
         .survivor_held         (survivor_held[b]),
         .survivor_held_low     (survivor_held_low[b]),
+        .survivor_held_base    (survivor_held_base[b]),
         .check_valid           (check_valid[b]),
         .check_ready           (check_ready[b]),
         .check_row             (check_row[b*8 +: 8]),
@@ -217,6 +219,7 @@ module delta_scheduler #(
   wire [11:0]             lane_slot;
   wire                    enqueue_held;
   wire                    enqueue_held_low;
+  wire                    enqueue_held_base;
   wire [1:0]              filed;
   wire [BUCKET_COUNT-1:0] partial_occupied;
   wire [BUCKET_COUNT-1:0] chunk_occupied;
@@ -232,6 +235,7 @@ module delta_scheduler #(
   wire                    read_request;
   wire [5:0]              walk_slot;
   wire                    walk_has_chunk;
+  wire                    walk_last;
   wire                    chunk_valid;
   wire [77:0]             chunk_entries;
   wire [2:0]              chunk_count;
@@ -258,6 +262,7 @@ module delta_scheduler #(
     .proposal_offset   (proposal_offset),
     .held              (enqueue_held),
     .held_low          (enqueue_held_low),
+    .held_base         (enqueue_held_base),
     .filed             (filed)
   );
 
@@ -302,6 +307,7 @@ module delta_scheduler #(
     .walk_slot        (walk_slot),
     .read_request     (read_request),
     .walk_has_chunk   (walk_has_chunk),
+    .walk_last        (walk_last),
     .chunk_valid      (chunk_valid),
     .chunk_entries    (chunk_entries),
     .chunk_count      (chunk_count),
@@ -334,8 +340,10 @@ module delta_scheduler #(
     .flush_request      (flush_request),
     .held               ((|survivor_held) | enqueue_held),
     .held_low           ((|survivor_held_low) | enqueue_held_low),
+    .held_base          ((|survivor_held_base) | enqueue_held_base),
     .walk_slot          (walk_slot),
     .walk_has_chunk     (walk_has_chunk),
+    .walk_last          (walk_last),
     .chunk_valid        (chunk_valid),
     .chunk_entries      (chunk_entries),
     .chunk_count        (chunk_count),
@@ -360,7 +368,7 @@ module delta_scheduler #(
     .top_slot           (top_slot),
     .place_top          (place_top),
     .place_top_slot     (place_top_slot),
-    .turning            (turning),
+    .committing         (committing),
     .place_slot         (place_slot),
     .base_lower         (base_lower),
     .base_upper         (base_upper),

@@ -16,10 +16,12 @@ module drain_unit #(
   output reg                     flush_request,
   input  wire                    held,
   input  wire                    held_low,
+  input  wire                    held_base,
 
   // chunk manager
   output wire [5:0]              walk_slot,
   input  wire                    walk_has_chunk,
+  input  wire                    walk_last,
   input  wire                    chunk_valid,
   input  wire [77:0]             chunk_entries,
   input  wire [2:0]              chunk_count,
@@ -50,7 +52,7 @@ module drain_unit #(
   output reg  [5:0]              top_slot,
   output reg  [31:0]             place_top,
   output reg  [5:0]              place_top_slot,
-  output reg                     turning,
+  output reg                     committing,
   output reg  [5:0]              place_slot,
   output reg  [31:0]             base_lower,
   output reg  [32:0]             base_upper,
@@ -78,6 +80,8 @@ module drain_unit #(
   reg        report_pending;
   reg [30:0] report_index;
   reg        flush_pending;
+  reg        walk_turned;
+  reg        held_base_before;
   reg        held_low_before;
   reg [2:0]  old_checks;
   reg [1:0]  since_move;
@@ -104,16 +108,19 @@ module drain_unit #(
   // base state
   wire [BUCKET_COUNT-1:0] occupied = partial_occupied | chunk_occupied;
   wire base_occupied = occupied[base_slot];
-  // while a next base is committed the base's slot can take the bucket N above it
-  wire landed_in_base = !committed
+  // once the walk has turned the base's slot can take the bucket N above it
+  wire landed_in_base = !walk_turned
                         && ((lane_valid[0] && lane_slot[5:0] == base_slot) || (lane_valid[1] && lane_slot[11:6] == base_slot));
 
-  assign walk_slot = committed ? place_slot : base_slot;
+  // the chunk manager loads its copies of the next base's list at the edge
+  // of the turn
+  assign walk_slot = (walk_turned || turn) ? place_slot : base_slot;
   wire walk_partial = partial_occupied[walk_slot];
 
   wire walk_empty = pending_a == 6'd0 && pending_b == 6'd0 && queue_head_valid == 8'd0
                     && room == {4{4'd8}} && !chunk_valid;
   wire read_out = !base_occupied && !flush_request && !flush_pending && !chunk_valid;
+  wire list_empty = !chunk_occupied[base_slot] && !chunk_valid;
 
   // proposal: the lowest occupied bucket above the base
   wire       select_found;
@@ -173,9 +180,14 @@ module drain_unit #(
   // against the same proposal, in the cycle before; for two cycles after a
   // move the proposal and the counts are still relative to the old base; a
   // port that holds entries of the base and was not ready keeps the base
-  wire commit = !committed && !turning && since_move == 2'd0 && read_out && proposal_same && !held_low
+  wire commit = !committed && !committing && since_move == 2'd0 && list_empty && proposal_same && !held_low
                 && !held_low_before && offer_parity == base_parity && (port_work & ~ready_before) == 4'd0;
-  wire move = committed && base_checked;
+
+  // the walk turns to the next base once nothing more can join the base;
+  // after the commit no survivor is decided for the base, so the count of
+  // the cycle before covers every one still in flight
+  wire turn = committed && !walk_turned && read_out && !held_base_before;
+  wire move = walk_turned && base_checked;
 
   // a base with nothing above it is reported once nothing is in flight
   wire finished = read_out && walk_empty && (&egress_empty) && replace_busy == 8'd0 && offer_parity == base_parity;
@@ -214,7 +226,9 @@ module drain_unit #(
       top_slot <= LAST_SLOT;
       place_top <= TOP_OFFSET;
       place_top_slot <= LAST_SLOT;
-      turning <= 1'b0;
+      committing <= 1'b0;
+      walk_turned <= 1'b0;
+      held_base_before <= 1'b0;
       since_move <= 2'd0;
       offer_parity <= 1'b0;
       reported <= 1'b1;
@@ -224,8 +238,13 @@ module drain_unit #(
       bucket_empty_index <= 31'd0;
     end else begin
       bucket_empty_valid <= 1'b0;
-      turning <= commit;
+      committing <= commit;
+      held_base_before <= held_base;
       since_move <= {since_move[0], move};
+      if (turn)
+        walk_turned <= 1'b1;
+      if (move)
+        walk_turned <= 1'b0;
       if (landed_in_base)
         reported <= 1'b0;
 
@@ -267,7 +286,8 @@ module drain_unit #(
     end
   end
 
-  // flush of the walked bucket's partial chunk
+  // flush of the walked bucket's partial chunk, from the cycle in which the
+  // last chunk of its list arrives
   always @(posedge clk) begin
     if (reset) begin
       flush_request <= 1'b0;
@@ -276,7 +296,8 @@ module drain_unit #(
       if (flush_now) begin
         flush_request <= 1'b0;
         flush_pending <= 1'b1;
-      end else if (!turning && !flush_request && !flush_pending && !walk_has_chunk && !chunk_valid && walk_partial) begin
+      end else if (!turn && !flush_request && !flush_pending && walk_partial
+                   && ((!walk_has_chunk && !chunk_valid) || walk_last)) begin
         flush_request <= 1'b1;
       end
       if (flushed)
@@ -291,13 +312,13 @@ module drain_unit #(
 
   // a chunk of the next base loads only once every entry of the base has
   // left the buffers for the check queues
-  assign read_request = !turning && !flush_request && (!flush_pending || flushed) && !chunk_valid && (a_empty || b_empty)
-                        && !old_a && !old_b;
+  assign read_request = !flush_request && (!flush_pending || flushed) && !chunk_valid && (a_empty || b_empty)
+                        && !(walk_turned && (old_a || old_b));
 
   wire [5:0] chunk_pending = (6'b111111 >> (3'd6 - chunk_count));
   wire       load_a = chunk_valid && a_empty;
   wire       load_b = chunk_valid && !a_empty;
-  wire       walk_parity = committed ? place_parity : base_parity;
+  wire       walk_parity = walk_turned ? place_parity : base_parity;
 
   // per bank, the first entry of A, else of B
   reg  [5:0]  pick_a [0:7];
@@ -400,12 +421,13 @@ module drain_unit #(
   endgenerate
 
   // a port has work of the base while its banks have entries in the walk,
-  // checks in flight or results waiting to be issued
+  // checks in flight or results waiting to be issued, and every port while
+  // the base still has entries that the walk has not read
   genvar w;
 
   generate
     for (w = 0; w < 4; w = w + 1) begin : port_state
-      assign port_work[w] = egress_parity_held[w] | has_entry[2*w] | has_entry[2*w+1]
+      assign port_work[w] = !read_out | egress_parity_held[w] | has_entry[2*w] | has_entry[2*w+1]
                             | queue_head_valid[2*w] | queue_head_valid[2*w+1]
                             | port_checks[w] | port_checks[4+w] | port_checks[8+w];
     end

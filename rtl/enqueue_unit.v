@@ -21,11 +21,13 @@ module enqueue_unit #(
   output reg  [25:0] lane_entry,
   output reg  [11:0] lane_slot,
 
-  // survivors on the lanes, any and below the proposed next base
+  // survivors on the lanes: any, between the base and the proposed next
+  // base, and for the base
   input  wire [5:0]  base_slot,
   input  wire [5:0]  proposal_offset,
   output wire        held,
   output wire        held_low,
+  output wire        held_base,
   output wire [1:0]  filed
 );
 
@@ -148,11 +150,12 @@ module enqueue_unit #(
     reg   [6:0] offset;
     begin
       offset = slot >= base_slot ? {1'b0, slot} - {1'b0, base_slot} : {1'b0, slot} + SLOT_COUNT - {1'b0, base_slot};
-      below_proposal = offset < {1'b0, proposal_offset};
+      below_proposal = offset != 7'd0 && offset < {1'b0, proposal_offset};
     end
   endfunction
 
   assign held = |lane_valid;
   assign held_low = (lane_valid[0] & below_proposal(lane_slot[5:0])) | (lane_valid[1] & below_proposal(lane_slot[11:6]));
+  assign held_base = (lane_valid[0] & (lane_slot[5:0] == base_slot)) | (lane_valid[1] & (lane_slot[11:6] == base_slot));
 
 endmodule

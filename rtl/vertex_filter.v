@@ -15,7 +15,7 @@ module vertex_filter #(
   input  wire [5:0]  top_slot,
   input  wire [31:0] place_top,
   input  wire [5:0]  place_top_slot,
-  input  wire        turning,
+  input  wire        committing,
   input  wire [5:0]  place_slot,
   input  wire [31:0] base_lower,
   input  wire [32:0] base_upper,
@@ -38,6 +38,7 @@ module vertex_filter #(
   output wire [1:0]  survivor_relation,
   output wire        survivor_held,
   output wire        survivor_held_low,
+  output wire        survivor_held_base,
 
   input  wire        check_valid,
   output wire        check_ready,
@@ -107,7 +108,7 @@ module vertex_filter #(
   // a decision made in the cycle of a commit, with the old floor, is raised
   // to the new floor as it is written
   reg         write_raise;
-  wire        raised           = turning & write_raise;
+  wire        raised           = committing & write_raise;
   wire [63:0] written_record   = raised ? {1'b1, place_bucket, write_record[31:0]} : write_record;
   wire        written_file     = write_file | raised;
   wire [5:0]  written_slot     = raised ? place_slot : write_slot;
@@ -240,7 +241,7 @@ module vertex_filter #(
     begin
       offset = slot_in >= base_slot ? {1'b0, slot_in} - {1'b0, base_slot}
                                     : {1'b0, slot_in} + SLOT_COUNT - {1'b0, base_slot};
-      below_proposal = offset < {1'b0, proposal_offset};
+      below_proposal = offset != 7'd0 && offset < {1'b0, proposal_offset};
     end
   endfunction
 
@@ -268,7 +269,7 @@ module vertex_filter #(
   wire same_forwarded = above ? forwarded_bucket == top[30:0] :
                                 (forwarded_bucket == compare_bucket) & forwarded_within;
 
-  // the base's top is walked when it is the committed next base
+  // the floor is walked, and the base's top can be the committed next base
   wire walked = above ? top[30:0] == place_bucket : below | (compare_bucket == base_bucket) | (compare_bucket == place_bucket);
 
   wire improve = forward ? less_forwarded : less_stored;
@@ -323,6 +324,7 @@ module vertex_filter #(
                                                : buffer_words;
   wire [DEPTH-1:0]            free_entry = ~kept_valid & {kept_valid[DEPTH-2:0], 1'b1};
   wire [DEPTH-1:0]            buffer_low;
+  wire [DEPTH-1:0]            buffer_base;
 
   always @(posedge clk) begin
     if (reset)
@@ -341,6 +343,7 @@ module vertex_filter #(
         buffer_words[ENTRY_BITS*entry +: ENTRY_BITS] <= load ? incoming : kept_words[ENTRY_BITS*entry +: ENTRY_BITS];
 
       assign buffer_low[entry] = below_proposal(buffer_words[ENTRY_BITS*entry + 8 +: 6]);
+      assign buffer_base[entry] = buffer_words[ENTRY_BITS*entry + 8 +: 6] == base_slot;
     end
   endgenerate
 
@@ -350,10 +353,11 @@ module vertex_filter #(
   assign survivor_relation = buffer_words[15:14];
   assign replaced          = pop & buffer_words[16];
 
-  // survivors in flight, and those that could still land below the proposed
-  // next base
-  assign survivor_held     = push | (|buffer_valid);
-  assign survivor_held_low = (push & below_proposal(written_slot)) | (|(buffer_valid & buffer_low));
+  // survivors in flight: any, those between the base and the proposed next
+  // base, and those for the base
+  assign survivor_held      = push | (|buffer_valid);
+  assign survivor_held_low  = (push & below_proposal(written_slot)) | (|(buffer_valid & buffer_low));
+  assign survivor_held_base = (push & (written_slot == base_slot)) | (|(buffer_valid & buffer_base));
 
   // stale check
   always @(posedge clk) begin
