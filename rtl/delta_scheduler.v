@@ -131,6 +131,7 @@ module delta_scheduler #(
   wire [63:0]  check_row;
   wire [15:0]  check_relation;
   wire [7:0]   check_parity;
+  wire [7:0]   check_urgent;
   wire [7:0]   check_result_valid;
   wire [63:0]  check_result_row;
   wire [7:0]   check_result_live;
@@ -192,6 +193,7 @@ module delta_scheduler #(
         .check_row             (check_row[b*8 +: 8]),
         .check_relation        (check_relation[b*2 +: 2]),
         .check_parity          (check_parity[b]),
+        .check_urgent          (check_urgent[b]),
         .check_result_valid    (check_result_valid[b]),
         .check_result_row      (check_result_row[b*8 +: 8]),
         .check_result_live     (check_result_live[b]),
@@ -353,6 +355,7 @@ module delta_scheduler #(
     .check_row          (check_row),
     .check_relation     (check_relation),
     .check_parity       (check_parity),
+    .check_urgent       (check_urgent),
     .check_ready        (check_ready),
     .replace_busy       (replace_busy),
     .egress_released    (egress_released),

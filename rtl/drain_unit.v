@@ -33,6 +33,7 @@ module drain_unit #(
   output wire [63:0]             check_row,
   output wire [15:0]             check_relation,
   output wire [7:0]              check_parity,
+  output wire [7:0]              check_urgent,
   input  wire [7:0]              check_ready,
   input  wire [7:0]              replace_busy,
 
@@ -70,6 +71,7 @@ module drain_unit #(
 );
 
   localparam QUEUE_DEPTH = 4;
+  localparam URGENT_DEPTH = 2;
   localparam WIDTH = 13;
 
   localparam [31:0] TOP_OFFSET = BUCKET_COUNT - 1;
@@ -413,6 +415,7 @@ module drain_unit #(
 
       assign queue_head_valid[g] = valid[0];
       assign queue_full[g] = valid[QUEUE_DEPTH-1];
+      assign check_urgent[g] = valid[URGENT_DEPTH-1];
       assign queue_old[g] = |old;
       assign check_row[g*8 +: 8] = word[0][7:0];
       assign check_relation[g*2 +: 2] = word[0][9:8];

@@ -44,6 +44,7 @@ module vertex_filter #(
   output wire        check_ready,
   input  wire [7:0]  check_row,
   input  wire [1:0]  check_relation,
+  input  wire        check_urgent,
   input  wire        check_parity,
 
   output reg         check_result_valid,
@@ -139,9 +140,9 @@ module vertex_filter #(
 
   wire replace_read = replace_waiting & port_free & room;
 
-  assign update_ready = port_free & room & ~check_priority & ~replace_waiting;
+  assign update_ready = port_free & room & ~check_priority & ~(check_urgent & check_valid) & ~replace_waiting;
   assign check_ready  = port_free & ~check_hazard & replace_space & ~(replace_waiting & room)
-                      & (check_priority | ~(update_valid & room));
+                      & (check_priority | check_urgent | ~(update_valid & room));
 
   wire update_read = update_valid & update_ready;
   wire check_read  = check_valid & check_ready;
