@@ -127,14 +127,21 @@ module chunk_manager #(
   reg  [1:0] refill_macro;
   reg  [1:0] data_macro;
 
+  // a flush that finds the walked list empty goes to the drain directly, so
+  // it takes neither a pool write nor a read, and frees no chunk
+  reg        direct;
+  reg [77:0] direct_entries;
+  reg [2:0]  direct_count;
+
   wire [9:0] freed_chunk = read_chunk;
-  wire       freed = chunk_valid;
+  wire       freed = chunk_valid & ~direct;
   wire       free_direct = freed && fifo_count != FREE_DEPTH;
   wire       list_push = freed && fifo_count == FREE_DEPTH;
 
   assign walk_has_chunk = walk_head != walk_tail;
 
   wire read_issued = read_request & walk_has_chunk & ~chunk_valid;
+  wire direct_go = read_request & ~walk_has_chunk & ~chunk_valid & head_valid & head_flush & ~head_empty;
 
   wire [1:0] read_macro = walk_head[1:0];
   wire [1:0] push_macro = freed_chunk[1:0];
@@ -143,10 +150,10 @@ module chunk_manager #(
   wire [1:0] write_macro = write_target[1:0];
   wire [1:0] list_macro = list_head[1:0];
 
-  wire write_wanted = head_valid & ~head_empty & (write_ready | head_flush) & fifo_ready;
+  wire write_wanted = head_valid & ~head_empty & (write_ready | head_flush) & fifo_ready & ~direct_go;
   wire write_blocked = (read_issued && read_macro == write_macro) || (list_push && push_macro == write_macro);
   wire handoff_write_go = write_wanted & ~write_blocked;
-  assign handoff_pop = head_valid & (head_empty | handoff_write_go);
+  assign handoff_pop = head_valid & (head_empty | handoff_write_go | direct_go);
 
   // the target of the head's write is looked up from held entries only, one
   // entry ahead, so that neither the tail table nor the hand-off inputs reach
@@ -251,17 +258,19 @@ module chunk_manager #(
   // read data, valid only in the cycle after the read
   wire [127:0] chunk_word = read_words[data_macro*128 +: 128];
   wire [127:0] refill_word = read_words[refill_macro*128 +: 128];
-  wire [9:0]   chunk_link = chunk_word[90:81];
+  wire [9:0]   chunk_link = direct ? walk_tail : chunk_word[90:81];
 
-  assign chunk_entries = chunk_word[77:0];
-  assign chunk_count = chunk_word[80:78];
+  assign chunk_entries = direct ? direct_entries : chunk_word[77:0];
+  assign chunk_count = direct ? direct_count : chunk_word[80:78];
 
   always @(posedge clk) begin
     if (reset) begin
       chunk_valid <= 1'b0;
+      direct <= 1'b0;
       refill_pending <= 1'b0;
     end else begin
-      chunk_valid <= read_issued;
+      chunk_valid <= read_issued | direct_go;
+      direct <= direct_go;
       refill_pending <= refill_from_list;
     end
   end
@@ -270,6 +279,10 @@ module chunk_manager #(
     if (read_issued) begin
       read_chunk <= walk_head;
       data_macro <= read_macro;
+    end
+    if (direct_go) begin
+      direct_entries <= head_entries;
+      direct_count <= head_count;
     end
     if (refill_from_list)
       refill_macro <= list_macro;

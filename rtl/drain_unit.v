@@ -314,7 +314,7 @@ module drain_unit #(
 
   // a chunk of the next base loads only once every entry of the base has
   // left the buffers for the check queues
-  assign read_request = !flush_request && (!flush_pending || flushed) && !chunk_valid && (a_empty || b_empty)
+  assign read_request = !chunk_valid && (a_empty || b_empty)
                         && !(walk_turned && (old_a || old_b));
 
   wire [5:0] chunk_pending = (6'b111111 >> (3'd6 - chunk_count));
