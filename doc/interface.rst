@@ -191,14 +191,16 @@ and each bank free to take an update at once.
   as the next base in cycle ``c``, the cycle that begins at edge ``c``. That
   is the first cycle no earlier than ``u + 8``, where ``u`` is the edge at
   which the update that first filled that bucket was taken, that begins at
-  an edge at which every port still to issue an entry of the base is ready.
-  The pulse for the old base is high at edge ``max(c + 4, h + 2)``, also when
+  an edge at which every port still to issue an entry of the base is ready,
+  and every port is ready while the base has entries that the drain has not
+  read.
+  The pulse for the old base is high at edge ``max(c + 5, h + 2)``, also when
   updates for buckets above the new base are taken at any edge. BASE gives
-  the new base from edge ``c + 2`` on. The first offer from the new base
+  the new base from edge ``c + 3`` on. The first offer from the new base
   begins at edge ``c + 10`` if that bucket holds a full chunk, or at edge
-  ``c + 14`` if all its entries are in its partial chunk, and not before
-  the pulse. A port that held the last entry not ready until edge ``h``
-  therefore gives ``c = h`` and a pulse at ``h + 4``.
+  ``c + 13`` if all its entries are in its partial chunk. A port that held
+  the last entry not ready until edge ``h`` therefore gives ``c = h`` and a
+  pulse at ``h + 5``.
 * If no other bucket holds an entry and no improvement is taken, the pulse
   is high at edge ``R = max(h + 3, s + 4)``. A single improvement for a
   higher bucket taken at edge ``u`` leaves the pulse at ``R`` if
@@ -344,7 +346,9 @@ record for an update, a re-placement or a stale check. No pool macro is
 enabled from the fourth edge after ``rst_n`` falls until the initialization
 ends. A pool macro is enabled only to read a chunk for the drain or a link of
 the free list, and to write an appended or flushed chunk or a free-list link.
-No macro is enabled while the slice is idle.
+A flushed partial chunk that finds the walked bucket's list empty goes to
+the drain directly and enables no pool macro. No macro is enabled while the
+slice is idle.
 
 Scan
 ----

@@ -53,8 +53,11 @@ has room for every read in flight, and the drain starts a stale-check read
 only when its result has a place. Back-pressure holds the bank queues
 instead. The port goes to the filter's write first, then to a re-placement
 request, then to an update read, then to a stale check, except that a stale
-check that lost the port in the cycle before goes ahead of the update read,
-so a bank whose queue never empties still serves the drain.
+check goes ahead of the update read when it lost the port in the cycle
+before or when its bank's check queue holds two checks or more. A bank
+whose queue never empties therefore still serves the drain, and the drain
+keeps its share of the port when all four ingress ports offer in every
+cycle.
 
 Filter loop
 ~~~~~~~~~~~
@@ -118,36 +121,45 @@ window is computed in 32 bits, so it cannot overflow.
 The occupied flags change only when an entry lands in the partial chunk array
 or a chunk is handed to the chunk manager. A survivor is in flight from the
 write stage of its filter, through the survivor buffer and the enqueue lanes,
-until it lands. The advance has three steps:
+until it lands. The advance has four steps:
 
 #. Proposal. In every cycle the drain registers the lowest occupied bucket
    above the base, ``S``, and its offset from the base. Every filter and the
    enqueue unit report whether a survivor in flight has a slot whose offset
-   from the base is below that of ``S``.
+   from the base lies between 0 and that of ``S``, and whether one is for
+   the base.
 #. Commit. The drain commits ``S`` as the next base in a cycle in which the
-   base is read out (its chunk list and partial chunk are empty and no
-   append, flush or chunk read of it is under way), ``S`` equals the
-   proposal of the cycle before, no survivor in flight lies below ``S`` in
-   this cycle or in the one before, the entries of the previous base have
-   all left the ports, no move happened in the two cycles before, and every
-   egress port with work of the base (an entry in the walk, a check or a
-   result) was ready at the edge that began the cycle. The floor moves to
-   ``S`` at the next edge, and the walk turns to ``S`` one cycle later, once
-   the chunk manager's copies of ``S``'s list are loaded.
-#. Move. Once the last entry of the base has its check result, at least
-   three cycles after the check's read, and no re-placement is queued or in
-   a filter's stages, the base moves to ``S`` and the base parity toggles.
+   base's chunk list has been read (its partial chunk may still hold
+   entries), ``S`` equals the proposal of the cycle before, no survivor in
+   flight lies between the base and ``S`` in this cycle or in the one
+   before, the entries of the previous base have all left the ports, no
+   move happened in the two cycles before, and every egress port with work
+   of the base (an entry in the walk, a check or a result) was ready at the
+   edge that began the cycle, every port while the base has entries that the
+   walk has not read. The floor moves to ``S`` at the next edge.
+#. Turn. The walk turns to ``S`` once the base is read out (its chunk list
+   and partial chunk are empty and no flush or chunk read of it is under
+   way) and no survivor for the base was in flight in the cycle before.
+   After the commit no survivor is decided for the base, so those still in
+   flight land in the base and are walked first. The chunk manager loads its
+   copies of ``S``'s list at the edge of the turn, and the checks of ``S``'s
+   entries compare with ``S``.
+#. Move. Once the walk has turned, the last entry of the base has its check
+   result, at least three cycles after the check's read, and no
+   re-placement is queued or in a filter's stages, the base moves to ``S``
+   and the base parity toggles.
 
 A survivor that lands in the cycle of the commit decision was in flight, and
 below the same proposal, in the cycle before, so the two-cycle rule sees it.
 A survivor that lands below ``S`` earlier changes the proposal. An update in
 a filter's compare stage in the cycle of the commit decision is placed with
 the old floor. The filter raises it to the new floor as it is written, with
-the relation below, so that after the commit nothing joins the base or any
-bucket below ``S``, and ``S`` is final. A base that is refilled before the
-commit is not read out, and its walk goes on. The rule on ready keeps a held
-port from letting the floor pass the bucket that it holds, so a port held not
-ready keeps the base as in release 1.0.
+the relation below, so that after the commit no survivor is decided for the
+base or any bucket below ``S``, and ``S`` is final. A base that is refilled before the
+commit keeps its walk going, and a refill that lands after the commit is
+walked before the turn. The rule on ready keeps a held port from letting
+the floor pass the bucket that it holds, so a port held not ready keeps the
+base as in release 1.0.
 
 With no occupied bucket above the base, the sideband reports the finished
 base once no survivor is in flight anywhere, and the base stays. A survivor
@@ -177,16 +189,54 @@ distance above each, ``(X + 1) << L``, are registered in 33 bits beside each
 bucket and follow every change of the width, so the last bucket of the
 distance range has an upper limit above every distance.
 
-Per base, the advance costs the following, with the rate of 2.0 accepted
-and 2.0 issued a cycle:
+The walk reads one chunk every two cycles, since the address of the next
+chunk is the link read with the last one. Between the arrival of a base's
+last list chunk at cycle ``t`` and the first entries of the next base the
+drain spends the following cycles:
 
-(per-base cost and bank-port budget: filled in from the RTL)
+============================================== =====
+step                                           cycle
+============================================== =====
+last list chunk arrives                        t
+flush request registered                       t + 1
+flush handed from the partial chunk array      t + 2
+flushed chunk given to the drain directly      t + 4
+its entries loaded, base read out, walk turns  t + 5
+next base's head chunk read                    t + 6
+that chunk arrives                             t + 7
+its entries loaded into the check queues       t + 8
+============================================== =====
+
+The checks of the base's last entries fill those cycles, so a base costs
+its chunk reads at two cycles each and about three cycles more. In the
+small-base workload (run B5) a base takes 33.8 cycles for 14.4 chunk reads,
+0.8 direct flushes and 88.6 checks, of which 70.6 issue.
+
+At 2.0 accepted and 2.0 issued a cycle, with half of the accepted updates
+improving and a fifth of the checks stale as in that workload, a bank port
+serves per cycle:
+
+============================== ===========
+use                            per bank
+============================== ===========
+update reads, 2.0 / 8          0.250
+writes, 1.0 / 8                0.125
+stale checks, 2.5 / 8          0.313
+re-placements                  0 to 0.01
+total                          0.69
+============================== ===========
+
+The ports then have about 30% to spare. The workload offers 4.0 a cycle, so
+the banks take 3.06 a cycle and are 90% busy (run B5), and the stale checks
+keep their share through the rule that a full check queue goes ahead of
+update reads.
 
 Pool
 ~~~~
 
-The chunk pool holds 1,024 chunks of six vertex IDs, a 3-bit count and a
-10-bit link, in four 256x128 macros. Chunk ``c`` lies in macro ``c[1:0]`` at row
+The chunk pool holds 1,024 chunks of six entries (an 11-bit vertex ID and
+the 2-bit relation each), a 3-bit count and a 10-bit link, in four 256x128
+macros. Chunk ``c`` lies in macro ``c[1:0]`` at row
 ``c[9:2]``, so consecutive chunks spread over the macros. Free chunks come
 first from a pointer over the chunks never used since the reset, so the pool
 needs no initialization, and then from a list of returned chunks linked
@@ -196,9 +246,13 @@ and a new tail is popped from the free list. A partial chunk holds up to five
 IDs in flops; the survivor that would be the sixth goes straight to the chunk
 manager with the other five, which saves a sixth of the array. The drain walks the base bucket's
 list from the head, one chunk of prefetch ahead, and frees each chunk after it
-has read it. When the list is empty but the partial chunk is not, the partial
-chunk is written into the bucket's tail chunk, which never waits for a free
-chunk, and walked.
+has read it. The flush of the walked bucket's partial chunk is requested in
+the cycle in which the last chunk of its list arrives. A flush that reaches
+the chunk manager while the walked list is empty, and the drain has room
+for a chunk, goes to the drain directly as the next chunk, without a pool
+write or read. Otherwise the partial chunk is written into the bucket's
+tail chunk, which never waits for a free chunk, and walked. A partial chunk
+holds five entries of 13 bits in flops.
 
 The base is finished only when no append or flush of it is still on its way
 from the enqueue unit to the chunk manager, since the partial chunk is cleared
