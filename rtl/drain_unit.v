@@ -114,10 +114,6 @@ module drain_unit #(
   wire landed_in_base = !walk_turned
                         && ((lane_valid[0] && lane_slot[5:0] == base_slot) || (lane_valid[1] && lane_slot[11:6] == base_slot));
 
-  // the chunk manager loads its copies of the next base's list at the edge
-  // of the turn
-  assign walk_slot = (walk_turned || turn) ? place_slot : base_slot;
-  wire walk_partial = partial_occupied[walk_slot];
 
   wire walk_empty = pending_a == 6'd0 && pending_b == 6'd0 && queue_head_valid == 8'd0
                     && room == {4{4'd8}} && !chunk_valid;
@@ -190,6 +186,11 @@ module drain_unit #(
   // the cycle before covers every one still in flight
   wire turn = committed && !walk_turned && read_out && !held_base_before;
   wire move = walk_turned && base_checked;
+
+  // the chunk manager loads its copies of the next base's list at the edge
+  // of the turn
+  assign walk_slot = (walk_turned || turn) ? place_slot : base_slot;
+  wire walk_partial = partial_occupied[walk_slot];
 
   // a base with nothing above it is reported once nothing is in flight
   wire finished = read_out && walk_empty && (&egress_empty) && replace_busy == 8'd0 && offer_parity == base_parity;
