@@ -85,7 +85,8 @@ module delta_scheduler #(
   wire [31:0] place_lower;
   wire [32:0] place_upper;
   wire [30:0] proposal_bucket;
-  wire [5:0]  proposal_offset;
+  wire [5:0]  proposal_slot;
+  wire        proposal_valid;
   wire        pool_hold;
 
   // ingress
@@ -174,7 +175,8 @@ module delta_scheduler #(
         .place_lower           (place_lower),
         .place_upper           (place_upper),
         .proposal_bucket       (proposal_bucket),
-        .proposal_offset       (proposal_offset),
+        .proposal_slot         (proposal_slot),
+        .proposal_valid        (proposal_valid),
         .init_done             (init_done[b]),
         .update_valid          (bank_valid[b]),
         .update_ready          (bank_ready[b]),
@@ -261,7 +263,8 @@ module delta_scheduler #(
     .lane_entry        (lane_entry),
     .lane_slot         (lane_slot),
     .base_slot         (base_slot),
-    .proposal_offset   (proposal_offset),
+    .proposal_slot     (proposal_slot),
+    .proposal_valid    (proposal_valid),
     .held              (enqueue_held),
     .held_low          (enqueue_held_low),
     .held_base         (enqueue_held_base),
@@ -378,7 +381,8 @@ module delta_scheduler #(
     .place_lower        (place_lower),
     .place_upper        (place_upper),
     .proposal_bucket    (proposal_bucket),
-    .proposal_offset    (proposal_offset),
+    .proposal_slot      (proposal_slot),
+    .proposal_valid     (proposal_valid),
     .bucket_empty_valid (bucket_empty_valid),
     .bucket_empty_index (bucket_empty_index),
     .busy               (drain_busy),

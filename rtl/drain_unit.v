@@ -60,7 +60,8 @@ module drain_unit #(
   output reg  [31:0]             place_lower,
   output reg  [32:0]             place_upper,
   output reg  [30:0]             proposal_bucket,
-  output wire [5:0]              proposal_offset,
+  output reg  [5:0]              proposal_slot,
+  output wire                    proposal_valid,
 
   // sideband
   output reg                     bucket_empty_valid,
@@ -138,7 +139,6 @@ module drain_unit #(
 
   reg        proposal_found;
   reg        proposal_same;
-  reg [5:0]  proposal_slot;
   reg [5:0]  proposal_step;
 
   // the upper bits of the base plus one are kept ready, also across a move
@@ -166,7 +166,7 @@ module drain_unit #(
     end
   end
 
-  assign proposal_offset = (proposal_found && !committed) ? proposal_step : 6'd0;
+  assign proposal_valid = proposal_found && !committed;
 
   // every entry of the base has had its check, its result is in a port and
   // no re-placement is left

@@ -24,7 +24,8 @@ module enqueue_unit #(
   // survivors on the lanes: any, between the base and the proposed next
   // base, and for the base
   input  wire [5:0]  base_slot,
-  input  wire [5:0]  proposal_offset,
+  input  wire [5:0]  proposal_slot,
+  input  wire        proposal_valid,
   output wire        held,
   output wire        held_low,
   output wire        held_base,
@@ -32,7 +33,6 @@ module enqueue_unit #(
 );
 
   localparam HANDOFF_DEPTH = 8;
-  localparam [6:0] SLOT_COUNT = BUCKET_COUNT;
 
   // every survivor taken may complete a chunk, so the room counts the lanes too
   wire [4:0] handoff_used = handoff_count + lane_valid[0] + lane_valid[1];
@@ -145,12 +145,14 @@ module enqueue_unit #(
     lane_slot <= {second_slot, first_slot};
   end
 
+  // a slot strictly between the base's and the proposal's, on the ring of slots
   function below_proposal;
-    input [5:0] slot;
-    reg   [6:0] offset;
+    input [5:0] slot_in;
     begin
-      offset = slot >= base_slot ? {1'b0, slot} - {1'b0, base_slot} : {1'b0, slot} + SLOT_COUNT - {1'b0, base_slot};
-      below_proposal = offset != 7'd0 && offset < {1'b0, proposal_offset};
+      if (base_slot < proposal_slot)
+        below_proposal = proposal_valid && slot_in > base_slot && slot_in < proposal_slot;
+      else
+        below_proposal = proposal_valid && (slot_in > base_slot || slot_in < proposal_slot);
     end
   endfunction
 

@@ -22,7 +22,8 @@ module vertex_filter #(
   input  wire [31:0] place_lower,
   input  wire [32:0] place_upper,
   input  wire [30:0] proposal_bucket,
-  input  wire [5:0]  proposal_offset,
+  input  wire [5:0]  proposal_slot,
+  input  wire        proposal_valid,
 
   output reg         init_done,
 
@@ -77,7 +78,6 @@ module vertex_filter #(
   reg         compare_valid;
   reg         compare_replace;
   reg         compare_parity;
-  reg  [32:0] compare_end;
   reg  [7:0]  compare_row;
   reg  [31:0] compare_distance;
   reg  [30:0] compare_bucket;
@@ -199,7 +199,7 @@ module vertex_filter #(
   end
 
   wire [31:0] read_bucket = read_distance >> log2_width;
-  wire [31:0] low_mask    = ~(32'hFFFFFFFF << log2_width);
+  wire [31:0] bucket_mask = 32'hFFFFFFFF << log2_width;
 
   // the match with the update now in the compare stage selects the bypass
   // from the write register in the next cycle; the width changes only
@@ -210,7 +210,6 @@ module vertex_filter #(
     compare_bucket   <= read_bucket[30:0];
     compare_match    <= compare_valid & (compare_row == read_row);
     compare_parity   <= replace_parity;
-    compare_end      <= {1'b0, read_distance | low_mask} + 33'd1;
   end
 
   // placement; the filing terms and the slot of each of the three candidate
@@ -236,13 +235,14 @@ module vertex_filter #(
     end
   endfunction
 
+  // a slot strictly between the base's and the proposal's, on the ring of slots
   function below_proposal;
     input [5:0] slot_in;
-    reg   [6:0] offset;
     begin
-      offset = slot_in >= base_slot ? {1'b0, slot_in} - {1'b0, base_slot}
-                                    : {1'b0, slot_in} + SLOT_COUNT - {1'b0, base_slot};
-      below_proposal = offset != 7'd0 && offset < {1'b0, proposal_offset};
+      if (base_slot < proposal_slot)
+        below_proposal = proposal_valid && slot_in > base_slot && slot_in < proposal_slot;
+      else
+        below_proposal = proposal_valid && (slot_in > base_slot || slot_in < proposal_slot);
     end
   endfunction
 
@@ -262,8 +262,8 @@ module vertex_filter #(
 
   // a merge also needs the stored distance in the same relation to the
   // bucket; below the bucket means the floor, which is always walked
-  wire stored_within    = {1'b0, read_data[31:0]} < compare_end;
-  wire forwarded_within = {1'b0, write_record[31:0]} < compare_end;
+  wire stored_within    = ((read_data[31:0] ^ compare_distance) & bucket_mask) == 32'd0;
+  wire forwarded_within = ((write_record[31:0] ^ compare_distance) & bucket_mask) == 32'd0;
 
   wire same_stored = read_data[63] & (above ? stored_bucket == top[30:0] :
                                               (stored_bucket == compare_bucket) & stored_within);
