@@ -162,3 +162,80 @@ and in the first scripts. Runs are named as in ``runs/``.
    fan-out, left a clock-gate enable path with                 40 ps at SS to the faster threshold where their
    +14.6 ps of setup at SS (W2).                               own hold keeps 22 ps.
 == ================================================= ========= ================================================ ====================================
+
+Release 1.1
+-----------
+
+The redesigned base advance, filing rule and drain were reviewed against the
+requirements and the plan before the RTL changed, by working cases through
+them cycle by cycle. Cases 1 to 11 come from that review, 12 and 15 from the
+bench on the new RTL, and 13 and 14 are faults of release 1.0 that the new
+rules remove.
+
+== ================================================= ========= ================================================ ====================================
+#  failing case                                      severity  fix                                              covered by
+== ================================================= ========= ================================================ ====================================
+1  Port 0 is held with entries of base 10 (parity    serious   A commit waits until the offer parity equals the Murphi filter model (variant without
+   0). Bucket 11 is committed, its entries pass                base parity, so no more than two parities are    the rule); bench
+   their checks with parity 1, the base moves.                 held.                                            ``test=egress_hold``
+   Bucket 11 reads out and 12 is committed with
+   parity 0, so 12's entries are offered on port 2
+   while 11's wait in port 1.
+2  Port 1 held with nine entries of base 10; its     serious   A chunk of the next base loads only after every  bench ``test=egress_hold``,
+   last entry waits in bank 3 for a FIFO place while           entry of the base has left the chunk buffers,    ``test=random``
+   eight checks of the committed next base in bank 2           and a check of the next base waits while its
+   take every place as ready rises. The move never             port's banks queue a check of the base.
+   comes and the pool fills: deadlock.
+3  An update read in the cycle of the commit is      serious   Placement takes the floor of the compare cycle,  Murphi filter model; bench
+   placed in the base after the walk has turned, and           and a decision made in the cycle of the commit   ``test=random`` (five seeds run)
+   is dropped as stale after the move. A stream of             is raised to the new floor as it is written,
+   non-improving updates below S also blocks the               with the relation below. No compare-stage guard.
+   commit for good.
+4  A survivor for Y between the base and S is in     serious   The commit needs the in-flight count clear in    Murphi filter model; bench
+   flight in cycle c - 1 and lands at edge c. In               its own cycle and in the one before, against the ``test=directed,group=window``
+   cycle c it is neither in flight nor in the                  same proposal.
+   registered proposal; S is committed and Y's entry
+   is lost after the move.
+5  (X + 1) << L overflows 32 bits in the last bucket serious   First and upper limits of the base and the next  bench ``largest_distance``,
+   of the distance range: an entry there reads as              base in 33 bits.                                 ``largest_distance_far``
+   above its bucket.
+6  The registered limits keep the width of the reset serious   The limits are registered in every cycle from    bench ``test=config``
+   after a CONFIG write: an entry of bucket 0 reads            the bucket and the width.
+   as above it and is lost.
+7  Bucket 11 is read out while base 10 waits for its moderate  A commit only while no next base is committed.   Murphi filter model
+   last check; 12 is committed and 11's entries are
+   compared with 12 and lost.
+8  A base reported with nothing above it is reported moderate  The move reports the old base only if it was not bench ``test=directed,group=window``
+   again at the later move, and a report of the new            reported; a report with nothing above waits      (report cases)
+   base can come before the old base's last entry              until no port holds an entry of the old parity.
+   has left a port, so the index falls.
+9  S is the window's last bucket; a clamped entry of moderate  A re-placement takes the top of its own walked   bench ``test=directed,group=order``
+   the base is re-placed into S, the walked bucket,            bucket, X + N - 1, so it always leaves that      (``replacement_chain``)
+   and then again until the move.                              bucket.
+10 With a flush round trip and a fresh chunk read    moderate  Per-base cost and bank-port budget written; the  bench ``test=throughput`` (small-
+   per base, a base of 20 entries gives at most                flush is requested as the last list chunk        base workload), run B5
+   about 1.7 issued a cycle; nothing supports the              arrives and a flush that finds the list empty
+   rate.                                                       goes to the drain directly.
+11 The pool word and the partial chunk array do not  minor     Both stated; the move counts a check of the base bench ``test=random`` (seed 2,
+   list the relation bits, and a move after a                  for three cycles after its read.                 below)
+   check's read but before its result would compare
+   it with the wrong bucket.
+12 Implementation: a check read just before the      serious   Checks of the base are counted by the base       bench ``test=random`` (seed 2)
+   commit was not counted as the base's, the base              parity at their read.
+   moved, and its re-placement request compared with
+   the new base and ended as stale: vertex 0x750 was
+   never issued with 14142 (``test=random``, seed
+   2).
+13 Release 1.0: the floor moved to S1 and fell back  serious   The floor never falls and moves only at the      Murphi filter model (order check)
+   to S2 below it, so an improvement floored into S1           commit, when S is final.
+   was issued after a late survivor of a bucket
+   between its own and S1.
+14 Release 1.0: a vertex superseded in bucket x by a serious   Entries carry their relation to their bucket; an bench ``base_return``,
+   filing in y below it and then floored into x, as            entry whose relation differs from its record's   ``advance_return``; both Murphi
+   x becomes the base or during the advance, is                is stale.                                        models
+   issued twice with one distance.
+15 Implementation: with a port held, the floor       moderate  A commit waits for every port with work of the   bench ``test=directed,group=filter``
+   passed a bucket whose entry waited at the port,             base to be ready, and for every port while the   and ``group=order``
+   so improvements were filed where release 1.0                base has entries not yet read.
+   merged them (``hold_base_at_zero`` cases).
+== ================================================= ========= ================================================ ====================================

@@ -602,6 +602,19 @@ order (second review, case 5). The re-placement queues and their control add
 placed (run W1). On the frozen outline that is 51.2% utilization at the
 floorplan and 53.5% placed.
 
+It changed a second time for release 1.1, at commit ac9905a and the commits
+after it up to the release, for two reasons. The small-base workload issued
+1.311 a cycle against the specification's 2.0 because every base advance
+cost about 21 cycles (run B4, after run B3's accounting of the load sweep),
+and a vertex superseded in a bucket and filed there again was issued twice
+with one distance (the 1.0 interface page, Egress). The base advance became
+proposal, commit, turn and move, entries gained their relation to their
+bucket, and a flush that finds the walked list empty goes to the drain
+directly. The netlist grows to 69,142 cells at synthesis (13,212 flops,
+from 56,131 and 12,228), most of it in the eight filters: the relation
+tests of the merge and of the stale check, the in-flight counts against
+the proposal and the raise of a decision made in the cycle of a commit.
+
 Verification
 ------------
 
@@ -629,6 +642,21 @@ cycles), short enough that a drain of 8/3 a cycle cannot empty it, and the
 run fails if the live count reaches zero inside it. A window of 1,000 cycles
 at 2.0 a cycle would need 2,000 issues from a backlog of at most 2,048 and
 would measure the supply rather than the slice.
+
+Small-base workload
+~~~~~~~~~~~~~~~~~~~
+
+The small-base workload runs after the load sweep and the base refill
+workload. With egress held it files the 2,048 vertices evenly over buckets
+1 to 31, about 66 a bucket. Then all four ingress ports offer in every cycle
+with uniformly spread IDs and egress is ready. Half of the updates improve
+their vertex, by less than two bucket widths and never below one bucket
+above the drain base, so each base holds tens of entries and the base
+advances often. The window is 3/8 of the starting backlog, as in the
+sustained workload, and the run fails if the live count reaches zero inside
+it. Base advances are counted as bucket-empty pulses in the window. The run
+reports accepted and issued updates a cycle, issues per base advance and the
+live count when the window closes.
 
 Model checking
 ~~~~~~~~~~~~~~
