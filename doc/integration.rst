@@ -151,6 +151,20 @@ with an index of ``k`` or more from each, or reads BASE and STATUS. A base
 that is filled again after its report is reported again. The interface page
 gives the pulse's timing after the last issue of a base.
 
+Release 1.1 changed what the controller sees around a base advance. The
+slice commits the next base while the old one still has entries to check,
+so BASE moves to the new base before the old base's last entries have been
+taken; those entries are still offered and their distances lie below the
+base. The pulse for the old base comes as soon as two cycles after its last
+entry is taken when the next base was committed early, and five cycles
+after it when the port that held that entry was not ready (release 1.0:
+eight). STATUS bit 4 now means
+that a next base is committed. A vertex is issued twice with one distance
+only when it is improved again, within the same relation to its bucket,
+while that bucket is walked. An entry superseded by a filing in another
+bucket is never issued, where release 1.0 could issue such a vertex twice.
+Port timing, the counters and the register map are otherwise unchanged.
+
 Timing at the ports
 -------------------
 
