@@ -141,10 +141,11 @@ module drain_unit #(
   reg        proposal_same;
   reg [5:0]  proposal_step;
 
-  // the upper bits of the base plus one are kept ready, also across a move
+  // the proposal's bucket number follows its offset by a cycle, off the path
+  // through the select; the upper bits of the base plus one are kept ready
   reg  [24:0] base_upper_next;
-  wire [6:0]  lower_sum = {1'b0, base_bucket[5:0]} + {1'b0, select_offset};
-  wire [30:0] select_bucket = {lower_sum[6] ? base_upper_next : base_bucket[30:6], lower_sum[5:0]};
+  wire [6:0]  lower_sum = {1'b0, base_bucket[5:0]} + {1'b0, proposal_step};
+  wire [30:0] step_bucket = {lower_sum[6] ? base_upper_next : base_bucket[30:6], lower_sum[5:0]};
 
   always @(posedge clk) begin
     if (reset) begin
@@ -160,7 +161,7 @@ module drain_unit #(
       proposal_same <= select_found && proposal_found && select_slot == proposal_slot;
       proposal_slot <= select_slot;
       proposal_step <= select_offset;
-      proposal_bucket <= select_bucket;
+      proposal_bucket <= step_bucket;
       held_low_before <= held_low;
       ready_before <= egress_ready;
     end
