@@ -19,6 +19,8 @@ module chunk_manager #(
 
   // drain
   input  wire [5:0]              walk_slot,
+  input  wire [5:0]              turn_slot,
+  input  wire                    turn,
   input  wire                    read_request,
   output wire                    walk_has_chunk,
   output wire                    walk_last,
@@ -112,7 +114,8 @@ module chunk_manager #(
   wire [9:0]  fifo_head = free_fifo[fifo_read];
   wire        fifo_ready = fifo_count != 4'd0;
 
-  // heads, tails and the walked slot's copies, one cycle behind a turn of the walk
+  // heads, tails and the walked slot's copies, which load the next base's at
+  // the edge of a turn of the walk, from a second read of the tables
   wire [9:0] head [0:BUCKET_COUNT-1];
   wire [9:0] tail [0:BUCKET_COUNT-1];
   reg [9:0] walk_head;
@@ -128,7 +131,8 @@ module chunk_manager #(
   reg  [1:0] data_macro;
 
   // a flush that finds the walked list empty goes to the drain directly, so
-  // it takes neither a pool write nor a read, and frees no chunk
+  // it takes neither a pool write nor a read, and frees no chunk; the head
+  // entry is copied in every cycle, off the path of the decision
   reg        direct;
   reg [77:0] direct_entries;
   reg [2:0]  direct_count;
@@ -280,10 +284,8 @@ module chunk_manager #(
       read_chunk <= walk_head;
       data_macro <= read_macro;
     end
-    if (direct_go) begin
-      direct_entries <= head_entries;
-      direct_count <= head_count;
-    end
+    direct_entries <= head_entries;
+    direct_count <= head_count;
     if (refill_from_list)
       refill_macro <= list_macro;
   end
@@ -374,8 +376,9 @@ module chunk_manager #(
       walk_head <= 10'd0;
       walk_tail <= 10'd0;
     end else begin
-      walk_head <= chunk_valid ? chunk_link : head[walk_slot];
-      walk_tail <= (handoff_write_go && head_slot == walk_slot) ? fifo_head : tail[walk_slot];
+      walk_head <= chunk_valid ? chunk_link : turn ? head[turn_slot] : head[walk_slot];
+      walk_tail <= (handoff_write_go && head_slot == (turn ? turn_slot : walk_slot)) ? fifo_head
+                   : turn ? tail[turn_slot] : tail[walk_slot];
     end
   end
 

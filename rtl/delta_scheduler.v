@@ -238,6 +238,7 @@ module delta_scheduler #(
   wire                    flushed;
   wire                    read_request;
   wire [5:0]              walk_slot;
+  wire                    walk_turn;
   wire                    walk_has_chunk;
   wire                    walk_last;
   wire                    chunk_valid;
@@ -310,6 +311,8 @@ module delta_scheduler #(
     .handoff_count    (handoff_count),
     .flushed          (flushed),
     .walk_slot        (walk_slot),
+    .turn_slot        (place_slot),
+    .turn             (walk_turn),
     .read_request     (read_request),
     .walk_has_chunk   (walk_has_chunk),
     .walk_last        (walk_last),
@@ -347,6 +350,7 @@ module delta_scheduler #(
     .held_low           ((|survivor_held_low) | enqueue_held_low),
     .held_base          ((|survivor_held_base) | enqueue_held_base),
     .walk_slot          (walk_slot),
+    .turn               (walk_turn),
     .walk_has_chunk     (walk_has_chunk),
     .walk_last          (walk_last),
     .chunk_valid        (chunk_valid),

@@ -20,6 +20,7 @@ module drain_unit #(
 
   // chunk manager
   output wire [5:0]              walk_slot,
+  output wire                    turn,
   input  wire                    walk_has_chunk,
   input  wire                    walk_last,
   input  wire                    chunk_valid,
@@ -185,12 +186,10 @@ module drain_unit #(
   // the walk turns to the next base once nothing more can join the base;
   // after the commit no survivor is decided for the base, so the count of
   // the cycle before covers every one still in flight
-  wire turn = committed && !walk_turned && read_out && !held_base_before;
+  assign turn = committed && !walk_turned && read_out && !held_base_before;
   wire move = walk_turned && base_checked;
 
-  // the chunk manager loads its copies of the next base's list at the edge
-  // of the turn
-  assign walk_slot = (walk_turned || turn) ? place_slot : base_slot;
+  assign walk_slot = walk_turned ? place_slot : base_slot;
   wire walk_partial = partial_occupied[walk_slot];
 
   // a base with nothing above it is reported once nothing is in flight
@@ -300,7 +299,7 @@ module drain_unit #(
       if (flush_now) begin
         flush_request <= 1'b0;
         flush_pending <= 1'b1;
-      end else if (!turn && !flush_request && !flush_pending && walk_partial
+      end else if (!flush_request && !flush_pending && walk_partial
                    && ((!walk_has_chunk && !chunk_valid) || walk_last)) begin
         flush_request <= 1'b1;
       end
@@ -309,8 +308,7 @@ module drain_unit #(
     end
   end
 
-  // chunk walk, one chunk in use and one of prefetch; the chunk manager's
-  // copies of the walked list follow a turn one cycle late
+  // chunk walk, one chunk in use and one of prefetch
   wire a_empty = pending_a == 6'd0;
   wire b_empty = pending_b == 6'd0;
 
