@@ -917,6 +917,9 @@ module delta_scheduler_tb;
   initial begin wait_step("report_improvement"); case_report_improvement(); step_done = 1; end
   initial begin wait_step("base_return"); case_base_return(); step_done = 1; end
   initial begin wait_step("advance_return"); case_advance_return(); step_done = 1; end
+  initial begin wait_step("held_after_commit"); case_held_after_commit(); step_done = 1; end
+  initial begin wait_step("advance_wrap"); case_advance_wrap(); step_done = 1; end
+  initial begin wait_step("replacement_at_move"); case_replacement_at_move(); step_done = 1; end
 
   task automatic open_window(input string name);
     window_name = name;

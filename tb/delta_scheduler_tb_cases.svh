@@ -1,11 +1,29 @@
   // filing outcomes of updates of one vertex over the orders of comparison:
   // one port's updates in the order taken, the ports in any order; the base
-  // stays at base_bucket, and prior is a distance already stored and pending
+  // stays at base_bucket with no next base committed, and prior is a
+  // distance already stored and pending
   typedef struct packed {
     int filed;
     int merged;
     int dropped;
   } outcome_t;
+
+  function automatic longint placed_bucket(int unsigned distance, longint base_bucket);
+    longint bucket;
+    bucket = longint'(distance >> width);
+    if (bucket < base_bucket)
+      return base_bucket;
+    if (bucket > base_bucket + bucket_count - 1)
+      return base_bucket + bucket_count - 1;
+    return bucket;
+  endfunction
+
+  // below the bucket, in it, or above it
+  function automatic int relation_of(int unsigned distance, longint bucket);
+    longint own;
+    own = longint'(distance >> width);
+    return own < bucket ? 0 : own == bucket ? 1 : 2;
+  endfunction
 
   function automatic bit keeps_port_order(int pick [$], int ports [$]);
     foreach (pick[a])
@@ -47,15 +65,15 @@
         continue;
       stored = prior;
       pending = prior != INFINITY;
-      bucket = longint'(prior >> width) > base_bucket ? longint'(prior >> width) : base_bucket;
+      bucket = placed_bucket(prior, base_bucket);
       result = '{filed: 0, merged: 0, dropped: 0};
       foreach (pick[k]) begin
         int unsigned distance;
         longint      placed;
         distance = distances[pick[k]];
-        placed = longint'(distance >> width) > base_bucket ? longint'(distance >> width) : base_bucket;
+        placed = placed_bucket(distance, base_bucket);
         if (distance < stored) begin
-          if (pending && bucket == placed && placed != base_bucket)
+          if (pending && bucket == placed && placed != base_bucket && relation_of(stored, placed) == relation_of(distance, placed))
             result.merged++;
           else
             result.filed++;
@@ -333,7 +351,9 @@
     int          other;
     int unsigned steps [$];
     int          ports [$];
+    int unsigned last_widths [2];
     outcome_t    earlier;
+    last_widths = '{4, 6};
     start_case("several entries of one vertex in one bucket");
     steps = '{95, 93, 90, 85, 80};
     vertex = vertex_at(4, 9);
@@ -378,6 +398,45 @@
     expect_issues(other, '{103}, case_name);
     expect_pulses('{0, 1}, case_name);
     expect_counters('{5, -1, 3, -1, 3, 0, 0, 0, 2}, case_name);
+
+    // the last bucket: two distances beyond the window merge, one in the
+    // bucket's range files again beside them, and a lower one in the range
+    // merges; the first entry, filed with its distance above the bucket, is
+    // stale at its check; one vertex takes the updates far apart, the other
+    // takes the last three in consecutive cycles on one port, so that the
+    // third is compared with the second's record in the write register
+    foreach (last_widths[w]) begin
+      start_case($sformatf("entries of one vertex in the last bucket, width %0d", 1 << last_widths[w]), 32, last_widths[w]);
+      steps.delete();
+      steps.push_back(at_bucket(bucket_count + 13, 3));
+      steps.push_back(at_bucket(bucket_count + 8, 9));
+      steps.push_back(at_bucket(bucket_count - 1, 12));
+      steps.push_back(at_bucket(bucket_count - 1, 5));
+      ports = '{3, 3, 3, 3};
+      hold_base_at_zero();
+      wait_cycles(model.latency);
+      read_filing(earlier);
+      foreach (steps[i]) begin
+        void'(send(3, vertex, steps[i]));
+        wait_cycles(16);
+      end
+      expect_filing(earlier, steps, ports, 0, "far apart in the last bucket");
+      read_filing(earlier);
+      void'(send(2, other, steps[0]));
+      wait_cycles(16);
+      for (int i = 1; i < 4; i++)
+        void'(send(2, other, steps[i], bench_cycle + 2 + i));
+      wait_cycles(40);
+      expect_filing(earlier, steps, '{2, 2, 2, 2}, 0, "consecutive in the last bucket");
+      expect_register(CLAMPED, 4, "last bucket");
+      release_base();
+      wait_quiet();
+      expect_issues(vertex, '{at_bucket(bucket_count - 1, 5)}, case_name);
+      expect_issues(other, '{at_bucket(bucket_count - 1, 5)}, case_name);
+      expect_pulses('{0, bucket_count - 1}, case_name);
+      expect_counters('{9, 0, 5, 4, 3, 2, 0, 4, 2}, case_name);
+      expect_replaced(0, case_name);
+    end
   endtask
 
   // chunks pass through the free list several times; a chunk read back with
@@ -503,6 +562,127 @@
              outcomes[0], outcomes[1], outcomes[2]);
     if (outcomes[0] == 0)
       fail("no case of the sweep placed the survivor in bucket 6");
+  endtask
+
+  // the base advance across the slot wrap: bucket 26 is reported first and
+  // stays the base, then LEAVING holds base 31 (slot 31) at egress0 while
+  // FAR waits in bucket 35 (slot 3); the late survivor for bucket 32 (slot 0)
+  // or for the base itself is taken around the release together with one
+  // for bucket 40 in a bank below or above its own, so that it rides either
+  // enqueue lane; decided before the commit it lands in its own bucket,
+  // after it it joins bucket 35 at the floor, or refills bucket 35 once that
+  // is reported, and it is issued once in every case
+  localparam int WRAP_FIRST = 12'h0B6;
+
+  task automatic case_advance_wrap();
+    int companions [2];
+    int targets [2];
+    int own_bucket [2];
+    int at_floor [2];
+    int refilled [2];
+    companions = '{12'h0A1, 12'h0AC};
+    targets = '{32, 31};
+    foreach (targets[t]) begin
+      own_bucket[t] = 0;
+      at_floor[t] = 0;
+      refilled[t] = 0;
+    end
+    foreach (targets[t])
+      foreach (companions[c])
+        for (int delta = -10; delta <= 14; delta++) begin
+          longint release_cycle;
+          int     late_tag;
+          int     companion_tag;
+          longint own_pulse;
+          start_case($sformatf("survivor for bucket %0d as the base advances across the slot wrap, bank %0d beside it, delta %0d",
+                               targets[t], companions[c] % 8, delta));
+          void'(send(0, WRAP_FIRST, at_bucket(26, 5)));
+          wait_quiet(0);
+          expect_pulses('{26}, "base 26 reported");
+          egress_hold[0] = 1;
+          void'(send(0, LEAVING, at_bucket(31, 1)));
+          void'(send(2, FAR, at_bucket(35, 3)));
+          wait_offer(LEAVING);
+          wait_cycles(20);
+          release_cycle = bench_cycle + 12;
+          late_tag = send(3, LATE, at_bucket(targets[t], 4), release_cycle + delta);
+          companion_tag = send(1, companions[c], at_bucket(40, 6), release_cycle + delta);
+          wait_until_cycle(release_cycle - 1);
+          egress_hold[0] = 0;
+          wait_quiet();
+          if (!accept_cycle.exists(late_tag) || !accept_cycle.exists(companion_tag) || accept_cycle[late_tag] != accept_cycle[companion_tag])
+            fail("the two survivors are not taken in one cycle");
+          expect_issues(LEAVING, '{at_bucket(31, 1)}, case_name);
+          expect_issues(FAR, '{at_bucket(35, 3)}, case_name);
+          expect_issues(LATE, '{at_bucket(targets[t], 4)}, case_name);
+          expect_issues(companions[c], '{at_bucket(40, 6)}, case_name);
+
+          // issued from its own bucket, from bucket 35 or after bucket 35 was reported
+          own_pulse = targets[t] == 32 ? pulse_cycle(32) : pulse_cycle(31);
+          if (pulse_text() == (targets[t] == 32 ? " 26 31 32 35 40" : " 26 31 35 40") && issue_cycle(LATE, 0) < own_pulse)
+            own_bucket[t]++;
+          else if (pulse_text() == " 26 31 35 40" && issue_cycle(LATE, 0) > pulse_cycle(31) && issue_cycle(LATE, 0) < pulse_cycle(35))
+            at_floor[t]++;
+          else if (pulse_text() == " 26 31 35 35 40" && issue_cycle(LATE, 0) > pulse_cycle(35))
+            refilled[t]++;
+          else
+            fail($sformatf("pulses%s, LATE issued at %0d, bucket 31 reported at %0d and bucket 35 first at %0d", pulse_text(),
+                           issue_cycle(LATE, 0), pulse_cycle(31), pulse_cycle(35)));
+        end
+    foreach (targets[t]) begin
+      $display("advance across the slot wrap, survivor for bucket %0d: %0d cases issued from that bucket, %0d joined bucket 35, %0d refilled it after its report",
+               targets[t], own_bucket[t], at_floor[t], refilled[t]);
+      if (own_bucket[t] == 0 || at_floor[t] == 0)
+        fail($sformatf("the sweep for bucket %0d does not reach both sides of the commit", targets[t]));
+    end
+  endtask
+
+  // a clamped entry re-placed as the last work of its base while the next
+  // base is committed: bucket 31 holds only PLACED_AGAIN, clamped there from
+  // bucket 40 at base 0, and bucket 33 is filed while STANDING holds base 20
+  // at egress2; the base leaves 31 only once the re-placement has filed the
+  // entry in bucket 40, also when writes in its bank delay the request
+  localparam int PLACED_AGAIN = 12'h0C3;
+  localparam int STANDING = 12'h0C4;
+  localparam int FOLLOWING = 12'h0C6;
+
+  task automatic case_replacement_at_move();
+    for (int offset = 0; offset < 4; offset++) begin
+      longint release_cycle;
+      start_case($sformatf("re-placement as the base moves on, writes in its bank from edge %0d", offset + 4));
+      hold_base_at_zero();
+      wait_cycles(model.latency);
+      void'(send(1, PLACED_AGAIN, at_bucket(40, 6)));
+      egress_hold[2] = 1;
+      void'(send(2, STANDING, at_bucket(20, 2)));
+      wait_cycles(40);
+      expect_register(CLAMPED, 1, "clamped from base 0");
+      release_base();
+      wait_offer(STANDING);
+      wait_cycles(20);
+      expect_register(BASE, 20, "base held at bucket 20");
+      void'(send(3, FOLLOWING, at_bucket(33, 8)));
+      wait_cycles(40);
+
+      // improvements in the entry's bank keep its port writing as the
+      // request waits in its queue
+      release_cycle = bench_cycle + 12;
+      for (int i = 0; i < 8; i++)
+        void'(send(0, vertex_at(3, 100 + i), at_bucket(45, i), release_cycle + offset + 4 + i));
+      wait_until_cycle(release_cycle - 1);
+      egress_hold[2] = 0;
+      wait_quiet();
+      if (issue_cycle(STANDING, 0) != release_cycle)
+        fail($sformatf("STANDING taken at edge %0d, expected %0d", issue_cycle(STANDING, 0), release_cycle));
+      expect_issues(PLACED_AGAIN, '{at_bucket(40, 6)}, case_name);
+      expect_issues(STANDING, '{at_bucket(20, 2)}, case_name);
+      expect_issues(FOLLOWING, '{at_bucket(33, 8)}, case_name);
+      if (issue_cycle(PLACED_AGAIN, 0) < issue_cycle(FOLLOWING, 0))
+        fail("bucket 40 is issued before bucket 33");
+      expect_pulses('{0, 20, 31, 33, 40, 45}, case_name);
+      expect_counters('{12, 0, 12, 0, 12, 0, 0, 1, 6}, case_name);
+      expect_replaced(1, case_name);
+    end
   endtask
 
   // a survivor decided for the base, with every other bucket empty, as the
@@ -1083,9 +1263,10 @@
     expect_counters('{17, 0, 9, 8, 9, 0, 0, 0, 2}, "counters");
 
     // twenty entries for bucket 5 behind the held base complete three
-    // chunks, each written at once; released, the drain flushes the other
-    // two and reads four chunks, none from the free list while unused chunks
-    // remain, and each chunk it frees may be pushed onto the list
+    // chunks, each written at once; released, the drain reads the three,
+    // none from the free list while unused chunks remain, and each chunk it
+    // frees may be pushed onto the list; the flush of the other two finds
+    // the list read out and goes to the drain without a pool access
     start_case("pool macro accesses of appends and the drain");
     hold_base_at_zero();
     wait_cycles(20);
@@ -1097,7 +1278,7 @@
     mark_pool();
     release_base();
     wait_quiet();
-    expect_pool_counts(4, 1, 5, "drain of bucket 5");
+    expect_pool_counts(3, 0, 3, "drain of bucket 5");
   endtask
 
   // egress order
@@ -1245,12 +1426,31 @@
   endtask
 
   // sideband report timing; the last entry of the base is offered on
-  // egress1, and R is three edges after its handshake or four after the
-  // start of its offer, whichever is later
+  // egress1 and taken at edge h, its offer having begun at edge s; alone,
+  // the base is reported at R = max(h + 3, s + 4); with a next bucket that
+  // an update first filled at edge u, the commit comes at c = max(u + 8, h)
+  // when egress1 is not ready before h, and the pulse at max(c + 5, h + 2)
   localparam int REPORTED = 12'h0D2;
 
   function automatic longint report_edge(longint start, longint taken);
     return taken + 3 > start + 4 ? taken + 3 : start + 4;
+  endfunction
+
+  function automatic longint commit_edge(longint filled, longint taken);
+    return filled + 8 > taken ? filled + 8 : taken;
+  endfunction
+
+  function automatic longint moved_report_edge(longint commit, longint taken);
+    return commit + 5 > taken + 2 ? commit + 5 : taken + 2;
+  endfunction
+
+  function automatic longint first_taken(int tags [$]);
+    longint first;
+    first = -1;
+    foreach (tags[i])
+      if (accept_cycle.exists(tags[i]) && (first < 0 || accept_cycle[tags[i]] < first))
+        first = accept_cycle[tags[i]];
+    return first;
   endfunction
 
   task automatic held_entry(input longint bucket, input bit hold);
@@ -1308,9 +1508,10 @@
     end
   endtask
 
-  // another bucket occupied: the pulse comes at R + 5, BASE reads the new
-  // base, and its first offer begins 11 edges after the pulse from a full
-  // chunk, 15 from a partial one; the new base's entries wait on egress3
+  // another bucket occupied, its entries held on egress3; the commit waits
+  // for egress1, BASE reads the new base after the pulse, and the first
+  // offer from the new base begins 10 edges after the commit from a full
+  // chunk, 13 from a partial one
   task automatic case_report_next();
     int counts [6];
     longint olds [2];
@@ -1320,14 +1521,16 @@
       foreach (counts[k]) begin
         longint start;
         longint taken;
-        longint pulse;
+        longint filled;
+        longint commit;
         longint offered;
+        int     tags [$];
         int     waited;
         start_case($sformatf("report before the base moves from %0d over %0d entries", olds[o], counts[k]));
         egress_hold[3] = 1;
         held_entry(olds[o], 1);
         for (int i = 0; i < counts[k]; i++)
-          void'(send(i % 4, vertex_at(6 + i % 2, 80 + i), at_bucket(olds[o] + 4, i)));
+          tags.push_back(send(i % 4, vertex_at(6 + i % 2, 80 + i), at_bucket(olds[o] + 4, i)));
         wait_cycles(60);
         egress_hold[1] = 0;
         waited = 0;
@@ -1337,38 +1540,43 @@
         end
         expect_register(BASE, olds[o] + 4, "base after the pulse");
         taken_at(start, taken);
-        pulse = report_edge(start, taken) + 5;
-        expect_pulse_at(olds[o], pulse, "report");
+        filled = first_taken(tags);
+        commit = commit_edge(filled, taken);
+        expect_pulse_at(olds[o], moved_report_edge(commit, taken), "report");
         offered = first_offer_from(olds[o] + 4);
-        if (offered != pulse + (counts[k] >= 6 ? 11 : 15))
-          fail($sformatf("first offer from bucket %0d at edge %0d, %0d edges after the pulse, expected %0d",
-                         olds[o] + 4, offered, offered - pulse, counts[k] >= 6 ? 11 : 15));
+        if (offered != commit + (counts[k] >= 6 ? 10 : 13))
+          fail($sformatf("first offer from bucket %0d at edge %0d, %0d edges after the commit at %0d, expected %0d",
+                         olds[o] + 4, offered, offered - commit, commit, counts[k] >= 6 ? 10 : 13));
         egress_hold[3] = 0;
         wait_quiet();
       end
   endtask
 
-  // another bucket occupied, and one update a cycle for buckets above the
-  // new base taken around R, each bank in turn, in every phase of the banks
+  // another bucket occupied, and one update a cycle for the new base or a
+  // bucket above it taken from nine edges before the commit to nine after
+  // it, each bank in turn, in every phase of the banks; only the update that
+  // first filled the new base bears on the commit
   task automatic case_report_busy();
     for (int phase = 0; phase < 16; phase++) begin
       longint start;
       longint taken;
       longint opening;
-      longint report;
+      longint commit;
       int     tags [$];
+      int     next_tag;
       longint old;
       old = phase < 8 ? 0 : 5;
       start_case($sformatf("report before the base moves from %0d under updates, bank phase %0d", old, phase % 8));
       held_entry(old, 1);
-      void'(send(1, vertex_at(7, 90), at_bucket(old + 4, 1)));
+      next_tag = send(1, vertex_at(7, 90), at_bucket(old + 4, 1));
       wait_cycles(60);
       opening = bench_cycle + 20;
-      report = opening + 4;
-      for (int step = -12; step <= 6; step++) begin
+      commit = opening + 1;
+      for (int step = -9; step <= 9; step++) begin
         int bank;
-        bank = (step + 12 + phase) % 8;
-        tags.push_back(send(3, vertex_at(bank, 112 + step), at_bucket(old + 10 + (step + 12) % 3, step + 12), report + step));
+        bank = (step + 9 + phase) % 8;
+        tags.push_back(send(3, vertex_at(bank, 112 + step), at_bucket((step + 9) % 3 == 0 ? old + 4 : old + 9 + (step + 9) % 3, step + 9),
+                            commit + step));
       end
       wait_until_cycle(opening);
       egress_hold[1] = 0;
@@ -1376,25 +1584,28 @@
       taken_at(start, taken);
       if (taken != opening + 1)
         fail($sformatf("base entry taken at edge %0d, expected %0d", taken, opening + 1));
+      if (commit_edge(accept_cycle[next_tag], taken) != commit)
+        fail($sformatf("bucket %0d filled at edge %0d and the base entry taken at %0d give the commit at %0d, expected %0d",
+                       old + 4, accept_cycle[next_tag], taken, commit_edge(accept_cycle[next_tag], taken), commit));
       foreach (tags[i])
-        if (!accept_cycle.exists(tags[i]) || accept_cycle[tags[i]] != report - 12 + i)
-          fail($sformatf("update %0d not taken at edge %0d", i, report - 12 + i));
-      expect_pulse_at(old, report_edge(start, taken) + 5, "report");
+        if (!accept_cycle.exists(tags[i]) || accept_cycle[tags[i]] != commit - 9 + i)
+          fail($sformatf("update %0d not taken at edge %0d", i, commit - 9 + i));
+      expect_pulse_at(old, moved_report_edge(commit, taken), "report");
     end
   endtask
 
   // no other bucket occupied, one improvement for bucket 8 taken at edge u:
-  // from R - 5 on the pulse stays at R, from R - 8 to R - 6 it waits for the
-  // improvement to land until u + 14, and before that the base moves as if
-  // the bucket had been occupied all along
+  // from R - 5 on the pulse stays at R; before that bucket 8 is committed at
+  // c = max(u + 8, h), the pulse comes at max(c + 5, h + 2), and the entry
+  // of bucket 8, alone in its partial chunk, is offered at c + 13
   task automatic case_report_improvement();
-    for (int delta = -10; delta <= -4; delta++) begin
+    for (int delta = -13; delta <= -4; delta++) begin
       longint start;
       longint taken;
       longint opening;
       longint report;
+      longint commit;
       longint expected;
-      longint pulse;
       longint offered;
       int     tag;
       int     vertex;
@@ -1413,14 +1624,14 @@
         fail($sformatf("base entry taken at edge %0d, improvement at %0d, expected %0d and %0d",
                        taken, accept_cycle.exists(tag) ? accept_cycle[tag] : -1, opening + 1, report + delta));
       report = report_edge(start, taken);
-      expected = delta >= -5 ? report : delta >= -8 ? report + delta + 14 : report + 5;
+      commit = commit_edge(report + delta, taken);
+      expected = delta >= -5 ? report : moved_report_edge(commit, taken);
       expect_pulse_at(5, expected, "report");
       expect_pulses('{5, 8}, "pulses");
-      if (delta <= -9) begin
-        pulse = pulse_cycle(5);
+      if (delta <= -6) begin
         offered = issue_log_start(vertex);
-        if (offered != pulse + 15)
-          fail($sformatf("bucket 8 offered at edge %0d, %0d edges after the pulse, expected 15", offered, offered - pulse));
+        if (offered != commit + 13)
+          fail($sformatf("bucket 8 offered at edge %0d, %0d edges after the commit at %0d, expected 13", offered, offered - commit, commit));
       end
     end
   endtask
@@ -1431,6 +1642,75 @@
         return model.issue_log[i].start;
     return -1;
   endfunction
+
+  // bucket 2 fills the FIFO of egressP and queues three more checks in bank
+  // 2P+1, bucket 4 queues its checks in bank 2P behind them, and the port
+  // then takes one entry at a time; the first handshake lets bucket 4 be
+  // committed, each place that frees goes to a check of bucket 2 while one
+  // waits, and bucket 4 and bucket 7 are offered only once bucket 2 has left
+  // the ports
+  task automatic case_held_after_commit();
+    int ports [2];
+    ports = '{1, 3};
+    foreach (ports[k]) begin
+      int port;
+      int old_entries [$];
+      int next_entries [$];
+      int later [$];
+      int seen [$];
+      int last_old;
+      int first_next;
+      port = ports[k];
+      start_case($sformatf("next base checked while egress%0d takes one entry at a time", port));
+      egress_hold[port] = 1;
+      hold_base_at_zero();
+      for (int i = 0; i < 12; i++) begin
+        old_entries.push_back(vertex_at(2 * port + 1, 20 + i));
+        void'(send(i % 4, old_entries[i], at_bucket(2, i)));
+      end
+      for (int i = 0; i < 12; i++) begin
+        next_entries.push_back(vertex_at(2 * port, 40 + i));
+        void'(send((i + 1) % 4, next_entries[i], at_bucket(4, i)));
+      end
+      for (int i = 0; i < 2; i++) begin
+        later.push_back(vertex_at(2 * ((port + 2) % 4), 60 + i));
+        void'(send(i, later[i], at_bucket(7, i)));
+      end
+      wait_sent();
+      wait_cycles(60);
+      release_base();
+      wait_cycles(40);
+      for (int i = 0; i < 16; i++) begin
+        take_one(port);
+        wait_cycles(20);
+      end
+      egress_hold[port] = 0;
+      wait_quiet();
+      foreach (old_entries[i])
+        expect_issues(old_entries[i], '{at_bucket(2, i)}, case_name);
+      foreach (next_entries[i])
+        expect_issues(next_entries[i], '{at_bucket(4, i)}, case_name);
+      foreach (later[i])
+        expect_issues(later[i], '{at_bucket(7, i)}, case_name);
+      port_issues(port, seen);
+      last_old = -1;
+      first_next = seen.size();
+      foreach (seen[i]) begin
+        int found [$];
+        found = old_entries.find_index(x) with (x == seen[i]);
+        if (found.size() > 0)
+          last_old = i;
+        found = next_entries.find_index(x) with (x == seen[i]);
+        if (found.size() > 0 && i < first_next)
+          first_next = i;
+      end
+      if (last_old > first_next)
+        fail($sformatf("egress%0d issues an entry of bucket 4 as its issue %0d and one of bucket 2 as its issue %0d", port, first_next, last_old));
+      expect_pulses('{0, 2, 4, 7}, case_name);
+      if (issue_cycle(later[0], 0) < pulse_cycle(4) || issue_cycle(later[1], 0) < pulse_cycle(4))
+        fail("an entry of bucket 7 is issued before bucket 4 is reported");
+    end
+  endtask
 
   // a vertex filed in bucket 6 moves to bucket 3 and is issued there, while
   // its old entry waits in bucket 6 behind entries of its bank with egress2
@@ -1488,23 +1768,26 @@
   endtask
 
   // the same return while the base advances from bucket 3 to bucket 6: the
-  // vertex is the last entry of bucket 3, and its improvement below bucket 6
-  // is taken in each cycle from six before its issue to the last before the
-  // first offer from bucket 6, which begins 23 edges after the issue; placed
-  // in bucket 3 or in bucket 6 beside the old entry, its new distance is
-  // issued once
+  // vertex is the last entry of bucket 3, held on egress2 until its issue
+  // at edge h, so bucket 6 is committed at h and its partial chunk first
+  // offered at h + 13; the improvement below bucket 6 is taken in each cycle
+  // from six before the issue to the last before that offer, and placed in
+  // bucket 3 or, at the floor, in bucket 6 beside the old entry, its new
+  // distance is issued once
   task automatic case_advance_return();
     int in_lower;
     int in_upper;
     in_lower = 0;
     in_upper = 0;
-    for (int delta = -6; delta <= 22; delta++) begin
+    for (int delta = -6; delta <= 12; delta++) begin
       longint release_cycle;
       longint first_upper;
+      longint commit;
       int     tag;
+      int     filling;
       start_case($sformatf("superseded entry as its vertex returns during the advance, delta %0d", delta));
       hold_base_at_zero();
-      void'(send(0, NEIGHBOUR, at_bucket(6, 2)));
+      filling = send(0, NEIGHBOUR, at_bucket(6, 2));
       wait_cycles(20);
       void'(send(1, RETURNING, at_bucket(6, 13)));
       wait_cycles(30);
@@ -1528,6 +1811,15 @@
         fail($sformatf("the improvement is taken at edge %0d, after the first offer from bucket 6 at edge %0d", accept_cycle[tag], first_upper));
       expect_issues(NEIGHBOUR, '{at_bucket(6, 2)}, case_name);
       expect_issues(RETURNING, '{at_bucket(3, 5), at_bucket(2, 9)}, case_name);
+
+      // taken from the issue on, the improvement leaves bucket 3 finished
+      if (delta >= 0) begin
+        commit = commit_edge(accept_cycle[filling], release_cycle);
+        expect_pulse_at(3, moved_report_edge(commit, release_cycle), "report of bucket 3");
+        if (first_upper != commit + 13)
+          fail($sformatf("first offer from bucket 6 at edge %0d, %0d edges after the commit at %0d, expected 13",
+                         first_upper, first_upper - commit, commit));
+      end
       if (issue_cycle(RETURNING, 1) < pulse_cycle(3))
         in_lower++;
       else
@@ -1548,7 +1840,7 @@
       "cancel": names = '{"offer_improved", "cancel_sweep"};
       "order": names = '{"beyond_last_bucket", "far_then_near", "replacement_chain", "clamp_order", "base_advance",
                          "largest_distance_far", "replaced_register", "egress_nine", "egress_turn", "egress_pair",
-                         "base_return"};
+                         "base_return", "held_after_commit", "advance_wrap", "replacement_at_move"};
       default: fail($sformatf("unknown group %s", group));
     endcase
     foreach (names[i])

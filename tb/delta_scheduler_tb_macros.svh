@@ -236,26 +236,20 @@
   endfunction
 
   // pool macros at idle: each read takes a chunk that a write left, every
-  // chunk written for a bucket has been read by the drain, a push onto the
-  // free list follows the drain's read of its chunk, each such chunk holds
-  // one to six entries, and each bucket reported had one at least
+  // chunk written for a bucket has been read by the drain, and a push onto
+  // the free list follows the drain's read of its chunk; a flush that went
+  // to the drain directly left no access, so the entries bound no count
   function automatic void expect_pool_accesses(int unsigned values [9], int unsigned replaced);
     longint writes;
     longint reads;
-    longint entries;
-    longint fewest;
     writes = pool_total(1) - pool_writes_at_init;
     reads = pool_total(0) - pool_enables_at_init - writes;
-    entries = longint'(values[2]) + replaced;
-    fewest = (entries + 5) / 6;
-    if (fewest < values[8])
-      fewest = values[8];
     if (reads > writes || writes - reads > free_after_reset)
       fail($sformatf("pool macros write %0d and read %0d times since the initialization at idle, so %0d chunks would lie on the free list of %0d",
                      writes, reads, writes - reads, free_after_reset));
-    if (reads < fewest || writes > 2 * reads)
-      fail($sformatf("pool macros read %0d and write %0d times since the initialization, for %0d entries filed in %0d buckets reported: at least %0d reads and at most twice as many writes",
-                     reads, writes, entries, values[8], fewest));
+    if (writes > 2 * reads)
+      fail($sformatf("pool macros read %0d and write %0d times since the initialization, for %0d entries filed: at most twice as many writes as reads",
+                     reads, writes, longint'(values[2]) + replaced));
   endfunction
 
   // pool accesses of a directed case

@@ -13,8 +13,15 @@ verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOP
   -Itb -Itb/models -Imodel -Irtl $files tb/probes/clock_gate_cell.sv tb/probes/throughput_probe.sv > $out/build.log 2>&1 \
   || { tail -20 $out/build.log; exit 1; }
 
+# every window must close with a probe report
 for test in throughput workload; do
   $out/obj/bench +test=$test +period_ns=1.176 > $out/$test.log
   grep -E '^(window|probe|offered|base refill|small base|FIGURE)' $out/$test.log
   grep -q '^BENCH PASS' $out/$test.log
+  windows=$(grep -c '^window ' $out/$test.log)
+  reports=$(grep -c '^probe .*: [0-9]* commits' $out/$test.log)
+  if [ "$windows" -ne "$reports" ]; then
+    echo "probe: $windows windows but $reports probe reports in $test.log"
+    exit 1
+  fi
 done
