@@ -190,10 +190,12 @@ and each bank free to take an update at once.
 * If another bucket holds an entry, the drain commits the lowest such bucket
   as the next base in cycle ``c``, the cycle that begins at edge ``c``. That
   is the first cycle no earlier than ``u + 8``, where ``u`` is the edge at
-  which the update that first filled that bucket was taken, that begins at
-  an edge at which every port still to issue an entry of the base is ready,
-  and every port is ready while the base has entries that the drain has not
-  read.
+  which the update that first filled that bucket was taken, in which the
+  base's chunk list has been read, no port holds an entry of the base before
+  it, no base moved in the two cycles before and no survivor in flight lies
+  between the base and that bucket, and that begins at an edge at which
+  every port still to issue an entry of the base is ready, and every port
+  while the base has entries that the drain has not read.
   The pulse for the old base is high at edge ``max(c + 5, h + 2)``, also when
   updates for buckets above the new base are taken at any edge. BASE gives
   the new base from edge ``c + 3`` on. The first offer from the new base
@@ -346,8 +348,9 @@ record for an update, a re-placement or a stale check. No pool macro is
 enabled from the fourth edge after ``rst_n`` falls until the initialization
 ends. A pool macro is enabled only to read a chunk for the drain or a link of
 the free list, and to write an appended or flushed chunk or a free-list link.
-A flushed partial chunk that finds the walked bucket's list empty goes to
-the drain directly and enables no pool macro. No macro is enabled while the
+A flushed partial chunk that finds the walked bucket's list empty while the
+drain has a chunk buffer free goes to the drain directly and enables no pool
+macro; otherwise it is written to the pool and read back. No macro is enabled while the
 slice is idle.
 
 Scan
