@@ -238,4 +238,10 @@ rules remove.
    passed a bucket whose entry waited at the port,             base to be ready, and for every port while the   and ``group=order``
    so improvements were filed where release 1.0                base has entries not yet read.
    merged them (``hold_base_at_zero`` cases).
+16 Implementation: on the frozen outline the release moderate  After the freeze the check judges that the core  ``make check-floorplan`` and
+   1.1 netlist fills 55.5% of the core at the                  is the frozen one, sized at 50% of the freeze    ``check-floorplan-bad``; run W4
+   floorplan, and check-floorplan judged that                  netlist, and reports the current netlist's
+   against the starting 50% within 2%, which after             utilization.
+   the freeze could only be met by resizing the
+   frozen outline.
 == ================================================= ========= ================================================ ====================================

@@ -41,4 +41,7 @@ W2     routed       +14.6 ps   0         +12.9 ps    0         0          63,004
 W3     routed       +47.2 ps   0         +12.9 ps    0         0          63,004    56,131        56.4%     ECO setup swaps; SIGNOFF PASS, record
 S5     routed       +47.2 ps   0         +12.9 ps    0         0          63,004    56,131        56.4%     clean clone of f6328bd; FAIL rebuilt (two views)
 S6     routed       +47.2 ps   0         +12.9 ps    0         0          63,004    56,131        56.4%     clean clone of 3692f10; PASS, --release PASS
+B4     bench        n/a        n/a       n/a         n/a       n/a        n/a       n/a           n/a       small-base workload on release 1.0
+B5     bench        n/a        n/a       n/a         n/a       n/a        n/a       n/a           n/a       small-base workload on release 1.1
+W4     routed       +47.5 ps   0         +13.1 ps    0         0          76,850    70,327        61.0%     release 1.1 RTL; FAIL gatesim (power-up)
 ====== ============ ========== ========= =========== ========= ========== ========= ============= ========= ====================================

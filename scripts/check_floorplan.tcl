@@ -96,7 +96,15 @@ if {$start ne "" && [file exists $start]} {
     set placed_utilization $utilization
     set source "this layout, no floorplan database given"
 }
-item [expr {abs($utilization - $target_utilization) <= 0.02}] utilization [format "%.1f%% at floorplan (%s), target %.0f%%, placed %.1f%%" [expr {100 * $utilization}] $source [expr {100 * $target_utilization}] [expr {100 * $placed_utilization}]]
+# after the RTL freeze the starting utilization is the freeze netlist's, which
+# sized the frozen core; a later netlist keeps that core and its own
+# utilization is reported
+if {[info exists frozen_core_width]} {
+    set frozen [expr {abs([um [$core dx]] - $frozen_core_width) < 0.001 && abs([um [$core dy]] - $frozen_core_height) < 0.001}]
+    item $frozen utilization [format "core %.3f x %.3f um, the frozen %.3f x %.3f um sized at %.0f%% of the freeze netlist; this netlist %.1f%% at floorplan (%s), placed %.1f%%" [um [$core dx]] [um [$core dy]] $frozen_core_width $frozen_core_height [expr {100 * $target_utilization}] [expr {100 * $utilization}] $source [expr {100 * $placed_utilization}]]
+} else {
+    item [expr {abs($utilization - $target_utilization) <= 0.02}] utilization [format "%.1f%% at floorplan (%s), target %.0f%%, placed %.1f%%" [expr {100 * $utilization}] $source [expr {100 * $target_utilization}] [expr {100 * $placed_utilization}]]
+}
 lassign $aspect_limits aspect_low aspect_high
 set aspect [expr {double([$core dx]) / [$core dy]}]
 item [expr {$aspect >= $aspect_low && $aspect <= $aspect_high}] aspect [format "core %.3f x %.3f um, aspect %.3f, limits %s" [um [$core dx]] [um [$core dy]] $aspect $aspect_limits]

@@ -11,10 +11,25 @@ twelve SRAM macros.
 
 ![routed layout](doc/layout.png)
 
-The picture shows the routed block of run S6: vertex columns A and B
+The picture shows the routed block of run W4: vertex columns A and B
 with the bank channel between them, the enqueue band, pool columns C and D
 with the pool channel, and the egress band with the keep-out at the
 south-east corner.
+
+## Release 1.1, in progress
+
+The main branch holds the release 1.1 design: the base advance by proposal,
+commit, turn and move, entries that carry their relation to their bucket, and
+a direct flush of the walked bucket's partial chunk (`doc/plan.rst`, Window
+and base advance). At small bases the slice now issues 2.102 a cycle from the
+small-base workload, against 1.311 on release 1.0 (runs B5 and B4), and a
+vertex superseded in a bucket is never issued from it again. The working
+build W4 (`runs/w4_release_1_1_outline.rst`) routed the RTL of 862c2bd on the
+frozen outline, and `signoff` passed 29 checks on it and failed one,
+`gatesim`, on a bench check that judged the first three edges of the reset;
+the check has been corrected since. Release 1.1 is not made yet: the placed
+cell count, 69,243 against the plan's 52,000 within 10%, is open in
+`signoff/pending`, and no clean clone has judged the design.
 
 ## Release 1.0
 
@@ -44,54 +59,53 @@ estimates.
 
 ## Status
 
-The RTL changed once after the freeze at 28c2620, at 1716a43 (merged as
-f9ef1d0), so that clamped entries are filed again at the base and issue
-order is exact whatever the distances (`doc/plan.rst`, RTL freeze). The
-outline stays at the frozen 216.432 x 181.980 um, which the floorplan now
-takes from the plan's figures.
+The RTL changed twice after the freeze at 28c2620: at 1716a43 (merged as
+f9ef1d0), so that clamped entries are filed again at the base, and from
+ac9905a on for release 1.1 (`doc/plan.rst`, RTL freeze). The outline stays at
+the frozen 216.432 x 181.980 um, which the floorplan takes from the plan's
+figures. Implementation figures are W4's, bench figures those of the bench
+in `signoff`'s run on W4.
 
 | target | specification | measured | run | state |
 | --- | --- | --- | --- | --- |
-| core clock | 850 MHz at SS 0.63 V 100 C, 5% OCV, 35 ps setup uncertainty | setup +47.2 ps in `func` at SS, TNS 0 | S6 | met |
-| setup margin | at least +35 ps at SS | +47.2 ps | S6 | met |
-| hold | 8 ps uncertainty at SS and FF; at least +10 ps at FF in both modes for flat timing at the top | `func` +12.9 ps at FF, +35.8 ps at SS; `shift` +12.9 ps at FF | S6 | met |
-| APB clock | 100 MHz | `pclk` setup met with more than 4 ns | S6 | met |
-| scan shift | 100 MHz, `shift` mode | chains shift end to end in simulation of the final netlist, in the order of the committed scan file; `shift` setup and hold pass at every corner | S6 | met |
-| port budgets | 470, 530, 590 ps; 5 ns on APB | `signoff` sdc, constrained and exceptions pass; port-register skew 30.4 ps against 58.8 ps | S6 | met |
-| clock-pin slew | `signoff`'s 60 ps at TT on ASAP7 | 51.5 ps at most | S6 | met |
-| issue order | every issued vertex from the lowest non-empty bucket, by distance | bench order group and reference model, no exemption for clamped entries; Murphi filter model | S6 | met |
-| sustained accepted | 2.0 a cycle | 2.990 (sustained workload) | B2, S6 | met |
-| sustained issued | 2.0 a cycle | 2.472 (sustained workload); 1.657 from an offered 2.0 at small bases | B2, B3 | met on the workload; missed at small bases |
-| cells | about 52,000 placed, without taps and fill | 55,184 placed; 63,004 routed with the clock trees and hold buffers; 56,131 at synthesis | W1, S6 | met as placed (within 10%) |
-| SLVT share | at most 32% of cells | 0.4% (LVT 87.5%, RVT 12.2%) | S6 | met |
-| utilization | 50% at the start | 51.2% at floorplan, 53.5% placed, 56.4% routed | W1, S6 | met |
-| outline | aspect 1.0 to 1.25, fixed at RTL freeze | die 216.432 x 181.980 um (39,386 um2 against the locked 39,387), core aspect 1.194 | S6 | met |
-| keep-out, pin sides, macro orientation, layers, chains | as the plan | `make check-floorplan` and `make check-chains` pass | S6 | met |
-| scan | eight chains within 5%, lockup latch, clock gating | 8 chains of 1,528 or 1,529 flops, one lockup latch; 224 clock gates | S6 | met |
-| static IR drop | 3% per rail | 1.27% (8.0 mV) with M7 feed points at a 20 um pitch, 82.7 mW | S6 | met |
-| top layer | M7, signals and supply | routed on M2 to M7; `check-stack` passes | S6 | met |
-| GDS | no shape on M8, M9, V7 or V8 | `check-gds-layers` finds none | S6 | met |
-| DRC, LVS, antennas | no class of error beyond a stock block's | routing, DRC (as the command samples) and LVS pass; the kit has no antenna rules | S6 | met |
-| electrical | Liberty's slew and load limits | no pin over | S6 | met |
-| coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | lines 100%, branches 99.4%; 30 of 30 and 20 of 20 mutants caught, none survives | S6 | met |
-| views | abstract, timing models at three corners, constraints, scan file | committed in `views/`, `rebuilt` passes; `check-views` passes | S6 | met |
+| core clock | 850 MHz at SS 0.63 V 100 C, 5% OCV, 35 ps setup uncertainty | setup +47.5 ps in `func` at SS, TNS 0 | W4 | met |
+| setup margin | at least +35 ps at SS | +47.5 ps | W4 | met |
+| hold | 8 ps uncertainty at SS and FF; at least +10 ps at FF in both modes for flat timing at the top | `func` +13.1 ps at FF, +29.8 ps at SS; `shift` +13.1 ps at FF | W4 | met |
+| APB clock | 100 MHz | `pclk` setup met with more than 4 ns | W4 | met |
+| scan shift | 100 MHz, `shift` mode | `shift` setup and hold pass at every corner; the chain simulation of release 1.0 (S6) was not repeated on W4 in `signoff` | W4 | met in timing |
+| port budgets | 470, 530, 590 ps; 5 ns on APB | `signoff` sdc, constrained and exceptions pass; port-register skew 29.9 ps against 58.8 ps | W4 | met |
+| clock-pin slew | `signoff`'s 60 ps at TT on ASAP7 | 52.3 ps at most | W4 | met |
+| issue order | every issued vertex from the lowest non-empty bucket, by distance | bench order group and reference model, no exemption for clamped entries; Murphi filter model | W4 | met |
+| superseded entries | an entry superseded by a lower-bucket update is dropped at drain | bench `base_return` and `advance_return`, which release 1.0 fails | B5, W4 | met |
+| sustained accepted | 2.0 a cycle | 2.932 (sustained workload); 3.047 at small bases | B5, W4 | met |
+| sustained issued | 2.0 a cycle | 2.650 (sustained workload); 2.102 at small bases, 71.0 issues a base | B5, W4 | met |
+| cells | about 52,000 placed, without taps and fill | 69,243 placed; 76,850 routed with the clock trees and hold buffers; 70,327 at synthesis | W4 | missed (33% over; `signoff/pending`) |
+| SLVT share | at most 32% of cells | 0.4% (LVT 89.5%, RVT 10.1%) | W4 | met |
+| utilization | 50% at the start | the frozen core was sized at 50% of the freeze netlist; this netlist fills 55.5% at floorplan, 58.1% placed, 61.0% routed | W4 | met at the freeze |
+| outline | aspect 1.0 to 1.25, fixed at RTL freeze | die 216.432 x 181.980 um (39,386 um2 against the locked 39,387), core aspect 1.194 | W4 | met |
+| keep-out, pin sides, macro orientation, layers, chains | as the plan | `make check-floorplan` and `make check-chains` on W4 | W4 | see the run record |
+| scan | eight chains within 5%, lockup latch, clock gating | 8 chains of 1,651 to 1,653, one lockup latch; 224 clock gates | W4 | met |
+| static IR drop | 3% per rail | 1.26% (7.95 mV) with M7 feed points at a 20 um pitch, 83.9 mW | W4 | met |
+| top layer | M7, signals and supply | routed on M2 to M7 | W4 | met |
+| DRC, LVS, antennas | no class of error beyond a stock block's | routing, DRC (as the command samples) and LVS pass; the kit has no antenna rules | W4 | met |
+| electrical | Liberty's slew and load limits | no pin over | W4 | met |
+| coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | lines 100%, branches 99.4%; 30 of 30 and 20 of 20 mutants caught, none survives | W4 | met |
+| views | abstract, timing models at three corners, constraints, scan file | renewed from W4 in `views/`, `rebuilt` passes | W4 | met |
 
 ## Open items
 
-- The sustained issue rate falls at small bases: with improvements one to
-  three buckets above the base, at width 8, the slice issues 1.657 a cycle
-  from an offered 2.0, since each base spends about a fifth of its cycles in
-  the advance (run B3, `runs/b3_throughput_accounting.rst`). The sustained
-  workload, whose bases are large, issues 2.472 a cycle. The per-base cost of
-  the advance is listed as a miss of the sustained rate and is not fixed.
-- A vertex improved below the next bucket while the base advances can hold
-  two live entries in that bucket and is issued twice with the same
-  distance (`doc/interface.rst`, Egress). The filter model reaches the case
-  without a check for it.
-- The testbench's macro read count has a slack of up to the STALE count, and
-  the pool macros are checked only at initialization and at idle. Mutant 23
-  (the epoch bit of the filter's in-flight flag) is caught by one phase of
-  one report-timing case.
+- The placed cell count misses the plan's 52,000 within 10%: 69,243 (W4).
+  Release 1.1's functions add about 14,000 cells, most of them in the eight
+  filters. It stands in `signoff/pending` and release 1.1 waits for it.
+- Release 1.1 has not been judged from a clean clone, and `signoff
+  --release` has not run on it.
+- The pool macros' access bound at idle lost its lower bound: a direct flush
+  enables no pool macro, so the ports give no count of the reads that must
+  have happened. The per-row alternation is checked at every access.
+- A commit's requirement that the base's chunk list has been read is
+  caught by one case alone, in some random orders (the bench's mutants of
+  that term); 14 of the bench's own mutants of the new logic are caught by
+  no case, most of them equivalent.
 - The views carry no on-chip variation (`doc/integration.rst`).
 
 ## Use
