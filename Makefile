@@ -104,9 +104,18 @@ check-targets-bad: $(FLOW_BUILD)/place.odb
 		CASE_NAME=$$case CASE_SOURCE=$(FLOW_BUILD)/place.odb CASE_OUTPUT=$(CHECKS_DIR)/targets_bad/$$case.odb \
 		$(OPENROAD) -exit $(TARGETS_BAD_CASE)/make_case.tcl > $(CHECKS_DIR)/targets_bad/$$case.log 2>&1 || { cat $(CHECKS_DIR)/targets_bad/$$case.log; exit 1; }; \
 	done
-	$(call expect_failure,targets_bad_slvt,CHECK_LAYOUT=$(CHECKS_DIR)/targets_bad/slvt.odb $(OPENROAD) -exit scripts/check_targets.tcl,$(TARGETS_BAD_CASE)/slvt.expected)
-	$(call expect_failure,targets_bad_ungated,CHECK_LAYOUT=$(CHECKS_DIR)/targets_bad/ungated.odb $(OPENROAD) -exit scripts/check_targets.tcl,$(TARGETS_BAD_CASE)/ungated.expected)
-	$(call expect_failure,targets_bad_fewer,CHECK_LAYOUT=$(CHECKS_DIR)/targets_bad/fewer.odb $(OPENROAD) -exit scripts/check_targets.tcl,$(TARGETS_BAD_CASE)/fewer.expected)
+	@# a case fails on its own items besides those that the unmodified layout fails
+	cd $(FLOW_ROOT) && CHECK_LAYOUT=$(FLOW_BUILD)/place.odb $(OPENROAD) -exit scripts/check_targets.tcl > $(CHECKS_DIR)/targets_bad/source.log 2>&1 || true
+	@grep '^FAIL ' $(CHECKS_DIR)/targets_bad/source.log | awk '{print $$2}' > $(CHECKS_DIR)/targets_bad/source.items || true
+	@for case in slvt ungated fewer; do \
+		{ cat $(TARGETS_BAD_CASE)/$$case.expected; cat $(CHECKS_DIR)/targets_bad/source.items; } | sort -u > $(CHECKS_DIR)/targets_bad/$$case.expected; \
+	done
+	$(call expect_failure,targets_bad_slvt,CHECK_LAYOUT=$(CHECKS_DIR)/targets_bad/slvt.odb $(OPENROAD) -exit scripts/check_targets.tcl,$(CHECKS_DIR)/targets_bad/slvt.expected)
+	$(call expect_failure,targets_bad_ungated,CHECK_LAYOUT=$(CHECKS_DIR)/targets_bad/ungated.odb $(OPENROAD) -exit scripts/check_targets.tcl,$(CHECKS_DIR)/targets_bad/ungated.expected)
+	$(call expect_failure,targets_bad_fewer,CHECK_LAYOUT=$(CHECKS_DIR)/targets_bad/fewer.odb $(OPENROAD) -exit scripts/check_targets.tcl,$(CHECKS_DIR)/targets_bad/fewer.expected)
+	@# the fewer case must fail below the range, whatever the unmodified layout's count
+	@awk '/^FAIL cell_count/ {if ($$3 + 0 < $$(NF - 2) + 0) low = 1} END {exit !low}' $(CHECKS_DIR)/targets_bad_fewer.log \
+		|| { grep cell_count $(CHECKS_DIR)/targets_bad_fewer.log; echo "targets_bad_fewer: the count is not below the range"; exit 1; }
 
 # floorplan, pins and chains on the routed database
 check-chains: $(FLOW_BUILD)/final.odb

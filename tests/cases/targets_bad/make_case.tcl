@@ -34,7 +34,7 @@ if {$::env(CASE_NAME) eq "fewer"} {
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
         if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP|ICG|SDF|DFF)} [$master getName]]} continue
-        if {[incr index] % 4 == 0} {
+        if {[incr index] % 2 == 0} {
             odb::dbInst_destroy $inst
         }
     }
