@@ -120,6 +120,11 @@ What failed or was not checked
 
 The pool access check of the bench judged the first three edges of the
 reset, in which the interface page leaves a macro's enables free and the
-random state enabled the macro. The other netlist runs passed. W4's database
-was not judged by a clean clone, and ``make signoff``'s own checks were not
-run on it apart from the views check.
+random state enabled the macro. The other netlist runs passed. Of
+``make signoff``'s own checks on W4, ``check-stack``, ``check-gds-layers``,
+``check-floorplan``, ``check-chains``, ``scan-shift``, ``reset-check`` and
+``check-views`` passed, and ``check-targets`` failed on the placed cell
+count alone. ``check-floorplan`` first failed on the utilization of the new
+netlist on the frozen core (55.5% against 50% within 2%) and passed once it
+judged the frozen core instead (design review, release 1.1, case 16). W4's
+database was not judged from a clean clone.

@@ -72,7 +72,7 @@ in `signoff`'s run on W4.
 | setup margin | at least +35 ps at SS | +47.5 ps | W4 | met |
 | hold | 8 ps uncertainty at SS and FF; at least +10 ps at FF in both modes for flat timing at the top | `func` +13.1 ps at FF, +29.8 ps at SS; `shift` +13.1 ps at FF | W4 | met |
 | APB clock | 100 MHz | `pclk` setup met with more than 4 ns | W4 | met |
-| scan shift | 100 MHz, `shift` mode | `shift` setup and hold pass at every corner; the chain simulation of release 1.0 (S6) was not repeated on W4 in `signoff` | W4 | met in timing |
+| scan shift | 100 MHz, `shift` mode | chains shift end to end in simulation of the final netlist, in the order of the committed scan file (`make scan-shift`); `shift` setup and hold pass at every corner | W4 | met |
 | port budgets | 470, 530, 590 ps; 5 ns on APB | `signoff` sdc, constrained and exceptions pass; port-register skew 29.9 ps against 58.8 ps | W4 | met |
 | clock-pin slew | `signoff`'s 60 ps at TT on ASAP7 | 52.3 ps at most | W4 | met |
 | issue order | every issued vertex from the lowest non-empty bucket, by distance | bench order group and reference model, no exemption for clamped entries; Murphi filter model | W4 | met |
@@ -83,10 +83,11 @@ in `signoff`'s run on W4.
 | SLVT share | at most 32% of cells | 0.4% (LVT 89.5%, RVT 10.1%) | W4 | met |
 | utilization | 50% at the start | the frozen core was sized at 50% of the freeze netlist; this netlist fills 55.5% at floorplan, 58.1% placed, 61.0% routed | W4 | met at the freeze |
 | outline | aspect 1.0 to 1.25, fixed at RTL freeze | die 216.432 x 181.980 um (39,386 um2 against the locked 39,387), core aspect 1.194 | W4 | met |
-| keep-out, pin sides, macro orientation, layers, chains | as the plan | `make check-floorplan` and `make check-chains` on W4 | W4 | see the run record |
+| keep-out, pin sides, macro orientation, layers, chains | as the plan | `make check-floorplan` and `make check-chains` pass | W4 | met |
 | scan | eight chains within 5%, lockup latch, clock gating | 8 chains of 1,651 to 1,653, one lockup latch; 224 clock gates | W4 | met |
 | static IR drop | 3% per rail | 1.26% (7.95 mV) with M7 feed points at a 20 um pitch, 83.9 mW | W4 | met |
-| top layer | M7, signals and supply | routed on M2 to M7 | W4 | met |
+| top layer | M7, signals and supply | routed on M2 to M7; `check-stack` passes | W4 | met |
+| GDS | no shape on M8, M9, V7 or V8 | `check-gds-layers` finds none | W4 | met |
 | DRC, LVS, antennas | no class of error beyond a stock block's | routing, DRC (as the command samples) and LVS pass; the kit has no antenna rules | W4 | met |
 | electrical | Liberty's slew and load limits | no pin over | W4 | met |
 | coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | lines 100%, branches 99.4%; 30 of 30 and 20 of 20 mutants caught, none survives | W4 | met |
