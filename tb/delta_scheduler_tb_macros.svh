@@ -22,6 +22,7 @@
   bit     initializing;
   bit     quiet_after_init;
   bit     macros_found;
+  bit     chunks_tracked;
 
   function automatic int bank_of_macro(string name);
     for (int i = 0; i + 7 < name.len(); i++)
@@ -96,6 +97,8 @@
     row = macro_activity::rows[index];
     if (enabled > 1 || written > enabled)
       fail($sformatf("pool macro %s counts %0d enables and %0d writes at one edge", macro_activity::names[index], enabled, written));
+    else if (!chunks_tracked)
+      return;
     else if (written == 1) begin
       if (chunk_unread[position][row])
         fail($sformatf("pool macro %s writes row %0d again before the chunk written there is read", macro_activity::names[index], row));
@@ -145,9 +148,14 @@
       else if (is_pool(i) && enabled != 0)
         pool_access(i, enabled, written);
     end
+    // pool rows are not tracked before the fourth edge into the first core
+    // reset, since the random power-up state may enable a pool macro until
+    // the synchronized reset has cleared the core
     if (reset_low) begin
-      if (edges_low >= 4)
+      if (edges_low >= 4) begin
         forget_chunks();
+        chunks_tracked = 1;
+      end
       return;
     end
     if (initializing && edges_high == INIT_EDGES) begin
@@ -170,6 +178,7 @@
     initializing = 1;
     quiet_after_init = 0;
     macros_found = 0;
+    chunks_tracked = 0;
     forget_chunks();
     #(0.5);
     find_macros();
