@@ -120,7 +120,11 @@ What failed or was not checked
 
 The pool access check of the bench judged the first three edges of the
 reset, in which the interface page leaves a macro's enables free and the
-random state enabled the macro. The other netlist runs passed. Of
+random state enabled the macro. The check now tracks pool rows from the
+fourth edge into the first core reset; ``signoff run --only
+lock,design,bench,gatesim`` on W4's database then passed ``gatesim`` (24 of
+24 items), and the check still fails on a copy of the RTL with one extra
+pool read at the third edge into every reset. The other netlist runs passed. Of
 ``make signoff``'s own checks on W4, ``check-stack``, ``check-gds-layers``,
 ``check-floorplan``, ``check-chains``, ``scan-shift``, ``reset-check`` and
 ``check-views`` passed, and ``check-targets`` failed on the placed cell

@@ -26,8 +26,9 @@ small-base workload, against 1.311 on release 1.0 (runs B5 and B4), and a
 vertex superseded in a bucket is never issued from it again. The working
 build W4 (`runs/w4_release_1_1_outline.rst`) routed the RTL of 862c2bd on the
 frozen outline, and `signoff` passed 29 checks on it and failed one,
-`gatesim`, on a bench check that judged the first three edges of the reset;
-the check has been corrected since. Release 1.1 is not made yet: the placed
+`gatesim`, on a bench check that judged the first three edges of the reset.
+With that check corrected, `gatesim` passed on the same database (24 of 24
+items). Release 1.1 is not made yet: the placed
 cell count, 69,243 against the plan's 52,000 within 10%, is open in
 `signoff/pending`, and no clean clone has judged the design.
 
