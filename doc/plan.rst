@@ -662,67 +662,63 @@ Model checking
 ~~~~~~~~~~~~~~
 
 The pool protocol and the filter pipeline were model-checked in Murphi
-(``make model``) before their RTL was written, and again with the
-re-placement of clamped entries.
+(``make model``) before their RTL was written, again with the re-placement
+of clamped entries, and again for release 1.1 with the relation of entries
+and the proposal, commit and move of the base advance. The results of each
+model, with its rules, traces and variants, are kept beside it.
 
 ============== ============================================ =========== ===========
 model          size                                         states      time (4 threads)
 ============== ============================================ =========== ===========
-filter         one bank, 2 vertices, N = 3, width 2,        2,458,681   201 s
-               buckets 0 to 5, seven distances from 0 to
+filter         one bank, 2 vertices, N = 3, width 2,        1,225,099   293 s
+               buckets 0 to 5, six distances from 0 to
                10, 4 updates, FIFO of 2, re-placement
-               queue of 2
-pool           2 buckets, 7 chunks of 2, reserve 4,         1,723,848   245 s
+               queue of 2, one entry of the base held
+               back from its check
+pool           2 buckets, 7 chunks of 2, reserve 4,         623,400     179 s
                1 survivor and 1 request on the way to the
                lanes, channels 2 deep, unbounded traffic
+pool, tracked  as above, one entry tracked by identity,     4,224,664   329 s
+               without the liveness proof
+pool, vertex   one watched vertex with its record and       91,615      19 s
+               three updates, no other traffic
 ============== ============================================ =========== ===========
 
 Both check ownership, data, order and that a quiet state can be reached from
-every state. With re-filing, the pool's proof that a quiet state can be
-reached takes most of its time, so ``make model`` allows each model 15
-minutes. The filter model checks order against the bucket of each
-distance, floored at the base, so an entry clamped into the top bucket and
-issued there is an order violation. It also reaches clamping, two
-re-placements of one entry, a re-placement ending as stale and the report of
-a base whose entries were all re-placed. The pool model sends any entry the
-drain reads back into the other bucket and reaches an empty free list. Three
-defects of the first rules were found and fixed here:
+every state, and both check the rule on double issue: no vertex has two live
+entries in a bucket that the drain has not begun to walk, an entry being
+live when its record is pending in that bucket with the entry's relation.
+On release 1.0's rules both fail it (the filter model at 10,758 states with
+seven distances, the pool model at 20): a vertex filed at the floor of the
+next bucket, beside an entry that a filing lower down had superseded, has
+two live entries there. Each new check was seen to fail on a variant with
+one bad rule: the relation ignored at the check, a commit with a survivor in
+flight below the next base, offers not gated by parity, a merge across a
+change of relation, a move before the base's last check, the floor left at
+the base until the move, the offer parity following with old entries in the
+ports, and the reported bit not cleared by a refill.
 
-* The base was reported with no next bucket while a survivor of the base was
-  still in flight. The report now waits for both epochs to be empty.
-* The base was finished while a full chunk of it was on its way to the chunk
-  manager. The finish now waits for the hand-off.
-* The free list ran empty because ingress ready looked at the free count
-  alone. Ready now subtracts the chunks that the hand-off will take.
+The filter model found four faults of the reviewed text, each fixed in the
+plan and the RTL: a re-placement of an entry of the next base, when that
+base is the window's last bucket, went back into it (the RTL takes the top
+of the entry's own bucket); checks of the next base could take every place
+of a port while the base's last check waited, a deadlock (a check of the
+next base waits while its port's banks queue a check of the base); a second
+commit while the old base's entries were still in the ports reused their
+parity (a commit waits for the offer parity); and a base reported with
+nothing above it was reported again at the move. A fifth, the egress credit
+counting the offer register as a place, does not apply to the RTL, whose
+credit counts the eight places of the FIFO alone.
 
-The re-placement rules of the filter passed as specified. The pool model
-found that the reserve argument for re-placement is short. The drain frees a
-chunk when it reads it, so the free count recovers and ingress opens again
-while the entries of that chunk are still to be filed. ``U`` must therefore
-also count the entries of the two chunks the drain holds, besides the
-requests and one check result a bank. That is about 36 entries, six chunks
-rather than three, and the bound of about ``0.83 N + 23`` stays below
-``N + 32``. With only the requests counted the model's free list runs empty.
+The models follow the rules as reviewed, with the commit when the base is
+read out, the walk turning at the commit and a guard on the compare stage.
+The RTL refines them: it commits once the base's list is read, turns the
+walk once the base is read out, raises a decision made in a commit's cycle
+to the new floor, flushes directly to the drain, and holds a commit for a
+port that is not ready. Those refinements rest on the bench and were not
+model-checked. The models leave out, as before, more than one bank and the
+two-lane merge, the chunk walk and prefetch in the filter model, the window
+beyond two buckets in the pool model, reset, initialization, the width and
+the pool macros' timing. Distances are a set of six values in the filter
+model (with a seventh it passes at 2,107,175 states in 544 s).
 
-Each check added for re-placement was seen to fail on a variant with one bad
-rule: a clamped entry issued, the base finished with a request in the
-queue, a check accepted without queue room, a request acting without its
-stale decision or without the bypass, clamped entries dropped, the reported
-bit mishandled, a pulse of ``S1`` ahead of the base, a request waiting for
-the base to finish (no quiet state reachable) and a reserve below the bound.
-The results of each model are kept beside it.
-
-The models leave out the following, which the bench covers: more than one
-bank and the two-lane merge (the filter model lands survivors in order), the
-chunk walk and prefetch (in the filter model), the window (in the pool model,
-which drains any occupied bucket and re-files into the other one), reset and
-initialization, the width, and the four pool macros with their timing. The
-pool model sees occupancy and ready without delay, so the one-cycle-late
-ready of the RTL is covered by counting that cycle's updates in ``U``. Egress
-FIFOs are two entries deep in the filter model, and the credit rule is the
-same at any depth. With two vertices the re-placement queue of two never
-fills, so its credit was exercised only on a queue of one. Distances are a
-set of seven values, not every value in range. A vertex can hold two live
-entries in one bucket outside the base after an improvement placed at ``S1``
-during the advance, and is then issued twice with the same distance. The
-model reaches this but has no check for it.

@@ -1,4 +1,10 @@
 const
+  -- 10 runs the release 1.0 rules, 11 the release 1.1 rules
+  RELEASE: 11;
+  -- 0 is the model as specified; any other value selects one bad rule
+  VARIANT: 0;
+  NEXT_REQUESTS_WAIT: true;
+
   BUCKETS: 2;
   CHUNKS: 7;
   CAPACITY: 2;
@@ -6,16 +12,20 @@ const
   RESERVE: 4;
   BUFFER: 1;
   REQUESTS: 1;
-  TRACKED: 1;
   DEPTH: 2;
+  -- the tracked entry, other vertices' updates and the watched vertex's
+  -- updates; the vertex run leaves out the first two
+  TRACKED: false;
+  OTHER_UPDATES: true;
+  WATCHED_UPDATES: 0;
+  PROVE_LIVENESS: true;
   HELD_MAX: BUFFER + REQUESTS + (BUCKETS + DEPTH + CHUNKS + 2) * CAPACITY;
 
 type
-  bucket_t: 0..BUCKETS - 1;
+  bucket_t: scalarset(BUCKETS);
   chunk_t: scalarset(CHUNKS);
-  id_t: 0..TRACKED - 1;
-  id_choice_t: 0..TRACKED;
-  entry_t: 0..TRACKED + BUCKETS - 1;
+  relation_t: enum { BELOW, INSIDE, ABOVE };
+  kind_t: enum { TRACKED_ENTRY, OTHER_ENTRY, WATCHED_ENTRY };
   held_count_t: 0..HELD_MAX;
   fill_t: 0..CAPACITY;
   free_count_t: 0..CHUNKS;
@@ -26,12 +36,32 @@ type
   mask_t: 0..MASKS - 1;
   prefetch_t: 0..2;
   status_t: enum { WAITING, REQUESTED, BUFFERED, LANDED, ISSUED };
+  budget_t: 0..WATCHED_UPDATES;
+  -- distance of the watched vertex against the base: below it, in it, in the
+  -- bucket above it, or beyond the window
+  level_t: enum { LOW, BASE, NEXT, HIGH };
+  -- bucket of the watched vertex's record against the base
+  offset_t: enum { DEAD, AT_BASE, AT_TOP };
+
+  -- the tracked entry, another vertex's entry, or an entry of the watched
+  -- vertex with its relation, each with the bucket it was placed in
+  entry_t: record
+    kind: kind_t;
+    bucket: bucket_t;
+    relation: relation_t;
+  end;
 
   entries_t: array [0..CAPACITY - 1] of entry_t;
 
   survivor_t: record
     entry: entry_t;
     bucket: bucket_t;
+  end;
+
+  request_t: record
+    entry: entry_t;
+    source: bucket_t;
+    version: budget_t;
   end;
 
   enqueue_message_t: record
@@ -66,13 +96,26 @@ type
     entries: entries_t;
   end;
 
+  drain_chunk_t: record
+    count: fill_t;
+    entries: entries_t;
+    bucket: bucket_t;
+  end;
+
+  watched_record_t: record
+    pending: boolean;
+    offset: offset_t;
+    level: level_t;
+    bucket: bucket_t;
+  end;
+
 var
   -- ingress and the lanes
   buffer: array [0..BUFFER - 1] of survivor_t;
   buffer_count: buffer_count_t;
 
   -- re-placement requests on their way back through the filters
-  requests: array [0..REQUESTS - 1] of survivor_t;
+  requests: array [0..REQUESTS - 1] of request_t;
   request_count: request_count_t;
 
   -- enqueue unit
@@ -89,10 +132,12 @@ var
   -- drain unit
   draining: boolean;
   base: bucket_t;
+  committed: boolean;
   reads: prefetch_t;
-  held: array [0..1] of held_chunk_t;
+  held: array [0..1] of drain_chunk_t;
   held_count: prefetch_t;
   flush_pending: boolean;
+  flush_bucket: bucket_t;
 
   -- channels, each in order
   to_manager: array [0..DEPTH - 1] of enqueue_message_t;
@@ -104,12 +149,94 @@ var
   flush_request: boolean;
   flush_request_bucket: bucket_t;
 
+  -- record of the watched vertex, with the updates it has left
+  watched: watched_record_t;
+  watched_budget: budget_t;
+
   -- ghost state for the checks
-  status: array [id_t] of status_t;
-  bucket_of: array [id_t] of bucket_t;
+  status: status_t;
   outstanding: array [bucket_t] of held_count_t;
-  base_issued: boolean;
-  base_refiled: boolean;
+  watched_issued: boolean;
+  issued_from: array [bucket_t] of boolean;
+  refiled_from: array [bucket_t] of boolean;
+
+function is_watched(entry: entry_t): boolean;
+begin
+  return entry.kind = WATCHED_ENTRY;
+end;
+
+-- the tracked entry matches wherever it was placed
+function matches(entry: entry_t; kind: kind_t; bucket: bucket_t; relation: relation_t): boolean;
+begin
+  return entry.kind = kind & (kind = TRACKED_ENTRY | entry.bucket = bucket
+    & (kind = OTHER_ENTRY | entry.relation = relation));
+end;
+
+function other(bucket: bucket_t): bucket_t;
+begin
+  for b: bucket_t do
+    if b != bucket then
+      return b;
+    end;
+  end;
+  return bucket;
+end;
+
+-- the drain walks the base, and the next base from its commit on
+function walk_bucket(): bucket_t;
+begin
+  if RELEASE = 11 & (committed | VARIANT = 4 & occupancy[base] = 0 & partial[base].count = 0) then
+    return other(base);
+  end;
+  return base;
+end;
+
+function walked(bucket: bucket_t): boolean;
+begin
+  if RELEASE = 10 then
+    return draining & base = bucket;
+  end;
+  return bucket = base | committed;
+end;
+
+function relation_of(level: level_t; offset: offset_t): relation_t;
+begin
+  if RELEASE = 10 then
+    return INSIDE;
+  end;
+  if offset = AT_BASE then
+    if level = LOW then
+      return BELOW;
+    elsif level = BASE then
+      return INSIDE;
+    end;
+    return ABOVE;
+  end;
+  if level = LOW | level = BASE then
+    return BELOW;
+  elsif level = NEXT then
+    return INSIDE;
+  end;
+  return ABOVE;
+end;
+
+-- the watched vertex's record is pending in the bucket, and an entry of that
+-- relation is live there
+function watched_live(bucket: bucket_t; relation: relation_t): boolean;
+begin
+  return watched.pending & watched.offset != DEAD & watched.bucket = bucket
+    & (relation_of(watched.level, watched.offset) = relation | VARIANT = 1);
+end;
+
+function rank(level: level_t): 0..3;
+begin
+  switch level
+  case LOW: return 0;
+  case BASE: return 1;
+  case NEXT: return 2;
+  else return 3;
+  end;
+end;
 
 procedure send_to_manager(message: enqueue_message_t);
 begin
@@ -120,8 +247,10 @@ end;
 
 procedure pop_to_manager();
 begin
-  for i: 0..DEPTH - 2 do
-    to_manager[i] := to_manager[i + 1];
+  for i: 0..DEPTH - 1 do
+    if i + 1 < DEPTH then
+      to_manager[i] := to_manager[i + 1];
+    end;
   end;
   undefine to_manager[DEPTH - 1];
   to_manager_count := to_manager_count - 1;
@@ -136,8 +265,10 @@ end;
 
 procedure pop_drain_to_manager();
 begin
-  for i: 0..DEPTH - 2 do
-    drain_to_manager[i] := drain_to_manager[i + 1];
+  for i: 0..DEPTH - 1 do
+    if i + 1 < DEPTH then
+      drain_to_manager[i] := drain_to_manager[i + 1];
+    end;
   end;
   undefine drain_to_manager[DEPTH - 1];
   drain_to_manager_count := drain_to_manager_count - 1;
@@ -152,8 +283,10 @@ end;
 
 procedure pop_to_drain();
 begin
-  for i: 0..DEPTH - 2 do
-    to_drain[i] := to_drain[i + 1];
+  for i: 0..DEPTH - 1 do
+    if i + 1 < DEPTH then
+      to_drain[i] := to_drain[i + 1];
+    end;
   end;
   undefine to_drain[DEPTH - 1];
   to_drain_count := to_drain_count - 1;
@@ -199,13 +332,13 @@ begin
   occupancy[bucket] := occupancy[bucket] + 1;
 end;
 
-function reads_queued(): depth_t;
+function reads_queued(bucket: bucket_t): depth_t;
 var queued: depth_t;
 begin
   queued := 0;
   for i: 0..DEPTH - 1 do
     if i < drain_to_manager_count then
-      if drain_to_manager[i].kind = READ then
+      if drain_to_manager[i].kind = READ & drain_to_manager[i].bucket = bucket then
         queued := queued + 1;
       end;
     end;
@@ -213,43 +346,18 @@ begin
   return queued;
 end;
 
-function entry_bucket(entry: entry_t): bucket_t;
-begin
-  if entry < TRACKED then
-    return bucket_of[entry];
-  end;
-  return entry - TRACKED;
-end;
-
--- copies of one entry, or with whole set, all entries of one bucket
-function holders(entry: entry_t; bucket: bucket_t; whole: boolean; ingress: boolean): held_count_t;
+-- entries held in the pool and its channels that match: one entry, or all
+-- of one bucket; the drain's chunks only when asked
+function pool_holds(kind: kind_t; bucket: bucket_t; relation: relation_t; whole: boolean; drain: boolean): held_count_t;
 var
   found: held_count_t;
   chunk: chunk_t;
-  value: entry_t;
 begin
   found := 0;
-  if ingress then
-    for i: 0..REQUESTS - 1 do
-      if i < request_count then
-        if (whole & requests[i].bucket = bucket) | (!whole & requests[i].entry = entry) then
-          found := found + 1;
-        end;
-      end;
-    end;
-    for i: 0..BUFFER - 1 do
-      if i < buffer_count then
-        if (whole & buffer[i].bucket = bucket) | (!whole & buffer[i].entry = entry) then
-          found := found + 1;
-        end;
-      end;
-    end;
-  end;
   for b: bucket_t do
     for k: 0..CAPACITY - 1 do
       if k < partial[b].count then
-        value := partial[b].entries[k];
-        if (whole & b = bucket) | (!whole & value = entry) then
+        if whole & b = bucket | !whole & matches(partial[b].entries[k], kind, bucket, relation) then
           found := found + 1;
         end;
       end;
@@ -259,19 +367,17 @@ begin
     if i < to_manager_count then
       for k: 0..CAPACITY - 1 do
         if k < to_manager[i].count then
-          value := to_manager[i].entries[k];
-          if (whole & to_manager[i].bucket = bucket) | (!whole & value = entry) then
+          if whole & to_manager[i].bucket = bucket | !whole & matches(to_manager[i].entries[k], kind, bucket, relation) then
             found := found + 1;
           end;
         end;
       end;
     end;
-    if i < to_drain_count then
+    if drain & i < to_drain_count then
       if to_drain[i].kind = DATA then
         for k: 0..CAPACITY - 1 do
           if k < to_drain[i].count then
-            value := to_drain[i].entries[k];
-            if (whole & to_drain[i].bucket = bucket) | (!whole & value = entry) then
+            if whole & to_drain[i].bucket = bucket | !whole & matches(to_drain[i].entries[k], kind, bucket, relation) then
               found := found + 1;
             end;
           end;
@@ -285,8 +391,7 @@ begin
       if n <= occupancy[b] then
         for k: 0..CAPACITY - 1 do
           if k < pool[chunk].count then
-            value := pool[chunk].entries[k];
-            if (whole & b = bucket) | (!whole & value = entry) then
+            if whole & b = bucket | !whole & matches(pool[chunk].entries[k], kind, bucket, relation) then
               found := found + 1;
             end;
           end;
@@ -295,16 +400,55 @@ begin
       end;
     end;
   end;
-  for i: 0..1 do
-    if i < held_count then
-      for k: 0..CAPACITY - 1 do
-        if k < held[i].count then
-          value := held[i].entries[k];
-          if (whole & base = bucket) | (!whole & value = entry) then
-            found := found + 1;
+  if drain then
+    for i: 0..1 do
+      if i < held_count then
+        for k: 0..CAPACITY - 1 do
+          if k < held[i].count then
+            if whole & held[i].bucket = bucket | !whole & matches(held[i].entries[k], kind, bucket, relation) then
+              found := found + 1;
+            end;
           end;
         end;
       end;
+    end;
+  end;
+  return found;
+end;
+
+function buffer_holds(kind: kind_t; bucket: bucket_t; relation: relation_t): buffer_count_t;
+var found: buffer_count_t;
+begin
+  found := 0;
+  for i: 0..BUFFER - 1 do
+    if i < buffer_count & matches(buffer[i].entry, kind, bucket, relation) then
+      found := found + 1;
+    end;
+  end;
+  return found;
+end;
+
+-- copies of one entry anywhere
+function copies(kind: kind_t; bucket: bucket_t; relation: relation_t): held_count_t;
+var found: held_count_t;
+begin
+  found := pool_holds(kind, bucket, relation, false, true) + buffer_holds(kind, bucket, relation);
+  for i: 0..REQUESTS - 1 do
+    if i < request_count & matches(requests[i].entry, kind, bucket, relation) then
+      found := found + 1;
+    end;
+  end;
+  return found;
+end;
+
+-- entries placed in a bucket anywhere
+function bucket_holds(bucket: bucket_t): held_count_t;
+var found: held_count_t;
+begin
+  found := pool_holds(OTHER_ENTRY, bucket, INSIDE, true, true);
+  for i: 0..BUFFER - 1 do
+    if i < buffer_count & buffer[i].bucket = bucket then
+      found := found + 1;
     end;
   end;
   return found;
@@ -317,7 +461,7 @@ begin
   for b: bucket_t do
     for k: 0..CAPACITY - 1 do
       if k < partial[b].count then
-        if entry_bucket(partial[b].entries[k]) != b then
+        if partial[b].entries[k].bucket != b then
           return false;
         end;
       end;
@@ -327,7 +471,7 @@ begin
       if n <= occupancy[b] then
         for k: 0..CAPACITY - 1 do
           if k < pool[chunk].count then
-            if entry_bucket(pool[chunk].entries[k]) != b then
+            if pool[chunk].entries[k].bucket != b then
               return false;
             end;
           end;
@@ -340,10 +484,17 @@ begin
     if i < to_manager_count then
       for k: 0..CAPACITY - 1 do
         if k < to_manager[i].count then
-          if entry_bucket(to_manager[i].entries[k]) != to_manager[i].bucket then
+          if to_manager[i].entries[k].bucket != to_manager[i].bucket then
             return false;
           end;
         end;
+      end;
+    end;
+  end;
+  for i: 0..BUFFER - 1 do
+    if i < buffer_count then
+      if buffer[i].entry.bucket != buffer[i].bucket then
+        return false;
       end;
     end;
   end;
@@ -415,9 +566,30 @@ begin
   return false;
 end;
 
+-- entries of the watched vertex filed in a bucket outside the drain, which
+-- its record makes live there
+function watched_copies(bucket: bucket_t): held_count_t;
+var count: held_count_t;
+begin
+  count := 0;
+  for r: relation_t do
+    if watched_live(bucket, r) then
+      count := count + pool_holds(WATCHED_ENTRY, bucket, r, false, false)
+        + buffer_holds(WATCHED_ENTRY, bucket, r);
+    end;
+  end;
+  return count;
+end;
+
+function watched_held(bucket: bucket_t; relation: relation_t): boolean;
+begin
+  return pool_holds(WATCHED_ENTRY, bucket, relation, false, true) + buffer_holds(WATCHED_ENTRY, bucket, relation) > 0;
+end;
+
 function quiet(): boolean;
 begin
-  if buffer_count > 0 | request_count > 0 | draining | to_manager_count > 0 | drain_to_manager_count > 0 | to_drain_count > 0 | flush_request then
+  if buffer_count > 0 | request_count > 0 | draining | to_manager_count > 0 | drain_to_manager_count > 0
+    | to_drain_count > 0 | flush_request | held_count > 0 | flush_pending then
     return false;
   end;
   for b: bucket_t do
@@ -430,15 +602,16 @@ end;
 
 startstate
 var
-  placed: 0..CHUNKS;
+  tailed: array [bucket_t] of boolean;
+  done: boolean;
 begin
   undefine buffer;
   buffer_count := 0;
   undefine requests;
   request_count := 0;
-  base_issued := false;
-  base_refiled := false;
   for b: bucket_t do
+    issued_from[b] := false;
+    refiled_from[b] := false;
     partial[b].count := 0;
     undefine partial[b].entries;
     occupancy[b] := 0;
@@ -446,22 +619,38 @@ begin
   undefine pool;
   undefine free_head;
   free_count := 0;
-  placed := 0;
+  for b: bucket_t do
+    tailed[b] := false;
+  end;
   for c: chunk_t do
-    if placed < BUCKETS then
-      head[placed] := c;
-      tail[placed] := c;
-    else
+    done := false;
+    for b: bucket_t do
+      if !done & !tailed[b] then
+        head[b] := c;
+        tail[b] := c;
+        tailed[b] := true;
+        done := true;
+      end;
+    end;
+    if !done then
       push_free(c);
     end;
-    placed := placed + 1;
   end;
   draining := false;
   undefine base;
+  if RELEASE = 11 then
+    for b: bucket_t do
+      if isundefined(base) then
+        base := b;
+      end;
+    end;
+  end;
+  committed := false;
   reads := 0;
   undefine held;
   held_count := 0;
   flush_pending := false;
+  undefine flush_bucket;
   undefine to_manager;
   to_manager_count := 0;
   undefine drain_to_manager;
@@ -470,10 +659,13 @@ begin
   to_drain_count := 0;
   flush_request := false;
   undefine flush_request_bucket;
-  for id: id_t do
-    status[id] := WAITING;
-    undefine bucket_of[id];
-  end;
+  watched.pending := false;
+  watched.offset := DEAD;
+  watched.level := HIGH;
+  undefine watched.bucket;
+  watched_budget := WATCHED_UPDATES;
+  watched_issued := true;
+  status := WAITING;
   for b: bucket_t do
     outstanding[b] := 0;
   end;
@@ -494,39 +686,112 @@ begin
   return pending;
 end;
 
+function ready(): boolean;
+begin
+  return free_count > RESERVE + pops_pending() & buffer_count < BUFFER;
+end;
+
+-- the floor is the next base once it is committed
+function may_place(bucket: bucket_t): boolean;
+begin
+  return RELEASE = 10 | !committed | bucket = other(base);
+end;
+
+procedure file_survivor(kind: kind_t; bucket: bucket_t; relation: relation_t);
+begin
+  buffer[buffer_count].entry.kind := kind;
+  buffer[buffer_count].entry.bucket := bucket;
+  if kind = WATCHED_ENTRY then
+    buffer[buffer_count].entry.relation := relation;
+  else
+    undefine buffer[buffer_count].entry.relation;
+  end;
+  buffer[buffer_count].bucket := bucket;
+  buffer_count := buffer_count + 1;
+  outstanding[bucket] := outstanding[bucket] + 1;
+end;
+
 -- ingress: ready falls when the free chunks fall to the reserve, which
 -- also covers the requests that the drain sends back without asking ready
 ruleset b: bucket_t do
-ruleset id: id_choice_t do
+ruleset tracked: boolean do
 rule "accept"
-  free_count > RESERVE + pops_pending() & buffer_count < BUFFER
-  & (id < TRACKED -> status[id] = WAITING | status[id] = ISSUED)
+  ready() & may_place(b)
+  & (tracked -> TRACKED & (status = WAITING | status = ISSUED))
+  & (!tracked -> OTHER_UPDATES)
 ==>
 begin
-  buffer[buffer_count].bucket := b;
-  if id < TRACKED then
-    buffer[buffer_count].entry := id;
-    status[id] := BUFFERED;
-    bucket_of[id] := b;
+  if tracked then
+    file_survivor(TRACKED_ENTRY, b, INSIDE);
+    status := BUFFERED;
   else
-    buffer[buffer_count].entry := TRACKED + b;
+    file_survivor(OTHER_ENTRY, b, INSIDE);
   end;
-  buffer_count := buffer_count + 1;
-  outstanding[b] := outstanding[b] + 1;
 end;
 end;
 end;
 
--- filter: a request goes back to the lanes as a survivor
-rule "request re-filed"
-  request_count > 0 & buffer_count < BUFFER
+-- filter: an update of the watched vertex, release 1.0, for any bucket
+ruleset b: bucket_t do
+rule "watched vertex improves"
+  RELEASE = 10 & ready() & watched_budget > 0
 ==>
 begin
-  buffer[buffer_count] := requests[0];
-  buffer_count := buffer_count + 1;
-  if requests[0].entry < TRACKED then
-    status[requests[0].entry] := BUFFERED;
+  watched_budget := watched_budget - 1;
+  if !(watched.pending & watched.bucket = b & !walked(b)) then
+    file_survivor(WATCHED_ENTRY, b, INSIDE);
   end;
+  watched.pending := true;
+  watched.offset := AT_BASE;
+  watched.bucket := b;
+  watched_issued := false;
+end;
+end;
+
+-- filter: an update of the watched vertex, release 1.1, for a distance no
+-- higher than the last one, placed by the floor and the top of the window
+ruleset level: level_t do
+rule "watched vertex improves at a level"
+  RELEASE = 11 & ready() & watched_budget > 0 & (watched.pending -> rank(level) <= rank(watched.level))
+==>
+var
+  offset: offset_t;
+  bucket: bucket_t;
+  relation: relation_t;
+begin
+  watched_budget := watched_budget - 1;
+  if committed | level = NEXT | level = HIGH then
+    offset := AT_TOP;
+    bucket := other(base);
+  else
+    offset := AT_BASE;
+    bucket := base;
+  end;
+  relation := relation_of(level, offset);
+  if !(watched.pending & watched.offset = offset & !walked(bucket)
+    & (relation_of(watched.level, offset) = relation | VARIANT = 2)) then
+    file_survivor(WATCHED_ENTRY, bucket, relation);
+  end;
+  watched.pending := true;
+  watched.offset := offset;
+  watched.level := level;
+  watched.bucket := bucket;
+  watched_issued := false;
+end;
+end;
+
+-- filter: a request goes back to the lanes as a survivor, placed in the top
+-- of the window
+rule "request re-filed"
+  request_count > 0 & buffer_count < BUFFER
+  & !(RELEASE = 11 & NEXT_REQUESTS_WAIT & committed & requests[0].source != base)
+==>
+var
+  request: request_t;
+  target: bucket_t;
+  relation: relation_t;
+begin
+  request := requests[0];
   for i: 0..REQUESTS - 1 do
     if i + 1 < REQUESTS then
       requests[i] := requests[i + 1];
@@ -534,6 +799,29 @@ begin
   end;
   undefine requests[REQUESTS - 1];
   request_count := request_count - 1;
+
+  target := other(request.source);
+  if RELEASE = 11 then
+    target := other(base);
+    assert target != request.source "re-filed entry returns to the bucket it was read from";
+  end;
+  -- a request of the watched vertex acts only if no update came after its check
+  if is_watched(request.entry) then
+    if watched_live(request.source, request.entry.relation) & watched_budget = request.version then
+      relation := relation_of(watched.level, AT_TOP);
+      file_survivor(WATCHED_ENTRY, target, relation);
+      watched.offset := AT_TOP;
+      watched.bucket := target;
+    end;
+  else
+    file_survivor(request.entry.kind, target, INSIDE);
+    if VARIANT = 7 then
+      buffer[buffer_count - 1].entry.bucket := request.source;
+    end;
+    if request.entry.kind = TRACKED_ENTRY then
+      status := BUFFERED;
+    end;
+  end;
 end;
 
 -- enqueue unit: a survivor lands in its partial chunk
@@ -554,8 +842,11 @@ begin
   end;
   undefine buffer[BUFFER - 1];
   buffer_count := buffer_count - 1;
-  if survivor.entry < TRACKED then
-    status[survivor.entry] := LANDED;
+  if survivor.entry.kind = TRACKED_ENTRY then
+    status := LANDED;
+  end;
+  if RELEASE = 11 & committed then
+    assert survivor.bucket != base "survivor lands in the base after the commit";
   end;
 
   partial[survivor.bucket].entries[partial[survivor.bucket].count] := survivor.entry;
@@ -581,6 +872,9 @@ begin
   message.kind := FLUSH;
   message.bucket := flush_request_bucket;
   message.count := partial[flush_request_bucket].count;
+  if VARIANT = 8 then
+    message.count := 0;
+  end;
   message.entries := partial[flush_request_bucket].entries;
   send_to_manager(message);
   partial[flush_request_bucket].count := 0;
@@ -608,6 +902,9 @@ begin
     end;
     answer.kind := FLUSHED;
     answer.bucket := message.bucket;
+    if VARIANT = 6 then
+      answer.bucket := other(message.bucket);
+    end;
     answer.count := 0;
     undefine answer.entries;
     undefine answer.chunk;
@@ -656,60 +953,77 @@ begin
   return rest % 2 = 1;
 end;
 
--- entries of the held chunk to send back, none beyond its count
-function refiled_count(refile: mask_t): 0..CAPACITY + 1;
+-- a live entry of the watched vertex above its bucket is always re-placed,
+-- any other entry of it never
+function must_refile(entry: entry_t; bucket: bucket_t): boolean;
+begin
+  if RELEASE = 10 then
+    return false;
+  end;
+  return entry.relation = ABOVE & watched_live(bucket, ABOVE);
+end;
+
+-- entries of the held chunk's first taken to send back, none beyond
+-- them, or CAPACITY + 1 when the mask breaks a rule
+function refiled_count(refile: mask_t; taken: fill_t): 0..CAPACITY + 1;
 var count: 0..CAPACITY + 1;
 begin
   count := 0;
   for k: 0..CAPACITY - 1 do
     if refiled(refile, k) then
-      if k < held[0].count then
+      if k < taken then
         count := count + 1;
       else
         return CAPACITY + 1;
+      end;
+    end;
+    if k < taken then
+      if is_watched(held[0].entries[k]) & RELEASE = 11 then
+        if refiled(refile, k) != must_refile(held[0].entries[k], held[0].bucket) then
+          return CAPACITY + 1;
+        end;
       end;
     end;
   end;
   return count;
 end;
 
--- drain unit
+-- drain unit, release 1.0: it takes any occupied bucket as its base
 ruleset b: bucket_t do
 rule "drain selects a bucket"
-  !draining & (occupancy[b] > 0 | partial[b].count > 0)
+  RELEASE = 10 & !draining & (occupancy[b] > 0 | partial[b].count > 0)
 ==>
 begin
   draining := true;
   base := b;
-  base_issued := false;
-  base_refiled := false;
 end;
 end;
 
 rule "drain reads a chunk"
-  draining & !flush_pending
-  & occupancy[base] > reads_queued()
+  (RELEASE = 11 | draining) & !flush_pending
+  & occupancy[walk_bucket()] > reads_queued(walk_bucket())
   & reads + held_count < 2
   & drain_to_manager_count < DEPTH
 ==>
 var message: drain_message_t;
 begin
   message.kind := READ;
-  message.bucket := base;
+  message.bucket := walk_bucket();
   undefine message.chunk;
   send_drain_to_manager(message);
   reads := reads + 1;
 end;
 
 rule "drain asks for a flush"
-  draining & !flush_pending & !flush_request
-  & occupancy[base] = 0 & reads = 0
-  & partial[base].count > 0
+  (RELEASE = 11 | draining) & !flush_pending & !flush_request
+  & occupancy[walk_bucket()] = 0 & reads = 0
+  & partial[walk_bucket()].count > 0
 ==>
 begin
   flush_request := true;
-  flush_request_bucket := base;
+  flush_request_bucket := walk_bucket();
   flush_pending := true;
+  flush_bucket := walk_bucket();
 end;
 
 rule "drain takes a manager message"
@@ -723,76 +1037,203 @@ begin
   pop_to_drain();
   switch message.kind
   case DATA:
-    assert draining & reads > 0 "chunk the drain did not ask for";
-    assert message.bucket = base "chunk of another bucket";
+    assert (RELEASE = 11 | draining) & reads > 0 "chunk the drain did not ask for";
+    assert walked(message.bucket) "chunk of another bucket";
     held[held_count].count := message.count;
     held[held_count].entries := message.entries;
+    held[held_count].bucket := message.bucket;
     held_count := held_count + 1;
     reads := reads - 1;
     free.kind := FREE;
-    free.bucket := base;
+    undefine free.bucket;
     free.chunk := message.chunk;
     send_drain_to_manager(free);
   case FLUSHED:
-    assert draining & flush_pending "flush answer the drain did not ask for";
-    assert message.bucket = base "flush answer for another bucket";
+    assert (RELEASE = 11 | draining) & flush_pending "flush answer the drain did not ask for";
+    assert message.bucket = flush_bucket "flush answer for another bucket";
     flush_pending := false;
+    undefine flush_bucket;
   end;
 end;
 
--- each entry of the chunk is either issued or, with its bit of refile
--- set, sent back to be filed in the other bucket
-ruleset refile: mask_t do
-rule "drain issues a chunk"
-  held_count > 0
-  & refiled_count(refile) <= REQUESTS - request_count
-==>
-var entry: entry_t;
+function watched_in_chunk(): boolean;
 begin
   for k: 0..CAPACITY - 1 do
     if k < held[0].count then
-      entry := held[0].entries[k];
-      if entry < TRACKED then
-        assert status[entry] = LANDED "entry issued twice";
-      end;
-      assert entry_bucket(entry) = base "entry issued from another bucket";
-      assert outstanding[base] > 0 "more entries issued than accepted";
-      outstanding[base] := outstanding[base] - 1;
-      if refiled(refile, k) then
-        requests[request_count].bucket := 1 - base;
-        if entry < TRACKED then
-          requests[request_count].entry := entry;
-          status[entry] := REQUESTED;
-          bucket_of[entry] := 1 - base;
-        else
-          requests[request_count].entry := TRACKED + 1 - base;
-        end;
-        request_count := request_count + 1;
-        outstanding[1 - base] := outstanding[1 - base] + 1;
-        base_refiled := true;
-      else
-        if entry < TRACKED then
-          status[entry] := ISSUED;
-        end;
-        base_issued := true;
+      if is_watched(held[0].entries[k]) then
+        return true;
       end;
     end;
   end;
-  held[0] := held[1];
-  undefine held[1];
-  held_count := held_count - 1;
+  return false;
+end;
+
+-- each entry of the chunk is either issued or, with its bit of refile
+-- set, sent back to be filed in the other bucket; an entry of the watched
+-- vertex that is not live is dropped. A chunk with an entry of the watched
+-- vertex may be taken in parts, since its re-placements are not free to
+-- wait for a later chunk.
+ruleset refile: mask_t do
+ruleset taken: 1..CAPACITY do
+rule "drain issues a chunk"
+  held_count > 0
+  & (taken = held[0].count | taken < held[0].count & watched_in_chunk())
+  & refiled_count(refile, taken) <= REQUESTS - request_count
+==>
+var
+  entry: entry_t;
+  bucket: bucket_t;
+begin
+  bucket := held[0].bucket;
+  for k: 0..CAPACITY - 1 do
+    if k < taken then
+      entry := held[0].entries[k];
+      if entry.kind = TRACKED_ENTRY then
+        assert status = LANDED "entry issued twice";
+      end;
+      assert entry.bucket = bucket "entry issued from another bucket";
+      assert outstanding[bucket] > 0 "more entries issued than accepted";
+      outstanding[bucket] := outstanding[bucket] - 1;
+      if is_watched(entry) & !watched_live(bucket, entry.relation) then
+        -- stale, dropped
+      elsif refiled(refile, k) then
+        requests[request_count].entry := entry;
+        requests[request_count].source := bucket;
+        if is_watched(entry) then
+          requests[request_count].version := watched_budget;
+        else
+          undefine requests[request_count].version;
+        end;
+        if entry.kind = TRACKED_ENTRY then
+          status := REQUESTED;
+        end;
+        request_count := request_count + 1;
+        refiled_from[bucket] := true;
+      else
+        if entry.kind = TRACKED_ENTRY then
+          status := ISSUED;
+        end;
+        if is_watched(entry) then
+          watched_issued := true;
+        end;
+        issued_from[bucket] := true;
+      end;
+    end;
+  end;
+  if taken < held[0].count then
+    for k: 0..CAPACITY - 1 do
+      if k + taken < held[0].count then
+        held[0].entries[k] := held[0].entries[k + taken];
+      else
+        undefine held[0].entries[k];
+      end;
+    end;
+    held[0].count := held[0].count - taken;
+  else
+    held[0] := held[1];
+    undefine held[1];
+    held_count := held_count - 1;
+  end;
+end;
 end;
 end;
 
+-- the base is done with: it is finished in release 1.0 and moves in 1.1
+procedure base_done();
+begin
+  assert pool_holds(OTHER_ENTRY, base, INSIDE, true, true) = 0 "bucket finished while one of its entries is held";
+  cover "bucket finished with all its entries filed again" refiled_from[base] & !issued_from[base];
+  issued_from[base] := false;
+  refiled_from[base] := false;
+end;
+
 rule "drain finishes the bucket"
-  draining & !flush_pending & reads = 0 & held_count = 0
+  RELEASE = 10 & draining & !flush_pending & reads = 0 & held_count = 0
   & occupancy[base] = 0 & partial[base].count = 0 & !handed_off(base)
 ==>
 begin
-  assert holders(0, base, true, false) = 0 "bucket finished while one of its entries is held";
-  cover "bucket finished with all its entries filed again" base_refiled & !base_issued;
+  base_done();
   draining := false;
   undefine base;
+end;
+
+-- release 1.1: the next base is committed once the base is read out and no
+-- survivor for the base is on its way
+function survivor_for(bucket: bucket_t): boolean;
+begin
+  for i: 0..BUFFER - 1 do
+    if i < buffer_count & buffer[i].bucket = bucket then
+      return true;
+    end;
+  end;
+  return false;
+end;
+
+rule "drain commits the next base"
+  RELEASE = 11 & !committed
+  & occupancy[base] = 0 & partial[base].count = 0 & !handed_off(base)
+  & (occupancy[other(base)] > 0 | partial[other(base)].count > 0 | handed_off(other(base)))
+  & (!survivor_for(base) | VARIANT = 3)
+==>
+begin
+  cover "commit with a chunk of the base still held" held_count > 0 | to_drain_count > 0;
+  committed := true;
+end;
+
+function base_chunk_held(): boolean;
+begin
+  for i: 0..1 do
+    if i < held_count & held[i].bucket = base then
+      return true;
+    end;
+  end;
+  for i: 0..DEPTH - 1 do
+    if i < to_drain_count & to_drain[i].kind = DATA & to_drain[i].bucket = base then
+      return true;
+    end;
+  end;
+  return false;
+end;
+
+function base_requests(): boolean;
+begin
+  for i: 0..REQUESTS - 1 do
+    if i < request_count & (requests[i].source = base | !NEXT_REQUESTS_WAIT | VARIANT = 9) then
+      return true;
+    end;
+  end;
+  return false;
+end;
+
+-- the move shifts the watched vertex's distance against the base; one
+-- beyond the window may come into its top
+ruleset nearer: boolean do
+rule "base moves to the next base"
+  RELEASE = 11 & committed & (!base_chunk_held() | VARIANT = 5) & !base_requests()
+  & (nearer -> watched.level = HIGH)
+==>
+begin
+  base_done();
+  switch watched.offset
+  case AT_BASE: watched.offset := DEAD;
+  case AT_TOP: watched.offset := AT_BASE;
+  else
+  end;
+  switch watched.level
+  case BASE: watched.level := LOW;
+  case NEXT: watched.level := BASE;
+  case HIGH:
+    if nearer then
+      watched.level := NEXT;
+    end;
+  else
+  end;
+  if watched.offset = DEAD then
+    undefine watched.bucket;
+  end;
+  base := other(base);
+  committed := false;
+end;
 end;
 
 -- keeps a quiet state from counting as a deadlock
@@ -805,20 +1246,39 @@ end;
 invariant "every chunk is in exactly one place"
   ownership_ok();
 
+-- runs without other vertices' updates cannot fill the pool, nor reach
+-- the watched vertex's cases without its updates
 cover "free list empty"
-  free_count = 0;
+  free_count = 0 | !OTHER_UPDATES;
+
+cover "watched vertex placed at the floor below its bucket"
+  WATCHED_UPDATES = 0 | exists b: bucket_t do watched_held(b, BELOW) end;
+
+cover "watched vertex with entries of two relations in one bucket"
+  WATCHED_UPDATES = 0 | exists b: bucket_t do watched_held(b, INSIDE) & watched_held(b, ABOVE) end;
+
+cover "watched vertex with a re-placement request"
+  WATCHED_UPDATES = 0 | exists i: 0..REQUESTS - 1 do i < request_count & is_watched(requests[i].entry) end;
 
 invariant "every tracked entry is held once until issued"
-  forall id: id_t do
-    (status[id] = REQUESTED | status[id] = BUFFERED | status[id] = LANDED -> holders(id, 0, false, true) = 1)
-    & (status[id] = WAITING | status[id] = ISSUED -> holders(id, 0, false, true) = 0)
+  forall b: bucket_t do
+    (status = REQUESTED | status = BUFFERED | status = LANDED -> copies(TRACKED_ENTRY, b, INSIDE) = 1)
+    & (status = WAITING | status = ISSUED -> copies(TRACKED_ENTRY, b, INSIDE) = 0)
   end;
 
 invariant "entries of each bucket are conserved"
-  forall b: bucket_t do holders(0, b, true, true) = outstanding[b] end;
+  forall b: bucket_t do bucket_holds(b) = outstanding[b] end;
 
 invariant "entries sit in their own bucket"
   placed_right();
 
+invariant "no vertex has two live entries in a bucket not yet walked"
+  forall b: bucket_t do
+    !walked(b) -> watched_copies(b) <= 1
+  end;
+
+invariant "no improvement of the watched vertex lost"
+  quiet() -> !watched.pending | watched_issued;
+
 liveness "every state can become quiet"
-  quiet();
+  quiet() | !PROVE_LIVENESS;
