@@ -108,6 +108,11 @@ in `signoff`'s run on W4.
   caught by one case alone, in some random orders (the bench's mutants of
   that term); 14 of the bench's own mutants of the new logic are caught by
   no case, most of them equivalent.
+- The Murphi models check release 1.1's rules as they were reviewed. The
+  RTL's refinements since (the commit once the base's list is read, with a
+  separate turn of the walk, the raise of a decision made in a commit's
+  cycle, the direct flush, the hold of a commit for a port that is not
+  ready) rest on the bench (`doc/plan.rst`, Model checking).
 - The views carry no on-chip variation (`doc/integration.rst`).
 
 ## Use
