@@ -716,7 +716,12 @@ The RTL refines them: it commits once the base's list is read, turns the
 walk once the base is read out, raises a decision made in a commit's cycle
 to the new floor, flushes directly to the drain, and holds a commit for a
 port that is not ready. Those refinements rest on the bench and were not
-model-checked. The models leave out, as before, more than one bank and the
+model-checked. With the own-top re-placement switched on, the models place
+an entry of bucket ``B + N`` in the base's slot before the move, which their
+rule that no two live buckets share a slot rejects. In the RTL that can
+happen only after the turn, when the base is read out, nothing for it is in
+flight and nothing reads its slot as the base's until the move; this
+argument is not model-checked. The models leave out, as before, more than one bank and the
 two-lane merge, the chunk walk and prefetch in the filter model, the window
 beyond two buckets in the pool model, reset, initialization, the width and
 the pool macros' timing. Distances are a set of six values in the filter

@@ -11,6 +11,8 @@ const
   CREDIT_BY_PARITY: true;
   -- a port may offer an entry of the offer parity from behind one of the other
   OFFER_PAST_OTHER_PARITY: false;
+  -- a re-placement takes the top of the window of the bucket it leaves
+  REPLACE_TOP_OWN: false;
 
   VERTICES: 2;
   SLOTS: 3;
@@ -185,17 +187,22 @@ begin
   return slot_total(slot_of(bucket)) > 0;
 end;
 
-function placement(distance: distance_t): bucket_t;
+function placement_below(distance: distance_t; top: 0..INFINITY): bucket_t;
 var bucket: 0..INFINITY;
 begin
   bucket := distance / WIDTH;
   if bucket < floor then
     bucket := floor;
   end;
-  if bucket > drain_base + SLOTS - 1 then
-    bucket := drain_base + SLOTS - 1;
+  if bucket > top then
+    bucket := top;
   end;
   return bucket;
+end;
+
+function placement(distance: distance_t): bucket_t;
+begin
+  return placement_below(distance, drain_base + SLOTS - 1);
 end;
 
 function relation_of(distance: distance_t; bucket: bucket_t): relation_t;
@@ -946,8 +953,13 @@ begin
     if old_compare.replace then
       read_bucket := parity_bucket(old_compare.parity);
       if stored.pending & stored.bucket = read_bucket & stored.distance = old_compare.distance then
-        bucket := placement(old_compare.distance);
+        if REPLACE_TOP_OWN then
+          bucket := placement_below(old_compare.distance, read_bucket + SLOTS - 1);
+        else
+          bucket := placement(old_compare.distance);
+        end;
         assert bucket > read_bucket "re-placed entry returns to the bucket it was checked in";
+        assert bucket <= drain_base + SLOTS - 1 "re-placed entry placed above the window";
         cover "entry re-placed" true;
         cover "entry re-placed a second time" replaced[old_compare.vertex];
         if old_compare.parity = base_parity then
@@ -972,7 +984,7 @@ begin
       if old_compare.distance < stored.distance then
         bucket := placement(old_compare.distance);
         relation := relation_of(old_compare.distance, bucket);
-        if relation = ABOVE then
+        if old_compare.distance / WIDTH > bucket then
           cover "update clamped" true;
         elsif relation = BELOW then
           cover "update placed at the floor below its bucket" true;

@@ -4,6 +4,8 @@ const
   -- 0 is the model as specified; any other value selects one bad rule
   VARIANT: 0;
   NEXT_REQUESTS_WAIT: true;
+  -- a re-placement takes the top of the window of the bucket it leaves
+  REPLACE_TOP_OWN: false;
 
   BUCKETS: 2;
   CHUNKS: 7;
@@ -13,8 +15,7 @@ const
   BUFFER: 1;
   REQUESTS: 1;
   DEPTH: 2;
-  -- the tracked entry, other vertices' updates and the watched vertex's
-  -- updates; the vertex run leaves out the first two
+  -- traffic of the run, and whether it proves liveness
   TRACKED: false;
   OTHER_UPDATES: true;
   WATCHED_UPDATES: 0;
@@ -801,7 +802,7 @@ begin
   request_count := request_count - 1;
 
   target := other(request.source);
-  if RELEASE = 11 then
+  if RELEASE = 11 & !REPLACE_TOP_OWN then
     target := other(base);
     assert target != request.source "re-filed entry returns to the bucket it was read from";
   end;
