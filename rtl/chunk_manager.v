@@ -74,12 +74,14 @@ module chunk_manager #(
       always @(posedge gated_clk)
         word <= take0 ? word0 : word1;
 
-      // entries between the read and write pointers are held
+      // entries between the read and write pointers are held; a flush that
+      // found the partial chunk empty brings no chunk, so it does not keep
+      // the walked slot occupied
       wire [2:0] age = e - handoff_read;
       wire       held = {1'b0, age} < handoff_count;
 
       assign handoff_words[e*ENTRY_BITS +: ENTRY_BITS] = word;
-      assign handoff_slot_match[e] = held && word[86:81] == walk_slot;
+      assign handoff_slot_match[e] = held && word[80:78] != 3'd0 && word[86:81] == walk_slot;
     end
   endgenerate
 

@@ -93,6 +93,11 @@ module drain_unit #(
   reg [11:0] port_checks;
   wire [3:0] port_work;
 
+  // an entry of the base with the relation above is filed again at its own
+  // bucket, which may lie below the proposal, so no commit while one is in
+  // the walk, in its check or in a re-placement
+  wire       above_held;
+
   // the next base is committed while the floor's parity differs from the base's
   wire committed = place_parity != base_parity;
 
@@ -108,6 +113,7 @@ module drain_unit #(
   wire [7:0] queue_head_valid;
   wire [7:0] queue_full;
   wire [7:0] queue_old;
+  wire [7:0] queue_above;
 
   // base state
   wire [BUCKET_COUNT-1:0] occupied = partial_occupied | chunk_occupied;
@@ -181,7 +187,8 @@ module drain_unit #(
   // move the proposal and the counts are still relative to the old base; a
   // port that holds entries of the base and was not ready keeps the base
   wire commit = !committed && !committing && since_move == 2'd0 && list_empty && proposal_same && !held_low
-                && !held_low_before && offer_parity == base_parity && (port_work & ~ready_before) == 4'd0;
+                && !held_low_before && offer_parity == base_parity && (port_work & ~ready_before) == 4'd0
+                && !above_held;
 
   // the walk turns to the next base once nothing more can join the base;
   // after the commit no survivor is decided for the base, so the count of
@@ -371,6 +378,18 @@ module drain_unit #(
 
   assign check_valid = offer;
 
+  reg [5:0] above_a;
+  reg [5:0] above_b;
+  reg [2:0] above_checks;
+  integer   r;
+
+  always @(*) begin
+    for (r = 0; r < 6; r = r + 1) begin
+      above_a[r] = pending_a[r] && chunk_a[r*WIDTH+11 +: 2] == 2'd2;
+      above_b[r] = pending_b[r] && chunk_b[r*WIDTH+11 +: 2] == 2'd2;
+    end
+  end
+
   wire [7:0] taken = offer & check_ready;
   wire [7:0] load = has_entry & (~queue_full | taken);
 
@@ -417,6 +436,16 @@ module drain_unit #(
       assign queue_full[g] = valid[QUEUE_DEPTH-1];
       assign check_urgent[g] = valid[URGENT_DEPTH-1];
       assign queue_old[g] = |old;
+
+      reg [QUEUE_DEPTH-1:0] above;
+      integer a;
+
+      always @(*) begin
+        for (a = 0; a < QUEUE_DEPTH; a = a + 1)
+          above[a] = valid[a] && word[a][9:8] == 2'd2;
+      end
+
+      assign queue_above[g] = |above;
       assign check_row[g*8 +: 8] = word[0][7:0];
       assign check_relation[g*2 +: 2] = word[0][9:8];
       assign check_parity[g] = word[0][10];
@@ -453,6 +482,26 @@ module drain_unit #(
     else
       old_checks <= {old_checks[1:0], old_taken};
   end
+
+  // checks of entries with the relation above, from their read to their result
+  reg [7:0] above_head;
+  integer   h;
+
+  always @(*) begin
+    for (h = 0; h < 8; h = h + 1)
+      above_head[h] = check_relation[h*2 +: 2] == 2'd2;
+  end
+
+  wire above_taken = |(taken & above_head);
+
+  always @(posedge clk) begin
+    if (reset)
+      above_checks <= 3'd0;
+    else
+      above_checks <= {above_checks[1:0], above_taken};
+  end
+
+  assign above_held = (|above_a) || (|above_b) || queue_above != 8'd0 || above_checks != 3'd0 || replace_busy != 8'd0;
 
   reg [5:0] taken_a;
   reg [5:0] taken_b;
