@@ -126,7 +126,6 @@ module drain_unit #(
   wire walk_empty = pending_a == 6'd0 && pending_b == 6'd0 && queue_head_valid == 8'd0
                     && room == {4{4'd8}} && !chunk_valid;
   wire read_out = !base_occupied && !flush_request && !flush_pending && !chunk_valid;
-  wire list_empty = !chunk_occupied[base_slot] && !chunk_valid;
 
   // proposal: the lowest occupied bucket above the base
   wire       select_found;
@@ -182,11 +181,12 @@ module drain_unit #(
   wire old_b = pending_b != 6'd0 && parity_b != place_parity;
   wire base_checked = !old_a && !old_b && queue_old == 8'd0 && old_checks == 3'd0 && replace_busy == 8'd0;
 
-  // a survivor that landed in the last cycle was in flight, and counted
+  // the commit waits until the base is read out, partial chunk included; a
+  // survivor that landed in the last cycle was in flight, and counted
   // against the same proposal, in the cycle before; for two cycles after a
   // move the proposal and the counts are still relative to the old base; a
   // port that holds entries of the base and was not ready keeps the base
-  wire commit = !committed && !committing && since_move == 2'd0 && list_empty && proposal_same && !held_low
+  wire commit = !committed && !committing && since_move == 2'd0 && read_out && proposal_same && !held_low
                 && !held_low_before && offer_parity == base_parity && (port_work & ~ready_before) == 4'd0
                 && !above_held;
 
@@ -453,13 +453,12 @@ module drain_unit #(
   endgenerate
 
   // a port has work of the base while its banks have entries in the walk,
-  // checks in flight or results waiting to be issued, and every port while
-  // the base still has entries that the walk has not read
+  // checks in flight or results waiting to be issued
   genvar w;
 
   generate
     for (w = 0; w < 4; w = w + 1) begin : port_state
-      assign port_work[w] = !read_out | egress_parity_held[w] | has_entry[2*w] | has_entry[2*w+1]
+      assign port_work[w] = egress_parity_held[w] | has_entry[2*w] | has_entry[2*w+1]
                             | queue_head_valid[2*w] | queue_head_valid[2*w+1]
                             | port_checks[w] | port_checks[4+w] | port_checks[8+w];
     end
