@@ -6,10 +6,10 @@ BUILD := build/delta_scheduler
 
 include flow/flow.mk
 
-.PHONY: ci bench mutants early model reset-check reset-check-bad scan-shift scan-shift-bad signoff signoff-record power-sources picture
+.PHONY: ci bench mutants early model random-sweep random-sweep-bad reset-check reset-check-bad scan-shift scan-shift-bad signoff signoff-record power-sources picture
 
 # landing checks
-ci: bench reset-check reset-check-bad check-stack check-stack-bad check-gds-layers-bad check-views check-views-bad place check-floorplan check-floorplan-bad check-targets-bad early
+ci: bench random-sweep random-sweep-bad reset-check reset-check-bad check-stack check-stack-bad check-gds-layers-bad check-views check-views-bad place check-floorplan check-floorplan-bad check-targets-bad early
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage
@@ -31,6 +31,21 @@ model:
 
 reset-check:
 	tests/reset_xcheck/run.sh
+
+# random traffic over many seeds; the bench's own runs take seeds 1 and 2 only
+SWEEP_SEEDS ?= 300
+random-sweep:
+	tests/random_sweep/run.sh $(SWEEP_SEEDS) 8
+
+# the sweep must fail on a copy with release 1.1's first commit and hand-off rules
+random-sweep-bad:
+	rm -rf build/random_sweep_bad
+	mkdir -p build/random_sweep_bad/copy/build
+	git archive HEAD | tar -x -C build/random_sweep_bad/copy
+	cd build/random_sweep_bad/copy && patch -s -p1 < tests/faults/advance_faults.patch
+	if build/random_sweep_bad/copy/tests/random_sweep/run.sh 100 8 > build/random_sweep_bad/run.log 2>&1; then \
+	  echo "random-sweep-bad: the sweep passed the RTL with the old commit and hand-off rules"; exit 1; fi
+	grep '^RANDOM SWEEP FAIL' build/random_sweep_bad/run.log
 
 # the reset check must fail on a copy whose egress valid flop has no reset
 reset-check-bad:

@@ -119,7 +119,7 @@ in `signoff`'s run on W4.
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the landing checks, as `.ci/run` calls them: bench, mutants and coverage in `signoff`, the four-state reset check, the stack and GDS layer checks' bad cases, the view check and its bad case, the flow through placement, the floorplan check and its bad case, the target check's bad cases, `signoff --early` on the placed database |
+| `make ci` | the landing checks, as `.ci/run` calls them: bench, mutants and coverage in `signoff`, random traffic over 300 seeds and its bad case, the four-state reset check, the stack and GDS layer checks' bad cases, the view check and its bad case, the flow through placement, the floorplan check and its bad case, the target check's bad cases, `signoff --early` on the placed database |
 | `make place`, `make gds` | the flow into `build/delta_scheduler/`, to placement or to the final GDS |
 | `make views` | the hand-off views in `build/delta_scheduler/views/`, written and checked (`doc/integration.rst`) |
 | `make views-commit` | copies the committed views into `views/`, to be committed after a change that moves them |
