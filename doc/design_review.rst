@@ -169,7 +169,8 @@ Release 1.1
 The redesigned base advance, filing rule and drain were reviewed against the
 requirements and the plan before the RTL changed, by working cases through
 them cycle by cycle. Cases 1 to 11 come from that review, 12 and 15 from the
-bench on the new RTL, and 13 and 14 are faults of release 1.0 that the new
+bench on the new RTL, 17 and 18 from random traffic over many seeds (run
+B6), and 13 and 14 are faults of release 1.0 that the new
 rules remove.
 
 == ================================================= ========= ================================================ ====================================
@@ -244,4 +245,16 @@ rules remove.
    against the starting 50% within 2%, which after             utilization.
    the freeze could only be met by resizing the
    frozen outline.
+17 Implementation: the base's last list chunk asked  serious   A flush that brings no entry does not count as a ``make random-sweep-bad`` (seed 20
+   for a flush while its partial chunk filled and              hand-off for the walked slot.                    on the first rules); run B6
+   was handed off whole; the empty flush, held in
+   the hand-off queue behind the full chunk, kept
+   the slot occupied after that chunk was read, and
+   the slice hung (``test=random``, seeds 20, 149,
+   160, 194 and five more of 400).
+18 Implementation: the next base was committed while serious   The commit waits until the base is read out,     ``make random-sweep``; run B6
+   an entry of the base with the relation above was            partial chunk included, and until no entry of
+   in its check, so it was filed again in the next             the base with the relation above is in the walk,
+   base with the relation below and issued after               a check or a re-placement.
+   that base's entries (``test=random``, seed 371).
 == ================================================= ========= ================================================ ====================================

@@ -190,12 +190,13 @@ and each bank free to take an update at once.
 * If another bucket holds an entry, the drain commits the lowest such bucket
   as the next base in cycle ``c``, the cycle that begins at edge ``c``. That
   is the first cycle no earlier than ``u + 8``, where ``u`` is the edge at
-  which the update that first filled that bucket was taken, in which the
-  base's chunk list has been read, no port holds an entry of the base before
-  it, no base moved in the two cycles before and no survivor in flight lies
-  between the base and that bucket, and that begins at an edge at which
-  every port still to issue an entry of the base is ready, and every port
-  while the base has entries that the drain has not read.
+  which the update that first filled that bucket was taken, in which every
+  chunk of the base, its partial chunk included, has been read, no entry of
+  the base that joined it from beyond the window is still to be filed
+  again, no port holds an entry of the base before it, no base moved in the
+  two cycles before and no survivor in flight lies between the base and that
+  bucket, and that begins at an edge at which every port still to issue an
+  entry of the base is ready.
   The pulse for the old base is high at edge ``max(c + 5, h + 2)``, also when
   updates for buckets above the new base are taken at any edge. BASE gives
   the new base from edge ``c + 3`` on. The first offer from the new base

@@ -129,17 +129,17 @@ until it lands. The advance has four steps:
    from the base lies between 0 and that of ``S``, and whether one is for
    the base.
 #. Commit. The drain commits ``S`` as the next base in a cycle in which the
-   base's chunk list has been read (its partial chunk may still hold
-   entries), ``S`` equals the proposal of the cycle before, no survivor in
-   flight lies between the base and ``S`` in this cycle or in the one
+   base is read out (its chunk list and partial chunk are empty and no
+   flush or chunk read of it is under way), no entry of the base with the
+   relation above is in the chunk buffers, a check queue, a check or a
+   re-placement, ``S`` equals the proposal of the cycle before, no survivor
+   in flight lies between the base and ``S`` in this cycle or in the one
    before, the entries of the previous base have all left the ports, no
    move happened in the two cycles before, and every egress port with work
    of the base (an entry in the walk, a check or a result) was ready at the
-   edge that began the cycle, every port while the base has entries that the
-   walk has not read. The floor moves to ``S`` at the next edge.
-#. Turn. The walk turns to ``S`` once the base is read out (its chunk list
-   and partial chunk are empty and no flush or chunk read of it is under
-   way) and no survivor for the base was in flight in the cycle before.
+   edge that began the cycle. The floor moves to ``S`` at the next edge.
+#. Turn. The walk turns to ``S`` once the base is read out and no survivor
+   for the base was in flight in the cycle before.
    After the commit no survivor is decided for the base, so those still in
    flight land in the base and are walked first. The chunk manager loads its
    copies of ``S``'s list at the edge of the turn, and the checks of ``S``'s
@@ -148,6 +148,14 @@ until it lands. The advance has four steps:
    result, at least three cycles after the check's read, and no
    re-placement is queued or in a filter's stages, the base moves to ``S``
    and the base parity toggles.
+
+An entry of the base with the relation above is filed again at its own
+bucket, which can lie between the base and ``S``. Were ``S`` committed first,
+the floor would file that entry in ``S`` with the relation below, and ``S``'s
+entries would be issued while the vertex is live in a lower bucket (run B6).
+The commit therefore waits until every such entry has been filed again. A
+re-placement below ``S`` is then a survivor in flight below the proposal, and
+once it lands it changes the proposal.
 
 A survivor that lands in the cycle of the commit decision was in flight, and
 below the same proposal, in the cycle before, so the two-cycle rule sees it.
@@ -201,16 +209,18 @@ last list chunk arrives                        t
 flush request registered                       t + 1
 flush handed from the partial chunk array      t + 2
 flushed chunk given to the drain directly      t + 4
-its entries loaded, base read out, walk turns  t + 5
-next base's head chunk read                    t + 6
-that chunk arrives                             t + 7
-its entries loaded into the check queues       t + 8
+its entries loaded, base read out, commit      t + 5
+walk turns                                     t + 6
+next base's head chunk read                    t + 7
+that chunk arrives                             t + 8
+its entries loaded into the check queues       t + 9
 ============================================== =====
 
 The checks of the base's last entries fill those cycles, so a base costs
-its chunk reads at two cycles each and about three cycles more. In the
-small-base workload (run B5) a base takes 33.8 cycles for 14.4 chunk reads,
-0.8 direct flushes and 88.6 checks, of which 70.6 issue.
+its chunk reads at two cycles each and about four cycles more. In the
+small-base workload run alone at seed 1 (run B6) a base takes 35.5 cycles
+for 14.4 chunk reads, 1.0 direct flushes and 90.0 checks, of which 72.4
+issue.
 
 At 2.0 accepted and 2.0 issued a cycle, with half of the accepted updates
 improving and a fifth of the checks stale as in that workload, a bank port
@@ -615,6 +625,15 @@ from 56,131 and 12,228), most of it in the eight filters: the relation
 tests of the merge and of the stale check, the in-flight counts against
 the proposal and the raise of a decision made in the cycle of a commit.
 
+Before release 1.1 was made, random traffic at seeds 1 to 400 (run B6) hung
+at nine seeds and issued out of order at one, where the bench's two random
+runs had passed. At commits 18f90d9 and c607cc4 the commit was moved from the
+reading of the base's list to the read-out of the base and made to wait for
+the base's entries with the relation above, and a flush that finds the
+partial chunk empty no longer keeps the walked slot occupied while it waits
+in the hand-off queue. The netlist then has 70,260 cells at synthesis
+(13,215 flops) and 69,095 placed (run W5).
+
 Verification
 ------------
 
@@ -712,11 +731,16 @@ credit counts the eight places of the FIFO alone.
 
 The models follow the rules as reviewed, with the commit when the base is
 read out, the walk turning at the commit and a guard on the compare stage.
-The RTL refines them: it commits once the base's list is read, turns the
-walk once the base is read out, raises a decision made in a commit's cycle
-to the new floor, flushes directly to the drain, and holds a commit for a
-port that is not ready. Those refinements rest on the bench and were not
-model-checked. With the own-top re-placement switched on, the models place
+The RTL refines them: it turns the walk in the cycle after the commit,
+raises a decision made in a commit's cycle to the new floor, flushes
+directly to the drain, holds a commit for a port that is not ready, and
+holds it while an entry of the base with the relation above is in the walk,
+its check or its re-placement. Those refinements rest on the bench and the
+random sweep and were not model-checked. The filter model allows a commit
+with an entry of the base still to be checked, and its checks did not catch
+the fault that run B6 found, an entry of the relation above filed again in
+the committed next base below its own bucket. The RTL's first commit rule,
+once the base's list was read, was not model-checked either. With the own-top re-placement switched on, the models place
 an entry of bucket ``B + N`` in the base's slot before the move, which their
 rule that no two live buckets share a slot rejects. In the RTL that can
 happen only after the turn, when the base is read out, nothing for it is in

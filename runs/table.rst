@@ -44,4 +44,8 @@ S6     routed       +47.2 ps   0         +12.9 ps    0         0          63,004
 B4     bench        n/a        n/a       n/a         n/a       n/a        n/a       n/a           n/a       small-base workload on release 1.0
 B5     bench        n/a        n/a       n/a         n/a       n/a        n/a       n/a           n/a       small-base workload on release 1.1
 W4     routed       +47.5 ps   0         +13.1 ps    0         0          76,850    70,327        61.0%     release 1.1 RTL; FAIL gatesim (power-up)
+T1     placement    n/a        n/a       n/a         n/a       n/a        65,682    66,739        n/a       862c2bd at N = 24
+T2     placement    n/a        n/a       n/a         n/a       n/a        69,243    70,339        n/a       862c2bd, mapping without delay target
+T3     placement    n/a        n/a       n/a         n/a       n/a        69,127    70,152        n/a       862c2bd, default adder map
+B6     bench        n/a        n/a       n/a         n/a       n/a        n/a       n/a           n/a       random sweep; hang and order faults fixed
 ====== ============ ========== ========= =========== ========= ========== ========= ============= ========= ====================================
