@@ -907,6 +907,7 @@ module delta_scheduler_tb;
   initial begin wait_step("loaded_pairs"); case_loaded_pairs(); step_done = 1; end
   initial begin wait_step("survivor_at_finish"); case_survivor_at_finish(); step_done = 1; end
   initial begin wait_step("partial_completion"); case_partial_completion(); step_done = 1; end
+  initial begin wait_step("emptied_flush"); case_emptied_flush(); step_done = 1; end
   initial begin wait_step("macro_accesses"); case_macro_accesses(); step_done = 1; end
   initial begin wait_step("egress_nine"); case_egress_nine(); step_done = 1; end
   initial begin wait_step("egress_turn"); case_egress_turn(); step_done = 1; end
@@ -920,6 +921,7 @@ module delta_scheduler_tb;
   initial begin wait_step("held_after_commit"); case_held_after_commit(); step_done = 1; end
   initial begin wait_step("advance_wrap"); case_advance_wrap(); step_done = 1; end
   initial begin wait_step("replacement_at_move"); case_replacement_at_move(); step_done = 1; end
+  initial begin wait_step("replacement_below_next"); case_replacement_below_next(); step_done = 1; end
 
   task automatic open_window(input string name);
     window_name = name;

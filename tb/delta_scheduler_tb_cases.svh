@@ -801,6 +801,78 @@
       fail("the sweep does not reach both sides of the flush of the partial chunk");
   endtask
 
+  // the sixth entries of the base's partial chunk and of bucket 4's land on
+  // the two lanes as the base's last list chunk arrives, so the flush finds
+  // the partial chunk empty and waits in the hand-off queue behind bucket
+  // 4's chunk. That chunk's write loses pool macro 0 to the drain's read of
+  // the base's new chunk (chunks 4 and 32 after the reset), and the base
+  // must still read out and be reported
+  localparam int FLUSHED_BASE = 2;
+  localparam int FLUSHED_OTHER = 4;
+
+  task automatic case_emptied_flush();
+    int completed;
+    int flushed;
+    completed = 0;
+    flushed = 0;
+    for (int delta = -4; delta <= 6; delta++) begin
+      int     listed [$];
+      int     other [$];
+      int     completing;
+      int     neighbour;
+      longint release_cycle;
+      longint last_listed;
+      start_case($sformatf("base chunk completed as its list ends, delta %0d", delta));
+      hold_base_at_zero();
+
+      // a chunk and five entries in the base, four in bucket 4
+      for (int i = 0; i < 11; i++) begin
+        listed.push_back(vertex_at(1 + i % 7, 20 + i));
+        void'(send(i % 4, listed[i], at_bucket(FLUSHED_BASE, i)));
+      end
+      for (int i = 0; i < 4; i++) begin
+        other.push_back(vertex_at(1 + i, 40 + i));
+        void'(send(i % 4, other[i], at_bucket(FLUSHED_OTHER, i)));
+      end
+      wait_cycles(30);
+
+      // bank 7 files last, so the enqueue round robin starts again at bank
+      // 0 and the base's entry in bank 2 takes lane 0
+      other.push_back(vertex_at(7, 50));
+      void'(send(3, other[4], at_bucket(FLUSHED_OTHER, 9)));
+      wait_cycles(20);
+      completing = vertex_at(2, 60);
+      neighbour = vertex_at(3, 61);
+      release_cycle = bench_cycle + 12;
+      void'(send(1, completing, at_bucket(FLUSHED_BASE, 12), release_cycle + delta));
+      void'(send(2, neighbour, at_bucket(FLUSHED_OTHER, 12), release_cycle + delta));
+      wait_until_cycle(release_cycle - 1);
+      release_base();
+      wait_quiet(1, 4000);
+      foreach (listed[i])
+        expect_issues(listed[i], '{at_bucket(FLUSHED_BASE, i)}, case_name);
+      for (int i = 0; i < 4; i++)
+        expect_issues(other[i], '{at_bucket(FLUSHED_OTHER, i)}, case_name);
+      expect_issues(other[4], '{at_bucket(FLUSHED_OTHER, 9)}, case_name);
+      expect_issues(completing, '{at_bucket(FLUSHED_BASE, 12)}, case_name);
+      expect_issues(neighbour, '{at_bucket(FLUSHED_OTHER, 12)}, case_name);
+      expect_pulses('{0, FLUSHED_BASE, FLUSHED_OTHER}, case_name);
+
+      // issued within a cycle of the others, the sixth completed their chunk
+      last_listed = 0;
+      foreach (listed[i])
+        if (issue_cycle(listed[i], 0) > last_listed)
+          last_listed = issue_cycle(listed[i], 0);
+      if (issue_cycle(completing, 0) <= last_listed + 1)
+        completed++;
+      else if (issue_cycle(completing, 0) < pulse_cycle(FLUSHED_BASE))
+        flushed++;
+    end
+    $display("base chunk completed as its list ends: %0d cases completed the chunk, %0d landed after the flush", completed, flushed);
+    if (completed == 0 || flushed == 0)
+      fail("the sweep does not reach both sides of the flush of the base's partial chunk");
+  endtask
+
   // buckets an entry clamped to top passes through on its way to its own
   function automatic void replacement_chain(input longint bucket, input longint top, ref longint chain [$]);
     chain.delete();
@@ -1203,6 +1275,62 @@
     expect_pulses('{0, bucket_count - 1, buckets[0], buckets[1], buckets[2], far_bucket}, case_name);
     expect_counters('{6, 0, 6, 0, 6, 0, 0, 2, 6}, case_name);
     expect_replaced(3, case_name);
+  endtask
+
+  // entries clamped into bucket 31 from bucket 33 at base 0 are filed again
+  // from base 31 while bucket 35, filed with the base held at 5, is proposed
+  // above it, and 35 may be committed only once they are back in 33. The last
+  // clamped entry lies alone in 31's partial chunk, with an empty list or
+  // behind two chunks of 31's own entries, or it closes a second chunk of
+  // clamped entries and is in its check as the list ends
+  localparam int HOLDING = 12'h0E2;
+  localparam int ABOVE = 12'h0E6;
+
+  task automatic case_replacement_below_next();
+    int own_counts [3];
+    int clamped_counts [3];
+    own_counts = '{0, 12, 0};
+    clamped_counts = '{1, 1, 12};
+    foreach (own_counts[k]) begin
+      int own [$];
+      int clamped [$];
+      start_case($sformatf("bucket 33 filed again from base 31 below bucket 35, %0d entries of 31 and %0d clamped",
+                           own_counts[k], clamped_counts[k]));
+      hold_base_at_zero();
+      for (int i = 0; i < own_counts[k]; i++) begin
+        own.push_back(vertex_at(i % 8, 100 + i));
+        void'(send(i % 4, own[i], at_bucket(31, i % 16)));
+        wait_cycles(4);
+      end
+      for (int i = 0; i < clamped_counts[k]; i++) begin
+        clamped.push_back(vertex_at(i % 8, 70 + i));
+        void'(send(i % 4, clamped[i], at_bucket(33, i % 16)));
+        wait_cycles(4);
+      end
+      egress_hold[1] = 1;
+      void'(send(1, HOLDING, at_bucket(5, 3)));
+      wait_cycles(30);
+      release_base();
+      wait_offer(HOLDING);
+      wait_cycles(10);
+      expect_register(BASE, 5, "base held at bucket 5");
+      void'(send(3, ABOVE, at_bucket(35, 7)));
+      wait_cycles(40);
+      expect_register(CLAMPED, clamped_counts[k], "clamped from base 0");
+      egress_hold[1] = 0;
+      wait_quiet();
+      foreach (own[i])
+        expect_issues(own[i], '{at_bucket(31, i % 16)}, case_name);
+      foreach (clamped[i]) begin
+        expect_issues(clamped[i], '{at_bucket(33, i % 16)}, case_name);
+        if (issue_cycle(clamped[i], 0) > issue_cycle(ABOVE, 0))
+          fail($sformatf("vertex 0x%03x of bucket 33 is issued after bucket 35", clamped[i]));
+      end
+      expect_issues(HOLDING, '{at_bucket(5, 3)}, case_name);
+      expect_issues(ABOVE, '{at_bucket(35, 7)}, case_name);
+      expect_pulses('{0, 5, 31, 33, 35}, case_name);
+      expect_replaced(clamped_counts[k], case_name);
+    end
   endtask
 
   task automatic case_replaced_register();
@@ -1836,11 +1964,11 @@
       "filter": names = '{"infinity", "dropped", "same_cycle", "consecutive", "two_survivors", "distance_bits", "merged", "chunk_reuse",
                           "loaded_pairs", "offer_improved", "cancel_sweep", "macro_accesses"};
       "window": names = '{"largest_distance", "last_bucket", "survivor_at_finish", "partial_completion", "report_alone",
-                          "report_next", "report_busy", "report_improvement", "advance_return"};
+                          "report_next", "report_busy", "report_improvement", "advance_return", "emptied_flush"};
       "cancel": names = '{"offer_improved", "cancel_sweep"};
       "order": names = '{"beyond_last_bucket", "far_then_near", "replacement_chain", "clamp_order", "base_advance",
                          "largest_distance_far", "replaced_register", "egress_nine", "egress_turn", "egress_pair",
-                         "base_return", "held_after_commit", "advance_wrap", "replacement_at_move"};
+                         "base_return", "held_after_commit", "advance_wrap", "replacement_at_move", "replacement_below_next"};
       default: fail($sformatf("unknown group %s", group));
     endcase
     foreach (names[i])
