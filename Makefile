@@ -162,7 +162,8 @@ check-views-bad:
 # outside CI: everything from a clean checkout to GDS and the views, the sign-off run and every own check.
 # only SIGNOFF PASS with every own check passing signs the block off
 OWN_CHECKS := check-stack check-stack-bad check-gds-layers check-gds-layers-bad check-targets check-targets-bad \
-	check-chains check-floorplan-bad scan-shift scan-shift-bad reset-check reset-check-bad check-views check-views-bad
+	check-chains check-floorplan-bad scan-shift scan-shift-bad reset-check reset-check-bad check-views check-views-bad \
+	random-sweep random-sweep-bad
 signoff: gds views
 	@mkdir -p build/signoff; failed=""; \
 	signoff run $(SIGNOFF_CONFIG) 2>&1 | tee build/signoff/run.log; \

@@ -245,16 +245,16 @@ rules remove.
    against the starting 50% within 2%, which after             utilization.
    the freeze could only be met by resizing the
    frozen outline.
-17 Implementation: the base's last list chunk asked  serious   A flush that brings no entry does not count as a ``make random-sweep-bad`` (seed 20
-   for a flush while its partial chunk filled and              hand-off for the walked slot.                    on the first rules); run B6
-   was handed off whole; the empty flush, held in
+17 Implementation: the base's last list chunk asked  serious   A flush that brings no entry does not count as a bench ``emptied_flush`` (window
+   for a flush while its partial chunk filled and              hand-off for the walked slot.                    group); ``make random-sweep-bad``;
+   was handed off whole; the empty flush, held in                                                               run B6
    the hand-off queue behind the full chunk, kept
    the slot occupied after that chunk was read, and
    the slice hung (``test=random``, seeds 20, 149,
    160, 194 and five more of 400).
-18 Implementation: the next base was committed while serious   The commit waits until the base is read out,     ``make random-sweep``; run B6
-   an entry of the base with the relation above was            partial chunk included, and until no entry of
-   in its check, so it was filed again in the next             the base with the relation above is in the walk,
+18 Implementation: the next base was committed while serious   The commit waits until the base is read out,     bench ``replacement_below_next``
+   an entry of the base with the relation above was            partial chunk included, and until no entry of    (order group, three variants);
+   in its check, so it was filed again in the next             the base with the relation above is in the walk, ``make random-sweep``; run B6
    base with the relation below and issued after               a check or a re-placement.
    that base's entries (``test=random``, seed 371).
 == ================================================= ========= ================================================ ====================================
