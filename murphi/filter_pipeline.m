@@ -13,6 +13,9 @@ const
   OFFER_PAST_OTHER_PARITY: false;
   -- a re-placement takes the top of the window of the bucket it leaves
   REPLACE_TOP_OWN: false;
+  -- no commit while an entry of the base with the relation above is on its way
+  -- to re-placement, as in the RTL after run B6
+  ABOVE_COMMIT_WAITS: true;
 
   VERTICES: 2;
   SLOTS: 3;
@@ -145,8 +148,8 @@ var
   base_issued: boolean;
   base_replaced: boolean;
 
--- two distances in buckets 0 and 2, one in bucket 1 and two beyond the
--- first window; six choices leave out distance 1
+-- one distance in each bucket and a second in bucket 0, which six choices
+-- leave out
 function offered(choice: 0..CHOICES - 1): distance_t;
 var index: 0..6;
 begin
@@ -159,7 +162,7 @@ begin
   case 1: return 1;
   case 2: return 2;
   case 3: return 4;
-  case 4: return 5;
+  case 4: return 6;
   case 5: return 8;
   else return 10;
   end;
@@ -380,6 +383,19 @@ begin
     end;
   end;
   return (compare.valid & compare.replace & compare.parity = base_parity)
+    | (write.valid & write.replace & write.parity = base_parity);
+end;
+
+function base_above_held(): boolean;
+begin
+  for i: 0..REPLACE_DEPTH - 1 do
+    if i < replace_count & replace_queue[i].parity = base_parity then
+      return true;
+    end;
+  end;
+  return (walk.valid & walk.parity = base_parity & walk.relation = ABOVE)
+    | (check.valid & check.parity = base_parity & check.relation = ABOVE)
+    | (compare.valid & compare.replace & compare.parity = base_parity)
     | (write.valid & write.replace & write.parity = base_parity);
 end;
 
@@ -745,7 +761,13 @@ begin
     -- commit
     if !committed & found & proposal_valid & proposal = target & slot_total(slot_of(drain_base)) = 0
       & (!flight_below(target) | VARIANT = 2) & !compare_below(target)
-      & (offer_parity = base_parity | !COMMIT_AFTER_REPORT) then
+      & (offer_parity = base_parity | !COMMIT_AFTER_REPORT)
+      & (!base_above_held() | !ABOVE_COMMIT_WAITS) then
+      -- a live vertex between the base and the next base would be filed in the
+      -- next base and issued with its entries, out of order
+      assert forall v: vertex_t do
+          live(v) -> !(decided_distance(v) / WIDTH > drain_base & decided_distance(v) / WIDTH < target)
+        end "next base committed above a live vertex";
       cover "commit with an entry of the base still to be checked" walk.valid | check.valid;
       cover "commit with an entry of the base still to be offered" queue_count > 0 | offer.valid;
       next_committed := true;
