@@ -19,7 +19,7 @@ early: $(BUILD)/place.odb
 
 MODELS := filter_pipeline pool_protocol
 
-# outside CI: each model must finish within five minutes
+# outside CI: each model must finish within the 900 s timeout
 model:
 	mkdir -p build/murphi
 	for model in $(MODELS); do \

@@ -689,11 +689,11 @@ model, with its rules, traces and variants, are kept beside it.
 ============== ============================================ =========== ===========
 model          size                                         states      time (4 threads)
 ============== ============================================ =========== ===========
-filter         one bank, 2 vertices, N = 3, width 2,        1,225,099   293 s
-               buckets 0 to 5, six distances from 0 to
-               10, 4 updates, FIFO of 2, re-placement
-               queue of 2, one entry of the base held
-               back from its check
+filter         one bank, 2 vertices, N = 3, width 2,        1,469,419   351 to 360 s
+               buckets 0 to 5, one distance in each
+               bucket from 0 to 10, 4 updates, FIFO of
+               2, re-placement queue of 2, one entry of
+               the base held back from its check
 pool           2 buckets, 7 chunks of 2, reserve 4,         623,400     179 s
                1 survivor and 1 request on the way to the
                lanes, channels 2 deep, unbounded traffic
@@ -731,21 +731,34 @@ credit counts the eight places of the FIFO alone.
 
 The models follow the rules as reviewed, with the commit when the base is
 read out, the walk turning at the commit and a guard on the compare stage.
-The RTL refines them: it turns the walk in the cycle after the commit,
-raises a decision made in a commit's cycle to the new floor, flushes
-directly to the drain, holds a commit for a port that is not ready, and
-holds it while an entry of the base with the relation above is in the walk,
-its check or its re-placement. Those refinements rest on the bench and the
-random sweep and were not model-checked. The filter model allows a commit
-with an entry of the base still to be checked, and its checks did not catch
-the fault that run B6 found, an entry of the relation above filed again in
-the committed next base below its own bucket. The RTL's first commit rule,
-once the base's list was read, was not model-checked either. With the own-top re-placement switched on, the models place
-an entry of bucket ``B + N`` in the base's slot before the move, which their
-rule that no two live buckets share a slot rejects. In the RTL that can
-happen only after the turn, when the base is read out, nothing for it is in
-flight and nothing reads its slot as the base's until the move; this
-argument is not model-checked. The models leave out, as before, more than one bank and the
+The filter model also holds the commit while an entry of the base with the
+relation above is in the walk, its check or its re-placement, as the RTL
+does since run B6, and checks at each commit that no live vertex has its
+own bucket between the base and the next base. Its earlier distances left
+bucket 3 empty, so no such vertex could arise, and its order check floors a
+vertex's bucket at the base, so it did not see the fault that run B6 found.
+With distance 6 in place of 5 and the hold switched off, the new check
+fails in 15 cycles (69,798 states). With the hold, the model no longer
+reaches the interleavings that showed the first of its four faults of the
+reviewed text and variants 3 (offers not gated by parity) and 9, which now
+pass, and at a FIFO of one entry it misses two covers. Those rules are
+still checked by the runs with the hold switched off, where each fails as
+before, and by the bench. The filter model takes 351 to 360 s on a loaded
+machine. The RTL refines the models: it turns the walk in the cycle after
+the commit, raises a decision made in a commit's cycle to the new floor,
+flushes directly to the drain and holds a commit for a port that is not
+ready. Those refinements rest on the bench and the random sweep and were
+not model-checked, nor was the RTL's first commit rule, once the base's
+list was read. With the own-top re-placement switched on and the next
+base's re-placement requests not held, the filter model places an entry of
+bucket ``B + N`` in the base's slot before the move (401,118 states), which
+its rule that no two live buckets share a slot rejects. With the committed
+rules and the own-top re-placement its exploration of about 1,460,000
+states ends without an error, but its liveness proof was stopped, so that
+run is undecided. In the RTL an entry of ``B + N`` can reach the base's slot
+only after the turn, when the base is read out, nothing for it is in flight
+and nothing reads its slot as the base's until the move; this argument is
+not model-checked. The models leave out, as before, more than one bank and the
 two-lane merge, the chunk walk and prefetch in the filter model, the window
 beyond two buckets in the pool model, reset, initialization, the width and
 the pool macros' timing. Distances are a set of six values in the filter
