@@ -922,6 +922,7 @@ module delta_scheduler_tb;
   initial begin wait_step("advance_wrap"); case_advance_wrap(); step_done = 1; end
   initial begin wait_step("replacement_at_move"); case_replacement_at_move(); step_done = 1; end
   initial begin wait_step("replacement_below_next"); case_replacement_below_next(); step_done = 1; end
+  initial begin wait_step("replacement_queue_full"); case_replacement_queue_full(); step_done = 1; end
 
   task automatic open_window(input string name);
     window_name = name;

@@ -1333,6 +1333,60 @@
     end
   endtask
 
+  // the same filing, with the clamped entry third in the last chunk of 31's
+  // list and its bank's check queue full: egress2 is held while 31 is walked,
+  // so nine checks of banks 4 and 5 take every place of its FIFO and the rest
+  // back up in their queues. A chunk of the other ports lets the last chunk
+  // in only after that, and egress2 is ready again while the entry waits
+  localparam int QUEUED_ABOVE = 12'h5A4;
+
+  task automatic case_replacement_queue_full();
+    int banks [$];
+    int own [$];
+    int buckets [$];
+    start_case("bucket 33 filed again from base 31 below bucket 35, its entry held at a full check queue");
+    hold_base_at_zero();
+
+    // list of bucket 31
+    banks = '{4, 5, 4, 5, 4, 5, 4, 5, 4, 5, 4, 5, 4, 5, 4, 0, 1, 2, 3, 6, 7, 0, 1, 2, 3, 6, 4, 4, 4, 7};
+    foreach (banks[i]) begin
+      own.push_back(i == 26 ? QUEUED_ABOVE : vertex_at(banks[i], 100 + i));
+      buckets.push_back(i == 26 ? 33 : 31);
+      void'(send(i % 4, own[i], at_bucket(buckets[i], i % 16)));
+      wait_cycles(4);
+    end
+
+    // base 5, with bucket 35 above
+    egress_hold[1] = 1;
+    void'(send(1, HOLDING, at_bucket(5, 3)));
+    wait_cycles(30);
+    expect_register(CLAMPED, 1, "clamped from base 0");
+    release_base();
+    wait_offer(HOLDING);
+    wait_cycles(10);
+    expect_register(BASE, 5, "base held at bucket 5");
+    void'(send(3, ABOVE, at_bucket(35, 7)));
+    wait_cycles(40);
+
+    // walk of 31 with egress2 held
+    egress_hold[2] = 1;
+    egress_hold[1] = 0;
+    wait_cycles(60);
+    expect_register(BASE, 31, "base held at bucket 31 by egress2");
+    egress_hold[2] = 0;
+    wait_quiet();
+
+    foreach (own[i])
+      expect_issues(own[i], '{at_bucket(buckets[i], i % 16)}, case_name);
+    if (issue_cycle(QUEUED_ABOVE, 0) > issue_cycle(ABOVE, 0))
+      fail($sformatf("vertex 0x%03x of bucket 33 is issued after bucket 35", QUEUED_ABOVE));
+    expect_issues(HOLDING, '{at_bucket(5, 3)}, case_name);
+    expect_issues(ABOVE, '{at_bucket(35, 7)}, case_name);
+    expect_pulses('{0, 5, 31, 33, 35}, case_name);
+    expect_counters('{33, 0, 33, 0, 33, 0, 0, 1, 5}, case_name);
+    expect_replaced(1, case_name);
+  endtask
+
   task automatic case_replaced_register();
     logic [31:0] value;
     bit          error;
@@ -1968,7 +2022,8 @@
       "cancel": names = '{"offer_improved", "cancel_sweep"};
       "order": names = '{"beyond_last_bucket", "far_then_near", "replacement_chain", "clamp_order", "base_advance",
                          "largest_distance_far", "replaced_register", "egress_nine", "egress_turn", "egress_pair",
-                         "base_return", "held_after_commit", "advance_wrap", "replacement_at_move", "replacement_below_next"};
+                         "base_return", "held_after_commit", "advance_wrap", "replacement_at_move", "replacement_below_next",
+                         "replacement_queue_full"};
       default: fail($sformatf("unknown group %s", group));
     endcase
     foreach (names[i])
