@@ -253,8 +253,8 @@ rules remove.
    the slice hung (``test=random``, seeds 20, 149,
    160, 194 and five more of 400).
 18 Implementation: the next base was committed while serious   The commit waits until the base is read out,     bench ``replacement_below_next``
-   an entry of the base with the relation above was            partial chunk included, and until no entry of    (order group, three variants);
-   in its check, so it was filed again in the next             the base with the relation above is in the walk, ``make random-sweep``; run B6
-   base with the relation below and issued after               a check or a re-placement.
-   that base's entries (``test=random``, seed 371).
+   an entry of the base with the relation above was            partial chunk included, and until no entry of    (three variants) and
+   in its check, so it was filed again in the next             the base with the relation above is in the walk, ``replacement_queue_full`` (order
+   base with the relation below and issued after               a check or a re-placement.                       group); ``make random-sweep``;
+   that base's entries (``test=random``, seed 371).                                                             Murphi filter model; run B6
 == ================================================= ========= ================================================ ====================================
