@@ -267,7 +267,8 @@ foreach inst $scan_flops {
 item [expr {![llength $off] && $enable_net ne "NULL"}] scan_enable "[expr {[llength $scan_flops] - [llength $off]}] of [llength $scan_flops] SE pins on scan_en"
 
 # chains: scan_in[n] to scan_out[n] through SI and QN, buffers and latches. repair hangs buffers on
-# the functional loads of a QN too, so each step searches the buffer tree for the next SI or the port
+# the functional loads of a QN too, so each step searches the buffer tree for the next SI or the port.
+# hold repair put nine buffers in a row on one scan hop of run W5, so the search goes 16 deep
 proc next_stage {net out_net depth} {
     if {$net eq $out_net} {
         return [list port ""]
@@ -305,7 +306,7 @@ for {set chain 0} {$chain < 8} {incr chain} {
     set length 0
     set ended 0
     while {$net ne "NULL" && $length < 100000} {
-        set found [next_stage $net $out_net 8]
+        set found [next_stage $net $out_net 16]
         if {![llength $found]} break
         lassign $found kind net
         if {$kind eq "port"} {
