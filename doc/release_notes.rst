@@ -8,19 +8,24 @@ Release 1.1 mends the two faults of the base advance that release 1.0 listed
 as open:
 
 * The base advance is overlapped with the drain of the old base. The drain
-  commits the next base once the old base's chunk list is read, turns the
-  walk to it once nothing more can join the old base, and moves the base
-  once the old base's last entry has its check result. A flush that finds
-  the walked list empty goes to the drain without a pool write and read, and
-  a check queue holding two checks goes ahead of update reads at its bank.
-  At small bases the slice issues 2.102 a cycle from the small-base workload
-  (run B5), against 1.311 on release 1.0 (run B4), and meets the four new
-  locked goals.
+  commits the next base once the old base is read out and its entries that
+  joined it from beyond the window have been filed again, turns the walk to
+  it in the next cycle, and moves the base once the old base's last entry
+  has its check result. A flush that finds the walked list empty goes to the
+  drain without a pool write and read, and a check queue holding two checks
+  goes ahead of update reads at its bank. At small bases the slice issues
+  2.056 a cycle from the small-base workload (run B6), against 1.311 on
+  release 1.0 (run B4), and meets the four new locked goals.
 * Entries carry their relation to their bucket (below, in or above it), and
   an entry whose record has another relation is stale. An entry superseded
   by a filing in another bucket is therefore never issued, where release 1.0
   issued such a vertex twice with one distance (bench ``base_return`` and
   ``advance_return``, which fail on release 1.0).
+
+Random traffic over 400 seeds found a hang and an order fault in the first
+RTL of this release (run B6). Both are fixed, three directed cases and the
+Murphi filter model now cover them, and a sweep of 300 random seeds is part
+of the landing checks.
 
 Seen at the ports, the pulse for a finished base comes two to five cycles
 after its last issue instead of eight, BASE moves before the old base's last
@@ -28,12 +33,16 @@ entries are taken, STATUS bit 4 means that a next base is committed, and a
 flushed chunk may enable no pool macro. The integration notes give the
 controller's view.
 
-The routed database of run W4 holds +47.5 ps of setup at SS and +13.1 ps of
-hold at FF in both modes, and ``signoff`` passed every check on it except
-``gatesim``, whose bench check judged the reset's first three edges and has
-been corrected since. Release 1.1 is not made yet, for two reasons:
+The routed database of run W5 holds +48.5 ps of setup at SS, and
+``signoff`` passed 28 checks on it. Release 1.1 is not made yet, for these
+reasons:
 
-* The placed cell count is 69,243 against the plan's 52,000 within 10%
+* ``signoff`` fails ``electrical`` and ``clocks`` on W5: one signal load at
+  377.8 ps of slew against 320 ps, and eight clock pins of one gated leaf at
+  186.0 ps against 60 ps. Both are listed in ``signoff/pending``.
+* Hold at FF is +6.6 ps in both modes, on one scan hop, against the +10 ps
+  kept for flat timing at the top.
+* The placed cell count is 69,095 against the plan's 52,000 within 10%
   (``check-targets``, listed in ``signoff/pending``); the new functions add
   about 14,000 cells, most of them in the eight filters.
 * No clean clone has run ``make signoff`` and ``signoff --release`` on it.

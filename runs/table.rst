@@ -48,4 +48,5 @@ T1     placement    n/a        n/a       n/a         n/a       n/a        65,682
 T2     placement    n/a        n/a       n/a         n/a       n/a        69,243    70,339        n/a       862c2bd, mapping without delay target
 T3     placement    n/a        n/a       n/a         n/a       n/a        69,127    70,152        n/a       862c2bd, default adder map
 B6     bench        n/a        n/a       n/a         n/a       n/a        n/a       n/a           n/a       random sweep; hang and order faults fixed
+W5     routed       +48.5 ps   0         +6.6 ps     0         0          77,033    70,248        61.1%     c607cc4; FAIL clocks, electrical (slew)
 ====== ============ ========== ========= =========== ========= ========== ========= ============= ========= ====================================

@@ -11,7 +11,7 @@ twelve SRAM macros.
 
 ![routed layout](doc/layout.png)
 
-The picture shows the routed block of run W4: vertex columns A and B
+The picture shows the routed block of run W5: vertex columns A and B
 with the bank channel between them, the enqueue band, pool columns C and D
 with the pool channel, and the egress band with the keep-out at the
 south-east corner.
@@ -21,16 +21,27 @@ south-east corner.
 The main branch holds the release 1.1 design: the base advance by proposal,
 commit, turn and move, entries that carry their relation to their bucket, and
 a direct flush of the walked bucket's partial chunk (`doc/plan.rst`, Window
-and base advance). At small bases the slice now issues 2.102 a cycle from the
-small-base workload, against 1.311 on release 1.0 (runs B5 and B4), and a
-vertex superseded in a bucket is never issued from it again. The working
-build W4 (`runs/w4_release_1_1_outline.rst`) routed the RTL of 862c2bd on the
-frozen outline, and `signoff` passed 29 checks on it and failed one,
-`gatesim`, on a bench check that judged the first three edges of the reset.
-With that check corrected, `gatesim` passed on the same database (24 of 24
-items). Release 1.1 is not made yet: the placed
-cell count, 69,243 against the plan's 52,000 within 10%, is open in
-`signoff/pending`, and no clean clone has judged the design.
+and base advance). At small bases the slice issues 2.056 a cycle from the
+small-base workload, against 1.311 on release 1.0 (runs B6 and B4), and a
+vertex superseded in a bucket is never issued from it again.
+
+Random traffic over 400 seeds (run B6) found two faults in the first
+release 1.1 RTL, which the bench's two random runs had missed: a hang when
+a flush found the base's partial chunk empty, and an entry clamped from
+beyond the window that was filed in the committed next base below its own
+bucket. Both are fixed (18f90d9 and c607cc4): the commit now waits until the
+base is read out and its entries of the relation above have been filed
+again. The random sweep (`make random-sweep`, 300 seeds) is now part of CI,
+three directed cases fail on the faulty RTL, and the Murphi filter model
+checks the new commit rule.
+
+Release 1.1 is not made. The working build W5 (`runs/w5_fixed_commit_rule.rst`)
+routed c607cc4 on the frozen outline, and `signoff` passed 28 checks and
+failed two: one signal net over the slew limit and one gated clock leaf over
+the clock-pin slew limit. Hold at FF is +6.6 ps against the +10 ps kept for
+flat timing at the top. The placed cell count, 69,095 against the plan's
+52,000 within 10%, is open as well (runs T1 to T3). No clean clone has
+judged release 1.1.
 
 ## Release 1.0
 
@@ -64,55 +75,72 @@ The RTL changed twice after the freeze at 28c2620: at 1716a43 (merged as
 f9ef1d0), so that clamped entries are filed again at the base, and from
 ac9905a on for release 1.1 (`doc/plan.rst`, RTL freeze). The outline stays at
 the frozen 216.432 x 181.980 um, which the floorplan takes from the plan's
-figures. Implementation figures are W4's, bench figures those of the bench
-in `signoff`'s run on W4.
+figures. Implementation figures are W5's, bench figures those of the bench
+in `signoff`'s run on W5.
 
 | target | specification | measured | run | state |
 | --- | --- | --- | --- | --- |
-| core clock | 850 MHz at SS 0.63 V 100 C, 5% OCV, 35 ps setup uncertainty | setup +47.5 ps in `func` at SS, TNS 0 | W4 | met |
-| setup margin | at least +35 ps at SS | +47.5 ps | W4 | met |
-| hold | 8 ps uncertainty at SS and FF; at least +10 ps at FF in both modes for flat timing at the top | `func` +13.1 ps at FF, +29.8 ps at SS; `shift` +13.1 ps at FF | W4 | met |
-| APB clock | 100 MHz | `pclk` setup met with more than 4 ns | W4 | met |
-| scan shift | 100 MHz, `shift` mode | chains shift end to end in simulation of the final netlist, in the order of the committed scan file (`make scan-shift`); `shift` setup and hold pass at every corner | W4 | met |
-| port budgets | 470, 530, 590 ps; 5 ns on APB | `signoff` sdc, constrained and exceptions pass; port-register skew 29.9 ps against 58.8 ps | W4 | met |
-| clock-pin slew | `signoff`'s 60 ps at TT on ASAP7 | 52.3 ps at most | W4 | met |
-| issue order | every issued vertex from the lowest non-empty bucket, by distance | bench order group and reference model, no exemption for clamped entries; Murphi filter model | W4 | met |
-| superseded entries | an entry superseded by a lower-bucket update is dropped at drain | bench `base_return` and `advance_return`, which release 1.0 fails | B5, W4 | met |
-| sustained accepted | 2.0 a cycle | 2.932 (sustained workload); 3.047 at small bases | B5, W4 | met |
-| sustained issued | 2.0 a cycle | 2.650 (sustained workload); 2.102 at small bases, 71.0 issues a base | B5, W4 | met |
-| cells | about 52,000 placed, without taps and fill | 69,243 placed; 76,850 routed with the clock trees and hold buffers; 70,327 at synthesis | W4 | missed (33% over; `signoff/pending`) |
-| SLVT share | at most 32% of cells | 0.4% (LVT 89.5%, RVT 10.1%) | W4 | met |
-| utilization | 50% at the start | the frozen core was sized at 50% of the freeze netlist; this netlist fills 55.5% at floorplan, 58.1% placed, 61.0% routed | W4 | met at the freeze |
-| outline | aspect 1.0 to 1.25, fixed at RTL freeze | die 216.432 x 181.980 um (39,386 um2 against the locked 39,387), core aspect 1.194 | W4 | met |
-| keep-out, pin sides, macro orientation, layers, chains | as the plan | `make check-floorplan` and `make check-chains` pass | W4 | met |
-| scan | eight chains within 5%, lockup latch, clock gating | 8 chains of 1,651 to 1,653, one lockup latch; 224 clock gates | W4 | met |
-| static IR drop | 3% per rail | 1.26% (7.95 mV) with M7 feed points at a 20 um pitch, 83.9 mW | W4 | met |
-| top layer | M7, signals and supply | routed on M2 to M7; `check-stack` passes | W4 | met |
-| GDS | no shape on M8, M9, V7 or V8 | `check-gds-layers` finds none | W4 | met |
-| DRC, LVS, antennas | no class of error beyond a stock block's | routing, DRC (as the command samples) and LVS pass; the kit has no antenna rules | W4 | met |
-| electrical | Liberty's slew and load limits | no pin over | W4 | met |
-| coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | lines 100%, branches 99.4%; 30 of 30 and 20 of 20 mutants caught, none survives | W4 | met |
-| views | abstract, timing models at three corners, constraints, scan file | renewed from W4 in `views/`, `rebuilt` passes | W4 | met |
+| core clock | 850 MHz at SS 0.63 V 100 C, 5% OCV, 35 ps setup uncertainty | setup +48.5 ps in `func` at SS, TNS 0 | W5 | met |
+| setup margin | at least +35 ps at SS | +48.5 ps | W5 | met |
+| hold | 8 ps uncertainty at SS and FF; at least +10 ps at FF in both modes for flat timing at the top | `func` +6.6 ps at FF, +17.6 ps at SS; `shift` +6.6 ps at FF | W5 | missed at FF (+6.6 ps against +10, one scan hop) |
+| APB clock | 100 MHz | `pclk` setup met with more than 4 ns | W5 | met |
+| scan shift | 100 MHz, `shift` mode | chains shift end to end in simulation of the final netlist, in the order of the committed scan file (`make scan-shift`); `shift` setup and hold pass at every corner | W5 | met |
+| port budgets | 470, 530, 590 ps; 5 ns on APB | `signoff` sdc, constrained and exceptions pass; port-register skew 36.3 ps against 58.8 ps | W5 | met |
+| clock-pin slew | `signoff`'s 60 ps at TT on ASAP7 | 186.0 ps on eight pins of one gated leaf | W5 | missed (`signoff/pending`) |
+| signal slew | Liberty's 320 ps | 377.8 ps at SS on one load of one net | W5 | missed (`signoff/pending`) |
+| issue order | every issued vertex from the lowest non-empty bucket, by distance | bench order group and reference model, no exemption for clamped entries; random sweep of 1,000 seeds; Murphi filter model | B6, W5 | met |
+| superseded entries | an entry superseded by a lower-bucket update is dropped at drain | bench `base_return` and `advance_return`, which release 1.0 fails | B5, W5 | met |
+| sustained accepted | 2.0 a cycle | 2.954 (sustained workload); 2.917 at small bases | B6, W5 | met |
+| sustained issued | 2.0 a cycle | 2.655 (sustained workload); 2.056 at small bases, 69.4 issues a base | B6, W5 | met |
+| cells | about 52,000 placed, without taps and fill | 69,095 placed; 77,033 routed with the clock trees and hold buffers; 70,248 at synthesis | W5 | missed (33% over; `signoff/pending`) |
+| SLVT share | at most 32% of cells | 0.6% routed (LVT 88.9%, RVT 10.5%) | W5 | met |
+| utilization | 50% at the start | the frozen core was sized at 50% of the freeze netlist; this netlist fills 55.6% at floorplan, 60.5% placed, 61.1% routed | W5 | met at the freeze |
+| outline | aspect 1.0 to 1.25, fixed at RTL freeze | die 216.432 x 181.980 um (39,386 um2 against the locked 39,387), core aspect 1.194 | W5 | met |
+| keep-out, pin sides, macro orientation, layers, chains | as the plan | `make check-floorplan` and `make check-chains` pass | W5 | met |
+| scan | eight chains within 5%, lockup latch, clock gating | 8 chains of 1,651 to 1,652, one lockup latch; 224 clock gates | W5 | met |
+| static IR drop | 3% per rail | 1.26% (7.96 mV) with M7 feed points at a 20 um pitch, 83.9 mW | W5 | met |
+| top layer | M7, signals and supply | routed on M2 to M7; `check-stack` passes | W5 | met |
+| GDS | no shape on M8, M9, V7 or V8 | `check-gds-layers` finds none | W5 | met |
+| DRC, LVS, antennas | no class of error beyond a stock block's | routing, DRC (as the command samples) and LVS pass; the kit has no antenna rules | W5 | met |
+| electrical | Liberty's slew and load limits | load within limits; slew as above | W5 | missed (slew) |
+| coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | lines 100%, branches 99.45%; 30 of 30 and 20 of 20 mutants caught, none survives | W5 | met |
+| views | abstract, timing models at three corners, constraints, scan file | renewed from W5 in `views/`, `rebuilt` passes | W5 | met |
 
 ## Open items
 
-- The placed cell count misses the plan's 52,000 within 10%: 69,243 (W4).
+- W5 fails `signoff` on two slews (`signoff/pending`): one net from a
+  placement buffer reads 377.8 ps at SS against 320, and one gated clock leaf
+  186.0 ps at TT against 60. Neither is mended by the ECO, which only swaps
+  thresholds. Hold at FF is +6.6 ps against the +10 ps target on one scan
+  hop whose launching flop the ECO may not slow. Each needs a change of the
+  flow and a new run (`runs/w5_fixed_commit_rule.rst`).
+- The placed cell count misses the plan's 52,000 within 10%: 69,095 (W5).
   Release 1.1's functions add about 14,000 cells, most of them in the eight
-  filters. It stands in `signoff/pending` and release 1.1 waits for it.
+  filters, and the trials T1 to T3 place 65,663 at best
+  (`runs/t1_t3_cell_count_trials.rst`). It stands in `signoff/pending`.
 - Release 1.1 has not been judged from a clean clone, and `signoff
   --release` has not run on it.
+- The empty-flush fix (design review, release 1.1, case 17) is shown only by
+  the sweep on the first rules and by `emptied_flush` on 713f69a. With the
+  commit at read-out, the fault alone passes 1,000 random seeds. The
+  directed cases of faults 17 and 18 hit windows of one to four cycles and
+  cannot tell from the ports that they reached them.
+- Of the bench's own mutants of release 1.1's first logic, 14 were caught by
+  no case, most of them equivalent. They were not run again on c607cc4.
+- At `BUCKET_COUNT` 24, two directed cases written for 32 fail on their
+  expected pulses (run B6). The slice is built at 32.
 - The pool macros' access bound at idle lost its lower bound: a direct flush
   enables no pool macro, so the ports give no count of the reads that must
   have happened. The per-row alternation is checked at every access.
-- A commit's requirement that the base's chunk list has been read is
-  caught by one case alone, in some random orders (the bench's mutants of
-  that term); 14 of the bench's own mutants of the new logic are caught by
-  no case, most of them equivalent.
-- The Murphi models check release 1.1's rules as they were reviewed. The
-  RTL's refinements since (the commit once the base's list is read, with a
-  separate turn of the walk, the raise of a decision made in a commit's
-  cycle, the direct flush, the hold of a commit for a port that is not
-  ready) rest on the bench (`doc/plan.rst`, Model checking).
+- The Murphi filter model holds the commit for the base's entries of the
+  relation above, as the RTL does, and with that hold it no longer reaches
+  the cases behind variants 3 and 9 and one fault of the reviewed text,
+  which are checked only with the hold off. The RTL's other refinements
+  (the turn in the cycle after the commit, the raise of a decision made in a
+  commit's cycle, the direct flush, the hold of a commit for a port that is
+  not ready) rest on the bench and the random sweep. The own-top
+  re-placement run is undecided (`doc/plan.rst`, Model checking).
+- The twelve bench runs take about 40 s together, the bench's stated budget.
 - The views carry no on-chip variation (`doc/integration.rst`).
 
 ## Use
