@@ -104,19 +104,26 @@ Three results miss, and ``signoff/pending`` lists the first two.
   about 35 um away. After routing its far load reads 377.8 ps at SS against
   the 320 ps limit. Global-route repair kept 10% of the limit on its
   estimate, and the ECO could only swap the driver to SLVT, since a larger
-  buffer has another footprint and the ECO moves no cell.
+  buffer has another footprint and the ECO moves no cell. On the
+  global-route estimate the same load read 264.6 ps with 29.3 fF on the
+  net, against 37.9 fF after extraction, so the estimate was 30% low on
+  capacitance and 43% low on slew for this net.
 * Clock-pin slew. The gated leaf ``clknet_3_1__leaf_u_partial.slot[0].gated_clk``
   (a BUFx12 and eight flops of partial slot 0) reaches its pins at up to
   186.0 ps at TT against 60 ps. Its sinks lie in two groups about 30 um
   apart, and the leaf buffer sat 4.4 um from their centre, under the 5 um at
   which the clock tree stage moves it. Many gated leaves span more than
   50 um and stay within the limit, so the span alone does not explain this
-  leaf, and it was not analysed further.
+  leaf. The two far pins already read 208 ps on the global-route estimate,
+  so the leaf comes from the clock tree stage, not from routing.
 * Hold at FF is +6.6 ps in both modes, on the scan hop from
   ``u_chunk_manager.head[211]`` to ``egress2_data[40]/SI``, against the
   +10 ps kept for flat timing at the top. The ECO's hold rounds stopped at
   +6.6 ps: the hop has no cell between the flops, and the launching flop
-  has less setup slack than the 30 ps at which the ECO swaps a flop.
+  has less setup slack than the 30 ps at which the ECO swaps a flop. The
+  global-route repair did not mend it either: on its estimate, after the
+  repair, this hop kept +1.9 ps at FF and the one to
+  ``u_partial.entries[1179]/SI`` -0.04 ps, against the 14 ps margin.
 
 ``make signoff``'s own checks on W5: ``check-stack``, ``check-gds-layers``,
 ``check-floorplan``, ``scan-shift`` and ``check-views`` passed, and
