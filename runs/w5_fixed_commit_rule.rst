@@ -125,6 +125,19 @@ Three results miss, and ``signoff/pending`` lists the first two.
   repair, this hop kept +1.9 ps at FF and the one to
   ``u_partial.entries[1179]/SI`` -0.04 ps, against the 14 ps margin.
 
+The global-route stage had already ended with a failing hold endpoint::
+
+    FF  clk   hold  WNS      -0.0 ps  TNS       -0.0 ps  1 failing endpoints
+
+Its hold repair inserted 781 buffers on the estimate before the incremental
+route of those buffers, and the stage reports the result after that route
+without repairing again. The gated leaves do not keep the 20 um sink diameter
+set for the clock tree: the widest span 55 to 88 um (width plus height of
+their sinks). A next run therefore needs a hold
+repair after the incremental route, a larger slew margin for long nets at
+global route, and a split of gated leaves wider than the sink diameter.
+None of these was tried here.
+
 ``make signoff``'s own checks on W5: ``check-stack``, ``check-gds-layers``,
 ``check-floorplan``, ``scan-shift`` and ``check-views`` passed, and
 ``check-targets`` failed on the placed cell count alone. ``check-chains``
