@@ -28,12 +28,22 @@ if {$::env(CASE_NAME) eq "ungated"} {
     }
 }
 
-# a quarter of the logic cells removed, flops and clock gates kept
+# a quarter of the logic cells removed, flops and clock gates kept. cells on a dont-touch net
+# (the scan chain's tie cell) cannot be removed, so they stay
+proc on_dont_touch {inst} {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net isDoNotTouch]} {
+            return 1
+        }
+    }
+    return 0
+}
 if {$::env(CASE_NAME) eq "fewer"} {
     set index 0
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
-        if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP|ICG|SDF|DFF)} [$master getName]]} continue
+        if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP|ICG|SDF|DFF)} [$master getName]] || [on_dont_touch $inst]} continue
         if {[incr index] % 2 == 0} {
             odb::dbInst_destroy $inst
         }
