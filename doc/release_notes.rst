@@ -33,15 +33,14 @@ entries are taken, STATUS bit 4 means that a next base is committed, and a
 flushed chunk may enable no pool macro. The integration notes give the
 controller's view.
 
-The routed database of run W5 holds +48.5 ps of setup at SS, and
-``signoff`` passed 28 checks on it. Release 1.1 is not made yet, for these
-reasons:
+Run W5 routed the fixed RTL and missed on one signal slew, one gated clock
+leaf and hold at FF. Run W6 mended those in the flow, and its routed
+database holds +42.4 ps of setup at SS and +14.9 ps of hold at FF in both
+modes. ``signoff`` passed 27 checks on it. Release 1.1 is not made yet, for
+these reasons:
 
-* ``signoff`` fails ``electrical`` and ``clocks`` on W5: one signal load at
-  377.8 ps of slew against 320 ps, and eight clock pins of one gated leaf at
-  186.0 ps against 60 ps. Both are listed in ``signoff/pending``.
-* Hold at FF is +6.6 ps in both modes, on one scan hop, against the +10 ps
-  kept for flat timing at the top.
+* One clock pin of W6 reads 66.5 ps of slew at TT against 60 ps, listed in
+  ``signoff/pending``.
 * The placed cell count is 69,095 against the plan's 52,000 within 10%
   (``check-targets``, listed in ``signoff/pending``); the new functions add
   about 14,000 cells, most of them in the eight filters.

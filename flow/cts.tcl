@@ -141,6 +141,79 @@ foreach net [$block getNets] {
 }
 puts [format "cts: %d leaf buffers moved to the centre of their sinks, the furthest by %.1f um" $moved_leaves [um $moved_distance]]
 
+# a gated leaf whose sinks lie on both sides of a macro column crosses it on the clock layers above
+# the macros, and one such leaf of partial slot 0 read 208 ps of clock-pin slew at global route and
+# 186 ps at TT after routing (run W5). the sinks beyond the column move to a copy of the leaf buffer,
+# driven from the same net and placed at their centre
+set column_spans {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set merged 0
+    set spans {}
+    foreach span $column_spans {
+        lassign $span x0 x1
+        if {[$box xMin] <= $x1 && [$box xMax] >= $x0} {
+            set span [list [expr {min($x0, [$box xMin])}] [expr {max($x1, [$box xMax])}]]
+            set merged 1
+        }
+        lappend spans $span
+    }
+    if {!$merged} {
+        lappend spans [list [$box xMin] [$box xMax]]
+    }
+    set column_spans $spans
+}
+set split_leaves 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver "NULL"
+    set sinks {}
+    set leaf 1
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isOutputSignal]} {
+            set driver $inst
+        } elseif {[string match SDFH* [[$inst getMaster] getName]]} {
+            lappend sinks $iterm
+        } elseif {![string match clkload* [$inst getName]]} {
+            set leaf 0
+        }
+    }
+    if {!$leaf || $driver eq "NULL" || [llength $sinks] < 2 || ![string match clkbuf_* [$driver getName]]} continue
+    lassign [inst_centre $driver] driver_x driver_y
+    foreach span $column_spans {
+        lassign $span x0 x1
+        set far {}
+        foreach iterm $sinks {
+            lassign [inst_centre [$iterm getInst]] x y
+            if {($driver_x < $x0 && $x > $x1) || ($driver_x > $x1 && $x < $x0)} {
+                lappend far $iterm
+            }
+        }
+        if {![llength $far]} continue
+        set copy [odb::dbInst_create $block [$driver getMaster] [$driver getName]_far]
+        set copy_net [odb::dbNet_create $block [$net getName]_far]
+        $copy_net setSigType CLOCK
+        [$copy findITerm A] connect [[$driver findITerm A] getNet]
+        [$copy findITerm Y] connect $copy_net
+        set sum_x 0
+        set sum_y 0
+        foreach iterm $far {
+            lassign [inst_centre [$iterm getInst]] x y
+            incr sum_x $x
+            incr sum_y $y
+            $iterm disconnect
+            $iterm connect $copy_net
+        }
+        $copy setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+        $copy setPlacementStatus PLACED
+        incr split_leaves
+        break
+    }
+}
+puts "cts: $split_leaves leaves split at a macro column"
+
 # one tester clock drives both ports in shift mode, so the small pclk tree is delayed at its root
 # to no earlier than the clk tree's mean insertion; otherwise every crossing from pclk to clk misses hold in shift
 set ::clock_tree_built 1

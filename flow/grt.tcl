@@ -34,12 +34,22 @@ set_input_delay {*}[at_mean_arrival clk] -min -15 [get_ports scan_in*]
 # width register on a path with little setup slack
 set_input_delay {*}[at_mean_arrival clk] -min -20 [get_ports ingress*_data*]
 set_input_delay {*}[at_mean_arrival clk] -min -10 [get_ports {ingress*_valid egress*_ready}]
+# slew keeps 30% of its limit: one 123 um net read 264.6 ps here and 377.8 ps at sign-off, against
+# 320 (run W5)
 global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin 30 -cap_margin 10
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/grt_congestion_repair.rpt
+estimate_parasitics -global_routing
+
+# the hold buffers were placed and routed after the repair's own estimate, which left a scan hop at
+# -0.0 ps at FF (run W5), so hold is repaired once more on their routes
+global_route -start_incremental
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/grt_congestion_hold.rpt
 estimate_parasitics -global_routing
 
 check_antennas

@@ -49,4 +49,5 @@ T2     placement    n/a        n/a       n/a         n/a       n/a        69,243
 T3     placement    n/a        n/a       n/a         n/a       n/a        69,127    70,152        n/a       862c2bd, default adder map
 B6     bench        n/a        n/a       n/a         n/a       n/a        n/a       n/a           n/a       random sweep; hang and order faults fixed
 W5     routed       +48.5 ps   0         +6.6 ps     0         0          77,033    70,248        61.1%     c607cc4; FAIL clocks, electrical (slew)
+W6     routed       +42.4 ps   0         +14.9 ps    0         0          77,162    70,248        61.2%     split leaves, hold twice; OPEN clocks (1 pin)
 ====== ============ ========== ========= =========== ========= ========== ========= ============= ========= ====================================

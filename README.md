@@ -11,7 +11,7 @@ twelve SRAM macros.
 
 ![routed layout](doc/layout.png)
 
-The picture shows the routed block of run W5: vertex columns A and B
+The picture shows the routed block of run W6: vertex columns A and B
 with the bank channel between them, the enqueue band, pool columns C and D
 with the pool channel, and the egress band with the keep-out at the
 south-east corner.
@@ -35,13 +35,17 @@ again. The random sweep (`make random-sweep`, 300 seeds) is now part of CI,
 three directed cases fail on the faulty RTL, and the Murphi filter model
 checks the new commit rule.
 
-Release 1.1 is not made. The working build W5 (`runs/w5_fixed_commit_rule.rst`)
-routed c607cc4 on the frozen outline, and `signoff` passed 28 checks and
-failed two: one signal net over the slew limit and one gated clock leaf over
-the clock-pin slew limit. Hold at FF is +6.6 ps against the +10 ps kept for
-flat timing at the top. The placed cell count, 69,095 against the plan's
-52,000 within 10%, is open as well (runs T1 to T3). No clean clone has
-judged release 1.1.
+Release 1.1 is not made. Run W5 (`runs/w5_fixed_commit_rule.rst`) routed
+c607cc4 on the frozen outline and missed on one signal slew, one gated clock
+leaf and hold at FF (+6.6 ps). Run W6
+(`runs/w6_split_leaves_and_second_hold_repair.rst`) mended those in the flow:
+it splits clock leaves that cross a macro column, keeps 30% of the slew limit
+at global route and repairs hold a second time after the incremental route.
+On W6 `signoff` passes 27 checks, with setup +42.4 ps at SS and hold +14.9 ps
+at FF. One clock pin reads 66.5 ps at TT against 60, which is open in
+`signoff/pending`. The placed cell count, 69,095 against the plan's 52,000
+within 10%, is open as well (runs T1 to T3). No clean clone has judged
+release 1.1.
 
 ## Release 1.0
 
@@ -75,46 +79,42 @@ The RTL changed twice after the freeze at 28c2620: at 1716a43 (merged as
 f9ef1d0), so that clamped entries are filed again at the base, and from
 ac9905a on for release 1.1 (`doc/plan.rst`, RTL freeze). The outline stays at
 the frozen 216.432 x 181.980 um, which the floorplan takes from the plan's
-figures. Implementation figures are W5's, bench figures those of the bench
-in `signoff`'s run on W5.
+figures. Implementation figures are W6's, bench figures those of the bench
+in `signoff`'s run on W6.
 
 | target | specification | measured | run | state |
 | --- | --- | --- | --- | --- |
-| core clock | 850 MHz at SS 0.63 V 100 C, 5% OCV, 35 ps setup uncertainty | setup +48.5 ps in `func` at SS, TNS 0 | W5 | met |
-| setup margin | at least +35 ps at SS | +48.5 ps | W5 | met |
-| hold | 8 ps uncertainty at SS and FF; at least +10 ps at FF in both modes for flat timing at the top | `func` +6.6 ps at FF, +17.6 ps at SS; `shift` +6.6 ps at FF | W5 | missed at FF (+6.6 ps against +10, one scan hop) |
-| APB clock | 100 MHz | `pclk` setup met with more than 4 ns | W5 | met |
-| scan shift | 100 MHz, `shift` mode | chains shift end to end in simulation of the final netlist, in the order of the committed scan file (`make scan-shift`); `shift` setup and hold pass at every corner | W5 | met |
-| port budgets | 470, 530, 590 ps; 5 ns on APB | `signoff` sdc, constrained and exceptions pass; port-register skew 36.3 ps against 58.8 ps | W5 | met |
-| clock-pin slew | `signoff`'s 60 ps at TT on ASAP7 | 186.0 ps on eight pins of one gated leaf | W5 | missed (`signoff/pending`) |
-| signal slew | Liberty's 320 ps | 377.8 ps at SS on one load of one net | W5 | missed (`signoff/pending`) |
-| issue order | every issued vertex from the lowest non-empty bucket, by distance | bench order group and reference model, no exemption for clamped entries; random sweep of 1,000 seeds; Murphi filter model | B6, W5 | met |
-| superseded entries | an entry superseded by a lower-bucket update is dropped at drain | bench `base_return` and `advance_return`, which release 1.0 fails | B5, W5 | met |
-| sustained accepted | 2.0 a cycle | 2.954 (sustained workload); 2.917 at small bases | B6, W5 | met |
-| sustained issued | 2.0 a cycle | 2.655 (sustained workload); 2.056 at small bases, 69.4 issues a base | B6, W5 | met |
-| cells | about 52,000 placed, without taps and fill | 69,095 placed; 77,033 routed with the clock trees and hold buffers; 70,248 at synthesis | W5 | missed (33% over; `signoff/pending`) |
-| SLVT share | at most 32% of cells | 0.6% routed (LVT 88.9%, RVT 10.5%) | W5 | met |
-| utilization | 50% at the start | the frozen core was sized at 50% of the freeze netlist; this netlist fills 55.6% at floorplan, 60.5% placed, 61.1% routed | W5 | met at the freeze |
-| outline | aspect 1.0 to 1.25, fixed at RTL freeze | die 216.432 x 181.980 um (39,386 um2 against the locked 39,387), core aspect 1.194 | W5 | met |
-| keep-out, pin sides, macro orientation, layers, chains | as the plan | `make check-floorplan` and `make check-chains` pass | W5 | met |
-| scan | eight chains within 5%, lockup latch, clock gating | 8 chains of 1,651 to 1,652, one lockup latch; 224 clock gates | W5 | met |
-| static IR drop | 3% per rail | 1.26% (7.96 mV) with M7 feed points at a 20 um pitch, 83.9 mW | W5 | met |
-| top layer | M7, signals and supply | routed on M2 to M7; `check-stack` passes | W5 | met |
-| GDS | no shape on M8, M9, V7 or V8 | `check-gds-layers` finds none | W5 | met |
-| DRC, LVS, antennas | no class of error beyond a stock block's | routing, DRC (as the command samples) and LVS pass; the kit has no antenna rules | W5 | met |
-| electrical | Liberty's slew and load limits | load within limits; slew as above | W5 | missed (slew) |
-| coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | lines 100%, branches 99.45%; 30 of 30 and 20 of 20 mutants caught, none survives | W5 | met |
-| views | abstract, timing models at three corners, constraints, scan file | renewed from W5 in `views/`, `rebuilt` passes | W5 | met |
+| core clock | 850 MHz at SS 0.63 V 100 C, 5% OCV, 35 ps setup uncertainty | setup +42.4 ps in `func` at SS, TNS 0 | W6 | met |
+| setup margin | at least +35 ps at SS | +42.4 ps | W6 | met |
+| hold | 8 ps uncertainty at SS and FF; at least +10 ps at FF in both modes for flat timing at the top | `func` +14.9 ps at FF, +18.6 ps at SS; `shift` +14.9 ps at FF | W6 | met |
+| APB clock | 100 MHz | `pclk` setup met with more than 4 ns | W6 | met |
+| scan shift | 100 MHz, `shift` mode | chains shift end to end in simulation of the final netlist, in the order of the committed scan file (`make scan-shift`); `shift` setup and hold pass at every corner | W6 | met |
+| port budgets | 470, 530, 590 ps; 5 ns on APB | `signoff` sdc, constrained and exceptions pass; port-register skew 36.2 ps against 58.8 ps | W6 | met |
+| clock-pin slew | `signoff`'s 60 ps at TT on ASAP7 | 66.5 ps on one pin (`egress2_data[26]`) | W6 | missed (`signoff/pending`) |
+| signal slew | Liberty's 320 ps | no pin over | W6 | met |
+| issue order | every issued vertex from the lowest non-empty bucket, by distance | bench order group and reference model, no exemption for clamped entries; random sweep of 1,000 seeds; Murphi filter model | B6, W6 | met |
+| superseded entries | an entry superseded by a lower-bucket update is dropped at drain | bench `base_return` and `advance_return`, which release 1.0 fails | B5, W6 | met |
+| sustained accepted | 2.0 a cycle | 2.954 (sustained workload); 2.917 at small bases | B6, W6 | met |
+| sustained issued | 2.0 a cycle | 2.655 (sustained workload); 2.056 at small bases, 69.4 issues a base | B6, W6 | met |
+| cells | about 52,000 placed, without taps and fill | 69,095 placed; 77,162 routed with the clock trees and hold buffers; 70,248 at synthesis | W6 | missed (33% over; `signoff/pending`) |
+| SLVT share | at most 32% of cells | 0.6% routed (LVT 88.9%, RVT 10.5%) | W6 | met |
+| utilization | 50% at the start | the frozen core was sized at 50% of the freeze netlist; this netlist fills 55.6% at floorplan, 60.5% placed, 61.2% routed | W6 | met at the freeze |
+| outline | aspect 1.0 to 1.25, fixed at RTL freeze | die 216.432 x 181.980 um (39,386 um2 against the locked 39,387), core aspect 1.194 | W6 | met |
+| keep-out, pin sides, macro orientation, layers, chains | as the plan | `make check-floorplan` and `make check-chains` pass | W6 | met |
+| scan | eight chains within 5%, lockup latch, clock gating | 8 chains of 1,651 to 1,652, one lockup latch; 224 clock gates | W6 | met |
+| static IR drop | 3% per rail | 1.26% (7.96 mV) with M7 feed points at a 20 um pitch, 83.9 mW | W6 | met |
+| top layer | M7, signals and supply | routed on M2 to M7; `check-stack` passes | W6 | met |
+| GDS | no shape on M8, M9, V7 or V8 | `check-gds-layers` finds none | W6 | met |
+| DRC, LVS, antennas | no class of error beyond a stock block's | routing, DRC (as the command samples) and LVS pass; the kit has no antenna rules | W6 | met |
+| electrical | Liberty's slew and load limits | no pin over | W6 | met |
+| coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | lines 100%, branches 99.45%; 30 of 30 and 20 of 20 mutants caught, none survives | W6 | met |
+| views | abstract, timing models at three corners, constraints, scan file | renewed from W6 in `views/`, `rebuilt` passes | W6 | met |
 
 ## Open items
 
-- W5 fails `signoff` on two slews (`signoff/pending`): one net from a
-  placement buffer reads 377.8 ps at SS against 320, and one gated clock leaf
-  186.0 ps at TT against 60. Neither is mended by the ECO, which only swaps
-  thresholds. Hold at FF is +6.6 ps against the +10 ps target on one scan
-  hop whose launching flop the ECO may not slow. Each needs a change of the
-  flow and a new run (`runs/w5_fixed_commit_rule.rst`).
-- The placed cell count misses the plan's 52,000 within 10%: 69,095 (W5).
+- One clock pin of W6, `egress2_data[26]`, reads 66.5 ps of slew at TT
+  against 60 (`signoff/pending`); its leaf was not analysed.
+- The placed cell count misses the plan's 52,000 within 10%: 69,095 (W5, W6).
   Release 1.1's functions add about 14,000 cells, most of them in the eight
   filters, and the trials T1 to T3 place 65,663 at best
   (`runs/t1_t3_cell_count_trials.rst`). It stands in `signoff/pending`.
