@@ -545,6 +545,20 @@ built, every leaf buffer more than 5 um from the centre of its sinks moves
 there with its dummy loads, and the legalizer puts it on the nearest free
 site (313 leaves, the furthest by 68.9 um, in run R6).
 
+A gated leaf whose sinks lie on both sides of a macro column crosses the
+column on the clock layers, and one such leaf read 186 ps of clock-pin slew
+at TT (run W5). The sinks beyond the column move to a copy of the leaf
+buffer, driven from the same net and placed at their centre (42 leaves in
+run W6). The builder also hangs a few flops straight on a branch net that
+drives leaf buffers. One of them stood 44 um from the branch's buffer and
+read 66.5 ps at TT (run W6), so each such flop gets a leaf buffer of its
+own, of the branch's leaf-buffer cell, placed at the flop (four flops in
+run W7). A leaf buffer moved to the centre of its sinks can land over a
+macro column, and the legalizer then puts it on one side of the column with
+the other side's sinks 20 to 30 um away (68.9 ps at TT in run W7). Such a
+leaf is split too, and its buffer keeps the side with more sinks and moves
+to their centre.
+
 ``pclk`` has a small tree in the APB region. In ``shift`` one tester clock
 drives both ports, so every crossing between the two domains is timed as a
 synchronous path. The ``pclk`` tree is therefore delayed at its root by a

@@ -51,6 +51,42 @@ foreach inst [$block getInsts] {
 # leaves no wider than 20 um and no larger than 12 sinks keep the clock pins' slew at TT within 60 ps
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable -repair_clock_nets \
     -sink_clustering_max_diameter 20 -sink_clustering_size 12
+# the builder hangs a few flops straight on a branch net that drives leaf buffers: four in run W6, one
+# of them 44 um from the branch's buffer, with 66.5 ps of clock-pin slew at TT on the routed wires.
+# each such flop gets a leaf buffer of its own, of the branch's leaf buffers' type, driven from the
+# branch net and placed at the flop, so that its pin sees a short wire and the insertion of its siblings
+set own_leaves 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set flops {}
+    set leaf_master "NULL"
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isOutputSignal] || [string match clkload* [$inst getName]]} continue
+        if {[string match SDFH* [[$inst getMaster] getName]]} {
+            lappend flops $iterm
+        } elseif {[string match clkbuf_* [$inst getName]] && $leaf_master eq "NULL"} {
+            set leaf_master [$inst getMaster]
+        }
+    }
+    if {$leaf_master eq "NULL" || ![llength $flops]} continue
+    foreach iterm $flops {
+        set flop [$iterm getInst]
+        set buffer [odb::dbInst_create $block $leaf_master clkbuf_own_$own_leaves]
+        set own_net [odb::dbNet_create $block clknet_own_$own_leaves]
+        $own_net setSigType CLOCK
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $own_net
+        $iterm disconnect
+        $iterm connect $own_net
+        lassign [$flop getLocation] x y
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        puts "cts: [$flop getName] on the branch net [$net getName] clocked by [$buffer getName] [$leaf_master getName]"
+        incr own_leaves
+    }
+}
+puts "cts: $own_leaves flops on a branch net given a leaf buffer of their own"
 # a macro clock pin loads 25 fF, which on a shared leaf slowed that leaf's flop clock pins past 60 ps
 # of slew at TT (run R3). each macro gets a leaf buffer of its own, driven from the same net as the
 # leaf buffer of its nearest flop, so that it keeps that leaf's insertion and the flops keep their slew
@@ -165,10 +201,12 @@ foreach inst [$block getInsts] {
     set column_spans $spans
 }
 set split_leaves 0
+set centred_splits 0
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} continue
     set driver "NULL"
     set sinks {}
+    set dummies {}
     set leaf 1
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
@@ -176,7 +214,9 @@ foreach net [$block getNets] {
             set driver $inst
         } elseif {[string match SDFH* [[$inst getMaster] getName]]} {
             lappend sinks $iterm
-        } elseif {![string match clkload* [$inst getName]]} {
+        } elseif {[string match clkload* [$inst getName]]} {
+            lappend dummies $inst
+        } else {
             set leaf 0
         }
     }
@@ -184,14 +224,48 @@ foreach net [$block getNets] {
     lassign [inst_centre $driver] driver_x driver_y
     foreach span $column_spans {
         lassign $span x0 x1
-        set far {}
+        set west {}
+        set east {}
         foreach iterm $sinks {
             lassign [inst_centre [$iterm getInst]] x y
-            if {($driver_x < $x0 && $x > $x1) || ($driver_x > $x1 && $x < $x0)} {
-                lappend far $iterm
+            if {$x < $x0} {
+                lappend west $iterm
+            } elseif {$x > $x1} {
+                lappend east $iterm
             }
         }
+
+        # a leaf buffer moved to the centre of its sinks can stand over the column, and the legalizer
+        # then puts it on one side with the other side's sinks 20 to 30 um away across the column,
+        # 68.9 ps of clock-pin slew at TT in run W7. such a buffer keeps the larger side and moves to its centre
+        set centred [expr {$driver_x >= $x0 && $driver_x <= $x1}]
+        if {$centred && (![llength $west] || ![llength $east])} continue
+        if {$driver_x < $x0 || ($centred && [llength $west] >= [llength $east])} {
+            set near $west
+            set far $east
+        } else {
+            set near $east
+            set far $west
+        }
         if {![llength $far]} continue
+        if {$centred} {
+            set sum_x 0
+            set sum_y 0
+            foreach iterm $near {
+                lassign [inst_centre [$iterm getInst]] x y
+                incr sum_x $x
+                incr sum_y $y
+            }
+            set shift_x [expr {$sum_x / [llength $near] - $driver_x}]
+            set shift_y [expr {$sum_y / [llength $near] - $driver_y}]
+            foreach inst [concat [list $driver] $dummies] {
+                lassign [$inst getLocation] x y
+                $inst setLocation [expr {$x + $shift_x}] [expr {$y + $shift_y}]
+                $inst setPlacementStatus PLACED
+            }
+            incr centred_splits
+        }
+
         set copy [odb::dbInst_create $block [$driver getMaster] [$driver getName]_far]
         set copy_net [odb::dbNet_create $block [$net getName]_far]
         $copy_net setSigType CLOCK
@@ -212,7 +286,7 @@ foreach net [$block getNets] {
         break
     }
 }
-puts "cts: $split_leaves leaves split at a macro column"
+puts "cts: $split_leaves leaves split at a macro column, $centred_splits of them with the leaf buffer over the column"
 
 # one tester clock drives both ports in shift mode, so the small pclk tree is delayed at its root
 # to no earlier than the clk tree's mean insertion; otherwise every crossing from pclk to clk misses hold in shift
@@ -258,4 +332,30 @@ puts [format "cts: %d delay buffers at the pclk root, mean insertion %.1f ps aga
 global_connect
 detailed_placement
 check_placement -verbose
+
+# longest reach of a leaf buffer to its flops, to judge the clock-pin slew before routing
+set reaches {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver "NULL"
+    set flops {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        } elseif {[string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+            lappend flops [$iterm getInst]
+        }
+    }
+    if {$driver eq "NULL" || ![llength $flops]} continue
+    lassign [inst_centre $driver] driver_x driver_y
+    set reach 0
+    foreach flop $flops {
+        lassign [inst_centre $flop] x y
+        set reach [expr {max($reach, abs($x - $driver_x) + abs($y - $driver_y))}]
+    }
+    lappend reaches [list $reach [$net getName]]
+}
+foreach entry [lrange [lsort -integer -decreasing -index 0 $reaches] 0 4] {
+    puts [format "cts: leaf %s reaches its furthest flop %.1f um away" [lindex $entry 1] [um [lindex $entry 0]]]
+}
 write_db $build_dir/cts.odb
