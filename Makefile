@@ -6,7 +6,7 @@ BUILD := build/delta_scheduler
 
 include flow/flow.mk
 
-.PHONY: ci bench mutants early model random-sweep random-sweep-bad reset-check reset-check-bad scan-shift scan-shift-bad signoff signoff-record power-sources picture
+.PHONY: ci bench mutants early model hand-mutants random-sweep random-sweep-bad reset-check reset-check-bad scan-shift scan-shift-bad signoff signoff-record power-sources picture
 
 # landing checks
 ci: bench random-sweep random-sweep-bad reset-check reset-check-bad check-stack check-stack-bad check-gds-layers-bad check-views check-views-bad place check-floorplan check-floorplan-bad check-targets-bad early
@@ -36,6 +36,11 @@ reset-check:
 SWEEP_SEEDS ?= 300
 random-sweep:
 	tests/random_sweep/run.sh $(SWEEP_SEEDS) 8
+
+# hand mutants of the drain, filters, enqueue, egress and chunk manager, about 17 minutes at four processes;
+# it stops on a mutant list or unit list that no longer fits the RTL or the bench
+hand-mutants:
+	tests/hand_mutants/run.sh build/hand_mutants
 
 # the sweep must fail on a copy with release 1.1's first commit and hand-off rules
 random-sweep-bad:

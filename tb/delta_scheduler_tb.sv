@@ -923,6 +923,10 @@ module delta_scheduler_tb;
   initial begin wait_step("replacement_at_move"); case_replacement_at_move(); step_done = 1; end
   initial begin wait_step("replacement_below_next"); case_replacement_below_next(); step_done = 1; end
   initial begin wait_step("replacement_queue_full"); case_replacement_queue_full(); step_done = 1; end
+  initial begin wait_step("report_parked"); case_report_parked(); step_done = 1; end
+  initial begin wait_step("next_base_walked"); case_next_base_walked(); step_done = 1; end
+  initial begin wait_step("next_base_full_port"); case_next_base_full_port(); step_done = 1; end
+  initial begin wait_step("replacement_second_chunk"); case_replacement_second_chunk(); step_done = 1; end
 
   task automatic open_window(input string name);
     window_name = name;

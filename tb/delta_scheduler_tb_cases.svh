@@ -2012,20 +2012,191 @@
       fail("the sweep does not reach both placements of the improvement");
   endtask
 
+  // the last entry of bucket 5 is checked while base 0 still holds egress0
+  // and waits in the FIFO of egress1; egress0 then empties and the offer
+  // parity turns with egress1 not ready, so bucket 9 is committed only at
+  // the handshake of egress1, at c = h, and 5 is reported at h + 5
+  localparam int PARKED_FIRST = 12'h0F0;
+  localparam int PARKED_SECOND = 12'h0F9;
+
+  task automatic case_report_parked();
+    longint start;
+    longint taken;
+    longint commit;
+    longint offered;
+    int     tag;
+    start_case("report of a base whose last entry waited at egress1 as the offer parity turned");
+    egress_hold[0] = 1;
+    egress_hold[1] = 1;
+    void'(send(0, PARKED_FIRST, at_bucket(0, 1)));
+    void'(send(1, PARKED_SECOND, at_bucket(0, 2)));
+    wait_cycles(model.latency);
+    void'(send(2, REPORTED, at_bucket(5, 3)));
+    tag = send(3, vertex_at(6, 90), at_bucket(9, 4));
+    wait_cycles(60);
+    take_one(0);
+    wait_cycles(30);
+    expect_register(BASE, 5, "base moved on with an entry of bucket 0 at egress0");
+    egress_hold[0] = 0;
+    wait_cycles(40);
+    expect_register(BASE, 5, "base held by the entry at egress1");
+    egress_hold[1] = 0;
+    wait_quiet();
+
+    taken_at(start, taken);
+    commit = commit_edge(accept_cycle[tag], taken);
+    expect_pulse_at(5, moved_report_edge(commit, taken), "report");
+    offered = first_offer_from(9);
+    if (offered != commit + 13)
+      fail($sformatf("first offer from bucket 9 at edge %0d, %0d edges after the commit at %0d, expected 13",
+                     offered, offered - commit, commit));
+    expect_pulses('{0, 5, 9}, case_name);
+  endtask
+
+  // twelve entries of bank 1 keep base 0 at a held egress0, nine in the
+  // port and three in the check queue; after one handshake there the next
+  // base is committed, and the move waits for those queued checks
+  task automatic hold_move_at_zero(ref int entries [$]);
+    egress_hold[0] = 1;
+    for (int i = 0; i < 12; i++) begin
+      entries.push_back(vertex_at(1, 20 + i));
+      void'(send(i % 4, entries[i], at_bucket(0, i)));
+    end
+    wait_cycles(model.latency);
+  endtask
+
+  task automatic expect_committed(input logic expected, input string what);
+    logic [31:0] status;
+    read_register(STATUS, status);
+    if (status[4] != expected)
+      fail($sformatf("%s: STATUS reads 0x%02x, next base %s", what, status, expected ? "not committed" : "committed"));
+  endtask
+
+  // bucket 31, the top of base 0, is walked as the next base while the move
+  // waits: an entry clamped there from bucket 45 is filed again below 31's
+  // own top, an improvement within 31 of a checked entry is filed anew and
+  // cancels the parked result, and one beyond the window of an entry still
+  // unchecked is filed there again rather than merged
+  localparam int TOP_REPLACED = 12'h232;
+  localparam int TOP_IMPROVED = 12'h23C;
+  localparam int TOP_UNCHECKED = 12'h240;
+
+  task automatic case_next_base_walked();
+    int base [$];
+    start_case("bucket 31 walked as the next base while the move waits");
+    hold_move_at_zero(base);
+    void'(send(1, TOP_REPLACED, at_bucket(45, 6)));
+    void'(send(2, TOP_IMPROVED, at_bucket(31, 9)));
+    void'(send(3, TOP_UNCHECKED, at_bucket(45, 5)));
+    wait_cycles(40);
+    expect_register(CLAMPED, 2, "clamped from base 0");
+    take_one(0);
+    wait_cycles(20);
+    expect_committed(1, "after one handshake at egress0");
+
+    // the improvements come while the entry of bank 0 waits behind the base checks of egress0
+    void'(send(0, TOP_IMPROVED, at_bucket(31, 3)));
+    void'(send(1, TOP_UNCHECKED, at_bucket(40, 5)));
+    wait_cycles(40);
+    expect_register(BASE, 0, "base held at 0 by the checks of egress0");
+    egress_hold[0] = 0;
+    wait_quiet();
+
+    foreach (base[i])
+      expect_issues(base[i], '{at_bucket(0, i)}, case_name);
+    expect_issues(TOP_REPLACED, '{at_bucket(45, 6)}, case_name);
+    expect_issues(TOP_IMPROVED, '{at_bucket(31, 3)}, case_name);
+    expect_issues(TOP_UNCHECKED, '{at_bucket(40, 5)}, case_name);
+    expect_pulses('{0, 31, 40, 45}, case_name);
+    expect_counters('{17, 0, 17, 0, 15, 1, 1, 3, 4}, case_name);
+    expect_replaced(2, case_name);
+  endtask
+
+  // eighteen entries of bucket 4 in banks 6 and 7 fill the FIFO of egress3
+  // and both check queues while the move from base 0 waits, so the last
+  // chunk stays in the walk; the move must not wait for it
+  task automatic case_next_base_full_port();
+    int base [$];
+    int next [$];
+    start_case("next base beyond the places of egress3 while the move waits");
+    hold_move_at_zero(base);
+    for (int i = 0; i < 18; i++) begin
+      next.push_back(vertex_at(6 + i % 2, 40 + i));
+      void'(send(i % 4, next[i], at_bucket(4, i % 16)));
+    end
+    wait_sent();
+    wait_cycles(40);
+    take_one(0);
+    wait_cycles(60);
+    expect_committed(1, "after one handshake at egress0");
+    egress_hold[0] = 0;
+    wait_quiet();
+
+    foreach (base[i])
+      expect_issues(base[i], '{at_bucket(0, i)}, case_name);
+    foreach (next[i])
+      expect_issues(next[i], '{at_bucket(4, i % 16)}, case_name);
+    expect_pulses('{0, 4}, case_name);
+    expect_counters('{30, 0, 30, 0, 30, 0, 0, 0, 2}, case_name);
+  endtask
+
+  // bucket 31's list holds two chunks: six entries of bank 4, then the
+  // entry clamped from bucket 33, also of bank 4, with five of other banks;
+  // as the first chunk empties the clamped entry still waits in the second,
+  // and bucket 35 may be committed only once it is back in 33
+  localparam int SECOND_CHUNK = 12'h1EC;
+
+  task automatic case_replacement_second_chunk();
+    int own [$];
+    int banks [$];
+    start_case("bucket 33 filed again from the second chunk of base 31 below bucket 35");
+    hold_base_at_zero();
+    banks = '{4, 4, 4, 4, 4, 4, 4, 0, 1, 2, 3, 6};
+    foreach (banks[i]) begin
+      own.push_back(i == 6 ? SECOND_CHUNK : vertex_at(banks[i], 100 + i));
+      void'(send(i % 4, own[i], at_bucket(i == 6 ? 33 : 31, i)));
+      wait_cycles(4);
+    end
+    egress_hold[1] = 1;
+    void'(send(1, HOLDING, at_bucket(5, 3)));
+    wait_cycles(30);
+    expect_register(CLAMPED, 1, "clamped from base 0");
+    release_base();
+    wait_offer(HOLDING);
+    wait_cycles(10);
+    expect_register(BASE, 5, "base held at bucket 5");
+    void'(send(3, ABOVE, at_bucket(35, 7)));
+    wait_cycles(40);
+    egress_hold[1] = 0;
+    wait_quiet();
+
+    foreach (own[i])
+      expect_issues(own[i], '{at_bucket(i == 6 ? 33 : 31, i)}, case_name);
+    if (issue_cycle(SECOND_CHUNK, 0) > issue_cycle(ABOVE, 0))
+      fail($sformatf("vertex 0x%03x of bucket 33 is issued after bucket 35", SECOND_CHUNK));
+    expect_issues(HOLDING, '{at_bucket(5, 3)}, case_name);
+    expect_issues(ABOVE, '{at_bucket(35, 7)}, case_name);
+    expect_pulses('{0, 5, 31, 33, 35}, case_name);
+    expect_counters('{15, 0, 15, 0, 15, 0, 0, 1, 5}, case_name);
+    expect_replaced(1, case_name);
+  endtask
+
   task automatic run_directed();
     string names [$];
     case (group)
       "filter": names = '{"infinity", "dropped", "same_cycle", "consecutive", "two_survivors", "distance_bits", "merged", "chunk_reuse",
                           "loaded_pairs", "offer_improved", "cancel_sweep", "macro_accesses"};
       "window": names = '{"largest_distance", "last_bucket", "survivor_at_finish", "partial_completion", "report_alone",
-                          "report_next", "report_busy", "report_improvement", "advance_return", "emptied_flush"};
+                          "report_next", "report_busy", "report_improvement", "advance_return", "emptied_flush", "report_parked"};
       "cancel": names = '{"offer_improved", "cancel_sweep"};
       "order": names = '{"beyond_last_bucket", "far_then_near", "replacement_chain", "clamp_order", "base_advance",
                          "largest_distance_far", "replaced_register", "egress_nine", "egress_turn", "egress_pair",
                          "base_return", "held_after_commit", "advance_wrap", "replacement_at_move", "replacement_below_next",
-                         "replacement_queue_full"};
+                         "replacement_queue_full", "next_base_walked", "next_base_full_port", "replacement_second_chunk"};
       default: fail($sformatf("unknown group %s", group));
     endcase
+    if (only_case != "" && names.find_index(x) with (x == only_case).size() == 0)
+      fail($sformatf("group %s has no case %s", group, only_case));
     foreach (names[i])
       if (only_case == "" || only_case == names[i])
         run_step(names[i]);

@@ -185,9 +185,9 @@ def summary_command(args):
 
     lines = []
     add = lines.append
-    add("Written by tests/hand_mutants/run.sh (run B7) from the mutant list in tests/hand_mutants/mutants.py.")
+    add("Written by tests/hand_mutants/run.sh (run B8) from the mutant list in tests/hand_mutants/mutants.py.")
     add("")
-    add("Hand mutants of the release 1.1 RTL, run B7")
+    add("Hand mutants of the release 1.1 RTL, run B8")
     add("")
     add("Each mutant changes one expression of the RTL in rtl/. All of them are built into one copy of the")
     add("RTL, where +mutant=K selects mutant K at run time and mutant 0 is the unchanged design, so one")
