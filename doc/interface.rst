@@ -128,10 +128,12 @@ robin over the eight places, from the place after the one it picked last,
 which it keeps while the FIFO is empty. An entry in the FIFO is therefore
 passed over by at most seven offers. When ready rises after the port has held
 nine entries, those nine are issued before any later entry of the port,
-whatever ready does next, unless a write cancels one of them. After a single
-entry has been issued from an empty port, a base that holds one entry of
-each bank of the port, both in its partial chunk, issues the entry of bank
-2P+1 first. When a single place of the FIFO is free, the drain gives it to
+whatever ready does next, unless a write cancels one of them. Entries of the
+next base among them are the exception: they wait for the move, as below,
+and entries of the base that reach the port meanwhile go ahead of them.
+After a single entry has been issued from an empty port, a base that holds
+one entry of each bank of the port, both in its partial chunk, issues the
+entry of bank 2P+1 first. When a single place of the FIFO is free, the drain gives it to
 the next stale check of bank 2P before one of bank 2P+1, so under
 back-pressure bank 2P+1 can wait for every entry of bank 2P that is ready for
 its check. The exception is a check of the next base in bank 2P while a check
