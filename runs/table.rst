@@ -50,4 +50,8 @@ T3     placement    n/a        n/a       n/a         n/a       n/a        69,127
 B6     bench        n/a        n/a       n/a         n/a       n/a        n/a       n/a           n/a       random sweep; hang and order faults fixed
 W5     routed       +48.5 ps   0         +6.6 ps     0         0          77,033    70,248        61.1%     c607cc4; FAIL clocks, electrical (slew)
 W6     routed       +42.4 ps   0         +14.9 ps    0         0          77,162    70,248        61.2%     split leaves, hold twice; OPEN clocks (1 pin)
+B7     bench        n/a        n/a       n/a         n/a       n/a        n/a       n/a           n/a       hand mutants: 71 of 88 caught
+W7     routed       +48.6 ps   0         +15.5 ps    0         0          76,876    70,248        61.1%     own leaf buffers; OPEN clocks (6 pins)
+B8     bench        n/a        n/a       n/a         n/a       n/a        n/a       n/a           n/a       four cases; 77 of 88 caught
+W8     routed       +40.7 ps   0         +11.6 ps    0         0          76,924    70,248        61.1%     split over a column; clocks met
 ====== ============ ========== ========= =========== ========= ========== ========= ============= ========= ====================================
