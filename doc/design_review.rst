@@ -257,4 +257,14 @@ rules remove.
    in its check, so it was filed again in the next             the base with the relation above is in the walk, ``replacement_queue_full`` (order
    base with the relation below and issued after               a check or a re-placement.                       group); ``make random-sweep``;
    that base's entries (``test=random``, seed 371).                                                             Murphi filter model; run B6
+19 Implementation: the tree builder hung four flops  moderate  A flop on a branch net gets a leaf buffer of its ``signoff`` clocks on run W8 (27.8
+   straight on branch nets, one 44 um from its                 own; a leaf whose buffer stands over a column is ps at most); the stage's log of leaf
+   buffer (66.5 ps of clock-pin slew at TT, run W6),           split, the buffer keeping the larger side.       reaches
+   and leaf buffers centred over a macro column were
+   legalized to one side of it (68.9 ps, run W7).
+20 Specification: the interface page said that nine  minor     The page exempts entries of the next base, which run B8 (argued; the ports do not
+   held entries of a port are issued before any                wait for the move while base entries go ahead.   show which nine entries a port
+   later entry, which entries of the next base,                                                                 holds)
+   waiting for the move, do not obey (hand mutant
+   19, run B8).
 == ================================================= ========= ================================================ ====================================

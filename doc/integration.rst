@@ -35,8 +35,8 @@ outline, so no wire of the top crosses the slice. The top's grid must land
 on the M7 feed points. At the signed-off 82.7 mW (SS, run W3) each rail
 carries 131 mA, about 1.3 mA a feed point, and the slice's own static drop of
 8.0 mV (1.27%) leaves more than half of the 3% limit to the chip's grid.
-Release 1.1 draws 83.9 mW, 133 mA a rail, with 7.95 mV (1.26%) of drop
-(run W4).
+Release 1.1 draws 83.9 mW, 133 mA a rail, with 7.96 mV (1.26%) of drop
+(run W8).
 
 Views
 -----
@@ -186,22 +186,22 @@ every port in ``shift``                           4 ns     4 ns     own
 The budgets assume a ``BUFx2_ASAP7_75t_R`` driver and a 4 fF load at each
 port. The slice's inputs are also timed for hold against a minimum input
 delay of 0. The margins left inside the slice, in ``func``, are these on
-release 1.0's signed-off database (run W3) and on release 1.1's routed
-database (run W4, not yet signed off):
+release 1.0's signed-off database (run W3) and on release 1.1's database
+(run W8):
 
 ==================================== ============== ============= ============== =============
-ports                                setup at SS W3 hold at FF W3 setup at SS W4 hold at FF W4
+ports                                setup at SS W3 hold at FF W3 setup at SS W8 hold at FF W8
 ==================================== ============== ============= ============== =============
-ingress valid and data, egress ready +60.1 ps       +22.7 ps      +55.2 ps       +29.6 ps
-egress valid and data, ingress ready +249.7 ps      +60.5 ps      +193.6 ps      +56.2 ps
-bucket-empty sideband                +350.6 ps      +48.5 ps      +364.4 ps      +50.2 ps
-APB inputs                           +4,442.1 ps    +15.2 ps      +4,376.2 ps    +19.9 ps
-APB outputs                          +4,777.0 ps    +40.2 ps      +4,786.0 ps    +43.3 ps
+ingress valid and data, egress ready +60.1 ps       +22.7 ps      +62.7 ps       +32.8 ps
+egress valid and data, ingress ready +249.7 ps      +60.5 ps      +174.4 ps      +55.5 ps
+bucket-empty sideband                +350.6 ps      +48.5 ps      +349.8 ps      +52.1 ps
+APB inputs                           +4,442.1 ps    +15.2 ps      +4,452.5 ps    +19.1 ps
+APB outputs                          +4,777.0 ps    +40.2 ps      +4,782.1 ps    +41.6 ps
 ==================================== ============== ============= ============== =============
 
 A top that times the slice flat reads hold inside the block 4 to 6 ps worse
 than the block alone, so the block keeps at least 10 ps of hold at FF in both
-modes (+12.9 ps in run W3, +13.1 ps in run W4).
+modes (+12.9 ps in run W3, +11.6 ps in run W8).
 
 What the views do not model
 ---------------------------
