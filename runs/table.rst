@@ -54,4 +54,5 @@ B7     bench        n/a        n/a       n/a         n/a       n/a        n/a   
 W7     routed       +48.6 ps   0         +15.5 ps    0         0          76,876    70,248        61.1%     own leaf buffers; OPEN clocks (6 pins)
 B8     bench        n/a        n/a       n/a         n/a       n/a        n/a       n/a           n/a       four cases; 77 of 88 caught
 W8     routed       +40.7 ps   0         +11.6 ps    0         0          76,924    70,248        61.1%     split over a column; clocks met
+S7     routed       +40.7 ps   0         +11.6 ps    0         0          76,924    70,248        61.1%     clean clone of ce5eb10; PASS, --release PASS
 ====== ============ ========== ========= =========== ========= ========== ========= ============= ========= ====================================

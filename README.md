@@ -11,19 +11,32 @@ twelve SRAM macros.
 
 ![routed layout](doc/layout.png)
 
-The picture shows the routed block of run W6: vertex columns A and B
+The picture shows the routed block of run W8: vertex columns A and B
 with the bank channel between them, the enqueue band, pool columns C and D
 with the pool channel, and the egress band with the keep-out at the
 south-east corner.
 
-## Release 1.1, in progress
+## Release 1.1
 
-The main branch holds the release 1.1 design: the base advance by proposal,
+Release 1.1 is commit ce5eb10. It holds the base advance by proposal,
 commit, turn and move, entries that carry their relation to their bucket, and
 a direct flush of the walked bucket's partial chunk (`doc/plan.rst`, Window
 and base advance). At small bases the slice issues 2.056 a cycle from the
 small-base workload, against 1.311 on release 1.0 (runs B6 and B4), and a
 vertex superseded in a bucket is never issued from it again.
+
+A fresh clone of ce5eb10, with an empty build folder, an empty HOME and the
+locked limits beside it, ran `make signoff` as one command (run S7,
+`runs/s7_release_1_1.rst`). It rebuilt the flow from synthesis to the
+views in 85 minutes, and its `signoff` run said SIGNOFF PASS (31 checks
+passed; frozen, antenna and levels not applicable) with `lock`, `rebuilt`,
+`record` and the goals judged. `signoff run signoff/delta_scheduler.toml
+--release` in the same clone said SIGNOFF PASS as well (22 minutes).
+Every own check passed with each bad case failing, except `check-targets`,
+which fails on the placed cell count (listed in `signoff/pending`), so
+`make signoff` ended with `not signed off: check-targets` after 125 minutes
+(14.6 GB at most). Release 1.1 is therefore signed off by `signoff` but not
+by the project's own cell-count target.
 
 Random traffic over 400 seeds (run B6) found two faults in the first
 release 1.1 RTL, which the bench's two random runs had missed: a hang when
@@ -31,21 +44,26 @@ a flush found the base's partial chunk empty, and an entry clamped from
 beyond the window that was filed in the committed next base below its own
 bucket. Both are fixed (18f90d9 and c607cc4): the commit now waits until the
 base is read out and its entries of the relation above have been filed
-again. The random sweep (`make random-sweep`, 300 seeds) is now part of CI,
+again. The random sweep (`make random-sweep`, 300 seeds) is part of CI,
 three directed cases fail on the faulty RTL, and the Murphi filter model
-checks the new commit rule.
+checks the commit rule. Hand mutants of the new logic (`make hand-mutants`,
+runs B7 and B8) are caught 77 of 88 after four more directed cases. Of the
+11 left, 8 are argued equivalent and 3 change only timing that the interface
+page leaves free (`runs/b7_b8_hand_mutants.rst`).
 
-Release 1.1 is not made. Run W5 (`runs/w5_fixed_commit_rule.rst`) routed
-c607cc4 on the frozen outline and missed on one signal slew, one gated clock
-leaf and hold at FF (+6.6 ps). Run W6
-(`runs/w6_split_leaves_and_second_hold_repair.rst`) mended those in the flow:
-it splits clock leaves that cross a macro column, keeps 30% of the slew limit
-at global route and repairs hold a second time after the incremental route.
-On W6 `signoff` passes 27 checks, with setup +42.4 ps at SS and hold +14.9 ps
-at FF. One clock pin reads 66.5 ps at TT against 60, which is open in
-`signoff/pending`. The placed cell count, 69,095 against the plan's 52,000
-within 10%, is open as well (runs T1 to T3). No clean clone has judged
-release 1.1.
+Runs W5 to W8 routed c607cc4 on the frozen outline. W6 and W8 mended W5's
+misses in the flow: the clock tree stage splits leaves that cross a macro
+column, also where the leaf buffer stood over the column, and gives a flop
+left on a branch net a leaf buffer of its own, while global route keeps 30%
+of the slew limit and repairs hold a second time
+(`runs/w6_split_leaves_and_second_hold_repair.rst`,
+`runs/w7_w8_clock_leaves.rst`). W8 holds +40.7 ps of setup at SS and
++11.6 ps of hold at FF, and no clock pin reads over 27.8 ps at TT.
+
+The placed cell count, 69,095 against the plan's 52,000 within 10%, is
+missed and stays open in `signoff/pending` (runs T1 to T3), so `make
+signoff` ends with `not signed off: check-targets` although `signoff` itself
+passes.
 
 ## Release 1.0
 
@@ -79,54 +97,55 @@ The RTL changed twice after the freeze at 28c2620: at 1716a43 (merged as
 f9ef1d0), so that clamped entries are filed again at the base, and from
 ac9905a on for release 1.1 (`doc/plan.rst`, RTL freeze). The outline stays at
 the frozen 216.432 x 181.980 um, which the floorplan takes from the plan's
-figures. Implementation figures are W6's, bench figures those of the bench
-in `signoff`'s run on W6.
+figures. Implementation figures are W8's, bench figures those of the bench
+in `signoff`'s run on W8.
 
 | target | specification | measured | run | state |
 | --- | --- | --- | --- | --- |
-| core clock | 850 MHz at SS 0.63 V 100 C, 5% OCV, 35 ps setup uncertainty | setup +42.4 ps in `func` at SS, TNS 0 | W6 | met |
-| setup margin | at least +35 ps at SS | +42.4 ps | W6 | met |
-| hold | 8 ps uncertainty at SS and FF; at least +10 ps at FF in both modes for flat timing at the top | `func` +14.9 ps at FF, +18.6 ps at SS; `shift` +14.9 ps at FF | W6 | met |
-| APB clock | 100 MHz | `pclk` setup met with more than 4 ns | W6 | met |
-| scan shift | 100 MHz, `shift` mode | chains shift end to end in simulation of the final netlist, in the order of the committed scan file (`make scan-shift`); `shift` setup and hold pass at every corner | W6 | met |
-| port budgets | 470, 530, 590 ps; 5 ns on APB | `signoff` sdc, constrained and exceptions pass; port-register skew 36.2 ps against 58.8 ps | W6 | met |
-| clock-pin slew | `signoff`'s 60 ps at TT on ASAP7 | 66.5 ps on one pin (`egress2_data[26]`) | W6 | missed (`signoff/pending`) |
-| signal slew | Liberty's 320 ps | no pin over | W6 | met |
-| issue order | every issued vertex from the lowest non-empty bucket, by distance | bench order group and reference model, no exemption for clamped entries; random sweep of 1,000 seeds; Murphi filter model | B6, W6 | met |
-| superseded entries | an entry superseded by a lower-bucket update is dropped at drain | bench `base_return` and `advance_return`, which release 1.0 fails | B5, W6 | met |
-| sustained accepted | 2.0 a cycle | 2.954 (sustained workload); 2.917 at small bases | B6, W6 | met |
-| sustained issued | 2.0 a cycle | 2.655 (sustained workload); 2.056 at small bases, 69.4 issues a base | B6, W6 | met |
-| cells | about 52,000 placed, without taps and fill | 69,095 placed; 77,162 routed with the clock trees and hold buffers; 70,248 at synthesis | W6 | missed (33% over; `signoff/pending`) |
-| SLVT share | at most 32% of cells | 0.6% routed (LVT 88.9%, RVT 10.5%) | W6 | met |
-| utilization | 50% at the start | the frozen core was sized at 50% of the freeze netlist; this netlist fills 55.6% at floorplan, 60.5% placed, 61.2% routed | W6 | met at the freeze |
-| outline | aspect 1.0 to 1.25, fixed at RTL freeze | die 216.432 x 181.980 um (39,386 um2 against the locked 39,387), core aspect 1.194 | W6 | met |
-| keep-out, pin sides, macro orientation, layers, chains | as the plan | `make check-floorplan` and `make check-chains` pass | W6 | met |
-| scan | eight chains within 5%, lockup latch, clock gating | 8 chains of 1,651 to 1,652, one lockup latch; 224 clock gates | W6 | met |
-| static IR drop | 3% per rail | 1.26% (7.96 mV) with M7 feed points at a 20 um pitch, 83.9 mW | W6 | met |
-| top layer | M7, signals and supply | routed on M2 to M7; `check-stack` passes | W6 | met |
-| GDS | no shape on M8, M9, V7 or V8 | `check-gds-layers` finds none | W6 | met |
-| DRC, LVS, antennas | no class of error beyond a stock block's | routing, DRC (as the command samples) and LVS pass; the kit has no antenna rules | W6 | met |
-| electrical | Liberty's slew and load limits | no pin over | W6 | met |
-| coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | lines 100%, branches 99.45%; 30 of 30 and 20 of 20 mutants caught, none survives | W6 | met |
-| views | abstract, timing models at three corners, constraints, scan file | renewed from W6 in `views/`, `rebuilt` passes | W6 | met |
+| core clock | 850 MHz at SS 0.63 V 100 C, 5% OCV, 35 ps setup uncertainty | setup +40.7 ps in `func` at SS, TNS 0 | W8 | met |
+| setup margin | at least +35 ps at SS | +40.7 ps | W8 | met |
+| hold | 8 ps uncertainty at SS and FF; at least +10 ps at FF in both modes for flat timing at the top | `func` +11.6 ps at FF, +27.0 ps at SS; `shift` +11.6 ps at FF | W8 | met |
+| APB clock | 100 MHz | `pclk` setup met with more than 4 ns | W8 | met |
+| scan shift | 100 MHz, `shift` mode | chains shift end to end in simulation of the final netlist, in the order of the committed scan file (`make scan-shift`); `shift` setup and hold pass at every corner | W8 | met |
+| port budgets | 470, 530, 590 ps; 5 ns on APB | `signoff` sdc, constrained and exceptions pass; port-register skew 36.6 ps against 58.8 ps | W8 | met |
+| clock-pin slew | `signoff`'s 60 ps at TT on ASAP7 | 27.8 ps at most, no pin over | W8 | met |
+| signal slew | Liberty's 320 ps | no pin over | W8 | met |
+| issue order | every issued vertex from the lowest non-empty bucket, by distance | bench order group and reference model, no exemption for clamped entries; random sweep of 1,000 seeds; Murphi filter model | B6, W8 | met |
+| superseded entries | an entry superseded by a lower-bucket update is dropped at drain | bench `base_return` and `advance_return`, which release 1.0 fails | B5, W8 | met |
+| sustained accepted | 2.0 a cycle | 2.954 (sustained workload); 2.917 at small bases | B6, W8 | met |
+| sustained issued | 2.0 a cycle | 2.655 (sustained workload); 2.056 at small bases, 69.4 issues a base | B6, W8 | met |
+| cells | about 52,000 placed, without taps and fill | 69,095 placed; 76,924 routed with the clock trees and hold buffers; 70,248 at synthesis | W8 | missed (33% over; `signoff/pending`) |
+| SLVT share | at most 32% of cells | 0.5% routed (LVT 89.3%, RVT 10.2%) | W8 | met |
+| utilization | 50% at the start | the frozen core was sized at 50% of the freeze netlist; this netlist fills 55.6% at floorplan, 60.5% placed, 61.1% routed | W8 | met at the freeze |
+| outline | aspect 1.0 to 1.25, fixed at RTL freeze | die 216.432 x 181.980 um (39,386 um2 against the locked 39,387), core aspect 1.194 | W8 | met |
+| keep-out, pin sides, macro orientation, layers, chains | as the plan | `make check-floorplan` and `make check-chains` pass | W8 | met |
+| scan | eight chains within 5%, lockup latch, clock gating | 8 chains of 1,651 to 1,652, one lockup latch; 224 clock gates | W8 | met |
+| static IR drop | 3% per rail | 1.26% (7.96 mV) with M7 feed points at a 20 um pitch, 83.9 mW | W8 | met |
+| top layer | M7, signals and supply | routed on M2 to M7; `check-stack` passes | W8 | met |
+| GDS | no shape on M8, M9, V7 or V8 | `check-gds-layers` finds none | W8 | met |
+| DRC, LVS, antennas | no class of error beyond a stock block's | routing, DRC (as the command samples) and LVS pass; the kit has no antenna rules | W8 | met |
+| electrical | Liberty's slew and load limits | no pin over | W8 | met |
+| coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | lines 100%, branches 99.45%; 30 of 30 and 20 of 20 mutants caught, none survives; hand mutants 77 of 88, 8 of the rest argued equivalent and 3 timing-only | W8, B8 | met |
+| views | abstract, timing models at three corners, constraints, scan file | renewed from W8 in `views/`, `rebuilt` passes | W8 | met |
 
 ## Open items
 
-- One clock pin of W6, `egress2_data[26]`, reads 66.5 ps of slew at TT
-  against 60 (`signoff/pending`); its leaf was not analysed.
-- The placed cell count misses the plan's 52,000 within 10%: 69,095 (W5, W6).
+- The placed cell count misses the plan's 52,000 within 10%: 69,095 (W5 to W8).
   Release 1.1's functions add about 14,000 cells, most of them in the eight
   filters, and the trials T1 to T3 place 65,663 at best
   (`runs/t1_t3_cell_count_trials.rst`). It stands in `signoff/pending`.
-- Release 1.1 has not been judged from a clean clone, and `signoff
-  --release` has not run on it.
 - The empty-flush fix (design review, release 1.1, case 17) is shown only by
   the sweep on the first rules and by `emptied_flush` on 713f69a. With the
   commit at read-out, the fault alone passes 1,000 random seeds. The
   directed cases of faults 17 and 18 hit windows of one to four cycles and
   cannot tell from the ports that they reached them.
-- Of the bench's own mutants of release 1.1's first logic, 14 were caught by
-  no case, most of them equivalent. They were not run again on c607cc4.
+- Three hand mutants survive the bench (run B8): the move while a
+  re-placement of the next base is in flight (15), a next-base check taking
+  a port's FIFO place while base checks wait at the other bank (19), and the
+  report of a new base that issued nothing a cycle early (36). Each changes
+  only timing that the interface page leaves free. The eight survivors
+  called equivalent rest on arguments and a monitor over the bench's own
+  traffic, not on a proof.
 - At `BUCKET_COUNT` 24, two directed cases written for 32 fail on their
   expected pulses (run B6). The slice is built at 32.
 - The pool macros' access bound at idle lost its lower bound: a direct flush
@@ -140,7 +159,8 @@ in `signoff`'s run on W6.
   commit's cycle, the direct flush, the hold of a commit for a port that is
   not ready) rest on the bench and the random sweep. The own-top
   re-placement run is undecided (`doc/plan.rst`, Model checking).
-- The twelve bench runs take about 40 s together, the bench's stated budget.
+- The twelve bench runs take 38 to 40 s together with the four cases of run
+  B8, at the bench's stated budget of 40 s.
 - The views carry no on-chip variation (`doc/integration.rst`).
 
 ## Use
