@@ -148,6 +148,10 @@ module delta_scheduler #(
   wire [7:0]   replaced;
   wire [7:0]   replace_busy;
 
+  // whether each top is the floor, once for all banks
+  wire window_top_walked = window_top[30:0] == place_bucket;
+  wire place_top_walked  = place_top[30:0] == place_bucket;
+
   genvar b;
 
   generate
@@ -168,6 +172,8 @@ module delta_scheduler #(
         .top_slot              (top_slot),
         .place_top             (place_top),
         .place_top_slot        (place_top_slot),
+        .window_top_walked     (window_top_walked),
+        .place_top_walked      (place_top_walked),
         .committing            (committing),
         .place_slot            (place_slot),
         .base_lower            (base_lower),

@@ -15,6 +15,8 @@ module vertex_filter #(
   input  wire [5:0]  top_slot,
   input  wire [31:0] place_top,
   input  wire [5:0]  place_top_slot,
+  input  wire        window_top_walked,
+  input  wire        place_top_walked,
   input  wire        committing,
   input  wire [5:0]  place_slot,
   input  wire [31:0] base_lower,
@@ -251,40 +253,29 @@ module vertex_filter #(
                     below ? place_slot :
                             slot_of(place_slot, bucket_offset);
 
-  // compare against the macro and the write register in parallel, then select
-  wire forward = compare_match & write_valid;
+  // the record of the row: the write register's when it holds the same row
+  wire        forward = compare_match & write_valid;
+  wire [63:0] record  = forward ? {1'b1, written_record[62:0]} : read_data;
 
-  wire [30:0] stored_bucket    = read_data[62:32];
-  wire [30:0] forwarded_bucket = written_record[62:32];
+  // a merge needs the record pending in the same bucket, and inside the
+  // window also with its distance in that bucket; below the bucket means the
+  // floor, which is always walked and files anyway
+  wire bucket_within = ((record[31:0] ^ compare_distance) & bucket_mask) == 32'd0;
 
-  wire less_stored    = compare_distance < read_data[31:0];
-  wire less_forwarded = compare_distance < write_record[31:0];
-
-  // a merge also needs the stored distance in the same relation to the
-  // bucket; below the bucket means the floor, which is always walked
-  wire stored_within    = ((read_data[31:0] ^ compare_distance) & bucket_mask) == 32'd0;
-  wire forwarded_within = ((write_record[31:0] ^ compare_distance) & bucket_mask) == 32'd0;
-
-  wire same_stored = read_data[63] & (above ? stored_bucket == top[30:0] :
-                                              (stored_bucket == compare_bucket) & stored_within);
-  wire same_forwarded = above ? forwarded_bucket == top[30:0] :
-                                (forwarded_bucket == compare_bucket) & forwarded_within;
+  wire improve = compare_distance < record[31:0];
+  wire same    = record[63] & (record[62:32] == bucket) & (above | bucket_within);
 
   // the floor is walked, and the base's top can be the committed next base
-  wire walked = above ? top[30:0] == place_bucket : below | (compare_bucket == base_bucket) | (compare_bucket == place_bucket);
-
-  wire improve = forward ? less_forwarded : less_stored;
-  wire same    = forward ? same_forwarded : same_stored;
-  wire file    = ~same | walked;
+  wire walked = above ? (own_top ? place_top_walked : window_top_walked) : below | (compare_bucket == base_bucket) | (compare_bucket == place_bucket);
+  wire file   = ~same | walked;
 
   wire [1:0] relation = above ? 2'd2 : below ? 2'd0 : 2'd1;
 
   // a re-placement acts on the record that its check read; a write of the
   // row in the write stage came after that check, and every write changes
   // the record, so it ends the request
-  wire [30:0] request_bucket   = compare_parity == place_parity ? place_bucket : base_bucket;
-  wire        stored_at_walked = read_data[63] & (stored_bucket == request_bucket);
-  wire        replace          = stored_at_walked & (read_data[31:0] == compare_distance) & ~forward;
+  wire [30:0] request_bucket = compare_parity == place_parity ? place_bucket : base_bucket;
+  wire        replace        = ~forward & record[63] & (record[62:32] == request_bucket) & (record[31:0] == compare_distance);
   wire update_compare = compare_valid & ~compare_replace;
 
   // write stage
@@ -378,7 +369,7 @@ module vertex_filter #(
   wire [31:0] check_lower    = check_at_place ? place_lower : base_lower;
   wire [32:0] check_upper    = check_at_place ? place_upper : base_upper;
 
-  wire       check_pending  = read_data[63] & (stored_bucket == check_bucket);
+  wire       check_pending  = read_data[63] & (read_data[62:32] == check_bucket);
   wire       check_below    = read_data[31:0] < check_lower;
   wire       check_beyond   = {1'b0, read_data[31:0]} >= check_upper;
   wire [1:0] check_found    = check_beyond ? 2'd2 : check_below ? 2'd0 : 2'd1;
