@@ -12,6 +12,7 @@ FILTER = "vertex_filter.v"
 ENQUEUE = "enqueue_unit.v"
 EGRESS = "egress_port.v"
 CHUNKS = "chunk_manager.v"
+TOP = "delta_scheduler.v"
 
 # mutants below this number keep their numbers from the earlier campaign
 FIRST_NEW = 83
@@ -124,19 +125,20 @@ mutant(47, FILTER, "wire        check_at_place = check_stage_parity == place_par
        "check_stage_parity == place_parity", "check_stage_parity != place_parity", "check parity inverted")
 mutant(48, FILTER, "wire        own_top   = compare_replace & (compare_parity == place_parity);",
        "(compare_parity == place_parity)", "(compare_parity != place_parity)", "own_top inverted")
-mutant(49, FILTER, "wire [30:0] request_bucket   = compare_parity == place_parity ? place_bucket : base_bucket;",
+mutant(49, FILTER, "wire [30:0] request_bucket = compare_parity == place_parity ? place_bucket : base_bucket;",
        "compare_parity == place_parity ? place_bucket : base_bucket", "base_bucket", "request bucket always base")
-mutant(50, FILTER, "(stored_bucket == compare_bucket) & stored_within);", "stored_within", "1'b1",
-       "merge without stored_within")
-mutant(51, FILTER, "(forwarded_bucket == compare_bucket) & forwarded_within;", "forwarded_within", "1'b1",
-       "merge without forwarded_within")
+retired(50, FILTER, "merge without stored_within",
+        "the stored and forwarded records pass one select ahead of one test, which mutant 91 removes")
+retired(51, FILTER, "merge without forwarded_within",
+        "the stored and forwarded records pass one select ahead of one test, which mutant 91 removes")
 
 # filter walked buckets and held flags
-WALKED = ("wire walked = above ? top[30:0] == place_bucket : below | (compare_bucket == base_bucket)"
-          " | (compare_bucket == place_bucket);")
+WALKED = ("wire walked = above ? (own_top ? place_top_walked : window_top_walked) : below"
+          " | (compare_bucket == base_bucket) | (compare_bucket == place_bucket);")
 mutant(52, FILTER, WALKED, "(compare_bucket == place_bucket)", "1'b0", "walked without next base")
 mutant(53, FILTER, WALKED, "(compare_bucket == base_bucket)", "1'b0", "walked without base")
-mutant(54, FILTER, WALKED, "top[30:0] == place_bucket", "1'b0", "walked above never")
+retired(54, FILTER, "walked above never",
+        "the tops' floor tests are made once at the top level, and mutant 93 removes them")
 mutant(55, FILTER, WALKED, "below", "1'b0", "walked without below")
 mutant(56, FILTER, "assign survivor_held_low  = (push & below_proposal(written_slot)) |",
        "(push & below_proposal(written_slot))", "1'b0", "held_low without push")
@@ -213,6 +215,18 @@ mutant(89, DRAIN, ABOVE, "replace_busy != 8'd0", "1'b0", "above_held without re-
 # hand-off slot match
 mutant(90, CHUNKS, "assign handoff_slot_match[e] = held && word[80:78] != 3'd0 && word[86:81] == walk_slot;",
        "word[80:78] != 3'd0", "1'b1", "hand-off slot match with empty flushes")
+
+
+# one record select and the tops' floor tests at the top level
+mutant(91, FILTER, "wire same    = record[63] & (record[62:32] == bucket) & (above | bucket_within);",
+       "(above | bucket_within)", "1'b1", "merge without bucket_within")
+mutant(92, FILTER, "wire [63:0] record  = forward ? {1'b1, written_record[62:0]} : read_data;",
+       "forward ? {1'b1, written_record[62:0]} : read_data", "read_data", "no forward of the write register")
+mutant(93, FILTER, WALKED, "(own_top ? place_top_walked : window_top_walked)", "1'b0", "walked above never")
+mutant(94, TOP, "wire window_top_walked = window_top[30:0] == place_bucket;", "window_top[30:0]",
+       "place_top[30:0]", "window top tested as the next base's top")
+mutant(95, TOP, "wire place_top_walked  = place_top[30:0] == place_bucket;", "place_top[30:0]",
+       "window_top[30:0]", "next base's top tested as the window top")
 
 
 def occurrences(text, expression):
