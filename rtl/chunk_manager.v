@@ -52,6 +52,12 @@ module chunk_manager #(
   wire [2:0]            write_next = handoff_write + 3'd1;
   wire                  handoff_pop;
 
+  // two writes in a cycle go to entries of opposite parity, so lane 0's word
+  // is steered once to the even or the odd entries and lane 1's to the others
+  wire                  odd_first = handoff_write[0];
+  wire [ENTRY_BITS-1:0] even_word = (handoff0_valid && !odd_first) ? word0 : word1;
+  wire [ENTRY_BITS-1:0] odd_word = (handoff0_valid && odd_first) ? word0 : word1;
+
   genvar e;
 
   generate
@@ -72,7 +78,7 @@ module chunk_manager #(
       );
 
       always @(posedge gated_clk)
-        word <= take0 ? word0 : word1;
+        word <= e % 2 ? odd_word : even_word;
 
       // entries between the read and write pointers are held; a flush that
       // found the partial chunk empty brings no chunk, so it does not keep
@@ -373,14 +379,16 @@ module chunk_manager #(
     end
   endgenerate
 
+  // one read of each table serves the walked slot and the turn
+  wire [5:0] copy_slot = turn ? turn_slot : walk_slot;
+
   always @(posedge clk) begin
     if (reset) begin
       walk_head <= 10'd0;
       walk_tail <= 10'd0;
     end else begin
-      walk_head <= chunk_valid ? chunk_link : turn ? head[turn_slot] : head[walk_slot];
-      walk_tail <= (handoff_write_go && head_slot == (turn ? turn_slot : walk_slot)) ? fifo_head
-                   : turn ? tail[turn_slot] : tail[walk_slot];
+      walk_head <= chunk_valid ? chunk_link : head[copy_slot];
+      walk_tail <= (handoff_write_go && head_slot == copy_slot) ? fifo_head : tail[copy_slot];
     end
   end
 

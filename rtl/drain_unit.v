@@ -215,12 +215,22 @@ module drain_unit #(
   end
 
   // first distance of each bucket and first distance above it; the upper
-  // limit has bit 32 set above the last bucket of the distance range
+  // limit has bit 32 set above the last bucket of the distance range, and
+  // comes from the same shift with the bits below the width set, plus one
+  wire [32:0] below_width = ~(33'h1FFFFFFFF << log2_width);
+  wire [32:0] place_shifted = {2'b0, place_bucket} << log2_width;
+  wire [32:0] place_above = (place_shifted | below_width) + 33'd1;
+
+  // the base takes the place bucket at the move and the width is fixed from
+  // the first update on, so the base limits copy the place limits while
+  // nothing is committed and hold until the move
   always @(posedge clk) begin
-    base_lower <= {1'b0, base_bucket} << log2_width;
-    base_upper <= ({2'b0, base_bucket} + 33'd1) << log2_width;
-    place_lower <= {1'b0, place_bucket} << log2_width;
-    place_upper <= ({2'b0, place_bucket} + 33'd1) << log2_width;
+    if (!committed) begin
+      base_lower <= place_shifted[31:0];
+      base_upper <= place_above;
+    end
+    place_lower <= place_shifted[31:0];
+    place_upper <= place_above;
   end
 
   // commit, move and sideband

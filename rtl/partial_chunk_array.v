@@ -41,6 +41,13 @@ module partial_chunk_array #(
   wire [BUCKET_COUNT*3-1:0]      counts;
   wire [BUCKET_COUNT*STORED*WIDTH-1:0] entries;
 
+  // the walk never turns while a flush is requested, so the walked slot
+  // registered a cycle earlier serves the flush
+  reg [5:0] walk_before;
+
+  always @(posedge clk)
+    walk_before <= walk_slot;
+
   genvar s;
 
   generate
@@ -49,16 +56,9 @@ module partial_chunk_array #(
       reg  [2:0]            count;
       reg  [STORED*WIDTH-1:0] stored;
 
-      // the walk never turns while a flush is requested, so a decode of it
-      // registered a cycle earlier serves the flush
-      reg walk_hit;
-
-      always @(posedge clk)
-        walk_hit <= walk_slot == s;
-
       assign hit0[s] = lane_valid[0] && slot0 == s;
       assign hit1[s] = lane_valid[1] && slot1 == s;
-      assign flush_hit[s] = flush_now & walk_hit;
+      assign flush_hit[s] = flush_now && walk_before == s;
 
       clock_gate u_gate (
         .clk         (clk),
