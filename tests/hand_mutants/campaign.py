@@ -185,9 +185,9 @@ def summary_command(args):
 
     lines = []
     add = lines.append
-    add("Written by tests/hand_mutants/run.sh (run B8) from the mutant list in tests/hand_mutants/mutants.py.")
+    add("Written by tests/hand_mutants/run.sh (run B10) from the mutant list in tests/hand_mutants/mutants.py.")
     add("")
-    add("Hand mutants of the release 1.1 RTL, run B8")
+    add("Hand mutants of the release 1.2 RTL, run B10")
     add("")
     add("Each mutant changes one expression of the RTL in rtl/. All of them are built into one copy of the")
     add("RTL, where +mutant=K selects mutant K at run time and mutant 0 is the unchanged design, so one")
@@ -196,10 +196,11 @@ def summary_command(args):
     add("runs past %d s. A mutant that no unit catches has survived." % args.timeout)
     add("")
     kept = [row[0] for row in earlier] + [item[0] for item in retired]
-    add("Mutants %d to %d keep their numbers from the earlier campaign on the release 1.1 RTL and are"
+    add("Mutants %d to %d keep their numbers from the earlier campaigns on the release 1.1 RTL and are"
         % (min(kept), max(kept)))
-    add("re-anchored on the current text. Mutants %d to %d are new and remove one term each of the" % (new[0][0], new[-1][0]))
-    add("commit's wait for read-out and for base entries above, and of the hand-off slot match.")
+    add("re-anchored on the current text. Mutants %d to %d are new and change the code that release 1.2" % (new[0][0], new[-1][0]))
+    add("restructured: the filters' record select and floor tests, the drain's limits, the chunk")
+    add("manager's table reads and hand-off words, and the partial chunk array's walked slot.")
     add("")
     add("Results")
     add("")

@@ -13,9 +13,10 @@ ENQUEUE = "enqueue_unit.v"
 EGRESS = "egress_port.v"
 CHUNKS = "chunk_manager.v"
 TOP = "delta_scheduler.v"
+PARTIAL = "partial_chunk_array.v"
 
 # mutants below this number keep their numbers from the earlier campaign
-FIRST_NEW = 83
+FIRST_NEW = 91
 
 MUTANTS = []
 RETIRED = []
@@ -192,8 +193,8 @@ DIRECT = "wire direct_go = read_request & ~walk_has_chunk & ~chunk_valid & head_
 mutant(76, CHUNKS, DIRECT, "read_request", "1'b0", "no direct flush")
 mutant(77, CHUNKS, DIRECT, "~walk_has_chunk", "1'b1", "direct flush with chunks in the list")
 mutant(78, CHUNKS, DIRECT, "~head_empty", "1'b1", "direct flush of an empty chunk")
-mutant(79, CHUNKS, "walk_head <= chunk_valid ? chunk_link : turn ? head[turn_slot] : head[walk_slot];",
-       "turn ? head[turn_slot] : head[walk_slot]", "head[walk_slot]", "walk head not loaded at the turn")
+mutant(79, CHUNKS, "wire [5:0] copy_slot = turn ? turn_slot : walk_slot;",
+       "turn ? turn_slot : walk_slot", "walk_slot", "walk head and tail not loaded at the turn")
 mutant(80, CHUNKS, "wire       freed = chunk_valid & ~direct;", "chunk_valid & ~direct", "chunk_valid",
        "direct chunk freed")
 mutant(81, CHUNKS, "wire [9:0]   chunk_link = direct ? walk_tail : chunk_word[90:81];",
@@ -227,6 +228,16 @@ mutant(94, TOP, "wire window_top_walked = window_top[30:0] == place_bucket;", "w
        "place_top[30:0]", "window top tested as the next base's top")
 mutant(95, TOP, "wire place_top_walked  = place_top[30:0] == place_bucket;", "place_top[30:0]",
        "window_top[30:0]", "next base's top tested as the window top")
+
+
+# shared limits, table reads and hand-off words
+mutant(96, DRAIN, "    if (!committed) begin\n      base_lower <= place_shifted[31:0];", "!committed", "1'b1",
+       "base limits not held while committed")
+mutant(97, DRAIN, "wire [32:0] below_width = ~(33'h1FFFFFFFF << log2_width);", "~(33'h1FFFFFFFF << log2_width)",
+       "33'd0", "upper limit without the bits below the width")
+mutant(98, CHUNKS, "wire                  odd_first = handoff_write[0];", "handoff_write[0]", "1'b0",
+       "hand-off words steered as if the write entry were even")
+mutant(99, PARTIAL, "    walk_before <= walk_slot;", "walk_slot", "6'd0", "flush hit at slot 0 alone")
 
 
 def occurrences(text, expression):
