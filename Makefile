@@ -6,7 +6,7 @@ BUILD := build/delta_scheduler
 
 include flow/flow.mk
 
-.PHONY: ci bench mutants early model hand-mutants random-sweep random-sweep-bad reset-check reset-check-bad scan-shift scan-shift-bad signoff signoff-record power-sources picture
+.PHONY: ci bench mutants early model hand-mutants equiv random-sweep random-sweep-bad reset-check reset-check-bad scan-shift scan-shift-bad signoff signoff-record power-sources picture
 
 # landing checks
 ci: bench random-sweep random-sweep-bad reset-check reset-check-bad check-stack check-stack-bad check-gds-layers-bad check-views check-views-bad place check-floorplan check-floorplan-bad check-targets-bad early
@@ -41,6 +41,11 @@ random-sweep:
 # it stops on a mutant list or unit list that no longer fits the RTL or the bench
 hand-mutants:
 	tests/hand_mutants/run.sh build/hand_mutants
+
+# outside CI: the filters, drain, chunk manager and partial chunk array against release 1.1 by eqy and sby,
+# about 32 minutes at four threads; every proof must fail on its bad copy
+equiv:
+	tests/equiv/run.sh build/equiv
 
 # the sweep must fail on a copy with release 1.1's first commit and hand-off rules
 random-sweep-bad:
