@@ -268,10 +268,10 @@ rules remove.
    waiting for the move, do not obey (hand mutant
    19, run B8).
 21 Implementation: release 1.2 holds the base's      moderate  The held limits are proved equal to the old      ``make equiv`` (sby, with a copy
-   limits from the commit to the move in place of              ones under the width rule, and a copy that       whose limits load in reset, which
-   shifting the base every cycle, which is right               loads them in reset must fail; the bench's       must fail); bench ``test=config``
-   only while the width cannot change with a base              width writes and resets in traffic pass.         and ``test=resets``; run T5
-   committed.
+   limits from the commit to the move in place of              ones under the width rule, and a copy that       that loads the limits while no
+   shifting the base every cycle, which is right               loads them at the wrong time must fail; the      commit is under way); bench
+   only while the width cannot change with a base              bench's width writes and resets in traffic       ``test=config`` and ``test=resets``;
+   committed.                                                  pass.                                            run T5
 22 Verification: eqy's ``sat`` strategy proved a     moderate  Units with a register on one side only are       ``make equiv``; run T5
    wrong copy of the partial chunk array equal,                proved with the ``sby`` strategy, and every
    because a register that only one side has left              unit's proof must fail on a wrong copy.

@@ -40,9 +40,10 @@ The four limits were four 33-bit shifts and two adders, about 1,270 cells.
 Step 2 rests on the rule of the interface page (Registers) that CONFIG is
 accepted only before the first update after a core reset. No base is
 committed before an update, so the width never changes while the base's
-limits hold. A k-induction proof in sby, under that assumption, showed the
-held limits equal to release 1.1's shift in every cycle, and a copy whose
-limits also load during reset failed it. In RTL with ``scan_en`` high each
+limits hold. A k-induction proof in sby at depth 12, under that assumption
+and a reset of at least two cycles, showed the held limits equal to release
+1.1's shift in every cycle, and a copy that loads them while no commit is
+under way (``!committing`` in place of ``!committed``) failed it at step 7. In RTL with ``scan_en`` high each
 gated flop of the chunk manager loads in every cycle, and there the entries
 of step 4 take other words. The ``func`` constraints hold ``scan_en`` low,
 and in shift mode the flops take their scan input.
@@ -94,9 +95,18 @@ Verification
 
 eqy proved the chunk manager and the partial chunk array cycle-exact
 against release 1.1, and the drain in every partition but its two held
-limits, which the sby proof covers. Each unit's proof failed on a
-deliberately wrong copy. ``make equiv`` runs all of them. eqy's ``sat``
-strategy passed a wrong copy of the partial chunk array, where a register
+limits, which the sby proof covers. For the proofs each clock gate of both
+sides becomes an enable of its flops with the test enable low, and the
+gates themselves, scan mode and the macros are left out. Each unit's proof
+failed on a deliberately wrong copy: the drain with one bit of its
+below-the-width mask cleared, the chunk manager with its steering bit taken
+from the wrong bit of the write pointer, and the partial chunk array with
+the flush decoding the walked slot unregistered. ``make equiv`` runs all of
+them with the filters' in 31.5 minutes at four threads and said::
+
+    EQUIV PASS
+
+eqy's ``sat`` strategy passed a wrong copy of the partial chunk array, where a register
 exists on one side only, so those proofs use the ``sby`` strategy. The
 twelve bench runs passed with release 1.1's figures, and the random sweep
 passed 1,000 seeds on the RTL of T4 and T5 together (run B10).
