@@ -189,3 +189,25 @@ power-sources: $(BUILD)/pdn.odb
 # the README's picture of the routed block, committed with this generator
 picture: $(BUILD)/final.odb
 	$(OPENROAD) -exit flow/picture.tcl
+
+.PHONY: unit-breakdown
+
+# cells by unit and kind of each revision, from a hierarchical synthesis beside the flow's flat one;
+# the first and the last revision are compared, and each revision is read from a fresh archive
+UNIT_BREAKDOWN_REVISIONS ?= 3692f10 ce5eb10
+UNIT_BREAKDOWN := build/unit_breakdown
+unit-breakdown:
+	rm -rf $(UNIT_BREAKDOWN)
+	for revision in $(UNIT_BREAKDOWN_REVISIONS); do \
+	  mkdir -p $(UNIT_BREAKDOWN)/$$revision/checkout/build && \
+	  git archive $$revision | tar -x -C $(UNIT_BREAKDOWN)/$$revision/checkout && \
+	  ROOT=$(UNIT_BREAKDOWN)/$$revision/checkout OUT=$(UNIT_BREAKDOWN)/$$revision \
+	    $(YOSYS) -c scripts/unit_breakdown.tcl > $(UNIT_BREAKDOWN)/$$revision/unit_breakdown.log 2>&1 && \
+	  (cd $(UNIT_BREAKDOWN)/$$revision/checkout && $(YOSYS) -c flow/synth.tcl) > $(UNIT_BREAKDOWN)/$$revision/synth.log 2>&1 \
+	    || { tail -20 $(UNIT_BREAKDOWN)/$$revision/*.log; exit 1; }; \
+	done
+	$(PYTHON_EXE) scripts/unit_breakdown.py \
+	  $(foreach revision,$(UNIT_BREAKDOWN_REVISIONS),$(revision)=$(UNIT_BREAKDOWN)/$(revision)) \
+	  $(foreach revision,$(UNIT_BREAKDOWN_REVISIONS),--flat $(revision)=$(UNIT_BREAKDOWN)/$(revision)/checkout/build/delta_scheduler/synth_cells.txt) \
+	  > $(UNIT_BREAKDOWN)/unit_breakdown.rst
+	cat $(UNIT_BREAKDOWN)/unit_breakdown.rst

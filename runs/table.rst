@@ -55,4 +55,6 @@ W7     routed       +48.6 ps   0         +15.5 ps    0         0          76,876
 B8     bench        n/a        n/a       n/a         n/a       n/a        n/a       n/a           n/a       four cases; 77 of 88 caught
 W8     routed       +40.7 ps   0         +11.6 ps    0         0          76,924    70,248        61.1%     split over a column; clocks met
 S7     routed       +40.7 ps   0         +11.6 ps    0         0          76,924    70,248        61.1%     clean clone of ce5eb10; PASS, --release PASS
+A1     synthesis    n/a        n/a       n/a         n/a       n/a        69,095    70,248        n/a       cells by unit and cause, W8 power by group
+B9     bench        n/a        n/a       n/a         n/a       n/a        n/a       n/a           n/a       N = 24, 28, 40: cases assume 32
 ====== ============ ========== ========= =========== ========= ========== ========= ============= ========= ====================================
