@@ -57,4 +57,8 @@ W8     routed       +40.7 ps   0         +11.6 ps    0         0          76,924
 S7     routed       +40.7 ps   0         +11.6 ps    0         0          76,924    70,248        61.1%     clean clone of ce5eb10; PASS, --release PASS
 A1     synthesis    n/a        n/a       n/a         n/a       n/a        69,095    70,248        n/a       cells by unit and cause, W8 power by group
 B9     bench        n/a        n/a       n/a         n/a       n/a        n/a       n/a           n/a       N = 24, 28, 40: cases assume 32
+T4     placement    +45.6 ps   0         +16.6 ps    n/a       n/a        68,268    69,310        57.7%     filters' record select, floor tests once
+T5     placement    +23.0 ps   0         +18.6 ps    n/a       n/a        65,604    66,753        57.0%     and drain limits, pool table reads
+T6     placement    n/a        n/a       n/a         n/a       n/a        63,418    64,396        n/a       count bound: filters without the shift
+B10    bench        n/a        n/a       n/a         n/a       n/a        n/a       n/a           n/a       1.2 RTL; hand mutants 82 of 94 caught
 ====== ============ ========== ========= =========== ========= ========== ========= ============= ========= ====================================
