@@ -294,6 +294,59 @@ set ::clock_tree_built 1
 flow_constraints
 wire_parasitics
 estimate_parasitics -placement
+
+# macros clocked ahead of their flops
+proc clock_arrival_at {pin corner} {
+    sta::worst_slack_cmd max
+    set times [::clock_arrival::at_vertex [lindex [[get_pins $pin] vertices] 0] rise]
+    if {![dict exists $times clk $corner]} {
+        error "no clk arrival at $pin at $corner"
+    }
+    return [expr {[dict get $times clk $corner] * 1e12}]
+}
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return "NULL"
+}
+set early_macros 0
+foreach pair $macro_leaves {
+    lassign $pair inst flop
+    if {![dict exists $macro_clock_leads [[$inst getMaster] getName]]} continue
+    set lead [dict get $macro_clock_leads [[$inst getMaster] getName]]
+    set buffer [net_driver [[$inst findITerm $macro_clock_pin] getNet]]
+    set net [[$buffer findITerm A] getNet]
+    if {![string match BUF* [[[net_driver $net] getMaster] getName]]} {
+        error "the leaf of [$inst getName] hangs on [$net getName], which no tree buffer drives"
+    }
+    set start [clock_arrival_at [[net_driver $net] getName]/Y FF]
+    set before [clock_arrival_at [$inst getName]/$macro_clock_pin FF]
+
+    # climb through tree buffers only, never past a clock gate
+    set target $net
+    while {[clock_arrival_at [[net_driver $target] getName]/Y FF] > $start - $lead} {
+        set upper [[[net_driver $target] findITerm A] getNet]
+        set upper_driver [net_driver $upper]
+        if {$upper_driver eq "NULL" || ![string match BUF* [[$upper_driver getMaster] getName]]} break
+        set target $upper
+    }
+    if {$target eq $net} {
+        error "no tree buffer above [$net getName] to clock [$inst getName] early from"
+    }
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $target
+    estimate_parasitics -placement
+    set after [clock_arrival_at [$inst getName]/$macro_clock_pin FF]
+    set flop_arrival [clock_arrival_at [$flop getName]/CLK FF]
+    puts [format "cts: %s clocked from %s, %.1f ps at FF against %.1f before and %.1f at its nearest flop" \
+        [$inst getName] [$target getName] $after $before $flop_arrival]
+    incr early_macros
+}
+puts "cts: $early_macros macros clocked ahead of their flops"
+
 set clock_balance_buffer BUFx4_ASAP7_75t_L
 set clock_balance_limit 40
 set target [mean_clock_arrival clk SS]

@@ -39,6 +39,11 @@ set_input_delay {*}[at_mean_arrival clk] -min -10 [get_ports {ingress*_valid egr
 global_route -start_incremental
 repair_design -slew_margin 30 -cap_margin 10
 repair_timing -setup -setup_margin $setup_margin
+# delay cells first where setup keeps its margin, since they are over twice as slow at SS as at FF,
+# then buffers for the paths that are tight at both ends, such as the egress data registers
+unset_dont_use $hold_delay_cells
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+set_dont_use $hold_delay_cells
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/grt_congestion_repair.rpt
@@ -47,6 +52,9 @@ estimate_parasitics -global_routing
 # the hold buffers were placed and routed after the repair's own estimate, which left a scan hop at
 # -0.0 ps at FF (run W5), so hold is repaired once more on their routes
 global_route -start_incremental
+unset_dont_use $hold_delay_cells
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+set_dont_use $hold_delay_cells
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/grt_congestion_hold.rpt

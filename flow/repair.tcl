@@ -53,6 +53,11 @@ report_clock_skew
 
 # timing repair on the built tree
 repair_timing -setup -setup_margin $setup_margin
+# delay cells first where setup keeps its margin, since they are over twice as slow at SS as at FF,
+# then buffers for the paths that are tight at both ends, such as the egress data registers
+unset_dont_use $hold_delay_cells
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+set_dont_use $hold_delay_cells
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose

@@ -29,7 +29,9 @@ set crossing_hold_uncertainty [expr {8 + 40}]
 set_clock_uncertainty -hold $crossing_hold_uncertainty -from [get_clocks clk] -to [get_clocks pclk]
 set_clock_uncertainty -hold $crossing_hold_uncertainty -from [get_clocks pclk] -to [get_clocks clk]
 report_worst_slack -min
+unset_dont_use $hold_delay_cells
 repair_timing -hold -hold_margin $hold_margin
+set_dont_use $hold_delay_cells
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

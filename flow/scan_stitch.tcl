@@ -68,47 +68,139 @@ set total [expr {[llength $flops] + [llength $apb_flops]}]
 set chain_count 8
 puts [format "scan_stitch: %d flops, %d on clk and %d on pclk" $total [llength $flops] [llength $apb_flops]]
 
-# one strip of the die for each chain, west to east, as the scan pins run on the south edge.
-# strips follow whole leaves of the clock tree, so only the leaves on a strip's edge are split
-set leaf_x [dict create]
-set leaf_members [dict create]
-foreach inst $flops {
-    dict lappend leaf_members [[$inst findITerm CLK] getNet] $inst
+# chains follow the clk tree depth first, so that a hop between leaves mostly joins two leaves of one
+# branch buffer. in run W8, with chains in strips west to east, 700 of the 1,216 hops between leaves
+# of different branches missed hold at FF before repair, against 14 of the 239 between sibling leaves
+proc distance {a b} {
+    return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
 }
-dict for {leaf members} $leaf_members {
-    set x 0.0
-    foreach inst $members {
-        set x [expr {$x + [lindex [centre $inst] 0]}]
+
+# the tree below a clock net: its flops, and the nets that its buffers, inverters and clock gates drive
+proc tree_children {net} {
+    set flops {}
+    set nets {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match SDFH* $master]} {
+            if {[[$iterm getMTerm] getName] eq "CLK"} {
+                lappend flops $inst
+            }
+            continue
+        }
+        set output ""
+        if {[string match ICG* $master]} {
+            set output GCLK
+        } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+            set output Y
+        }
+        if {$output eq ""} continue
+        set out_net [[$inst findITerm $output] getNet]
+        if {$out_net ne "NULL" && [llength [$out_net getITerms]] > 1} {
+            lappend nets $out_net
+        }
     }
-    dict set leaf_x $leaf [expr {$x / [llength $members]}]
+    return [list $flops $nets]
 }
-set flops [lsort -command {apply {{a b} {
-    set leaf_a [[$a findITerm CLK] getNet]
-    set leaf_b [[$b findITerm CLK] getNet]
-    set order [expr {[dict get $::leaf_x $leaf_a] < [dict get $::leaf_x $leaf_b] ? -1 : [dict get $::leaf_x $leaf_a] > [dict get $::leaf_x $leaf_b] ? 1 : 0}]
-    # by name, since the handles' strings hold addresses that change from one session to the next
-    if {$order == 0} {
-        set order [string compare [$leaf_a getName] [$leaf_b getName]]
+
+# flop count and centre of each subtree
+proc tree_weigh {net} {
+    lassign [tree_children $net] flops nets
+    set count 0
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach inst $flops {
+        lassign [centre $inst] x y
+        incr count
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
     }
-    if {$order == 0} {
-        set order [expr {[lindex [centre $a] 0] - [lindex [centre $b] 0]}]
+    foreach child $nets {
+        lassign [tree_weigh $child] child_count child_x child_y
+        incr count $child_count
+        set sum_x [expr {$sum_x + $child_count * $child_x}]
+        set sum_y [expr {$sum_y + $child_count * $child_y}]
+    }
+    set centre [expr {$count ? [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]] : {0 0}}]
+    dict set ::subtree_weight [$net getName] [list $count {*}$centre]
+    return [list $count {*}$centre]
+}
+
+# nearest first from the cursor, names breaking ties so that the order repeats
+proc nearest_first {items cursor} {
+    set order {}
+    while {[llength $items]} {
+        set best -1
+        set best_key {}
+        for {set index 0} {$index < [llength $items]} {incr index} {
+            lassign [lindex $items $index] point name
+            set key [list [distance $point $cursor] $name]
+            if {$best < 0 || [lindex $key 0] < [lindex $best_key 0] ||
+                ([lindex $key 0] == [lindex $best_key 0] && [string compare $name [lindex $best_key 1]] < 0)} {
+                set best $index
+                set best_key $key
+            }
+        }
+        set item [lindex $items $best]
+        set items [lreplace $items $best $best]
+        lappend order $item
+        set cursor [lindex $item 0]
     }
     return $order
-}}} $flops]
-set apb_x 0
-foreach inst $apb_flops {
-    set apb_x [expr {$apb_x + [lindex [centre $inst] 0]}]
 }
-set apb_x [expr {$apb_x / max(1, [llength $apb_flops])}]
-set apb_chain 0
-set share [expr {double([llength $flops]) / $chain_count}]
-for {set chain 0} {$chain < $chain_count} {incr chain} {
-    set edge [lindex $flops [expr {min([llength $flops] - 1, int(($chain + 1) * $share))}]]
-    if {[dict get $leaf_x [[$edge findITerm CLK] getNet]] >= $apb_x} {
-        set apb_chain $chain
-        break
+
+proc tree_walk {net} {
+    lassign [tree_children $net] flops nets
+    set members [lmap inst $flops {list [centre $inst] [$inst getName] $inst}]
+    foreach item [nearest_first $members $::walk_cursor] {
+        lappend ::walk_order [lindex $item 2]
+        set ::walk_cursor [lindex $item 0]
+    }
+    set children {}
+    foreach child $nets {
+        set weight [dict get $::subtree_weight [$child getName]]
+        if {[lindex $weight 0] == 0} continue
+        lappend children [list [lrange $weight 1 2] [$child getName] $child]
+    }
+    # each child is chosen as the walk reaches it, since the cursor moves through the one before
+    while {[llength $children]} {
+        set next [lindex [nearest_first $children $::walk_cursor] 0]
+        set children [lsearch -all -inline -not -exact $children $next]
+        tree_walk [lindex $next 2]
     }
 }
+
+set clk_net [[$block findBTerm clk] getNet]
+set subtree_weight [dict create]
+tree_weigh $clk_net
+set core [$block getCoreArea]
+set walk_cursor [list [$core xMin] [$core yMin]]
+set walk_order {}
+tree_walk $clk_net
+if {[llength $walk_order] != [llength $flops] || [llength [lsort -unique [lmap inst $walk_order {$inst getName}]]] != [llength $flops]} {
+    error "the clk tree walk reached [llength $walk_order] flops, not the [llength $flops] on clk"
+}
+set flops $walk_order
+
+# the pclk flops join the chain nearest them, ahead of its lockup latch
+set apb_x 0.0
+set apb_y 0.0
+foreach inst $apb_flops {
+    lassign [centre $inst] x y
+    set apb_x [expr {$apb_x + $x / [llength $apb_flops]}]
+    set apb_y [expr {$apb_y + $y / [llength $apb_flops]}]
+}
+set nearest_index 0
+set nearest_distance -1
+for {set index 0} {$index < [llength $flops]} {incr index} {
+    set gap [distance [centre [lindex $flops $index]] [list $apb_x $apb_y]]
+    if {$nearest_distance < 0 || $gap < $nearest_distance} {
+        set nearest_index $index
+        set nearest_distance $gap
+    }
+}
+set apb_chain [expr {min($chain_count - 1, int($nearest_index / (double([llength $flops]) / $chain_count)))}]
 set lengths {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
     lappend lengths [expr {$total / $chain_count + ($chain < $total % $chain_count)}]
@@ -175,18 +267,8 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     if {$chain == $apb_chain} {
         set quota [expr {$quota - [llength $apb_flops]}]
     }
-    set strip [lrange $flops $start [expr {$start + $quota - 1}]]
+    set order [lrange $flops $start [expr {$start + $quota - 1}]]
     incr start $quota
-    set west {}
-    set east {}
-    foreach inst $strip {
-        if {[llength $west] < [llength $strip] / 2 || [[$inst findITerm CLK] getNet] eq [[[lindex $west end] findITerm CLK] getNet]} {
-            lappend west $inst
-        } else {
-            lappend east $inst
-        }
-    }
-    set order [concat [leaf_order $west 1] [leaf_order $east 0]]
     if {$chain == $apb_chain} {
         set order [concat [leaf_order $apb_flops 0] [list lockup] $order]
     }

@@ -108,11 +108,18 @@ set worst_path_count 20
 set route_threads 8
 set repair_corners {SS FF}
 set macro_clock_pin clk
+# the vertex stores need about 50 ps of hold at their inputs and have over 230 ps of setup there at SS,
+# so their leaf buffers hang that much higher in the tree (ps at FF). the chunk pools' address
+# paths have too little setup to give any
+set macro_clock_leads {fakeram_256x64 45}
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 # hold keeps 14 ps, because routed paths read about 4 ps worse at sign-off than on the estimates
 # and a top timed flat reads a block's hold 4 to 6 ps worse still
 set hold_margin 14
+# hold repair alone may use the delay cells, which the dont-use list bars elsewhere: one HB4xp67
+# gives about as much hold as three BUFx2 at FF
+set hold_delay_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 
 # routing
 set routing_adjustment 0.25
