@@ -36,7 +36,8 @@ on the M7 feed points. At the signed-off 82.7 mW (SS, run W3) each rail
 carries 131 mA, about 1.3 mA a feed point, and the slice's own static drop of
 8.0 mV (1.27%) leaves more than half of the 3% limit to the chip's grid.
 Release 1.1 draws 83.9 mW, 133 mA a rail, with 7.96 mV (1.26%) of drop
-(run W8).
+(run W8), and the RTL of release 1.2 draws 83.6 mW, still 133 mA a rail,
+with the same drop (run W10).
 
 Views
 -----
@@ -186,22 +187,27 @@ every port in ``shift``                           4 ns     4 ns     own
 The budgets assume a ``BUFx2_ASAP7_75t_R`` driver and a 4 fF load at each
 port. The slice's inputs are also timed for hold against a minimum input
 delay of 0. The margins left inside the slice, in ``func``, are these on
-release 1.0's signed-off database (run W3) and on release 1.1's database
-(run W8):
+release 1.1's database (run W8) and on the database of release 1.2's RTL
+(run W10):
 
-==================================== ============== ============= ============== =============
-ports                                setup at SS W3 hold at FF W3 setup at SS W8 hold at FF W8
-==================================== ============== ============= ============== =============
-ingress valid and data, egress ready +60.1 ps       +22.7 ps      +62.7 ps       +32.8 ps
-egress valid and data, ingress ready +249.7 ps      +60.5 ps      +174.4 ps      +55.5 ps
-bucket-empty sideband                +350.6 ps      +48.5 ps      +349.8 ps      +52.1 ps
-APB inputs                           +4,442.1 ps    +15.2 ps      +4,452.5 ps    +19.1 ps
-APB outputs                          +4,777.0 ps    +40.2 ps      +4,782.1 ps    +41.6 ps
-==================================== ============== ============= ============== =============
+==================================== ============== ============= =============== ==============
+ports                                setup at SS W8 hold at FF W8 setup at SS W10 hold at FF W10
+==================================== ============== ============= =============== ==============
+ingress valid and data, egress ready +62.7 ps       +32.8 ps      +41.9 ps        +29.1 ps
+egress valid and data, ingress ready +174.4 ps      +55.5 ps      +247.2 ps       +63.3 ps
+bucket-empty sideband                +349.8 ps      +52.1 ps      +371.0 ps       +44.1 ps
+APB inputs                           +4,452.5 ps    +19.1 ps      +4,354.0 ps     +21.5 ps
+APB outputs                          +4,782.1 ps    +41.6 ps      +4,799.7 ps     +41.4 ps
+==================================== ============== ============= =============== ==============
+
+In W10 the inputs' setup margin fell by 20.8 ps, to the slice's own worst
+path (``egress0_ready`` to the egress data registers), with every budget
+unchanged. Release 1.0's signed-off database (run W3) left +60.1 ps of setup
+and +22.7 ps of hold at the inputs.
 
 A top that times the slice flat reads hold inside the block 4 to 6 ps worse
 than the block alone, so the block keeps at least 10 ps of hold at FF in both
-modes (+12.9 ps in run W3, +11.6 ps in run W8).
+modes (+12.9 ps in run W3, +11.6 ps in run W8, +15.2 ps in run W10).
 
 What the views do not model
 ---------------------------

@@ -558,6 +558,17 @@ from the same net, so the macro is clocked with that leaf. A macro clock pin
 loads 25 fF: hung directly on a flop's leaf it raised that leaf's clock-pin
 slew to 64.1 ps at TT (run R3).
 
+The vertex stores ask about 50 ps of hold at their inputs, which took 1,396
+hold buffers at their write data and address pins in run W8, while their
+inputs had 237 to 363 ps of setup at SS and their outputs 243 ps or more.
+Each store's leaf buffer is therefore driven from a tree net higher up,
+found by climbing through tree buffers (never past a clock gate) until the
+net's arrival at FF is 45 ps earlier than that of the leaf's own net. In run
+W10 the eight stores are clocked 35 to 66 ps ahead of their nearest flops
+at FF. The chunk pools keep their place beside their flops, since their
+address paths had only 72 to 90 ps of setup before repair and one signed
+off at +55.9 ps in W8.
+
 The tree builder leaves some leaf buffers of the gated subtrees beside their
 clock gate, across a macro column from their sinks; one stood 30 um from its
 13 flops, which then saw 71.1 ps of slew at TT (run R5). After the tree is
@@ -598,11 +609,14 @@ Scan
 ----
 
 The eight chains are stitched by a project script after the clock tree is
-built. Each chain takes a strip of whole clock leaves, west to east, and runs
-north through the west half of its strip and back south through the east
-half, leaf by leaf. Its ``scan_in`` and ``scan_out`` pins sit side by side on
-the south edge under the strip. Neighbours on one leaf see no skew, so only
-the hops between leaves need hold buffers (run C1). The chains hold 1,529
+built. The flops are taken in the order of the ``clk`` tree, depth first from
+its root with the nearest subtree first and, within a leaf, the nearest flop
+first, and that order is cut into the eight chains. Neighbours on one leaf
+see no skew, and leaves under one branch buffer see little, so only the hops
+between branches need hold buffers. Up to run W8 each chain took a strip of
+whole leaves, west to east, and 714 of its 1,455 hops between leaves missed
+hold, 700 of them between leaves of different branch buffers (run W10).
+The ``scan_in`` and ``scan_out`` pins sit side by side on the south edge. The chains hold 1,529
 flops on chains 0 to 2 and 1,528 on the others (run W1).
 
 Flops are swapped to SDFH after the floorplan, because the tool's own scan
@@ -627,6 +641,15 @@ threshold, leaving alone those drivers and any cell with less than 10 ps
 of setup slack. Macro input pins are left to their drivers, since a
 faster driver would take from their hold. The swaps go onto a fresh copy of
 the routed database, which keeps the router's patches (run R3).
+
+Hold repair may use the kit's delay cells (``HB1xp67`` to ``HB4xp67``),
+which the dont-use list bars everywhere else. One ``HB4xp67`` gives about
+as much hold as three ``BUFx2`` at FF, but is more than twice as slow at SS
+as at FF. Each functional hold repair, at the placement repair and twice at
+global route, therefore runs first with the delay cells and a setup margin
+kept, then with buffers alone for the paths that are tight at both ends,
+such as the egress data registers. The shift-mode repair uses the delay
+cells in one pass. Run W10 added 2,176 hold cells against W8's 4,987.
 
 RTL freeze
 ----------

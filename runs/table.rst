@@ -61,4 +61,6 @@ T4     placement    +45.6 ps   0         +16.6 ps    n/a       n/a        68,268
 T5     placement    +23.0 ps   0         +18.6 ps    n/a       n/a        65,604    66,753        57.0%     and drain limits, pool table reads
 T6     placement    n/a        n/a       n/a         n/a       n/a        63,418    64,396        n/a       count bound: filters without the shift
 B10    bench        n/a        n/a       n/a         n/a       n/a        n/a       n/a           n/a       1.2 RTL; hand mutants 82 of 94 caught
+W9     routed       +34.1 ps   0         +13.8 ps    0         0          73,676    66,741        60.0%     T5 RTL, 1.1 flow; setup under +35 ps
+W10    routed       +41.9 ps   0         +15.2 ps    0         0          70,521    66,741        59.6%     stores early, tree-order scan, delay cells
 ====== ============ ========== ========= =========== ========= ========== ========= ============= ========= ====================================
