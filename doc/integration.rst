@@ -30,8 +30,9 @@ keep-out                      25 x 25 um at the south-east corner: no cells and
                               process monitor
 ============================= ==================================================
 
-Copies may abut on any edge. The abstract obstructs M1 to M7 over the whole
-outline, so no wire of the top crosses the slice. The top's grid must land
+Copies may not abut: every edge carries pins, so the top leaves a routing
+channel along each. The abstract obstructs M1 to M7 over the whole outline,
+so no wire of the top crosses the slice. The top's grid must land
 on the M7 feed points. At the signed-off 82.7 mW (SS, run W3) each rail
 carries 131 mA, about 1.3 mA a feed point, and the slice's own static drop of
 8.0 mV (1.27%) leaves more than half of the 3% limit to the chip's grid.
@@ -101,7 +102,10 @@ port              nominal        requirement
 ================= ============== ===================================================
 
 After ``rst_n`` rises the slice initializes for 256 cycles and then raises
-its ingress readies, at most 320 cycles after the synchronized reset ends. In
+its ingress readies, at most 320 cycles after the synchronized reset ends.
+Either clock may run slower than nominal, at any ratio to the other, and
+``pclk`` may stop while no APB transfer is in progress and both resets are
+high. In
 scan shift one tester clock at 10 ns drives both clock ports.
 
 Interfaces and the controller
@@ -131,9 +135,10 @@ the base, N - 1 buckets further up at most.
 
 The window condition is a matter of throughput and latency. Each filing
 again costs a read and a write of the vertex's bank and a place in a partial
-chunk, and a lone entry far above the base moves by N - 1 buckets about every
-26 cycles (a distance of ``32'hFFFF_FFFE`` at width 2 sent to a slice at base
-0 is filed again 69,273,666 times before it is issued). An update from a
+chunk, and a lone entry far above the base moves by N - 1 buckets every 18.0
+cycles (run B11: a distance of ``32'hFFFF_FFFE`` at width 2**16, sent to an
+idle slice at base 0, is filed again 2,114 times in 38,072 cycles before it
+is issued at N = 32, and 1,680 times in 30,260 cycles at N = 40). An update from a
 vertex issued at distance ``d`` with edge weight ``w`` lies in bucket
 ``(d + w) >> L``, at most ``w >> L`` plus one above the base, so no update is
 filed again while ``w < 2**L * (N - 1)`` for every edge weight. A slice that

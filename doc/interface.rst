@@ -85,7 +85,8 @@ transfer. Bits 15:11 of the vertex field are ignored.
 ``ingressP_ready`` is low while the core is in reset, during the
 initialization that follows it, while the free chunks, less those that
 chunks already completed will take, number N + 32 or fewer, and while the
-port's own buffer is full. Ready is low for at most 320 cycles
+port's own buffer is full. That count is FREE's: at rest, ingress is held
+while FREE reads N + 32 or less. Ready is low for at most 320 cycles
 after the synchronized core reset ends when nothing else holds it.
 
 An accepted update ``(v, d)`` is compared with the stored record of ``v``:
@@ -267,7 +268,7 @@ initialization that follows the core reset and before the first update is
 taken at any ingress port. Then the written word must lie from 1 to 31, all
 of bits 31:5 zero. Any other
 write of CONFIG ends with ``apb_pslverr`` and leaves the width unchanged, until
-the next core reset. An update taken in the same core cycle as the write wins,
+the next core reset. A refused write leaves the width writable. An update taken in the same core cycle as the write wins,
 and the write ends with an error.
 
 Resets
@@ -285,22 +286,29 @@ reset            minimum low time                   clears
                  (40 ns at the nominal clocks)
 ================ ================================== =====================================
 
-``rst_n`` alone. Every ingress ready and every egress valid falls within three
-``clk`` cycles of the falling edge of ``rst_n``. Updates in flight and
+``rst_n`` alone. Every ingress ready, every egress valid and
+``bucket_empty_valid`` fall within three ``clk`` cycles of the falling edge of
+``rst_n``, and no bucket-empty pulse comes before the readies rise. Updates in flight and
 entries not yet issued are lost, as is every stored distance. After the
 reset the core initializes (every vertex to infinity, not pending, all chunks
 free, base 0, CONFIG 4) and then raises the ingress readies. An APB transfer
 that starts while the core is in reset or initializing, or that is in progress
 when the core reset falls, ends with ``apb_pslverr`` high and ``apb_prdata`` 0
 and changes nothing, except that a transfer already answered by the core may
-still end without error; ID is always served.
+still end without error, and that a transfer held by the APB slave's own
+reset is judged when the slave is ready (``presetn`` alone, below); ID is
+always served. A transfer that starts within three ``pclk`` cycles after the
+ingress readies rise may end either way, as the slave sees the core's state
+through a two-stage synchronizer.
 
-``presetn`` alone. The APB slave returns to idle and ``apb_pready`` is low
-while it is in reset. The core keeps its configuration, counters and traffic.
-A CONFIG write in progress when ``presetn`` falls may or may not take effect;
+``presetn`` alone. The APB slave returns to idle, and ``apb_pready`` falls
+within three ``pclk`` cycles of the falling edge of ``presetn`` and stays low
+while the slave is in reset. The core keeps its configuration, counters and
+traffic. A CONFIG write in progress when ``presetn`` falls may or may not take effect;
 a later read of CONFIG shows which. A transfer that starts in the first cycle
 after ``presetn`` rises is held by wait states until the slave is ready, then
-served normally.
+served normally, or ended with ``apb_pslverr`` as under ``rst_n`` alone if the
+core is then in reset or initializing.
 
 Both together clear everything, as after power-up.
 

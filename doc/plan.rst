@@ -720,8 +720,8 @@ and that a full pool loses nothing.
 Sustained workload
 ~~~~~~~~~~~~~~~~~~
 
-The workload run fills all 2,048 vertices into the buckets above the base
-with egress held, then releases egress and offers all four ingress ports in
+The workload run fills the 2,048 vertices evenly into buckets 1 to 4 at the
+reset width of 16 with egress held, then releases egress and offers all four ingress ports in
 every cycle with uniformly spread IDs. Half of the updates improve their
 vertex, to a distance between one bucket above the drain base and the
 vertex's best distance; a vertex at or below that floor gets an update that

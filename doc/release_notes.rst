@@ -82,32 +82,33 @@ exact whatever the distances (second review, case 5).
 Known limitations
 -----------------
 
+These hold for release 1.1 and for the head of main.
+
 * Timing and power through the SRAMs rest on their typical-only Liberty and
   the specification's flat power figures, so those figures are estimates.
   The timing models carry no on-chip variation; the integration notes say
   how the top applies it.
-* A vertex improved below the next bucket while the base advances can hold
-  two live entries in that bucket and is then issued twice with the same
-  distance (interface page, Egress). The filter model reaches this case but
-  does not check it.
-* The slice's sustained issue rate depends on how much work each base holds.
-  With improvements one to three buckets above the base, at width 8, the
-  load sweep issues 1.657 a cycle from an offered 2.0, because each base
-  spends about a fifth of its cycles in the advance (run B3). The sustained
-  workload, whose bases are large, issues 2.472 a cycle against the
-  specification's 2.0 (run B2). The rate at small bases is listed as a miss
-  of the sustained rate and is not fixed in this release.
-* An update far beyond the window is filed again every time the last bucket
-  becomes the base, about every 26 cycles, until its bucket is reached. Order
-  is kept, and throughput and latency are the controller's to protect by
-  keeping the slices' bases together.
+* A vertex improved while its bucket is walked, with the same relation, is
+  filed again there and can be issued twice from that bucket, with one
+  distance if its older entry is checked after the improvement (interface
+  page, Egress).
+* An update far beyond the window is filed again each time the last bucket
+  becomes the base, N - 1 buckets further up every 18.0 cycles on an idle
+  slice (run B11), until its bucket is reached. Order is kept, and
+  throughput and latency are the controller's to protect by keeping the
+  slices' bases together.
+* The issue rate depends on how much work each base holds. The sustained
+  workload (plan, Sustained workload) issues 2.655 a cycle and the
+  small-base workload 2.056, with 69.4 issues a base, in release 1.1 (run
+  B6) and at the head of main (run B10).
+* The slice places more cells than the requirement's about 52,000: 69,095
+  in release 1.1 (run W8) and 65,604 at the head of main (run W10).
 * The read count that the testbench checks at each macro has a slack of up
   to the number of stale entries, since a re-placement read that ends as
   stale cannot be told apart at the ports. Pool macros are checked at
   initialization and at idle only.
-* Each committed view is rebuilt byte for byte from the same database. The
-  SPEF carries the date of its extraction, so the manifest hashes it
-  without that line.
+* The README's open items list the remaining weaknesses of the bench and
+  the models.
 
 Checks that are not applicable
 ------------------------------

@@ -250,6 +250,7 @@ in `signoff`'s run on W10 and of run B10.
 | `make hand-mutants` | the hand mutants of `tests/hand_mutants/`, about 21 minutes at four processes (outside CI) |
 | `make equiv` | the restructured units against release 1.1 by eqy and sby, each with a wrong copy that must fail, about 32 minutes (outside CI) |
 | `make unit-breakdown` | cells by unit and kind of releases 1.0 and 1.1 from a synthesis by unit, beside the flat one (outside CI) |
+| `tb/probes/replacement_step.sh` | the time of a re-placement step on an idle slice at N = 32 and 40, in under a minute (run B11; outside CI) |
 
 The own checks are `check-stack` (the seven-metal LEF is the kit's less whole
 blocks), `check-gds-layers` (no shape on M8, M9, V7 or V8),
