@@ -156,18 +156,25 @@ define rtl_ports
 		read_slang --top delta_scheduler $(FLOW_RTL); select -module delta_scheduler; write_json -selected $(RTL_PORTS)"
 endef
 VIEWS_LIBERTY = $(VIEWS_CORNERS:%=delta_scheduler_%.lib)
+# the process monitor's keep-out, as the floorplan makes it
+KEEPOUT_ARGS = --keepout-size $(shell sed -n 's/^set keepout_size \([0-9.]*\)$$/\1/p' $(FLOW_DIR)/settings.tcl) \
+	--keepout-layers $(shell sed -n 's/^set keepout_layers {\(.*\)}$$/\1/p' $(FLOW_DIR)/settings.tcl)
 
 check-views:
 	$(rtl_ports)
 	cd $(FLOW_ROOT) && $(PYTHON_EXE) scripts/check_views.py --rtl-ports $(RTL_PORTS) --lef views/delta_scheduler.lef \
-		--liberty $(addprefix views/,$(VIEWS_LIBERTY))
+		--liberty $(addprefix views/,$(VIEWS_LIBERTY)) $(KEEPOUT_ARGS)
 
 VIEWS_BAD_CASE := $(FLOW_ROOT)/tests/cases/views_bad
 check-views-bad:
 	$(rtl_ports)
 	cd $(FLOW_ROOT) && $(PYTHON_EXE) $(VIEWS_BAD_CASE)/make_cases.py views $(CHECKS_DIR)/views_bad
 	$(call expect_failure,views_bad,$(PYTHON_EXE) scripts/check_views.py --rtl-ports $(RTL_PORTS) \
-		--lef $(CHECKS_DIR)/views_bad/delta_scheduler.lef --liberty $(addprefix $(CHECKS_DIR)/views_bad/,$(VIEWS_LIBERTY)),$(VIEWS_BAD_CASE)/expected_failures.txt)
+		--lef $(CHECKS_DIR)/views_bad/delta_scheduler.lef --liberty $(addprefix $(CHECKS_DIR)/views_bad/,$(VIEWS_LIBERTY)) \
+		$(KEEPOUT_ARGS),$(VIEWS_BAD_CASE)/expected_failures.txt)
+	$(call expect_failure,views_bad_closed_corner,$(PYTHON_EXE) scripts/check_views.py --rtl-ports $(RTL_PORTS) \
+		--lef $(CHECKS_DIR)/views_bad/closed_corner/delta_scheduler.lef --liberty $(addprefix views/,$(VIEWS_LIBERTY)) \
+		$(KEEPOUT_ARGS),$(VIEWS_BAD_CASE)/closed_corner_failures.txt)
 
 # outside CI: everything from a clean checkout to GDS and the views, the sign-off run and every own check.
 # only SIGNOFF PASS with every own check passing signs the block off

@@ -25,14 +25,18 @@ pins, south                   ``scan_en``, ``scan_in`` and ``scan_out`` (17 pins
 layers                        signals and supply end at M7; nothing on M8 or M9
 supply                        VDD and VSS, one domain at 0.63 V (SS), fed at M7
                               points on a 20 um pitch, 99 a rail
-keep-out                      25 x 25 um at the south-east corner: no cells and
-                              no routing on M1 to M5 or V1 to V5, for the
-                              process monitor
+keep-out                      25 x 25 um at the south-east corner, for the
+                              process monitor: the slice has no cells there and
+                              no wires on M1 to M5 or V1 to V5, and the top may
+                              place the monitor there and route to it on M1 to
+                              M5 and V1 to V5; the slice's M6 and M7 supply
+                              straps pass over it
 ============================= ==================================================
 
 Copies may not abut: every edge carries pins, so the top leaves a routing
-channel along each. The abstract obstructs M1 to M7 over the whole outline,
-so no wire of the top crosses the slice. The top's grid must land
+channel along each. The abstract obstructs M6 and M7 over the whole outline
+and M1 to M5 over all of it but the keep-out, so no wire of the top crosses
+the slice. The top's grid must land
 on the M7 feed points. At the signed-off 82.7 mW (SS, run W3) each rail
 carries 131 mA, about 1.3 mA a feed point, and the slice's own static drop of
 8.0 mV (1.27%) leaves more than half of the 3% limit to the chip's grid.
@@ -54,9 +58,15 @@ view                           contents
 ============================== =====================================================
 ``delta_scheduler.lef``        abstract on the seven-metal stack: signal pins on
                                their edges and layers, VDD and VSS as M7 pins at
-                               the 99 feed points of each rail, M1 to M7
-                               obstructed over the outline, and V1 to V5 over the
-                               keep-out as well
+                               the 99 feed points of each rail, M6 and M7
+                               obstructed over the outline, M1 to M5 and the
+                               implant layers over the outline less the
+                               keep-out, nothing on V1 to V5, and OVERLAP shapes
+                               that give the outline less the keep-out, so that
+                               the top can place the process monitor in the
+                               corner; the technology LEF that reads it needs a
+                               layer of type OVERLAP, which the kit's technology
+                               LEF holds only as a comment
 ``delta_scheduler_SS.lib``     timing model at SS, and likewise at TT and FF, with
                                the ports' setup, hold and clock-to-output arcs,
                                the clock pins' capacitance and the leakage

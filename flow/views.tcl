@@ -84,37 +84,89 @@ if {$session eq "layout"} {
         }
     }
 
-    # the keep-out's cuts, which the abstract writer leaves out
-    set cuts ""
+    # the process monitor's corner is open to the top level below M6. The abstract writer obstructs each
+    # occupied layer over the whole outline; on the implant layers and the keep-out's layers that shape
+    # becomes the outline less the corner, OVERLAP shapes give the top the same L-shaped outline, and the
+    # routing layers above the keep-out stay obstructed over the whole outline
+    set keepout_box {}
     foreach obstruction [$block getObstructions] {
         set box [$obstruction getBBox]
-        set layer [$box getTechLayer]
-        if {[$layer getType] ne "CUT"} continue
-        append cuts [format "    LAYER %s ;\n     RECT  %.3f %.3f %.3f %.3f ;\n" [$layer getName] \
-            [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+        set corner [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        if {$keepout_box eq ""} {
+            set keepout_box $corner
+        } elseif {$corner ne $keepout_box} {
+            lappend failures "keep-out obstructions differ: $keepout_box and $corner"
+        }
     }
-    if {![regsub "\n  END\nEND $design\n" $text "\n${cuts}  END\nEND $design\n" text]} {
+    set keepout_top 0
+    foreach name $keepout_layers {
+        set layer [$tech findLayer $name]
+        if {[$layer getType] eq "ROUTING"} {
+            set keepout_top [expr {max($keepout_top, [$layer getRoutingLevel])}]
+        }
+    }
+    set die [$block getDieArea]
+    if {$keepout_box eq ""} {
+        lappend failures "the database has no keep-out obstruction"
+        set keepout_box [list [$die xMax] [$die yMin] [$die xMax] [$die yMin]]
+    }
+    lassign $keepout_box keep_left keep_bottom keep_right keep_top
+    if {$keep_right != [$die xMax] || $keep_bottom != [$die yMin]} {
+        lappend failures "keep-out [join $keepout_box { }] is not at the die's south-east corner"
+    }
+    # the outline less the corner: the part west of the keep-out, and the strip above it
+    proc lef_rect {dbu left bottom right top} {
+        return [format "     RECT  %.3f %.3f %.3f %.3f ;" [expr {$left / double($dbu)}] [expr {$bottom / double($dbu)}] \
+            [expr {$right / double($dbu)}] [expr {$top / double($dbu)}]]
+    }
+    set open_rects [list [list [$die xMin] [$die yMin] $keep_left [$die yMax]] [list $keep_left $keep_top [$die xMax] [$die yMax]]]
+    set open_lines [lmap rect $open_rects {lef_rect $dbu {*}$rect}]
+    if {![regexp {\n  OBS\n(.*?)\n  END\nEND } $text -> body]} {
         lappend failures "abstract has no obstruction section"
+        set body ""
     }
+    set obs [list "    LAYER OVERLAP ;" {*}$open_lines]
+    foreach {match name rect} [regexp -all -inline -line {^    LAYER (\S+) ;\n     RECT  ([^;]*) ;$} $body] {
+        set layer [$tech findLayer $name]
+        lassign [lmap value $rect {expr {round($value * $dbu)}}] left bottom right top
+        if {$left != [$die xMin] || $bottom != [$die yMin] || $right != [$die xMax] || $top != [$die yMax]} {
+            lappend failures "the abstract writer obstructed $name over $rect, not the outline"
+        }
+        lappend obs "    LAYER $name ;"
+        if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] > $keepout_top} {
+            lappend obs "     RECT  ${rect} ;"
+        } else {
+            lappend obs {*}$open_lines
+        }
+    }
+    if {[llength [regexp -all -inline -line {^    LAYER } $body]] != [llength [regexp -all -inline -line {^     RECT } $body]] ||
+        [llength [split $body "\n"]] != 2 * [llength [regexp -all -inline -line {^    LAYER } $body]]} {
+        lappend failures "the abstract writer's obstructions are not one outline rectangle a layer"
+    }
+    set text [string map [list "\n  OBS\n$body\n  END\nEND " "\n  OBS\n[join $obs \n]\n  END\nEND "] $text]
     set channel [open $views_dir/$design.lef w]
     puts -nonewline $channel "# $generated\n$text"
     close $channel
     stop_on $session $failures
-    read_lef -library $views_dir/$design.lef
-    set abstract [[ord::get_db] findMaster $design]
-    set die [$block getDieArea]
-    if {[$abstract getWidth] != [$die dx] || [$abstract getHeight] != [$die dy]} {
-        lappend failures "abstract is [$abstract getWidth] x [$abstract getHeight], the die [$die dx] x [$die dy]"
-    }
 
-    # every layer named in the abstract lies in the derived stack
+    # every layer named in the abstract lies in the derived stack, but for OVERLAP, which the kit's
+    # technology LEF holds only as a comment: a top's technology LEF defines it, and this session makes
+    # one in memory to read the abstract back
     set channel [open $views_dir/$design.lef r]
     set named [regexp -all -inline -line {^\s*LAYER\s+([^\s;]+)} [read $channel]]
     close $channel
     foreach layer [lsort -unique [lmap {line name} $named {set name}]] {
-        if {[$tech findLayer $layer] eq "NULL"} {
+        if {$layer ne "OVERLAP" && [$tech findLayer $layer] eq "NULL"} {
             lappend failures "abstract names $layer, which the seven-metal stack lacks"
         }
+    }
+    if {[$tech findLayer OVERLAP] eq "NULL"} {
+        odb::dbTechLayer_create $tech OVERLAP OVERLAP
+    }
+    read_lef -library $views_dir/$design.lef
+    set abstract [[ord::get_db] findMaster $design]
+    if {[$abstract getWidth] != [$die dx] || [$abstract getHeight] != [$die dy]} {
+        lappend failures "abstract is [$abstract getWidth] x [$abstract getHeight], the die [$die dx] x [$die dy]"
     }
 
     # pins on the block's pin layers, with the block's directions
@@ -154,23 +206,97 @@ if {$session eq "layout"} {
         lappend failures "abstract has [llength [$abstract getMTerms]] pins, the block [llength [$block getBTerms]]"
     }
 
-    # each routing layer up to the top one obstructed over the whole outline
-    set top_level [[$tech findLayer $max_layer] getRoutingLevel]
-    set covered {}
+    # obstructions by layer, as rectangles of the abstract
+    set obstructions {}
     foreach shape [$abstract getObstructions] {
-        set layer [$shape getTechLayer]
-        if {[$layer getType] ne "ROUTING"} continue
-        if {[$layer getRoutingLevel] > $top_level} {
-            lappend failures "obstruction on [$layer getName], above $max_layer"
+        dict lappend obstructions [[$shape getTechLayer] getName] [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+    }
+    # a rectangle lies within the union of a layer's obstructions: every cell of the grid that their
+    # edges cut the rectangle into has its centre inside one of them
+    proc covers {obstructions layer rect} {
+        lassign $rect left bottom right top
+        set shapes [expr {[dict exists $obstructions $layer] ? [dict get $obstructions $layer] : {}}]
+        set xs [list $left $right]
+        set ys [list $bottom $top]
+        foreach shape $shapes {
+            lassign $shape shape_left shape_bottom shape_right shape_top
+            foreach x [list $shape_left $shape_right] {
+                if {$x > $left && $x < $right} {
+                    lappend xs $x
+                }
+            }
+            foreach y [list $shape_bottom $shape_top] {
+                if {$y > $bottom && $y < $top} {
+                    lappend ys $y
+                }
+            }
         }
-        if {[$shape xMin] <= 0 && [$shape yMin] <= 0 && [$shape xMax] >= [$die dx] && [$shape yMax] >= [$die dy]} {
-            lappend covered [$layer getName]
+        set xs [lsort -integer -unique $xs]
+        set ys [lsort -integer -unique $ys]
+        foreach x0 [lrange $xs 0 end-1] x1 [lrange $xs 1 end] {
+            foreach y0 [lrange $ys 0 end-1] y1 [lrange $ys 1 end] {
+                set inside 0
+                foreach shape $shapes {
+                    lassign $shape shape_left shape_bottom shape_right shape_top
+                    if {2 * $shape_left <= $x0 + $x1 && 2 * $shape_right >= $x0 + $x1 &&
+                        2 * $shape_bottom <= $y0 + $y1 && 2 * $shape_top >= $y0 + $y1} {
+                        set inside 1
+                        break
+                    }
+                }
+                if {!$inside} {
+                    return 0
+                }
+            }
+        }
+        return 1
+    }
+    proc overlaps {rect other} {
+        lassign $rect left bottom right top
+        lassign $other other_left other_bottom other_right other_top
+        return [expr {$left < $other_right && $other_left < $right && $bottom < $other_top && $other_bottom < $top}]
+    }
+
+    # the routing layers obstructed over the outline, those of the keep-out all but over the corner; OVERLAP
+    # gives the same outline less the corner; nothing but the layers above the keep-out reaches into it
+    set top_level [[$tech findLayer $max_layer] getRoutingLevel]
+    set whole [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
+    foreach layer [$tech getLayers] {
+        set name [$layer getName]
+        if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] > $top_level} {
+            if {[dict exists $obstructions $name]} {
+                lappend failures "obstruction on $name, above $max_layer"
+            }
+        } elseif {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] > $keepout_top} {
+            if {![covers $obstructions $name $whole]} {
+                lappend failures "obstruction on $name leaves part of the outline open"
+            }
+        } elseif {[$layer getType] eq "ROUTING" || $name eq "OVERLAP"} {
+            foreach rect $open_rects {
+                if {![covers $obstructions $name $rect]} {
+                    lappend failures "obstruction on $name leaves [join $rect { }] open, outside the keep-out"
+                }
+            }
         }
     }
-    foreach layer [$tech getLayers] {
-        if {[$layer getType] ne "ROUTING" || [$layer getRoutingLevel] > $top_level} continue
-        if {[$layer getName] ni $covered} {
-            lappend failures "obstruction on [$layer getName] leaves part of the outline open"
+    dict for {name shapes} $obstructions {
+        set layer [$tech findLayer $name]
+        if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] > $keepout_top} continue
+        foreach shape $shapes {
+            if {[overlaps $shape $keepout_box]} {
+                lappend failures "obstruction on $name at [join $shape { }] reaches into the keep-out"
+            }
+        }
+    }
+    foreach mterm [$abstract getMTerms] {
+        foreach mpin [$mterm getMPins] {
+            foreach shape [$mpin getGeometry] {
+                set layer [$shape getTechLayer]
+                if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] > $keepout_top} continue
+                if {[overlaps [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] $keepout_box]} {
+                    lappend failures "pin [$mterm getName] on [[$shape getTechLayer] getName] lies in the keep-out"
+                }
+            }
         }
     }
 
@@ -191,28 +317,9 @@ if {$session eq "layout"} {
         }
     }
 
-    # obstructions over the keep-out, the macros and the grid
-    set obstructions {}
-    foreach shape [$abstract getObstructions] {
-        dict lappend obstructions [[$shape getTechLayer] getName] [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-    }
+    # obstructions over the macros and the grid
     proc covered {obstructions layer box} {
-        if {![dict exists $obstructions $layer]} {
-            return 0
-        }
-        foreach shape [dict get $obstructions $layer] {
-            lassign $shape left bottom right top
-            if {$left <= [$box xMin] && $bottom <= [$box yMin] && $right >= [$box xMax] && $top >= [$box yMax]} {
-                return 1
-            }
-        }
-        return 0
-    }
-    foreach obstruction [$block getObstructions] {
-        set box [$obstruction getBBox]
-        if {![covered $obstructions [[$box getTechLayer] getName] $box]} {
-            lappend failures "keep-out on [[$box getTechLayer] getName] is not obstructed in the abstract"
-        }
+        return [covers $obstructions $layer [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]
     }
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
@@ -754,8 +861,9 @@ foreach view [list $views_dir/$design.lef $views_dir/$design.v $views_dir/$desig
 }
 stop_on $session $failures
 
-# ports of the abstract
+# ports of the abstract, read with a layer for its OVERLAP outline, which the derived stack lacks
 read_lef $tech_lef
+odb::dbTechLayer_create [ord::get_db_tech] OVERLAP OVERLAP
 read_lef -library $views_dir/$design.lef
 set abstract [[ord::get_db] findMaster $design]
 set pins {}

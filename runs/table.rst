@@ -64,4 +64,5 @@ B10    bench        n/a        n/a       n/a         n/a       n/a        n/a   
 W9     routed       +34.1 ps   0         +13.8 ps    0         0          73,676    66,741        60.0%     T5 RTL, 1.1 flow; setup under +35 ps
 W10    routed       +41.9 ps   0         +15.2 ps    0         0          70,521    66,741        59.6%     stores early, tree-order scan, delay cells
 B11    bench        n/a        n/a       n/a         n/a       n/a        n/a       n/a           n/a       re-placement step: 18.0 cycles at N 32, 40
+W11    routed       +41.9 ps   0         +15.2 ps    0         0          70,521    66,741        59.6%     W10 rebuilt byte for byte; abstract's corner open
 ====== ============ ========== ========= =========== ========= ========== ========= ============= ========= ====================================

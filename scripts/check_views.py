@@ -11,6 +11,10 @@ arguments.add_argument("--rtl-ports", required=True, help="yosys JSON of the top
 arguments.add_argument("--top", default="delta_scheduler")
 arguments.add_argument("--lef", required=True)
 arguments.add_argument("--liberty", nargs="+", required=True)
+arguments.add_argument("--keepout-size", type=float, required=True,
+                       help="side in um of the square keep-out at the outline's south-east corner")
+arguments.add_argument("--keepout-layers", nargs="+", required=True,
+                       help="layers on which the top may place and route in the keep-out")
 options = arguments.parse_args()
 
 failures = []
@@ -66,6 +70,79 @@ def compare(view, ports, view_supplies):
         fail("%s:supply" % view, "supply pins %s, expected %s" % (view_supplies, supplies))
 
 
+# the keep-out: open to the top on its layers, and left out of the outline that OVERLAP gives
+def shapes_of(item, body):
+    # LAYER and RECT statements of an OBS or PORT body -> [(layer, (left, bottom, right, top))]
+    shapes = []
+    layer = None
+    for line in body.splitlines():
+        line = line.strip()
+        if not line:
+            continue
+        match = re.fullmatch(r"LAYER\s+(\S+)\s*;", line)
+        if match:
+            layer = match.group(1)
+            continue
+        match = re.fullmatch(r"RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;", line)
+        try:
+            if match is None or layer is None:
+                raise ValueError
+            shapes.append((layer, tuple(round(float(value) * 1000) for value in match.groups())))
+        except ValueError:
+            fail(item, "unparsed line: %s" % line)
+    return shapes
+
+
+def overlaps(rect, other):
+    return rect[0] < other[2] and other[0] < rect[2] and rect[1] < other[3] and other[1] < rect[3]
+
+
+def covered_area(rects, region):
+    # area of the region that the union of the rectangles covers, on the grid that their edges cut it into
+    xs = sorted({region[0], region[2]} | {x for rect in rects for x in (rect[0], rect[2]) if region[0] < x < region[2]})
+    ys = sorted({region[1], region[3]} | {y for rect in rects for y in (rect[1], rect[3]) if region[1] < y < region[3]})
+    area = 0
+    for x0, x1 in zip(xs, xs[1:]):
+        for y0, y1 in zip(ys, ys[1:]):
+            if any(rect[0] <= x0 and rect[2] >= x1 and rect[1] <= y0 and rect[3] >= y1 for rect in rects):
+                area += (x1 - x0) * (y1 - y0)
+    return area
+
+
+def check_keepout(view, body, pins):
+    size = re.search(r"^\s*SIZE\s+(\S+)\s+BY\s+(\S+)\s*;", body, flags=re.M)
+    if size is None:
+        fail("%s:outline" % view, "no SIZE")
+        return
+    width, height = (round(float(value) * 1000) for value in size.groups())
+    side = round(options.keepout_size * 1000)
+    keepout = (width - side, 0, width, side)
+    obs = re.search(r"^\s*OBS\s*$(.*?)^\s*END\s*$", body, flags=re.M | re.S)
+    obstructions = shapes_of("%s:obstructions" % view, obs.group(1)) if obs else []
+    if obs is None:
+        fail("%s:obstructions" % view, "no OBS section")
+    for layer in sorted({layer for layer, rect in obstructions if layer in options.keepout_layers}):
+        inside = [rect for name, rect in obstructions if name == layer and overlaps(rect, keepout)]
+        if inside:
+            fail("%s:keepout_%s" % (view, layer), "%d obstructions reach into the keep-out %s, first %s" % (
+                len(inside), " ".join("%.3f" % (value / 1000) for value in keepout),
+                " ".join("%.3f" % (value / 1000) for value in inside[0])))
+    outline = [rect for name, rect in obstructions if name == "OVERLAP"]
+    open_area = width * height - side * side
+    in_corner = covered_area(outline, keepout)
+    covered = covered_area(outline, (0, 0, width, height)) - in_corner
+    if in_corner or covered != open_area:
+        fail("%s:outline" % view, "OVERLAP shapes cover %.1f of the %.1f um2 outside the keep-out and %.1f um2 inside it" % (
+            covered / 1e6, open_area / 1e6, in_corner / 1e6))
+    for name, pin_body, end in pins:
+        for layer, rect in shapes_of("%s:%s" % (view, name), "\n".join(
+                line for line in pin_body.splitlines() if re.match(r"\s*(LAYER|RECT)\b", line))):
+            if layer in options.keepout_layers and overlaps(rect, keepout):
+                fail("%s:keepout_pin" % view, "pin %s on %s lies in the keep-out" % (name, layer))
+    print("%s: keep-out %s checked on %s, outline of %d OVERLAP shapes" % (
+        view, " ".join("%.3f" % (value / 1000) for value in keepout), " ".join(options.keepout_layers), len(outline)))
+
+
 # lef
 view = os.path.basename(options.lef)
 try:
@@ -100,6 +177,7 @@ elif macro is not None:
     if not pins:
         fail(view, "no pins")
     compare(view, bus_ports(bits), lef_supplies)
+    check_keepout(view, macro.group(1), pins)
 
 
 # liberty

@@ -157,7 +157,10 @@ ac9905a on for release 1.1, and at 2415e17 and 7b5a088 to take back area
 with the function kept (`doc/plan.rst`, RTL freeze). The outline stays at
 the frozen 216.432 x 181.980 um, which the floorplan takes from the plan's
 figures. Implementation figures are W10's, bench figures those of the bench
-in `signoff`'s run on W10 and of run B10.
+in `signoff`'s run on W10 and of run B10. Run W11 rebuilt W10's layout from
+the committed files with the same netlist, GDS, SPEF and timing models, wrote
+the abstract with the process monitor's corner open to the top, and signed
+off with the same figures.
 
 | target | specification | measured | run | state |
 | --- | --- | --- | --- | --- |
@@ -185,7 +188,7 @@ in `signoff`'s run on W10 and of run B10.
 | DRC, LVS, antennas | no class of error beyond a stock block's | routing, DRC (as the command samples) and LVS pass; the kit has no antenna rules | W10 | met |
 | electrical | Liberty's slew and load limits | no pin over | W10 | met |
 | coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | lines 100%, branches 99.46%; 29 of 30 and 19 of 20 mutants caught, one survivor argued equivalent and one listed in `signoff/pending`; hand mutants 82 of 94, 9 of the rest argued equivalent and 3 timing-only | W10, B10 | met |
-| views | abstract, timing models at three corners, constraints, scan file | renewed from W10 in `views/`, `rebuilt` passes | W10 | met |
+| views | abstract, timing models at three corners, constraints, scan file | renewed from W11 in `views/`, the abstract open in the monitor's corner on M1 to M5 and V1 to V5 and left out of its OVERLAP outline; `rebuilt` and `check-views` pass | W11 | met |
 
 ## Open items
 
@@ -260,7 +263,9 @@ chains), `scan-shift` (a pattern shifted through every chain of the final
 netlist in Icarus, in the order of the committed scan file), `reset-check`
 (no control output unknown after reset) and `check-views` (the committed
 abstract and timing models against the RTL top's ports, with the models'
-arcs, clock-pin capacitance and leakage).
+arcs, clock-pin capacitance and leakage, and the process monitor's corner
+open in the abstract on M1 to M5 and V1 to V5 and left out of its OVERLAP
+outline).
 Each has a `-bad` target that must see it fail. Skew and insertion at the
 port registers are judged by `signoff`'s clocks check, which the project does
 not copy; the SDC sets no clock-path slew limit, so no own slew check exists.
