@@ -85,7 +85,7 @@ transfer. Bits 15:11 of the vertex field are ignored.
 ``ingressP_ready`` is low while the core is in reset, during the
 initialization that follows it, while the free chunks, less those that
 chunks already completed will take, number N + 32 or fewer, and while the
-port's own buffer is full. That count is FREE's: at rest, ingress is held
+port's own buffer is full. At rest that count is FREE's: ingress is held
 while FREE reads N + 32 or less. Ready is low for at most 320 cycles
 after the synchronized core reset ends when nothing else holds it.
 
