@@ -6,10 +6,10 @@ BUILD := build/delta_scheduler
 
 include flow/flow.mk
 
-.PHONY: ci bench mutants early model hand-mutants equiv random-sweep random-sweep-bad reset-check reset-check-bad scan-shift scan-shift-bad signoff signoff-record power-sources picture
+.PHONY: ci bench mutants early model hand-mutants equiv random-sweep random-sweep-bad sustained-rate-bad reset-check reset-check-bad scan-shift scan-shift-bad signoff signoff-record power-sources picture
 
 # landing checks
-ci: bench random-sweep random-sweep-bad reset-check reset-check-bad check-stack check-stack-bad check-gds-layers-bad check-views check-views-bad place check-floorplan check-floorplan-bad check-targets-bad early
+ci: bench random-sweep random-sweep-bad sustained-rate-bad reset-check reset-check-bad check-stack check-stack-bad check-gds-layers-bad check-views check-views-bad place check-floorplan check-floorplan-bad check-targets-bad early
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage
@@ -56,6 +56,10 @@ random-sweep-bad:
 	if build/random_sweep_bad/copy/tests/random_sweep/run.sh 100 8 > build/random_sweep_bad/run.log 2>&1; then \
 	  echo "random-sweep-bad: the sweep passed the RTL with the old commit and hand-off rules"; exit 1; fi
 	grep '^RANDOM SWEEP FAIL' build/random_sweep_bad/run.log
+
+# the extra bench's rate monitor must fail a copy whose drain has no chunk of prefetch
+sustained-rate-bad:
+	tests/faults/sustained_rate_bad.sh build/sustained_rate_bad
 
 # the reset check must fail on a copy whose egress valid flop has no reset
 reset-check-bad:
@@ -180,7 +184,7 @@ check-views-bad:
 # only SIGNOFF PASS with every own check passing signs the block off
 OWN_CHECKS := check-stack check-stack-bad check-gds-layers check-gds-layers-bad check-targets check-targets-bad \
 	check-chains check-floorplan-bad scan-shift scan-shift-bad reset-check reset-check-bad check-views check-views-bad \
-	random-sweep random-sweep-bad
+	random-sweep random-sweep-bad sustained-rate-bad
 signoff: gds views
 	@mkdir -p build/signoff; failed=""; \
 	signoff run $(SIGNOFF_CONFIG) 2>&1 | tee build/signoff/run.log; \

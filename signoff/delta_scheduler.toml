@@ -99,3 +99,9 @@ reason = "held by the APB side from the rise of request until its acknowledge re
 scheme = "qualified"
 from = ["response_data", "response_error"]
 reason = "held by the core from its acknowledge until the request falls; the APB side reads them only after its synchronized acknowledge"
+
+[[extra_bench]]
+top = "delta_scheduler_rate_tb"
+files = ["tb/models/fakeram_256x64.v", "tb/models/fakeram_256x128.v", "model/scheduler_model.sv", "tb/delta_scheduler_tb.sv", "tests/rate_monitor/delta_scheduler_rate_tb.sv"]
+inc = ["tb"]
+plusargs = ["+test=workload", "+test=throughput"]

@@ -182,16 +182,19 @@ def summary_command(args):
         fail("known-bad mutant %d is not in the list" % args.known_bad)
     earlier = [row for row in rows if row[1] == "earlier"]
     new = [row for row in rows if row[1] == "new"]
+    added = [row for row in rows if row[1] == "added"]
 
     lines = []
     add = lines.append
-    add("Written by tests/hand_mutants/run.sh (run B10) from the mutant list in tests/hand_mutants/mutants.py.")
+    add("Written by tests/hand_mutants/run.sh (run B12) from the mutant list in tests/hand_mutants/mutants.py.")
     add("")
-    add("Hand mutants of the release 1.2 RTL, run B10")
+    add("Hand mutants of the release 1.2 RTL, run B12")
     add("")
     add("Each mutant changes one expression of the RTL in rtl/. All of them are built into one copy of the")
     add("RTL, where +mutant=K selects mutant K at run time and mutant 0 is the unchanged design, so one")
-    add("Verilator bench serves the whole campaign. Every mutant runs every unit of the bench, and a unit")
+    add("Verilator bench serves the whole campaign. The bench is built under the rate monitor of the extra")
+    add("bench (tests/rate_monitor/), which judges the sustained rate in the units workload and throughput")
+    add("and leaves the other units as the testbench runs them. Every mutant runs every unit, and a unit")
     add("catches a mutant when it does not end with BENCH PASS, prints BENCH FAIL, exits with an error or")
     add("runs past %d s. A mutant that no unit catches has survived." % args.timeout)
     add("")
@@ -201,6 +204,9 @@ def summary_command(args):
     add("re-anchored on the current text. Mutants %d to %d are new and change the code that release 1.2" % (new[0][0], new[-1][0]))
     add("restructured: the filters' record select and floor tests, the drain's limits, the chunk")
     add("manager's table reads and hand-off words, and the partial chunk array's walked slot.")
+    if added:
+        add("Mutants %d to %d were added after the release 1.2 campaign: %s."
+            % (added[0][0], added[-1][0], "; ".join("%d, %s" % (row[0], row[3]) for row in added)))
     add("")
     add("Results")
     add("")

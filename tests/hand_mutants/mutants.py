@@ -18,6 +18,9 @@ PARTIAL = "partial_chunk_array.v"
 # mutants below this number keep their numbers from the earlier campaign
 FIRST_NEW = 91
 
+# mutants from this number on were added after the release 1.2 campaign
+FIRST_ADDED = 100
+
 MUTANTS = []
 RETIRED = []
 
@@ -239,6 +242,10 @@ mutant(98, CHUNKS, "wire                  odd_first = handoff_write[0];", "hando
        "hand-off words steered as if the write entry were even")
 mutant(99, PARTIAL, "    walk_before <= walk_slot;", "walk_slot", "6'd0", "flush hit at slot 0 alone")
 
+# chunk prefetch: with B's empty test at one pending entry, B never loads and the
+# walk holds one chunk at a time
+mutant(100, DRAIN, "wire b_empty = pending_b == 6'd0;", "6'd0", "6'd1", "b_empty at one pending entry, no prefetch")
+
 
 def occurrences(text, expression):
     # an expression that starts or ends in a name must not continue a longer name
@@ -312,7 +319,7 @@ def main():
     rows += [(r[0], r[1], "retired", r[2], "", "", r[3]) for r in RETIRED]
     with open(args.build / "mutants.tsv", "w") as table:
         for row in sorted(rows):
-            origin = "earlier" if row[0] < FIRST_NEW else "new"
+            origin = "earlier" if row[0] < FIRST_NEW else "new" if row[0] < FIRST_ADDED else "added"
             fields = [str(row[0]), origin] + [" ".join(field.split()) for field in row[1:]]
             table.write("\t".join(fields) + "\n")
     print("%d mutants in %d files, %d retired" % (len(MUTANTS), len(edits), len(RETIRED)))

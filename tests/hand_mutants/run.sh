@@ -24,7 +24,9 @@ rm -rf "$build/obj" "$build/results" "$build/logs"
 python3 $here/mutants.py "$build" || stop "the mutant list does not fit the RTL"
 python3 $here/campaign.py units "$build" --units "$units" || stop "the unit list does not fit the bench"
 
-# bench build
+# bench build, under the rate monitor of the extra bench, which adds the
+# sustained-rate judgement to the units workload and throughput and leaves the
+# other units unchanged
 files=$(python3 -c '
 import json
 design = json.load(open("design.json"))
@@ -32,8 +34,9 @@ print(" ".join(["'"$build"'/rtl/" + f.split("/")[-1] for f in design["files"]] +
 ') || stop "design.json does not list the files"
 mkdir -p "$build/obj"
 verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD \
-  --cc --main --exe --build -j $jobs --Mdir "$build/obj" --prefix Vbench --top-module delta_scheduler_tb -o bench \
-  -Itb -Itb/models -Imodel -I"$build/rtl" $files tb/probes/clock_gate_cell.sv > "$build/build.log" 2>&1 \
+  --cc --main --exe --build -j $jobs --Mdir "$build/obj" --prefix Vbench --top-module delta_scheduler_rate_tb -o bench \
+  -Itb -Itb/models -Imodel -I"$build/rtl" $files tests/rate_monitor/delta_scheduler_rate_tb.sv tb/probes/clock_gate_cell.sv \
+  > "$build/build.log" 2>&1 \
   || { tail -20 "$build/build.log"; stop "the bench does not build"; }
 
 # one unit of one mutant
