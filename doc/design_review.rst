@@ -33,7 +33,11 @@ First review
    alone, leaves two width values.                             back through the snapshot; a write is accepted   ``test=resets``
                                                                only while writable.
 7  Without per-port buffering a chunk takes 2.82     serious   A FIFO of eight entries per egress port and one  bench ``test=workload``
-   cycles on average: 2.13 issued a cycle.                     chunk of prefetch.                               (``issued_per_cycle``)
+   cycles on average: 2.13 issued a cycle.                     chunk of prefetch.                               (``issued_per_cycle``); the
+                                                                                                                sustained-rate monitor fails
+                                                                                                                ``test=workload`` and
+                                                                                                                ``test=throughput`` below 2.0 a
+                                                                                                                cycle; ``make sustained-rate-bad``
 8  Filter peak and the throughput budget were        moderate  Peaks restated; the sustained workload defined.  bench ``test=workload``
    overstated.
 9  Two entries of one vertex in one bucket are both  moderate  An improvement already pending in the same       bench ``test=directed``; reference

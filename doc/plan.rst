@@ -751,6 +751,23 @@ it. Base advances are counted as bucket-empty pulses in the window. The run
 reports accepted and issued updates a cycle, issues per base advance and the
 live count when the window closes.
 
+Sustained-rate monitor
+~~~~~~~~~~~~~~~~~~~~~~
+
+The testbench prints the rates of both workload windows and fails a run only
+when its supply runs out. The extra bench ``delta_scheduler_rate_tb``
+(``tests/rate_monitor/``) runs the testbench under a monitor that reads the
+testbench's own window counts as each window closes and ends the run with a
+failure when the sustained workload's window or the small-base workload's
+window falls below 2.0 updates accepted or 2.0 vertices issued a cycle, the
+specification's sustained rate. It also fails ``test=workload`` or
+``test=throughput`` when the run ends without that window. ``signoff`` runs
+it beside the testbench with ``+test=workload`` and ``+test=throughput`` in
+its coverage and mutant checks, where every run must pass with no mutant
+on, and the hand-mutant campaign builds its bench under it. ``make sustained-rate-bad`` (CI) plants a drain whose second chunk
+buffer never loads, so that the walk has no chunk of prefetch, and requires
+the monitor to fail both runs on the rate.
+
 Model checking
 ~~~~~~~~~~~~~~
 

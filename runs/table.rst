@@ -65,4 +65,5 @@ W9     routed       +34.1 ps   0         +13.8 ps    0         0          73,676
 W10    routed       +41.9 ps   0         +15.2 ps    0         0          70,521    66,741        59.6%     stores early, tree-order scan, delay cells
 B11    bench        n/a        n/a       n/a         n/a       n/a        n/a       n/a           n/a       re-placement step: 18.0 cycles at N 32, 40
 W11    routed       +41.9 ps   0         +15.2 ps    0         0          70,521    66,741        59.6%     W10 rebuilt byte for byte; abstract's corner open
+B12    bench        n/a        n/a       n/a         n/a       n/a        n/a       n/a           n/a       sustained-rate monitor; hand mutants 83 of 95
 ====== ============ ========== ========= =========== ========= ========== ========= ============= ========= ====================================

@@ -204,7 +204,9 @@ def summary_command(args):
     add("re-anchored on the current text. Mutants %d to %d are new and change the code that release 1.2" % (new[0][0], new[-1][0]))
     add("restructured: the filters' record select and floor tests, the drain's limits, the chunk")
     add("manager's table reads and hand-off words, and the partial chunk array's walked slot.")
-    if added:
+    if len(added) == 1:
+        add("Mutant %d was added after the release 1.2 campaign: %s." % (added[0][0], added[0][3]))
+    elif added:
         add("Mutants %d to %d were added after the release 1.2 campaign: %s."
             % (added[0][0], added[-1][0], "; ".join("%d, %s" % (row[0], row[3]) for row in added)))
     add("")

@@ -157,7 +157,7 @@ ac9905a on for release 1.1, and at 2415e17 and 7b5a088 to take back area
 with the function kept (`doc/plan.rst`, RTL freeze). The outline stays at
 the frozen 216.432 x 181.980 um, which the floorplan takes from the plan's
 figures. Implementation figures are W10's, bench figures those of the bench
-in `signoff`'s run on W10 and of run B10. Run W11 rebuilt W10's layout from
+in `signoff`'s run on W10 and of runs B10 and B12. Run W11 rebuilt W10's layout from
 the committed files with the same netlist, GDS, SPEF and timing models, wrote
 the abstract with the process monitor's corner open to the top, and signed
 off with the same figures.
@@ -174,8 +174,8 @@ off with the same figures.
 | signal slew | Liberty's 320 ps | no pin over | W10 | met |
 | issue order | every issued vertex from the lowest non-empty bucket, by distance | bench order group and reference model, no exemption for clamped entries; random sweep of 1,000 seeds; Murphi filter model | B10, W10 | met |
 | superseded entries | an entry superseded by a lower-bucket update is dropped at drain | bench `base_return` and `advance_return`, which release 1.0 fails | B5, W10 | met |
-| sustained accepted | 2.0 a cycle | 2.954 (sustained workload); 2.917 at small bases | B10, W10 | met |
-| sustained issued | 2.0 a cycle | 2.655 (sustained workload); 2.056 at small bases, 69.4 issues a base | B10, W10 | met |
+| sustained accepted | 2.0 a cycle | 2.954 (sustained workload); 2.917 at small bases; the sustained-rate monitor fails either window below 2.0 | B10, B12, W10 | met |
+| sustained issued | 2.0 a cycle | 2.655 (sustained workload); 2.056 at small bases, 69.4 issues a base; the sustained-rate monitor fails either window below 2.0 | B10, B12, W10 | met |
 | cells | about 52,000 placed, without taps and fill; the plan's corrected count 65,600 within 10% | 65,604 placed (26% over 52,000); 70,521 routed with the clock trees and hold cells; 66,741 at synthesis | W10 | met for the corrected plan; the requirement's 52,000 is missed after three attempts (T4 to T6) |
 | SLVT share | at most 32% of cells | 0.7% routed (LVT 92.4%, RVT 6.9%) | W10 | met |
 | utilization | 50% at the start | the frozen core was sized at 50% of the freeze netlist; this netlist fills 59.6% routed | W10 | met at the freeze |
@@ -187,7 +187,7 @@ off with the same figures.
 | GDS | no shape on M8, M9, V7 or V8 | `check-gds-layers` finds none | W10 | met |
 | DRC, LVS, antennas | no class of error beyond a stock block's | routing, DRC (as the command samples) and LVS pass; the kit has no antenna rules | W10 | met |
 | electrical | Liberty's slew and load limits | no pin over | W10 | met |
-| coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | lines 100%, branches 99.46%; 29 of 30 and 19 of 20 mutants caught, one survivor argued equivalent and one listed in `signoff/pending`; hand mutants 82 of 94, 9 of the rest argued equivalent and 3 timing-only | W10, B10 | met |
+| coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | lines 100%, branches 99.46%; 29 of 30 and 19 of 20 mutants caught, one survivor argued equivalent and one listed in `signoff/pending`; hand mutants 83 of 95, 9 of the rest argued equivalent and 3 timing-only | W10, B12 | met |
 | views | abstract, timing models at three corners, constraints, scan file | renewed from W11 in `views/`, the abstract open in the monitor's corner on M1 to M5 and V1 to V5 and left out of its OVERLAP outline; `rebuilt` and `check-views` pass | W11 | met |
 
 ## Open items
@@ -233,7 +233,13 @@ off with the same figures.
   not ready) rest on the bench and the random sweep. The own-top
   re-placement run is undecided (`doc/plan.rst`, Model checking).
 - The twelve bench runs take 38 to 40 s together, at the bench's stated
-  budget of 40 s.
+  budget of 40 s. The extra bench's two runs add about 1.5 s.
+- The sustained rate is judged by the extra bench's monitor, since the
+  testbench is locked and judges only its windows' supply. `signoff` counts
+  an extra bench in its coverage and mutant checks but not at a release,
+  where the locked testbench alone counts and passes a drain without a
+  chunk of prefetch (1.848 issued a cycle, run B12). There, only the locked
+  goals on the issue rates judge the figures.
 - The views carry no on-chip variation (`doc/integration.rst`). W10 clocks
   the vertex stores ahead of their flops on the strength of the stores'
   typical-only Liberty, so their hold and setup margins are estimates.
@@ -242,7 +248,7 @@ off with the same figures.
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the landing checks, as `.ci/run` calls them: bench, mutants and coverage in `signoff`, random traffic over 300 seeds and its bad case, the four-state reset check, the stack and GDS layer checks' bad cases, the view check and its bad case, the flow through placement, the floorplan check and its bad case, the target check's bad cases, `signoff --early` on the placed database |
+| `make ci` | the landing checks, as `.ci/run` calls them: bench, mutants and coverage in `signoff` (with the extra bench), random traffic over 300 seeds and its bad case, the sustained-rate monitor's bad case, the four-state reset check, the stack and GDS layer checks' bad cases, the view check and its bad case, the flow through placement, the floorplan check and its bad case, the target check's bad cases, `signoff --early` on the placed database |
 | `make place`, `make gds` | the flow into `build/delta_scheduler/`, to placement or to the final GDS |
 | `make views` | the hand-off views in `build/delta_scheduler/views/`, written and checked (`doc/integration.rst`) |
 | `make views-commit` | copies the committed views into `views/`, to be committed after a change that moves them |
@@ -250,7 +256,7 @@ off with the same figures.
 | `make power-sources` | copies the grid stage's M7 feed points into `signoff/delta_scheduler.power.toml` |
 | `make model` | the two Murphi models, up to 15 minutes each (outside CI; needs Debian's `rumur`) |
 | `make bench` | `signoff run signoff/delta_scheduler.toml --only lock,design,bench,mutants,coverage` |
-| `make hand-mutants` | the hand mutants of `tests/hand_mutants/`, about 21 minutes at four processes (outside CI) |
+| `make hand-mutants` | the hand mutants of `tests/hand_mutants/`, with the bench built under the sustained-rate monitor, about 17 minutes at four processes (run B12; outside CI) |
 | `make equiv` | the restructured units against release 1.1 by eqy and sby, each with a wrong copy that must fail, about 32 minutes (outside CI) |
 | `make unit-breakdown` | cells by unit and kind of releases 1.0 and 1.1 from a synthesis by unit, beside the flat one (outside CI) |
 | `tb/probes/replacement_step.sh` | the time of a re-placement step on an idle slice at N = 32 and 40, in under a minute (run B11; outside CI) |
@@ -266,7 +272,13 @@ abstract and timing models against the RTL top's ports, with the models'
 arcs, clock-pin capacitance and leakage, and the process monitor's corner
 open in the abstract on M1 to M5 and V1 to V5 and left out of its OVERLAP
 outline).
-Each has a `-bad` target that must see it fail. Skew and insertion at the
+Each has a `-bad` target that must see it fail. The extra bench
+`delta_scheduler_rate_tb` (`tests/rate_monitor/`) runs the testbench's
+sustained and small-base workloads under a monitor that fails either window
+below the specification's 2.0 accepted or 2.0 issued a cycle (`doc/plan.rst`,
+Sustained-rate monitor); `signoff` runs it in its coverage and mutant checks,
+and `sustained-rate-bad` must see it fail on a drain without a chunk of
+prefetch. Skew and insertion at the
 port registers are judged by `signoff`'s clocks check, which the project does
 not copy; the SDC sets no clock-path slew limit, so no own slew check exists.
 
@@ -292,6 +304,6 @@ result is rebuilt from the committed files.
 | `murphi/` | the Murphi models of the filter pipeline and the pool protocol |
 | `constraints/` | SDC for `func` and `shift` |
 | `flow/` | the flow's Tcl stages, `flow.mk` and `views.mk` |
-| `scripts/`, `tests/` | the project's own checks and their cases |
+| `scripts/`, `tests/` | the project's own checks and their cases, and the extra bench with the sustained-rate monitor |
 | `signoff/` | the sign-off configuration, the power sources and the locked limits |
 | `runs/` | the run table and the records of the runs that decided something |
