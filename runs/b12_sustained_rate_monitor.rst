@@ -100,6 +100,25 @@ The survivors are the same 12 as in B10. Of these, hand mutants 15, 19 and
 36 change only timing that the interface page leaves free. The rate check
 does not catch them: none of them slows either window below 2.0 a cycle.
 
+Full sign-off with the monitor
+------------------------------
+
+On 6ba14b0, with an empty build folder, ``make gds`` rebuilt the layout from
+the committed files in 74 minutes (14.0 GB at most), and ``make views`` wrote
+views equal byte for byte to the committed ones, the manifest's hashes of the
+netlist, GDS and SPEF included. ``make signoff`` then passed in 33 minutes
+(9.1 GB at most):
+
+* ``signoff`` said SIGNOFF PASS, 31 checks passed, with frozen, antenna and
+  levels not applicable. ``record`` passed 31 of 31 against
+  ``runs/signoff.csv``, so the file stays as it is. ``goals`` passed 7 of 7.
+  ``gatesim`` passed 24 of 24: the testbench's twelve runs on each netlist,
+  since the extra bench does not run there.
+* Every own check passed, each bad case failing as it must, with
+  ``sustained-rate-bad`` among them. The results: ``check-targets`` 65,604
+  placed; eight chains of 1,648 to 1,649 flops; ``scan-shift``;
+  ``reset-check``; the random sweep of 300 seeds.
+
 What stays open
 ---------------
 

@@ -160,7 +160,9 @@ figures. Implementation figures are W10's, bench figures those of the bench
 in `signoff`'s run on W10 and of runs B10 and B12. Run W11 rebuilt W10's layout from
 the committed files with the same netlist, GDS, SPEF and timing models, wrote
 the abstract with the process monitor's corner open to the top, and signed
-off with the same figures.
+off with the same figures. With the sustained-rate monitor added, `make
+signoff` on 6ba14b0 rebuilt the same layout and views and passed, the
+`signoff` record unchanged (run B12).
 
 | target | specification | measured | run | state |
 | --- | --- | --- | --- | --- |
